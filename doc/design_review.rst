@@ -1,0 +1,151 @@
+Chamois-MDET design review
+==========================
+
+The plan was reviewed against the requirements by reviewers who had no part in it. Each finding below came with a failing case
+worked through the plan, and the plan was fixed before the RTL was written. A second review of the plan added R1 to R5. The
+column "Covered by" names the test or run that shows the fix, and "State" says whether that test has passed on the design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - D1
+     - In a row fed at one sample a cycle, the later instances see the strobe after the next symbol's first samples, so a
+       strobe-or-count rule hands over halves of 1 to 3 tones and the instances emit different numbers of words.
+     - serious
+     - A half closes at its tone count. A strobe closes only a half that holds samples. The strobe window for each instance of a
+       row is specified, pass-through latency included.
+     - bench run ``strobe`` (earliest and latest strobe); pair bench
+     - open
+   * - D2
+     - With R and samples started together, a half fills before R is loaded and tones 490 onward use the old packet's R. A one-cycle
+       gap between halves lets the next packet's R overwrite words still to be read.
+     - serious
+     - A packet's first R word comes first. A half is handed over only when R is complete. The next packet's first R word waits
+       for an idle detector.
+     - bench run ``packet`` (samples faster than R, ``llr_ready`` low across a packet boundary)
+     - open
+   * - D3
+     - After a core reset alone the configuration depends on the parity of earlier ring writes. A ring reset alone makes the core
+       take defaults in mid-symbol.
+     - serious
+     - The core captures the held configuration in its first cycle after reset. The ring side makes one toggle event when its
+       reset ends. Configuration applies per packet.
+     - bench runs ``core_reset`` and ``ring_reset``
+     - open
+   * - D4
+     - A ring write during detection takes effect at a tone that depends on synchronizer jitter. Lowering the tone count below the
+       samples already written makes an equality compare never fire.
+     - serious
+     - Configuration is sampled at the packet's first R word. Hand-over compares with greater or equal.
+     - bench run ``ring_traffic``
+     - open
+   * - D5
+     - The cell count was under-estimated. W = 16 exceeds what one sign-off run fits.
+     - serious
+     - W = 8. Slot contexts rotate, so there is no slot read multiplexer. The count is held to 100,000.
+     - synthesis record in ``runs/``
+     - open
+   * - D6
+     - Wide channels left the loop region at 72% to 89% density.
+     - serious
+     - Buses cross the macros on M5 to M7, channels of 10 um and 8 um, loop region held to 65% density.
+     - floorplan check in CI; global route overflow
+     - open
+   * - D7
+     - Loop stages did not fit 0.694 ns at SS (a 7:1 read, a multiply and two compare levels in one stage).
+     - serious
+     - Pre-scaled residuals and rescaled R keep multiplies off the recursion. Stages re-split to one compare level each, with
+       low-Vt cells allowed in stage 6.
+     - placed timing at SS, slack per stage
+     - open
+   * - D8
+     - An 8-entry output buffer gives 88.6 to 89.3 M tones a second.
+     - moderate
+     - 10 entries.
+     - bench run ``workload`` (``FIGURE mtones_per_s``)
+     - open
+   * - D9
+     - The R write pointer stands at 980 after a packet, so the next packet's tones land at shifted addresses.
+     - moderate
+     - The pointer wraps at the packet's tone count. The ring restart is for recovery only.
+     - bench run ``modulations`` (back-to-back packets, restart at an odd word count)
+     - open
+   * - D10
+     - A counter that crosses by toggle is lost or torn (0x00FF to 0x0100 read as 0x01FF).
+     - moderate
+     - Request and acknowledge into shadow registers. A new snapshot is loaded only after the acknowledge.
+     - bench run ``ring_traffic``; crossings check
+     - open
+   * - D11
+     - Flops behind a closed clock gate keep their power-up value through a synchronous reset, so ``llr_valid`` can be 1 after
+       reset.
+     - moderate
+     - The synchronized reset is ORed into every clock-gate enable that feeds a reset flop.
+     - four-state simulation, no control output unknown after reset
+     - open
+   * - D12
+     - Registers in the south-west corner lie 375 um from the clock pin, and the tree reaches 375 to 510 ps against 380.
+     - moderate
+     - No flops in the far south-west. An M6/M7 trunk with at most two levels below it.
+     - insertion and skew at every corner after the clock tree
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Detecting 980 tones takes 10.9 us of a 13.6 us symbol, so for a while one half is filling and none is waiting. If the next
+       packet's first R word is accepted then, it overwrites the R that the partly filled half still needs.
+     - serious
+     - The next packet's first R word waits until no half holds a sample or is waiting or being detected, and no tone is in the
+       pipeline.
+     - bench run ``packet``
+     - open
+   * - R2
+     - A half freed at its last read lets the next packet's configuration be sampled while seven of the old tones are still in the
+       loop, which then use the new modulation and noise weight.
+     - serious
+     - For the R gate the detector counts as busy until the last tone has been written to the output buffer.
+     - bench run ``modulations`` (different settings back to back)
+     - open
+   * - R3
+     - A half closed early by a strobe has no defined output, so the deinterleaver, counting words, slips by the missing tones.
+     - serious
+     - Exactly N words leave for every half, in tone order. Each sample word carries a fill tag, and a tone whose tag does not
+       match gives a zero LLR word.
+     - bench run ``missing``
+     - open
+   * - R4
+     - A restart that waits for a word-pair boundary can hang the load or shift every later record by one word.
+     - moderate
+     - The restart acts at once: pointer and word phase cleared, the half-received pair dropped, halves not yet detected
+       emptied.
+     - bench run ``modulations`` (restart at an odd word count)
+     - open
+   * - R5
+     - With the toggle synchronizer reset with the core, a ring write at reset release can leave a torn configuration that no
+       later event repairs.
+     - moderate
+     - The toggle synchronizer and its history flop are not reset, so a write near reset release always gives a later event.
+     - bench run ``core_reset`` (write at reset release)
+     - open

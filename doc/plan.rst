@@ -1,0 +1,228 @@
+Chamois-MDET plan
+=================
+
+Chamois-MDET is a soft-output trellis detector for 4x4 spatial multiplexing in a Wi-Fi 7 receiver. It is hardened as a flat ASAP7
+macro (``mdet``) that closes at 1.44 GHz and is arrayed in a row by the baseband: four instances in the access-point SoC and two in
+the handset combo chip. Each instance detects its share of a 320 MHz channel's 3,920 data tones, so four instances must carry
+3,920 tones in a 13.6 us symbol, 72 million tones a second each. At one tone every 16 cycles an instance carries 90 million.
+
+The ports, registers and every behaviour seen outside the macro are specified in the interface specification. This plan gives the
+algorithm, the schedule, the floorplan, the clocking and the budgets behind them.
+
+Algorithm
+---------
+
+The detector follows "Suboptimal MIMO Detector based on Viterbi Algorithm" (Lee and Park), Section 3. The upstream QR block gives,
+for every tone, a real-valued 8x8 upper-triangular R and the rotated received vector, so the four complex streams become eight real
+layers of PAM symbols. The layers are searched from layer 8 down to layer 1. The candidate symbols of a layer are trellis states, and
+every state keeps its lowest path metric and its survivor (equations (6) to (8)). The 16 final states form the list for the
+max-log LLRs of equation (5).
+
+Three changes make the recursion fit the clock without a multiplier.
+
+* R is diagonal-normalized. Row k is divided by its diagonal element, and the weight ``d[k]`` is carried in the diagonal slot. Once
+  per tone, outside the recursion, the off-diagonal entries are rescaled to ``p[m][k] = d[m] r[m][k]`` and the initial residuals
+  to ``Z[m] = d[m] y[m]``. Each state keeps the residuals of its undecided layers in this scaled form.
+* The branch metric of level s at layer k, from a state with residual ``Z[k]``, is ``(Z[k] - d[k] s)^2``. The 16 products
+  ``d[k] s`` are formed once a layer and shared by every source state.
+* PAM levels are odd multiples of a power-of-two step, so the products ``d[k] s`` and ``p[m][k] s`` are shifts and adds. The
+  product with the level's magnitude is rounded down and the level's sign applied afterwards, so that the residual update is one
+  add or subtract.
+
+Widths follow the reference model, which fixes every rounding and saturation.
+
+=================== ======= =============================================================
+Quantity            Bits    Rule
+=================== ======= =============================================================
+R, d, samples       12      signed, 8 fraction bits
+p[m][k]             12      ``floor(d r / 256)``, saturated
+residual Z          14      ``floor(d y / 256)`` at the start, saturated after each update
+branch difference   12      ``Z - d s`` limited to +-2047
+branch metric       16      ``c^2 / 64`` rounded down, at most 65,472
+path metric         16      unsigned, saturating at 65,535
+LLR                 6       ``(min0 - min1) NW / 1024`` truncated toward zero, limited to +-31
+=================== ======= =============================================================
+
+For lower modulations the unused states are masked. They carry the saturated metric, and a compare keeps the lower source on a tie,
+so a masked state never wins.
+
+Schedule
+--------
+
+The add-compare-select width W (``ACS_WIDTH``) is the number of source states evaluated in a cycle against all 16 destinations.
+A layer takes 16/W passes and a tone 128/W passes. The recursion is a loop of seven pipeline stages that holds seven tones, one in
+each slot, and a slot issues one pass every seven cycles.
+
+=== ================= ======================= ============= =======================
+W   passes a layer    cycles of a tone        tone interval tones a second
+=== ================= ======================= ============= =======================
+4   4                 224                     32            45 M
+8   2                 112                     16            90 M
+16  1                 56                      8             180 M
+=== ================= ======================= ============= =======================
+
+W is 8. W = 4 cannot carry 72 M tones a second, and W = 16 doubles the branch-metric and compare-select logic beyond the size at
+which one sign-off run fits the machine.
+
+A tone may enter the loop only on a 16-cycle issue slot. Because 16 and 7 have no common factor, seven consecutive tones occupy
+seven different slots, and tone i + 7 enters a slot in the cycle that tone i leaves it. The slot contexts rotate through the seven
+stage registers, so no stage needs a read multiplexer for its slot.
+
+======= ================================================================================================
+Stage   Work at W = 8
+======= ================================================================================================
+1       select the pass's 8 source residuals, subtract the 16 products ``d[k] s``, limit, absolute value
+2       squares, partial products
+3       squares completed, source metric added with saturation
+4       compare-select, 8 candidates to 4 for each destination
+5       compare-select, 4 to 2
+6       compare-select, 2 to 1, and merge with the best of the earlier pass
+7       on a layer's last pass: residual multiplexer by predecessor, residual update, survivor update
+======= ================================================================================================
+
+The multiplies for the initial residuals and the rescaled R run in the loop's pipeline during a pass that does not yet need them,
+so no multiplier is on the recursion.
+
+**Latency.** The budget from a tone's first R read to its LLR word is 128 cycles:
+
+=============================================== ======
+Step                                            Cycles
+=============================================== ======
+two R words and the sample read, set-up         4
+loop, 16 passes of 7 cycles                     112
+LLR unit                                        10
+output registers                                2
+total                                           128
+=============================================== ======
+
+**Output buffer.** A tone is issued only when an output-buffer entry is reserved for it. The credit returns one or two cycles after the
+LLR handshake, so a tone holds its entry for about 130 cycles from issue. At one tone every 16 cycles that needs 9 entries, and the
+buffer has 10.
+
+Memories
+--------
+
+================ ===================== ===== ================ ==============================================================
+Memory           Macro                 Count Size (um)        Mapping
+================ ===================== ===== ================ ==============================================================
+R                fakeram7_256x256      8     33.25 x 84       tone t in bank t mod 8, words 2(t div 8) and 2(t div 8) + 1
+samples          fakeram_256x128       8     16.72 x 84       half h in banks 4h to 4h + 3, tone t in bank t mod 4, address
+                                                              t div 4
+================ ===================== ===== ================ ==============================================================
+
+The R memory holds one packet of up to 1,024 tones. The sample memory is a ping-pong of two halves, and a sample word holds 96 bits
+of data and a 16-bit fill tag. A write and a read never meet in one bank, because the detector reads the half that is not being
+filled and R is written only when the detector is idle. Both macros have a single port and a typical-only Liberty view, so their
+timing figures are estimates, derated by 10%.
+
+Size
+----
+
+The slot context holds, for each of the seven slots, 16 states of metric (16 bits), survivor (32) and seven residuals (14 each),
+16 running bests with their source index, the tone's rescaled R and the products of the current layer: about 3,100 bits a slot and
+21,700 flops over the seven stages. The residual multiplexer is 16 destinations of about 130 bits, each 16 to 1. The estimate
+before synthesis was 90,000 cells, and the synthesized count at W = 8 is held to at most 100,000 because scan, the clock tree and
+repair add to it.
+
+Floorplan
+---------
+
+The outline is a rectangle of 2:1 with its south-east corner notched by a quarter of the width and a third of the height, where the
+top level places its deinterleaver SRAM. Utilization is the area of standard cells and SRAMs over the notched core, and starts at
+62%. The notched core is 11/12 of the rectangle, so for cell area A and SRAM area 33,580 um2 the height is
+``H = sqrt((A + 33,580) / 0.62 * 6 / 11)`` and the width 2H. With the estimate of 20,200 um2 of cells this gives 435 x 218 um and a
+109 x 73 um notch.
+
+* The 16 SRAMs stand in four column pairs on the west side, two macros high (168 um), with a band of about 25 um above and below. In
+  each pair one column is mirrored so that both columns' pin edges face a shared channel of about 10 um (R) or 8 um (samples). The
+  macros block only M1 to M4, so buses leave the channels over them on M5 to M7. The R pairs lie west of the sample pairs.
+* R write data runs from the north pins down the channels, with input registers at the pins and a second register stage at each
+  channel. Read data leaves the channels and runs east to the datapath. Its first registers sit east of the SRAM block, so that no
+  flop lies in the far south-west corner of the clock tree.
+* The loop datapath fills the region east of the SRAMs and north of the notch, held to at most 65% density. The LLR unit lies west
+  of the notch near the south pins.
+* R pins stand above the R pairs and sample pins above the sample pairs. Clocks and resets are at the middle of the north edge and
+  scan at its east end. LLR pins lie on the south edge west of the notch. Ring and strobe pins are in the upper two-thirds of the
+  west and east edges, each east pin at the height and on the layer of its west partner, so that abutted instances connect without
+  top-level wires.
+* The notch holds no cells, rows, pins, wires or straps.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps across the whole block. The M7 straps are the supply pins, on which
+the chip's M8/M9 grid lands. SRAM supply pins on M4 are joined by M5 straps over the macros. For IR analysis each fakeram7_256x256 is
+counted at 6 mW and each fakeram_256x128 at 3.5 mW (estimates). The static drop limit of 3% a rail is shared between the levels:
+2.0% inside the macro and 1.0% in the pair's grid above it.
+
+Clocks and modes
+----------------
+
+=========== ===================== =================== =======================================================
+Clock       Functional mode       Scan shift mode     Notes
+=========== ===================== =================== =======================================================
+core_clk    0.694 ns (1.44 GHz)   5.0 ns              4.5 times the 320 MHz sample clock
+ring_clk    10 ns (100 MHz)       5.0 ns              asynchronous to core_clk
+=========== ===================== =================== =======================================================
+
+Setup uncertainty is 21 ps and hold uncertainty 8 ps. Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
+hold, with 5% on-chip variation on cells and nets, and 10% on the SRAMs' typical-only view.
+
+**Stage budget.** Of the 694 ps period, clock-to-output (about 45 ps at SS), setup (about 25 ps), the 21 ps of uncertainty and the
+5% derate on the data path (about 30 ps) leave about 570 ps of logic in every loop stage before wire delay, and about 480 ps
+after it.
+
+**Clock tree.** ``core_clk`` enters at the middle of the north edge. A trunk on M6 and M7 runs to the datapath with at most two levels
+of buffering below it, and the SRAM clock pins hang on the register tree rather than a separate macro tree. Insertion must stay at
+or under 380 ps and skew at or under 60 ps at every corner, so that the array balances. The farthest registers from the pin would be
+those in the south-west corner, about 375 um away, so the first read registers are kept east of the SRAM block.
+
+**Port budgets.** Inputs and outputs are timed from the mean clock arrival at the registers.
+
+============================= =========================================== ================
+Ports                         Budget outside the macro                    Delay
+============================= =========================================== ================
+``r_*``, ``smp_*``            50% of the core period (the QR block is far) 347 ps
+``llr_*``                     35% of the core period (deinterleaver in the 243 ps
+                              notch)
+``strobe_*``                  40% of the core period, registered at the pin 278 ps
+``ring_*``                    40% of the ring period, registered at the pin 4,000 ps
+``scan_*`` (shift mode)       40% of the shift period                      2,000 ps
+============================= =========================================== ================
+
+**Resets and crossings.** ASAP7 scan flops have no asynchronous reset, so every reset is synchronous, and each reset pin passes a
+two-flop synchronizer in its own domain. The synchronized reset is ORed into every clock-gate enable that feeds a reset flop.
+Configuration crosses from ``ring_clk`` to ``core_clk`` as held data qualified by a toggle through a two-flop synchronizer, and status
+crosses back by request and acknowledge into shadow registers. Every crossing is bounded by a maximum delay of one core period with
+the hold check removed.
+
+**Test.** The design is full scan with 16 chains shifted at 200 MHz. Flops are swapped for scan flops after the floorplan and the
+chains are stitched by location after the first global placement. The ``ring_clk`` flops sit in their own part of a chain behind a
+lockup latch. Clock gates are used throughout, each with its test enable tied to ``scan_en``.
+
+Levels
+------
+
+============ =============================================================== ===============
+Level        Content                                                         IR drop limit
+============ =============================================================== ===============
+mdet         the macro, flat, with its own testbench                         2.0% a rail
+mdet_pair    two instances abutted, timed from mdet's SS, TT and FF models   1.0% a rail
+============ =============================================================== ===============
+
+Signals route on M1 to M7 at both levels, and the pair's grid uses M8 and M9. The pair is the abutted-pair check of the hand-off: its
+ring and strobe paths must meet setup at SS and hold at SS and FF from the Liberty models.
+
+Risks
+-----
+
+================================================================ ===================================================================
+Risk                                                             Plan
+================================================================ ===================================================================
+the compare-select recursion and residual multiplexer must close  the loop RTL first, placed timing at the slow corner before the rest
+in seven stages                                                  is final
+the 256-bit R bus fans out to eight banks, the sample bus to     input registers at the pins, a second register stage at each channel
+eight more
+the notch squeezes the LLR pins and unit into the L              the LLR unit west of the notch, its latency counted in the budget
+a cell count above about 110,000 does not fit one sign-off run   W = 8, rotating slot contexts, widths at what the model needs
+================================================================ ===================================================================
