@@ -91,7 +91,7 @@ def check_case(path):
 # arithmetic
 
 @test
-def test_helpers():
+def test_primitives():
     assert model.sat(9000, 14) == 8191
     assert model.sat(-9000, 14) == -8192
     assert model.mulsym(-3, 3, 2) == -3
