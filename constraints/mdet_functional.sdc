@@ -1,0 +1,43 @@
+set core_period 694
+set ring_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+source [file join [file dirname [info script]] mdet_margins.sdc]
+
+# scan shift is off in functional mode, so every scan flop takes D and every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# R load and samples
+set upstream_inputs [get_ports {r_valid r_data[*] smp_valid smp_data[*] smp_tone[*]}]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $upstream_inputs
+set_input_delay {*}$core_outside -min 0 $upstream_inputs
+set upstream_outputs [get_ports {r_ready smp_ready}]
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $upstream_outputs
+set_output_delay {*}$core_outside -min 0 $upstream_outputs
+
+# LLRs
+set_input_delay {*}$core_outside -max [expr {0.35 * $core_period}] [get_ports llr_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports llr_ready]
+set downstream_outputs [get_ports {llr_valid llr_data[*]}]
+set_output_delay {*}$core_outside -max [expr {0.35 * $core_period}] $downstream_outputs
+set_output_delay {*}$core_outside -min 0 $downstream_outputs
+
+# strobe
+set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports strobe_in]
+set_input_delay {*}$core_outside -min 0 [get_ports strobe_in]
+set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports strobe_out]
+set_output_delay {*}$core_outside -min 0 [get_ports strobe_out]
+
+# register ring
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+source [file join [file dirname [info script]] mdet_crossings.sdc]
