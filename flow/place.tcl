@@ -1,0 +1,31 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+
+read_db $::env(LAYOUT_INPUT)
+read_sdc $::env(LAYOUT_SDC)
+# scan_en is left free here, unlike in the functional constraints, so that the
+# enable tree and the shift paths are repaired too
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# global placement
+# Routability mode is left off. At the target density the congestion map after
+# placement has no overflow once the router has rerouted, with under 2% of the die
+# above 100% along the sram pin edges, and routability mode gave the very same
+# placement.
+global_placement -timing_driven -density $place_density
+
+# design repair
+estimate_parasitics -placement
+repair_design
+
+# detailed placement
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(LAYOUT_OUTPUT)
+write_def [file rootname $::env(LAYOUT_OUTPUT)].def

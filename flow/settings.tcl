@@ -1,0 +1,91 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_r_master fakeram7_256x256
+set sram_s_master fakeram_256x128
+set macro_lefs [list $platform_dir/lef/$sram_r_master.lef $platform_dir/lef/$sram_s_master.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform_dir/lib/NLDM/$sram_r_master.lib $platform_dir/lib/NLDM/$sram_s_master.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# floorplan
+set core_utilization 0.62
+# Cell area is raised by a tenth for the clock tree and repair. The scan swap is
+# counted exactly from the flops of the netlist, so it is not part of this share.
+set cell_growth 0.10
+set die_aspect 2.0
+set notch_width_share 0.25
+set notch_height_share [expr {1.0 / 3.0}]
+set core_margin 1.35
+set sram_least_band 25.0
+set sram_r_channel 10.0
+set sram_s_channel 8.0
+set sram_pair_gap 2.16
+set sram_halo 1.08
+set loop_region_density 0.65
+
+# pins
+set pin_layer_north_south M5
+set pin_layer_west_east M4
+set pin_clock_spacing 2.0
+set pin_side_spacing 2.0
+set llr_pin_span {180.0 320.0}
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set sram_grid_halo 0.81
+set sram_strap_pitch 2.7
+set sram_strap_offset 1.35
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m6_m7_cut_pitch {0.078 0.078}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# scan
+set scan_chain_count 16
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_buffer_master BUFx4f_ASAP7_75t_R
+set scan_trunk_master BUFx12f_ASAP7_75t_R
+set scan_enable_fanout 32
+set scan_band_height 5.0
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4 SDFHx4
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+  DFFLQx4 SDFLx4
+}
+set scan_sync_pattern {*sync*stage1*}
+
+# placement
+set place_density 0.60
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+
+# reports
+set loop_unit_pattern {^u_(resid|bm|acs)\.}
