@@ -523,12 +523,12 @@ module mdet_llr (
 
   assign held_words = pending + 4'(read_valid) + 4'(llr_valid);
 
-  latency_check : assert property (@(posedge clock) disable iff (reset) llr_written == arrival_history[9]);
+  latency_check : assert property (@(posedge clock) disable iff (reset !== 1'b0) llr_written == arrival_history[9]);
 
-  spacing_check : assert property (@(posedge clock) disable iff (reset) final_valid |-> step == '0 || step == STEP_LAST);
+  spacing_check : assert property (@(posedge clock) disable iff (reset !== 1'b0) final_valid |-> step == '0 || step == STEP_LAST);
 
-  overflow_check : assert property (@(posedge clock) disable iff (reset) final_valid |-> held_words < 4'd10);
+  overflow_check : assert property (@(posedge clock) disable iff (reset !== 1'b0) final_valid |-> held_words < 4'd10);
 
-  entry_check : assert property (@(posedge clock) disable iff (reset) write_done |-> pending < 4'(ENTRIES));
+  entry_check : assert property (@(posedge clock) disable iff (reset !== 1'b0) write_done |-> pending < 4'(ENTRIES));
 
 endmodule

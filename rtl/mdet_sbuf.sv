@@ -49,7 +49,8 @@ module mdet_sbuf (
     return {tones == 10'd0, tones};
   endfunction
 
-  // strobe pass-through and close copy
+  // strobe pass-through
+  // the close logic keeps its own copy of the second stage, because strobe_out is placed at the east pin
   logic strobe_held;
   logic strobe_close;
 
@@ -153,7 +154,7 @@ module mdet_sbuf (
   // fill tags, 0 is kept for cleared entries
   logic [15:0] new_tag;
 
-  assign new_tag = fill_tag == 16'hffff ? 16'd1 : fill_tag + 16'd1;
+  assign new_tag = fill_tag + 16'd1 + 16'(fill_tag == 16'hffff);
 
   always_ff @(posedge clock) begin
     if (core_reset)
@@ -167,8 +168,8 @@ module mdet_sbuf (
       half_tag[filling] <= new_tag;
   end
 
-  // Every entry is written with tag 0 after reset, because a stale entry from before the reset can carry a tag that
-  // the restarted counter hands out again. Samples wait for the 256 cycles of the sweep.
+  // every entry is rewritten with tag 0 after reset, because a stale entry from before the reset can carry a tag
+  // that the restarted counter hands out again. samples wait for the 256 cycles of the sweep.
   logic       clearing;
   logic       clearing_next;
   logic [7:0] clear_address;
@@ -183,7 +184,7 @@ module mdet_sbuf (
       clear_address <= clear_address + 8'd1;
   end
 
-  // oldest waiting half: with both waiting, the filling pointer has come back to the older one
+  // with both halves waiting the filling pointer is back on the older one
   assign half_waiting = half_state[0] == WAITING || half_state[1] == WAITING;
   assign waiting_half = half_state[filling] == WAITING ? filling : !filling;
 
@@ -203,10 +204,10 @@ module mdet_sbuf (
     if (core_reset)
       status_missing <= 16'd0;
     else if (half_close && !close_by_count)
-      status_missing <= missing_sum[16] ? 16'hffff : missing_sum[15:0];
+      status_missing <= missing_sum[15:0] | {16{missing_sum[16]}};
   end
 
-  // ready for the next edge, counting the close that the sample now at the pins or the strobe can cause
+  // ready looks one edge ahead, to the close that the sample at the pins or a held strobe will cause
   logic pin_below;
   logic pin_counted;
   logic pin_fills;
@@ -214,11 +215,13 @@ module mdet_sbuf (
   logic close_ahead;
   logic ready_free;
 
+  // a sample taken with a packet's first R word belongs to that packet
   assign pin_below = first_accept ? below(smp_tone, config_tones) : below(smp_tone, packet_tones);
   assign pin_counted = smp_accept && !restart && pin_below;
   assign pin_fills = first_accept ? config_tones == 10'd1 : fill_count_next + 11'd1 >= packet_full;
   assign target_free = half_state_next[filling_next] == EMPTY || half_state_next[filling_next] == FILLING;
-  assign close_ahead = target_free && ((pin_counted && pin_fills) || (strobe_held && (pin_counted || fill_count_next != 11'd0)));
+  assign close_ahead = target_free
+                       && ((pin_counted && pin_fills) || (strobe_held && (pin_counted || fill_count_next != 11'd0)));
   assign ready_free = close_ahead ? half_state_next[!filling_next] == EMPTY : target_free;
 
   always_ff @(posedge clock) begin

@@ -140,7 +140,7 @@ module mdet_seq (
       in_flight <= in_flight_next;
   end
 
-  // ready: open while loading, otherwise only when the detector is idle
+  // outside a load, ready waits for an idle detector
   always_ff @(posedge clock) begin
     r_ready <= !core_reset && (r_state_next == LOADING || (samples_idle_next && in_flight_next == 4'd0));
   end
@@ -169,7 +169,7 @@ module mdet_seq (
     end
   end
 
-  // read pipeline: word 0 read at T-4, word 1 and sample at T-3, bundle registered at T-2
+  // banks are read four and three edges before the tick, and the bundle is registered two before it
   logic read_capture;
 
   always_ff @(posedge clock) begin
@@ -198,7 +198,7 @@ module mdet_seq (
   read_to_injection: assert property (@(posedge clock) disable iff (core_reset !== 1'b0)
     $past(read_word0, 3) |-> tone_valid && phase == BUNDLE_PHASE);
 
-  // a credit taken below zero wraps, so the range check catches it
+  // a credit taken below zero wraps to 15 and fails the range check
   credit_range: assert property (@(posedge clock) disable iff (core_reset !== 1'b0)
     credits <= BUFFER_ENTRIES);
 
