@@ -1,0 +1,51 @@
+ifndef DESIGN_JSON
+include tools/flow.mk
+endif
+
+EQCHECK_DIR := build/eqcheck
+EQCHECK_BUDGET ?= 1800
+EQCHECK_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+
+# liberty files as a quoted, comma-separated list for the job
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQCHECK_LIST := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(EQCHECK_LIBS))))
+
+# The checker refuses a path through a symbolic link and inputs in its own folder, so each job runs in the real
+# folder behind build/ and reads its inputs from in/ below it.
+define eqcheck_prepare
+	rm -rf $(EQCHECK_DIR)/$(1)
+	mkdir -p $(EQCHECK_DIR)/$(1)/in
+	cp -al $(SYNTH_DIR)/mdet.stages $(EQCHECK_DIR)/$(1)/in/stages 2>/dev/null || cp -a $(SYNTH_DIR)/mdet.stages $(EQCHECK_DIR)/$(1)/in/stages
+	sed -e "s|@LIBERTY@|$(EQCHECK_LIST)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" \
+		tools/eqcheck/$(1).yaml > $(EQCHECK_DIR)/$(1)/job.yaml
+endef
+
+# an x, z or undriven net of the RTL shows up in the findings and mostly explains a failed proof
+define eqcheck_run
+	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQCHECK_DIR)/$(1)/in/reference.findings || true
+	cd "$$(cd $(EQCHECK_DIR)/$(1) && pwd -P)" && $(EQCHECK) --config job.yaml > run.txt 2>&1; \
+		status=$$?; tail -3 run.txt; \
+		test $$status -eq 0 || { echo "equivalence check $(1): exit $$status, see $(EQCHECK_DIR)/$(1)/eqcheck.log"; exit 1; }
+endef
+
+.PHONY: eqcheck-synth eqcheck-layout
+
+eqcheck-synth: $(SYNTH_DIR)/mdet.v
+	$(call eqcheck_prepare,synth)
+	cp $(SYNTH_DIR)/mdet.v $(EQCHECK_DIR)/synth/in/netlist.v
+	$(GATESYN) ref --top mdet $(addprefix --lib ,$(EQCHECK_LIBS)) \
+		-o $(EQCHECK_DIR)/synth/in/reference.v --findings $(EQCHECK_DIR)/synth/in/reference.findings \
+		$(RTL) > $(EQCHECK_DIR)/synth/reference.log 2>&1 || { tail -5 $(EQCHECK_DIR)/synth/reference.log; exit 1; }
+	$(call eqcheck_run,synth)
+
+# scan_out is tied low in the RTL and driven by the chains in the layout, so it is taken off both sides
+eqcheck-layout: | $(SYNTH_DIR)/mdet.v
+	test -n "$(NETLIST)" || { echo "give NETLIST=, a netlist written from the placed or routed database"; exit 1; }
+	$(call eqcheck_prepare,layout)
+	$(PYTHON) tools/eqcheck/remove_port.py --top mdet --port scan_out $(NETLIST) $(EQCHECK_DIR)/layout/in/netlist.v
+	$(GATESYN) ref --top mdet $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+		-o $(EQCHECK_DIR)/layout/in/reference.v --findings $(EQCHECK_DIR)/layout/in/reference.findings \
+		$(RTL) > $(EQCHECK_DIR)/layout/reference.log 2>&1 || { tail -5 $(EQCHECK_DIR)/layout/reference.log; exit 1; }
+	$(call eqcheck_run,layout)
