@@ -28,3 +28,26 @@ $(filter-out $(DEFINED_STAGES),$(LATER_STAGES)):
 .PHONY: clean
 clean:
 	rm -rf build/mdet
+
+# continuous integration: the checks a landing must pass, in order of cost
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_DIR := build/ci
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-gates
+ci: ci-model ci-function ci-flow ci-early ci-gates
+	@echo "ci: every check passed"
+
+ci-model:
+	$(PYTHON) model/test_model.py
+
+ci-function:
+	$(SIGNOFF) run signoff/mdet.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+
+ci-flow: place check-floorplan
+	$(PYTHON) scripts/stage_gate.py --stage place --log $(LAYOUT_LOGS)/report_place.log --figures setup_slack,hold_slack
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/mdet.toml --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
+
+ci-gates: ci-flow eqcheck-synth four-state
