@@ -31,7 +31,7 @@ set_false_path -hold -from $ring_configuration -to $core_configuration
 
 # core_clk to ring_clk
 set core_events [get_cells {u_ring.status_request_q* u_core_reset_sync.stage2_q*}]
-set ring_event_first [get_pins {u_ring.u_request_sync.stage1_q*/D u_ring.u_core_reset_sync.stage1_q*/D}]
+set ring_event_first [get_pins {u_ring.u_request_sync.stage1_q*/D u_ring.u_core_in_reset_sync.stage1_q*/D}]
 # the status request and the synchronised core reset each pass a two-flop synchroniser in ring_clk, so only the wire to its first stage is bounded
 set_max_delay $crossing_delay -ignore_clock_latency -from $core_events -to $ring_event_first
 # a synchroniser takes its input at any time, and in scan shift its first stage takes SI instead, so it has no hold check

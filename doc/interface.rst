@@ -115,14 +115,15 @@ unit. A next packet's R can therefore never overwrite words that the current pac
 reaches an old packet's tones. The current packet's own load is never stalled.
 
 **Restart.** Writing 1 to CONTROL bit 0 restarts the R load at once. The write pointer returns to tone 0 word 0, a half-received
-pair is dropped, the state becomes IDLE, and every half that is filling or waiting is emptied. Tones already issued to the loop
-finish with the R that they read. The QR block then sends the packet again from its first word.
+pair is dropped, the state becomes IDLE, and every half that is filling or waiting is emptied. An R word or a sample accepted in
+the cycle in which the restart acts is dropped. A half that is already being detected finishes all N of its tones with the R that
+it reads, and ``r_ready`` stays low until it has. The QR block then sends the packet again from its first word.
 
 **Samples.** A sample is accepted into the half being filled, at tone ``smp_tone``. ``smp_ready`` is low in reset, in R state IDLE
 (a packet's first R word must come before its first sample), and while the half to be filled is not yet empty. A sample with
 ``smp_tone`` of N or more is accepted and dropped. Every other accepted sample is counted in its half, and two samples for one tone
 both count, the later one standing. Each half takes a fill tag from a 16-bit counter when its first sample is accepted, and stores
-it with every sample.
+it with every sample. A sample accepted in the same cycle as a packet's first R word belongs to the new packet.
 
 A half closes when its count reaches N, or when a strobe arrives while it holds at least one sample. A strobe to an empty half does
 nothing. The tones missing from a half closed by a strobe (N minus its count) are added to MISSING_TONES. After a half closes the
@@ -185,13 +186,14 @@ Address     Register         Access Reset     Content
 0x03        NOISE_WEIGHT     RW     64        bits 7:0, LLR scale NW
 0x04        CONTROL          WO     0         bit 0: write 1 to restart the R load; reads 0
 0x05        MISSING_TONES    RO     0         tones missing from halves closed by a strobe, saturating at 0xFFFF
-0x06        HALVES_DONE      RO     0         halves detected, wrapping
-0x07        STATUS           RO     0         bit 0: R load COMPLETE
+0x06        HALVES_DONE      RO     0         halves whose last tone has been read, wrapping
+0x07        STATUS           RO     0         bit 0: R load COMPLETE (set when the last R word is accepted)
 other       none             RO     0         reads 0, writes are ignored
 =========== ================ ====== ========= ================================================================
 
-Unused bits read 0. The status registers are snapshots of core counters and are answered at once from the ring side. Every value
-read is one that the counter held, at most a few microseconds old.
+Unused bits read 0. A read takes all 16 bits of the register at once, when the command byte passes. The status registers are
+snapshots of core counters and are answered at once from the ring side. Every value read is one that the counter held, at most
+0.5 us old. A configuration write reaches the core copy within 5 ns of the fourth byte's ring_clk edge.
 
 Resets
 ------
@@ -205,10 +207,14 @@ Reset           Effect
 =============== ==============================================================================================================
 core alone      Every half is emptied, the R load returns to IDLE, tones in the loop, the LLR unit and the output buffer are
                 dropped, and the core's counters (MISSING_TONES, HALVES_DONE) return to 0. The ring registers keep their values,
-                and the core copies them in its first cycle after reset, so the configuration of the next packet equals what
-                the ring reads back.
-ring alone      The ring registers return to their reset values and a frame in progress is dropped. The core copy follows once
-                after the reset ends, so the next packet uses the reset values. A packet in progress keeps the configuration
+                and the core copies them in every cycle of its reset, so the configuration of the next packet equals what
+                the ring reads back, even for a first R word in the first cycle after the reset. The status registers read 0
+                while the core is in reset. After the reset the fill tags of all 1,024 sample entries are cleared, which takes 256
+                cycles, and ``smp_ready`` stays low until then. Fill tags start again at 1, so no entry written before the
+                reset can match a new tag.
+ring alone      The ring registers return to their reset values and a frame in progress is dropped, and so is the rest of a
+                frame that began during the reset. The core copy follows once after the reset ends, so the next packet uses
+                the reset values. A packet in progress keeps the configuration
                 it sampled. The core keeps detecting.
 =============== ==============================================================================================================
 
@@ -233,14 +239,13 @@ strobe to an empty half                             no effect
 strobe to a half with fewer than N samples          the half closes; each missing tone gives a zero LLR word and counts in
                                                     MISSING_TONES
 ring write of configuration during a packet         takes effect from the next packet's first R word
-TONE_COUNT lowered below the samples of a half      the half closes at its next sample, because the count compares with
-                                                    greater or equal, once the next packet has sampled the new count
+TONE_COUNT written during a packet                  no effect on that packet; its halves keep comparing their counts with
+                                                    the N it sampled
 restart during the R load                           the load starts again from tone 0 and the halves that were filling or
                                                     waiting are emptied
-restart while halves are being detected             the tones already issued finish; halves that had not started are
-                                                    emptied
+restart while a half is being detected             that half finishes all its tones; halves that were filling or waiting
+                                                    are emptied
 =================================================== ==========================================================================
 
-Note that a fill tag of 16 bits repeats after 65,536 fills of the memory. A tone that was missing in a fill could in principle
-match a tag stored exactly that many fills earlier, and the SRAM content after power-up is random, so a missing tone can be taken
-as present with a probability of about 2^-16.
+Note that a fill tag of 16 bits repeats after 65,535 fills of a half. A tone missing from a fill is taken as present only if the
+same tone was last written exactly that many fills earlier with no core reset in between.

@@ -49,7 +49,7 @@ module mdet_ring (
     in_frame_q <= ring_in_frame;
   end
 
-  // A frame is taken only from its first byte, so the tail of a frame that began in reset is dropped.
+  // A frame is taken only from its first byte, so the tail of one that began in reset is dropped.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       in_accept_q <= 1'b0;
@@ -136,7 +136,9 @@ module mdet_ring (
   logic ring_running_q;
   logic config_toggle_q;
 
-  assign config_write = write_request & ((write_address == ADDRESS_MODULATION) | (write_address == ADDRESS_TONE_COUNT) | (write_address == ADDRESS_NOISE_WEIGHT));
+  assign config_write = write_request & ((write_address == ADDRESS_MODULATION)
+                                        | (write_address == ADDRESS_TONE_COUNT)
+                                        | (write_address == ADDRESS_NOISE_WEIGHT));
 
   always_ff @(posedge ring_clk) begin
     ring_running_q <= ~ring_reset;
@@ -152,10 +154,8 @@ module mdet_ring (
     end
   end
 
-  // restart request
-
-  // Restart is a one-cycle level rather than a toggle. A toggle would either flip on a ring reset and restart the core, or power
-  // up unknown. One ring_clk cycle spans about 14 core_clk cycles, so the core never misses it.
+  // Restart crosses as a one-cycle level rather than a toggle. A toggle would either flip on a ring reset and restart the
+  // core, or power up unknown. One ring_clk cycle spans about 14 core_clk cycles, so the core never misses it.
   logic restart_request_q;
 
   always_ff @(posedge ring_clk) begin
@@ -186,14 +186,14 @@ module mdet_ring (
     .data_out (status_request_synced)
   );
 
-  mdet_sync u_core_reset_sync (
+  mdet_sync u_core_in_reset_sync (
     .clock    (ring_clk),
     .data_in  (core_reset),
     .data_out (core_in_reset)
   );
 
-  // Ring reset holds the acknowledge high, which parks the core with its request low. It never starts a sample, so a snapshot
-  // that the core is changing is never taken.
+  // Ring reset holds the acknowledge high, which parks the core with its request low and starts no sample. Forcing it low
+  // would start a sample that relies on the core closing its snapshot within one ring_clk cycle.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       status_acknowledge_q <= 1'b1;
@@ -232,7 +232,6 @@ module mdet_ring (
     endcase
   end
 
-  // Both data bytes come from one capture, so a shadow update between them cannot split a value.
   always_ff @(posedge ring_clk) begin
     if (command_byte) begin
       read_value_q <= read_value;
@@ -244,6 +243,7 @@ module mdet_ring (
   logic [7:0] hop_out;
   logic [7:0] forward_data;
 
+  // hop count
   always_comb begin
     if (in_data_q == 8'h00) begin
       hop_out = 8'h80;
@@ -254,6 +254,7 @@ module mdet_ring (
     end
   end
 
+  // byte substitution
   always_comb begin
     forward_data = in_data_q;
     if (hop_byte) begin
@@ -267,6 +268,7 @@ module mdet_ring (
     end
   end
 
+  // pin output registers
   logic [7:0] out_data_q;
   logic       out_frame_q;
 
@@ -363,8 +365,8 @@ module mdet_ring (
     .data_out (status_acknowledge_synced)
   );
 
-  // Four-phase handshake: the request follows the inverted acknowledge, and the snapshot is open only while the request is
-  // low. It closes on the edge that raises the request, so it stays still for the whole time the ring side may sample it.
+  // The request of this four-phase handshake follows the inverted acknowledge. The snapshot is open only while the request is
+  // low and closes on the edge that raises it, so it stays still for as long as the ring side may sample it.
   always_ff @(posedge core_clk) begin
     status_request_q <= ~status_acknowledge_synced;
   end

@@ -32,3 +32,34 @@ reason = "scan flops are swapped in and the 16 chains stitched by the layout flo
 
 [power]
 workload = "test=workload"
+
+# crossings of the register ring and the reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each passing a two-flop synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronisers are chain members clocked by the one shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_toggle_q", "u_ring.restart_request_q", "u_ring.status_acknowledge_q", "u_ring.status_request_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "configuration toggle, restart request and status acknowledge into core_clk; status request and the core reset into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.modulation_q", "u_ring.tone_count_q", "u_ring.noise_weight_q"]
+modes = ["func"]
+reason = "held configuration, copied by core_clk only after the configuration toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_missing_q", "u_ring.snapshot_halves_q", "u_ring.snapshot_complete_q"]
+modes = ["func"]
+reason = "status snapshot, frozen while the request is high and sampled by ring_clk only after the request has passed its synchroniser"
