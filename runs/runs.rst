@@ -1,0 +1,43 @@
+Runs
+====
+
+Every layout run of ``mdet`` that decided something is listed here, with a record of its own. Slacks are at SS with 5% derates
+and the specification's uncertainty. WNS and TNS are setup figures, hold is the worst hold slack, and overflow is the global
+router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001
+     - first full RTL
+     - synthesis
+     - 147,679
+     - -279 (estimate)
+     - -403
+     - 
+     - 
+     - 
+     - 21,117
+     - 001-first-synthesis.rst
+   * - 002
+     - first full RTL
+     - placement, no repair
+     - 147,679
+     - -248.1
+     - -253.1
+     - -3.5
+     - 0
+     - not run
+     - 23,478 (with scan)
+     - 002-first-placement.rst
