@@ -46,7 +46,6 @@ module mdet_resid #(
     logic [LEVELS-1:0][11:0]             ds;
     logic [COLUMNS-1:0][11:0]            d;
     logic [27:0][11:0]                   r;
-    logic [COLUMNS-1:0][11:0]            y;
     logic [EARLY-1:0][15:0]              early_metric;
     logic [EARLY-1:0][3:0]               early_index;
   } slot_t;
@@ -186,7 +185,7 @@ module mdet_resid #(
     slot_t held;
 
     if (i == 1) begin : inject
-      assign incoming = entry_valid_q || (valid_q[STAGES] && !finishing);
+      assign incoming = entry_valid_q || valid_q[STAGES];
     end else begin : pass_on
       assign incoming = valid_q[i-1];
     end
@@ -198,11 +197,22 @@ module mdet_resid #(
       .gated_clock (bank_clock[i])
     );
 
-    always_ff @(posedge bank_clock[i]) begin
-      held <= slot_d[i];
-    end
+    // odd banks store the complement, so a bit that only passes through goes from one flop's
+    // inverted output straight into the next flop, and the wrap from bank 7 to bank 1 takes the
+    // one inversion left inside its injection mux
+    if (i % 2 == 1) begin : complement
+      always_ff @(posedge bank_clock[i]) begin
+        held <= ~slot_d[i];
+      end
 
-    assign slot_q[i] = held;
+      assign slot_q[i] = ~held;
+    end else begin : true_value
+      always_ff @(posedge bank_clock[i]) begin
+        held <= slot_d[i];
+      end
+
+      assign slot_q[i] = held;
+    end
   end
 
   // stages 1 to 3: branch metrics
@@ -256,12 +266,21 @@ module mdet_resid #(
   );
 
   assign slot_d[2] = slot_q[1];
-  assign slot_d[3] = slot_q[2];
+  // the root metrics of layer 8 are set here rather than at injection, so that C1 still holds the
+  // metrics of the tone that left in the cycle after it left
+  always_comb begin
+    slot_d[3] = slot_q[2];
+    if (slot_q[2].layer == 3'd7) begin
+      slot_d[3].pm = {{(STATES - 1){16'hffff}}, 16'h0000};
+    end
+  end
   assign slot_d[4] = slot_q[3];
   assign slot_d[5] = slot_q[4];
   assign slot_d[6] = slot_q[5];
 
   // stages 3 to 5: d[m] * y[m] on the first pass of layer 8, d[m] * r[m][k] on a last pass
+  // y is taken from the entry register, which keeps it until the next tone enters at a later
+  // tick, so y needs no room in the context
   // multiplier p serves row k - 1 - p, which lines its results up with the word positions
   logic [COLUMNS-1:0][11:0] factor_a_q;
   logic [COLUMNS-1:0][11:0] factor_b_q;
@@ -288,7 +307,7 @@ module mdet_resid #(
         end
       end
       if (slot_q[3].layer == 3'd7 && slot_q[3].pass == '0) begin
-        factor_b = slot_q[3].y[6 - p];
+        factor_b = entry_y_q[6 - p];
       end
     end
 
@@ -348,7 +367,6 @@ module mdet_resid #(
   logic [3:0]                          layer_number;
   logic [STATES-1:0][15:0]             pm_new;
   logic [STATES-1:0][WORD_BITS-1:0]    word_new;
-  logic [STATES-1:0][27:0]             survivor;
 
   assign last_pass = slot_q[7].pass == PASS_BITS'(PASSES - 1);
   assign layer_number = {1'b0, slot_q[7].layer} + 4'd1;
@@ -375,9 +393,15 @@ module mdet_resid #(
     assign label = 4'(j);
     assign level = level_of(label, slot_q[7].mod);
     assign masked = 5'(j) >= (5'd2 << slot_q[7].mod);
-    assign source_word = slot_q[7].word[source];
+    // the source mux is written as a decoded AND-OR, because synthesis mapped the indexed form
+    // to a mux tree of up to twice the cells
+    always_comb begin
+      source_word = '0;
+      for (int i = 0; i < STATES; i++) begin
+        source_word = source_word | (slot_q[7].word[i] & {WORD_BITS{source == 4'(i)}});
+      end
+    end
     assign pm_new[j] = masked ? 16'hffff : metric;
-    assign survivor[j] = source_word[WORD_BITS-1:WORD_BITS-28];
 
     for (genvar p = 0; p < COLUMNS; p++) begin : position
       logic [13:0] z_source;
@@ -444,18 +468,16 @@ module mdet_resid #(
       slot_d[1].pass = '0;
       slot_d[1].mod = entry_mod_q;
       slot_d[1].weight = entry_weight_q;
-      slot_d[1].pm = {{(STATES - 1){16'hffff}}, 16'h0000};
       slot_d[1].word[0][13:0] = saturate14(entry_product[23:8]);
       slot_d[1].ds = scaled_levels(entry_d8_q, entry_mod_q);
       slot_d[1].d = entry_d_q;
       slot_d[1].r = entry_r_q;
-      slot_d[1].y = entry_y_q;
     end
   end
 
   // final bundle
-  logic [STATES-1:0][27:0] survivor_q;
-
+  // a finished tone is written into C1 like any other, also when no tone enters behind it, and
+  // the bundle is read from C1 in the next cycle, before C1 loads again
   mdet_icg u_final_gate (
     .clock       (clock),
     .enable      (finishing),
@@ -463,9 +485,11 @@ module mdet_resid #(
     .gated_clock (final_clock)
   );
 
+  assign final_metric = slot_q[1].pm;
+
   // a final state's own index is its layer 1 field
   for (genvar s = 0; s < STATES; s++) begin : own_label
-    assign final_survivor[32 * s +: 32] = {survivor_q[s], 4'(s)};
+    assign final_survivor[32 * s +: 32] = {slot_q[1].word[s][WORD_BITS-1:WORD_BITS-28], 4'(s)};
   end
 
   always_ff @(posedge clock) begin
@@ -477,8 +501,6 @@ module mdet_resid #(
   end
 
   always_ff @(posedge final_clock) begin
-    final_metric <= pm_new;
-    survivor_q <= survivor;
     final_missing <= slot_q[STAGES].missing;
     final_last <= slot_q[STAGES].last;
     final_mod <= slot_q[STAGES].mod;
@@ -488,6 +510,12 @@ module mdet_resid #(
   // a tone enters only a free slot and its final bundle leaves LOOP_CYCLES after it entered C1
   injection_into_free_slot : assert property (
     @(posedge clock) disable iff (reset) entry_valid_q |-> !valid_q[STAGES] || finishing
+  );
+
+  entry_spacing : assert property (
+    @(posedge clock) disable iff (reset)
+      entry_valid_q |-> !$past(entry_valid_q, 1) && !$past(entry_valid_q, 2) && !$past(entry_valid_q, 3)
+                        && !$past(entry_valid_q, 4)
   );
 
   loop_latency : assert property (
