@@ -1,0 +1,1149 @@
+`timescale 1ns/1ps
+
+module mdet_pair_tb;
+
+  localparam int WEST = 0;
+  localparam int EAST = 1;
+
+  localparam int RECORD_LIMIT = 8192;
+  localparam int PACKET_LIMIT = 8;
+  localparam int SYMBOL_LIMIT = 64;
+  localparam int SAMPLE_LIMIT = 4096;
+  localparam int RWORD_LIMIT = 2048;
+  localparam int EXPECT_LIMIT = 4096;
+  localparam int QUEUE_DEPTH = 4096;
+
+  localparam logic [15:0] CODE_PACKET = 16'h0001;
+  localparam logic [15:0] CODE_RWORD = 16'h0002;
+  localparam logic [15:0] CODE_SAMPLE = 16'h0003;
+  localparam logic [15:0] CODE_STROBE = 16'h0004;
+  localparam logic [15:0] CODE_EXPECT = 16'h0005;
+  localparam logic [15:0] CODE_END = 16'hFFFF;
+
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_MODULATION = 7'h01;
+  localparam logic [6:0] REG_TONE_COUNT = 7'h02;
+  localparam logic [6:0] REG_NOISE_WEIGHT = 7'h03;
+  localparam logic [6:0] REG_MISSING_TONES = 7'h05;
+  localparam logic [6:0] REG_HALVES_DONE = 7'h06;
+  localparam logic [6:0] REG_STATUS = 7'h07;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real WORKLOAD_CYCLES_PER_WORD = 16.01;
+  localparam int STALL_LIMIT = 20000;
+  localparam int FAILURE_LIMIT = 20;
+
+  // each instance adds two cycles of strobe and ring pass-through
+  localparam int PAIR_STROBE_DELAY = 4;
+  localparam int PAIR_RING_DELAY = 4;
+
+  // end of a symbol, sent in one burst with the next symbol's start
+  localparam int TAIL_SAMPLES = 6;
+
+  localparam int R_IDLE = 0;
+  localparam int R_LOADING = 1;
+  localparam int R_COMPLETE = 2;
+
+  localparam int STROBE_EARLIEST = 0;
+  localparam int STROBE_LATEST = 1;
+
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [1:0] r_valid = '0;
+  logic [1:0] r_ready;
+  logic [1:0][255:0] r_data = '0;
+  logic [1:0] smp_valid = '0;
+  logic [1:0] smp_ready;
+  logic [1:0][95:0] smp_data = '0;
+  logic [1:0][9:0] smp_tone = '0;
+  logic [1:0] llr_valid;
+  logic [1:0] llr_ready = '0;
+  logic [1:0][191:0] llr_data;
+  logic strobe_in = 1'b0;
+  logic strobe_out;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_frame = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_frame;
+  logic scan_en = 1'b0;
+  logic [1:0][15:0] scan_in = '0;
+  logic [1:0][15:0] scan_out;
+
+  mdet_pair dut (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .west_r_valid  (r_valid[WEST]),
+    .west_r_ready  (r_ready[WEST]),
+    .west_r_data   (r_data[WEST]),
+    .west_smp_valid(smp_valid[WEST]),
+    .west_smp_ready(smp_ready[WEST]),
+    .west_smp_data (smp_data[WEST]),
+    .west_smp_tone (smp_tone[WEST]),
+    .west_llr_valid(llr_valid[WEST]),
+    .west_llr_ready(llr_ready[WEST]),
+    .west_llr_data (llr_data[WEST]),
+    .east_r_valid  (r_valid[EAST]),
+    .east_r_ready  (r_ready[EAST]),
+    .east_r_data   (r_data[EAST]),
+    .east_smp_valid(smp_valid[EAST]),
+    .east_smp_ready(smp_ready[EAST]),
+    .east_smp_data (smp_data[EAST]),
+    .east_smp_tone (smp_tone[EAST]),
+    .east_llr_valid(llr_valid[EAST]),
+    .east_llr_ready(llr_ready[EAST]),
+    .east_llr_data (llr_data[EAST]),
+    .strobe_in     (strobe_in),
+    .strobe_out    (strobe_out),
+    .ring_in_data  (ring_in_data),
+    .ring_in_frame (ring_in_frame),
+    .ring_out_data (ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_en       (scan_en),
+    .west_scan_in  (scan_in[WEST]),
+    .west_scan_out (scan_out[WEST]),
+    .east_scan_in  (scan_in[EAST]),
+    .east_scan_out (scan_out[EAST])
+  );
+
+  // clocks
+
+  real core_period_ns = 0.694;
+  realtime core_negedge_time = -1.0;
+  int core_cycle = 0;
+  int ring_cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (!core_clk)
+        core_negedge_time = $realtime;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // run bookkeeping
+
+  string test_name = "";
+  int failures = 0;
+  int cycle_limit = 60000;
+  bit core_live = 1'b0;
+  bit ring_live = 1'b0;
+  int ring_live_from = 1 << 30;
+  int words_checked [2] = '{0, 0};
+  int halves_closed [2] = '{0, 0};
+  int strobe_closes [2] = '{0, 0};
+  int missing_total [2] = '{0, 0};
+  int frames_checked = 0;
+  int reads_checked = 0;
+
+  task automatic finish_run();
+    for (int lane = 0; lane < 2; lane++)
+      $display("summary %s %s: %0d words checked, %0d halves closed, %0d by strobe, %0d tones missing",
+               test_name, lane_name(lane), words_checked[lane], halves_closed[lane], strobe_closes[lane],
+               missing_total[lane]);
+    $display("summary %s: %0d ring frames checked, %0d register reads checked", test_name, frames_checked,
+             reads_checked);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL %s at %0t ns, core cycle %0d: %s", test_name, $realtime, core_cycle, message);
+    if (failures >= FAILURE_LIMIT) begin
+      $display("stopping after %0d failures", failures);
+      finish_run();
+    end
+  endtask
+
+  function automatic string lane_name(input int lane);
+    return lane == WEST ? "west" : "east";
+  endfunction
+
+  // random numbers, own generator so that every simulator draws the same sequence
+
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    logic [31:0] value;
+    value = next_random();
+    return int'(value % limit);
+  endfunction
+
+  // case files, one per instance
+
+  logic [271:0] west_records [RECORD_LIMIT];
+  logic [271:0] east_records [RECORD_LIMIT];
+  string case_name [2];
+
+  int packet_total [2];
+  int packet_mod [2][PACKET_LIMIT];
+  int packet_tones [2][PACKET_LIMIT];
+  int packet_weight [2][PACKET_LIMIT];
+  int packet_rword_first [2][PACKET_LIMIT];
+  int packet_rword_count [2][PACKET_LIMIT];
+  int packet_symbol_first [2][PACKET_LIMIT];
+  int packet_symbol_count [2][PACKET_LIMIT];
+
+  int symbol_total [2];
+  int symbol_packet [2][SYMBOL_LIMIT];
+  int symbol_sample_first [2][SYMBOL_LIMIT];
+  int symbol_sample_count [2][SYMBOL_LIMIT];
+  int symbol_counted [2][SYMBOL_LIMIT];
+  int symbol_expect_first [2][SYMBOL_LIMIT];
+  int symbol_expect_count [2][SYMBOL_LIMIT];
+
+  int rword_total [2];
+  int rword_record [2][RWORD_LIMIT];
+  int sample_total [2];
+  int sample_record [2][SAMPLE_LIMIT];
+  int expect_total [2];
+  int expect_record [2][EXPECT_LIMIT];
+
+  function automatic logic [271:0] record_at(input int lane, input int index);
+    return lane == WEST ? west_records[index] : east_records[index];
+  endfunction
+
+  task automatic start_symbol(input int lane, input int packet, inout int symbol);
+    symbol = symbol_total[lane];
+    symbol_total[lane]++;
+    symbol_packet[lane][symbol] = packet;
+    symbol_sample_first[lane][symbol] = sample_total[lane];
+    symbol_sample_count[lane][symbol] = 0;
+    symbol_counted[lane][symbol] = 0;
+    symbol_expect_first[lane][symbol] = expect_total[lane];
+    symbol_expect_count[lane][symbol] = 0;
+    packet_symbol_count[lane][packet]++;
+  endtask
+
+  task automatic load_case(input int lane, input string name);
+    int packet;
+    int symbol;
+    bit symbol_strobed;
+    logic [271:0] entry;
+    logic [15:0] code;
+    logic [255:0] payload;
+
+    case_name[lane] = name;
+    if (lane == WEST) begin
+      for (int i = 0; i < RECORD_LIMIT; i++)
+        west_records[i] = '0;
+      $readmemh({"tests/cases/", name, ".hex"}, west_records);
+    end
+    else begin
+      for (int i = 0; i < RECORD_LIMIT; i++)
+        east_records[i] = '0;
+      $readmemh({"tests/cases/", name, ".hex"}, east_records);
+    end
+
+    packet_total[lane] = 0;
+    symbol_total[lane] = 0;
+    rword_total[lane] = 0;
+    sample_total[lane] = 0;
+    expect_total[lane] = 0;
+    packet = -1;
+    symbol = -1;
+    symbol_strobed = 1'b0;
+
+    for (int i = 0; i < RECORD_LIMIT; i++) begin
+      entry = record_at(lane, i);
+      code = entry[271:256];
+      payload = entry[255:0];
+      if (code == CODE_END)
+        break;
+      if (code != CODE_PACKET && packet < 0) begin
+        fail($sformatf("case %s: record %0d comes before the first PACKET", name, i));
+        break;
+      end
+
+      case (code)
+        CODE_PACKET: begin
+          packet = packet_total[lane];
+          packet_total[lane]++;
+          packet_mod[lane][packet] = int'(payload[1:0]);
+          packet_tones[lane][packet] = payload[25:16] == 10'd0 ? 1024 : int'(payload[25:16]);
+          packet_weight[lane][packet] = int'(payload[39:32]);
+          packet_rword_first[lane][packet] = rword_total[lane];
+          packet_rword_count[lane][packet] = 0;
+          packet_symbol_first[lane][packet] = symbol_total[lane];
+          packet_symbol_count[lane][packet] = 0;
+          symbol = -1;
+        end
+        CODE_RWORD: begin
+          rword_record[lane][rword_total[lane]] = i;
+          rword_total[lane]++;
+          packet_rword_count[lane][packet]++;
+        end
+        CODE_SAMPLE: begin
+          if (symbol < 0 || symbol_strobed) begin
+            start_symbol(lane, packet, symbol);
+            symbol_strobed = 1'b0;
+          end
+          sample_record[lane][sample_total[lane]] = i;
+          sample_total[lane]++;
+          symbol_sample_count[lane][symbol]++;
+          if (int'(payload[105:96]) < packet_tones[lane][packet])
+            symbol_counted[lane][symbol]++;
+        end
+        CODE_STROBE: begin
+          if (symbol < 0 || symbol_strobed)
+            start_symbol(lane, packet, symbol);
+          symbol_strobed = 1'b1;
+        end
+        CODE_EXPECT: begin
+          if (symbol_expect_count[lane][symbol] == 0)
+            symbol_expect_first[lane][symbol] = expect_total[lane];
+          expect_record[lane][expect_total[lane]] = i;
+          expect_total[lane]++;
+          symbol_expect_count[lane][symbol]++;
+        end
+        default:
+          fail($sformatf("case %s: record %0d has the unknown code %h", name, i, code));
+      endcase
+    end
+
+    for (int s = 0; s < symbol_total[lane]; s++)
+      if (symbol_expect_count[lane][s] != packet_tones[lane][symbol_packet[lane][s]])
+        fail($sformatf("case %s: symbol %0d lists %0d expected words for %0d tones", name, s,
+                       symbol_expect_count[lane][s], packet_tones[lane][symbol_packet[lane][s]]));
+
+    $display("%s case %s: %0d packets, %0d symbols, %0d R words, %0d samples, %0d expected words", lane_name(lane),
+             name, packet_total[lane], symbol_total[lane], rword_total[lane], sample_total[lane], expect_total[lane]);
+  endtask
+
+  function automatic logic [255:0] rword_of(input int lane, input int packet, input int index);
+    logic [271:0] entry;
+    entry = record_at(lane, rword_record[lane][packet_rword_first[lane][packet] + index]);
+    return entry[255:0];
+  endfunction
+
+  function automatic logic [271:0] sample_of(input int lane, input int symbol, input int index);
+    return record_at(lane, sample_record[lane][symbol_sample_first[lane][symbol] + index]);
+  endfunction
+
+  function automatic logic [191:0] expected_of(input int lane, input int symbol, input int tone);
+    logic [271:0] entry;
+    entry = record_at(lane, expect_record[lane][symbol_expect_first[lane][symbol] + tone]);
+    return entry[191:0];
+  endfunction
+
+  // scoreboard, N words queued for each closed half
+
+  logic [191:0] expected_word [2][QUEUE_DEPTH];
+  int expected_tag [2][QUEUE_DEPTH];
+  int expected_head [2] = '{0, 0};
+  int expected_count [2] = '{0, 0};
+  int fed_symbol [2][SYMBOL_LIMIT];
+  int fed_head [2] = '{0, 0};
+  int fed_count [2] = '{0, 0};
+
+  int first_llr_cycle [2] = '{-1, -1};
+  int last_llr_cycle [2] = '{-1, -1};
+  int last_progress_cycle = 0;
+
+  int r_state [2] = '{R_IDLE, R_IDLE};
+  int r_words [2] = '{0, 0};
+  int load_tones [2] = '{980, 980};
+  int pending_tones [2] = '{980, 980};
+  int open_samples [2] = '{0, 0};
+  bit llr_waiting [2] = '{1'b0, 1'b0};
+  logic [191:0] llr_waiting_data [2];
+  bit strobe_history [PAIR_STROBE_DELAY];
+
+  task automatic feed_symbol(input int lane, input int symbol);
+    if (fed_count[lane] == SYMBOL_LIMIT) begin
+      fail($sformatf("%s: more than %0d symbols fed and not closed", lane_name(lane), SYMBOL_LIMIT));
+      return;
+    end
+    fed_symbol[lane][(fed_head[lane] + fed_count[lane]) % SYMBOL_LIMIT] = symbol;
+    fed_count[lane]++;
+  endtask
+
+  task automatic close_half(input int lane, input bit by_strobe);
+    int symbol;
+    int slot;
+    int tones;
+
+    if (fed_count[lane] == 0) begin
+      fail($sformatf("%s: a half closed with %0d samples and no symbol fed", lane_name(lane), open_samples[lane]));
+      open_samples[lane] = 0;
+      return;
+    end
+    symbol = fed_symbol[lane][fed_head[lane]];
+    fed_head[lane] = (fed_head[lane] + 1) % SYMBOL_LIMIT;
+    fed_count[lane]--;
+
+    // a miscount here is the bench's own strobe placement going wrong
+    if (open_samples[lane] != symbol_counted[lane][symbol])
+      fail($sformatf("%s: symbol %0d closed after %0d of its %0d counted samples", lane_name(lane), symbol,
+                     open_samples[lane], symbol_counted[lane][symbol]));
+
+    tones = load_tones[lane];
+    if (by_strobe) begin
+      strobe_closes[lane]++;
+      missing_total[lane] = missing_total[lane] + tones - open_samples[lane];
+      if (missing_total[lane] > 65535)
+        missing_total[lane] = 65535;
+    end
+    halves_closed[lane]++;
+    open_samples[lane] = 0;
+
+    for (int t = 0; t < symbol_expect_count[lane][symbol]; t++) begin
+      if (expected_count[lane] == QUEUE_DEPTH) begin
+        fail($sformatf("%s: more than %0d LLR words outstanding", lane_name(lane), QUEUE_DEPTH));
+        return;
+      end
+      slot = (expected_head[lane] + expected_count[lane]) % QUEUE_DEPTH;
+      expected_word[lane][slot] = expected_of(lane, symbol, t);
+      expected_tag[lane][slot] = symbol * 1024 + t;
+      expected_count[lane]++;
+    end
+  endtask
+
+  task automatic check_llr_word(input int lane, input int cycle);
+    logic [191:0] word;
+    int tag;
+    int shown;
+
+    if (expected_count[lane] == 0) begin
+      fail($sformatf("%s: LLR word %h taken with no word expected", lane_name(lane), llr_data[lane]));
+      return;
+    end
+    word = expected_word[lane][expected_head[lane]];
+    tag = expected_tag[lane][expected_head[lane]];
+    expected_head[lane] = (expected_head[lane] + 1) % QUEUE_DEPTH;
+    expected_count[lane]--;
+
+    if (llr_data[lane] !== word) begin
+      fail($sformatf("%s: LLR word of %s symbol %0d tone %0d: expected %h, got %h", lane_name(lane), case_name[lane],
+                     tag / 1024, tag % 1024, word, llr_data[lane]));
+      shown = 0;
+      for (int n = 0; n < 32 && shown < 4; n++)
+        if (llr_data[lane][6 * n +: 6] !== word[6 * n +: 6]) begin
+          $display("  LLR %0d: expected %0d, got %0d", n, $signed(word[6 * n +: 6]),
+                   $signed(llr_data[lane][6 * n +: 6]));
+          shown++;
+        end
+    end
+    words_checked[lane]++;
+    if (first_llr_cycle[lane] < 0)
+      first_llr_cycle[lane] = cycle;
+    last_llr_cycle[lane] = cycle;
+    last_progress_cycle = cycle;
+  endtask
+
+  // core monitor, half a cycle after the drivers, so that each step describes the coming rising edge
+
+  initial begin
+    for (int i = 0; i < PAIR_STROBE_DELAY; i++)
+      strobe_history[i] = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      #0.001;
+      core_monitor_step();
+    end
+  end
+
+  task automatic core_monitor_lane(input int lane, input int cycle);
+    if ($isunknown({r_ready[lane], smp_ready[lane], llr_valid[lane]}))
+      fail($sformatf("%s: unknown control output: r_ready %b smp_ready %b llr_valid %b", lane_name(lane),
+                     r_ready[lane], smp_ready[lane], llr_valid[lane]));
+    if (llr_valid[lane] === 1'b1 && $isunknown(llr_data[lane]))
+      fail($sformatf("%s: llr_data has unknown bits while llr_valid is high", lane_name(lane)));
+
+    // R words
+    if (r_state[lane] == R_LOADING && r_words[lane] > 0 && r_ready[lane] !== 1'b1)
+      fail($sformatf("%s: r_ready is low while the R load is LOADING", lane_name(lane)));
+    if (r_valid[lane] && r_ready[lane] === 1'b1) begin
+      if (r_state[lane] != R_LOADING) begin
+        if (open_samples[lane] != 0 || expected_count[lane] != 0)
+          fail($sformatf("%s: a packet's first R word was accepted with the detector busy", lane_name(lane)));
+        load_tones[lane] = pending_tones[lane];
+        r_state[lane] = R_LOADING;
+        r_words[lane] = 0;
+      end
+      r_words[lane]++;
+      if (r_words[lane] == 2 * load_tones[lane])
+        r_state[lane] = R_COMPLETE;
+    end
+
+    // samples, then the strobe as this instance sees it
+    if (smp_valid[lane] && smp_ready[lane] === 1'b1) begin
+      if (r_state[lane] == R_IDLE)
+        fail($sformatf("%s: a sample was accepted in R state IDLE", lane_name(lane)));
+      if (int'(smp_tone[lane]) < load_tones[lane]) begin
+        open_samples[lane]++;
+        if (open_samples[lane] >= load_tones[lane])
+          close_half(lane, 1'b0);
+      end
+    end
+    if (strobe_history[2 * lane] && open_samples[lane] > 0)
+      close_half(lane, 1'b1);
+
+    // LLR words
+    if (llr_waiting[lane]) begin
+      if (llr_valid[lane] !== 1'b1)
+        fail($sformatf("%s: llr_valid fell before the word was taken", lane_name(lane)));
+      else if (llr_data[lane] !== llr_waiting_data[lane])
+        fail($sformatf("%s: llr_data changed before the word was taken", lane_name(lane)));
+    end
+    if (llr_valid[lane] === 1'b1 && llr_ready[lane])
+      check_llr_word(lane, cycle);
+    llr_waiting[lane] = llr_valid[lane] === 1'b1 && !llr_ready[lane];
+    llr_waiting_data[lane] = llr_data[lane];
+  endtask
+
+  task automatic core_monitor_step();
+    int cycle;
+    cycle = core_cycle;
+    if (!core_live)
+      return;
+
+    core_monitor_lane(WEST, cycle);
+    core_monitor_lane(EAST, cycle);
+
+    if ($isunknown(strobe_out))
+      fail("strobe_out is unknown");
+    else if (strobe_out !== strobe_history[PAIR_STROBE_DELAY - 1])
+      fail($sformatf("strobe_out is %b, strobe_in %0d cycles earlier was %b", strobe_out, PAIR_STROBE_DELAY,
+                     strobe_history[PAIR_STROBE_DELAY - 1]));
+    for (int i = PAIR_STROBE_DELAY - 1; i > 0; i--)
+      strobe_history[i] = strobe_history[i - 1];
+    strobe_history[0] = strobe_in;
+
+    if (expected_count[WEST] == 0 && expected_count[EAST] == 0)
+      last_progress_cycle = cycle;
+    if (cycle - last_progress_cycle > STALL_LIMIT) begin
+      fail($sformatf("no LLR word for %0d cycles with %0d west and %0d east words expected", STALL_LIMIT,
+                     expected_count[WEST], expected_count[EAST]));
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+  endtask
+
+  // register ring, one master at the pair's west end
+
+  logic [1:0] model_modulation [2] = '{2'd3, 2'd3};
+  logic [9:0] model_tone_count [2] = '{10'd980, 10'd980};
+  logic [7:0] model_noise_weight [2] = '{8'd64, 8'd64};
+  logic [15:0] ring_answer = '0;
+  bit ring_answer_valid = 1'b0;
+  int ring_answer_lane = -1;
+  logic [8:0] ring_history [PAIR_RING_DELAY + 1];
+  logic [7:0] frame_in_bytes [$];
+  logic [7:0] frame_out_bytes [$];
+
+  initial begin
+    for (int i = 0; i <= PAIR_RING_DELAY; i++)
+      ring_history[i] = '0;
+    forever begin
+      @(negedge ring_clk);
+      #0.001;
+      ring_monitor_step();
+    end
+  end
+
+  function automatic logic [7:0] forwarded_hop(input logic [7:0] hop);
+    if (hop == 8'h00)
+      return 8'h80;
+    if (hop < 8'h80)
+      return hop - 8'h01;
+    return hop;
+  endfunction
+
+  // the lane that serves a frame, or -1
+  function automatic int serving_lane(input logic [7:0] hop);
+    if (hop == 8'h00)
+      return WEST;
+    if (hop == 8'h01)
+      return EAST;
+    return -1;
+  endfunction
+
+  task automatic check_frame();
+    int length;
+    int lane;
+    bit read;
+    logic [7:0] expected;
+
+    length = frame_in_bytes.size();
+    lane = serving_lane(frame_in_bytes[0]);
+    read = length >= 2 && !frame_in_bytes[1][7];
+    if (length >= 4) begin
+      frames_checked++;
+      for (int i = 0; i < length; i++) begin
+        expected = frame_in_bytes[i];
+        if (i == 0)
+          expected = forwarded_hop(forwarded_hop(frame_in_bytes[0]));
+        if (frame_out_bytes[i] !== expected && !(i >= 2 && i <= 3 && lane >= 0 && read))
+          fail($sformatf("ring frame %p left the pair as %p, byte %0d should be %h", frame_in_bytes, frame_out_bytes,
+                         i, expected));
+      end
+      if (lane >= 0 && read) begin
+        ring_answer = {frame_out_bytes[2], frame_out_bytes[3]};
+        ring_answer_valid = !$isunknown(ring_answer);
+        ring_answer_lane = lane;
+        if ($isunknown(ring_answer))
+          fail($sformatf("%s: read of ring address %h answered with unknown bits %h", lane_name(lane),
+                         frame_in_bytes[1][6:0], ring_answer));
+      end
+    end
+    frame_in_bytes.delete();
+    frame_out_bytes.delete();
+  endtask
+
+  task automatic ring_monitor_step();
+    bit in_frame;
+
+    for (int i = PAIR_RING_DELAY; i > 0; i--)
+      ring_history[i] = ring_history[i - 1];
+    ring_history[0] = {ring_in_frame, ring_in_data};
+    if (!ring_live || ring_cycle < ring_live_from)
+      return;
+
+    if ($isunknown(ring_out_frame)) begin
+      fail("ring_out_frame is unknown");
+      return;
+    end
+    if (ring_out_frame && $isunknown(ring_out_data))
+      fail($sformatf("ring_out_data has unknown bits inside a frame: %h", ring_out_data));
+
+    in_frame = ring_history[PAIR_RING_DELAY][8];
+    if (ring_out_frame !== in_frame)
+      fail($sformatf("ring_out_frame is %b, ring_in_frame %0d cycles earlier was %b", ring_out_frame, PAIR_RING_DELAY,
+                     in_frame));
+    if (in_frame) begin
+      frame_in_bytes.push_back(ring_history[PAIR_RING_DELAY][7:0]);
+      frame_out_bytes.push_back(ring_out_data);
+    end
+    else begin
+      if (frame_in_bytes.size() != 0)
+        check_frame();
+      if (ring_out_data !== ring_history[PAIR_RING_DELAY][7:0])
+        fail($sformatf("idle ring_out_data is %h, ring_in_data %0d cycles earlier was %h", ring_out_data,
+                       PAIR_RING_DELAY, ring_history[PAIR_RING_DELAY][7:0]));
+    end
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    repeat (cycles)
+      @(negedge ring_clk);
+  endtask
+
+  // one frame, returning once it has left the pair
+  task automatic ring_frame(input logic [7:0] hop, input logic [7:0] command, input logic [15:0] data,
+                            input int length, output logic [15:0] answer, output bit answered);
+    int lane;
+
+    @(negedge ring_clk);
+    ring_answer_valid = 1'b0;
+    ring_answer_lane = -1;
+    for (int i = 0; i < length; i++) begin
+      ring_in_frame = 1'b1;
+      case (i)
+        0: ring_in_data = hop;
+        1: ring_in_data = command;
+        2: ring_in_data = data[15:8];
+        3: ring_in_data = data[7:0];
+        default: ring_in_data = 8'(next_random());
+      endcase
+      @(negedge ring_clk);
+    end
+    ring_in_frame = 1'b0;
+    ring_in_data = 8'(next_random());
+
+    lane = serving_lane(hop);
+    if (lane >= 0 && command[7] && length >= 4) begin
+      case (command[6:0])
+        REG_MODULATION: model_modulation[lane] = data[1:0];
+        REG_TONE_COUNT: model_tone_count[lane] = data[9:0];
+        REG_NOISE_WEIGHT: model_noise_weight[lane] = data[7:0];
+        default: ;
+      endcase
+    end
+
+    repeat (PAIR_RING_DELAY + 1)
+      @(negedge ring_clk);
+    ring_in_data = 8'(next_random());
+    answer = ring_answer;
+    answered = ring_answer_valid && ring_answer_lane == lane;
+  endtask
+
+  task automatic ring_write(input int lane, input logic [6:0] address, input logic [15:0] data);
+    logic [15:0] answer;
+    bit answered;
+    ring_frame(8'(lane), {1'b1, address}, data, 4, answer, answered);
+  endtask
+
+  task automatic check_ring_value(input int lane, input logic [6:0] address, input logic [15:0] value);
+    logic [15:0] expected;
+    reads_checked++;
+    case (address)
+      REG_ID: expected = 16'h4D44;
+      REG_MODULATION: expected = {14'd0, model_modulation[lane]};
+      REG_TONE_COUNT: expected = {6'd0, model_tone_count[lane]};
+      REG_NOISE_WEIGHT: expected = {8'd0, model_noise_weight[lane]};
+      REG_MISSING_TONES: expected = 16'(missing_total[lane]);
+      REG_HALVES_DONE: expected = 16'(halves_closed[lane]);
+      REG_STATUS: expected = {15'd0, r_state[lane] == R_COMPLETE};
+      default: expected = 16'h0000;
+    endcase
+    if (value !== expected)
+      fail($sformatf("%s: ring read of address %h gave %h, expected %h", lane_name(lane), address, value, expected));
+  endtask
+
+  // status is compared exactly, so read it only at rest
+  task automatic ring_read_check(input int lane, input logic [6:0] address);
+    logic [15:0] value;
+    bit answered;
+    ring_frame(8'(lane), {1'b0, address}, 16'(next_random()), 4 + random_below(2), value, answered);
+    if (!answered)
+      fail($sformatf("%s: no answer to a ring read of address %h", lane_name(lane), address));
+    else
+      check_ring_value(lane, address, value);
+  endtask
+
+  task automatic configure(input int lane, input int packet);
+    ring_write(lane, REG_MODULATION, 16'(packet_mod[lane][packet]));
+    ring_write(lane, REG_TONE_COUNT, 16'(packet_tones[lane][packet] % 1024));
+    ring_write(lane, REG_NOISE_WEIGHT, 16'(packet_weight[lane][packet]));
+  endtask
+
+  task automatic check_status(input int lane);
+    ring_read_check(lane, REG_MISSING_TONES);
+    ring_read_check(lane, REG_HALVES_DONE);
+    ring_read_check(lane, REG_STATUS);
+  endtask
+
+  // core traffic; drivers change inputs only at a falling edge of core_clk
+
+  int llr_ready_percent [2] = '{100, 100};
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      for (int lane = 0; lane < 2; lane++)
+        llr_ready[lane] = llr_ready_percent[lane] >= 100 || random_below(100) < llr_ready_percent[lane];
+    end
+  end
+
+  task automatic align_core();
+    if ($realtime != core_negedge_time)
+      @(negedge core_clk);
+  endtask
+
+  task automatic idle_core(input int cycles);
+    repeat (cycles)
+      @(negedge core_clk);
+  endtask
+
+  // a slot is the core_cycle count seen at a falling edge; what is presented there is taken at the next rising edge
+  task automatic wait_slot(input int slot);
+    align_core();
+    while (core_cycle < slot)
+      @(negedge core_clk);
+    if (core_cycle > slot)
+      fail($sformatf("the bench reached slot %0d late, at %0d", slot, core_cycle));
+  endtask
+
+  task automatic send_rwords(input int lane, input int packet);
+    pending_tones[lane] = packet_tones[lane][packet];
+    for (int i = 0; i < packet_rword_count[lane][packet]; i++) begin
+      align_core();
+      r_data[lane] = rword_of(lane, packet, i);
+      r_valid[lane] = 1'b1;
+      while (r_ready[lane] !== 1'b1)
+        @(negedge core_clk);
+      @(negedge core_clk);
+    end
+    r_valid[lane] = 1'b0;
+  endtask
+
+  task automatic present_sample(input int lane, input int symbol, input int index);
+    logic [271:0] entry;
+    entry = sample_of(lane, symbol, index);
+    if (index == 0)
+      feed_symbol(lane, symbol);
+    smp_data[lane] = entry[95:0];
+    smp_tone[lane] = entry[105:96];
+    smp_valid[lane] = 1'b1;
+  endtask
+
+  // timed samples, one a cycle from a fixed slot
+  task automatic send_timed(input int lane, input int symbol, input int first, input int count, input int start);
+    for (int i = 0; i < count; i++) begin
+      wait_slot(start + i);
+      present_sample(lane, symbol, first + i);
+      if (smp_ready[lane] !== 1'b1) begin
+        fail($sformatf("%s: smp_ready is low in slot %0d, where the timed sample %0d of symbol %0d is due",
+                       lane_name(lane), start + i, first + i, symbol));
+        while (smp_ready[lane] !== 1'b1)
+          @(negedge core_clk);
+      end
+    end
+    @(negedge core_clk);
+    smp_valid[lane] = 1'b0;
+  endtask
+
+  // paced samples
+  task automatic send_paced(input int lane, input int symbol, input int start);
+    wait_slot(start);
+    for (int i = 0; i < symbol_sample_count[lane][symbol]; i++) begin
+      present_sample(lane, symbol, i);
+      while (smp_ready[lane] !== 1'b1)
+        @(negedge core_clk);
+      @(negedge core_clk);
+    end
+    smp_valid[lane] = 1'b0;
+  endtask
+
+  task automatic pulse_strobe(input int slot);
+    wait_slot(slot);
+    strobe_in = 1'b1;
+    @(negedge core_clk);
+    strobe_in = 1'b0;
+  endtask
+
+  task automatic wait_detector_idle();
+    while (expected_count[WEST] != 0 || expected_count[EAST] != 0 || llr_waiting[WEST] || llr_waiting[EAST])
+      @(negedge core_clk);
+    idle_core(4);
+  endtask
+
+  task automatic wait_r_complete(input int lane);
+    while (!(r_state[lane] == R_COMPLETE && r_words[lane] == 2 * load_tones[lane]))
+      @(negedge core_clk);
+  endtask
+
+  task automatic drain();
+    wait_detector_idle();
+    idle_core(200);
+    for (int lane = 0; lane < 2; lane++)
+      if (fed_count[lane] != 0)
+        fail($sformatf("%s: %0d fed symbols never closed", lane_name(lane), fed_count[lane]));
+  endtask
+
+  // resets
+
+  task automatic start_up();
+    repeat (4)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_live = 1'b1;
+    ring_live_from = ring_cycle + 4;
+    repeat (20)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (3)
+      @(negedge core_clk);
+    core_live = 1'b1;
+
+    // the fill tags of both instances are cleared in 256 cycles after the core reset
+    idle_core(300);
+  endtask
+
+  // runs
+
+  int earliest_hits [2] = '{0, 0};
+  int latest_hits [2] = '{0, 0};
+
+  // end of one symbol, row strobe and start of the next, both instances at one sample a cycle.
+  // a negative index leaves that part out.
+  task automatic timed_boundary(input int packet, input int old_index, input int new_index, input int offset,
+                                input int gap, input int placement);
+    int first_symbol;
+    int base;
+    int tail [2];
+    int head [2];
+    int old_symbol;
+    int new_symbol;
+    int last_slot [2];
+    int first_slot [2];
+    int earliest;
+    int latest;
+    int strobe_slot;
+
+    wait_detector_idle();
+    first_symbol = packet_symbol_first[WEST][packet];
+    old_symbol = old_index < 0 ? -1 : first_symbol + old_index;
+    new_symbol = new_index < 0 ? -1 : first_symbol + new_index;
+    base = core_cycle + 2;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      tail[lane] = old_symbol < 0 ? 0 : TAIL_SAMPLES;
+      head[lane] = new_symbol < 0 ? 0 : symbol_sample_count[lane][new_symbol] - TAIL_SAMPLES;
+      last_slot[lane] = base + lane * offset + tail[lane] - 1;
+      first_slot[lane] = last_slot[lane] + (old_symbol < 0 ? 1 : gap);
+    end
+
+    earliest = last_slot[WEST] > last_slot[EAST] ? last_slot[WEST] - 1 : last_slot[EAST] - 1;
+    latest = first_slot[WEST] - 2 < first_slot[EAST] - 4 ? first_slot[WEST] - 2 : first_slot[EAST] - 4;
+    strobe_slot = placement == STROBE_EARLIEST ? earliest : latest;
+    if (old_symbol >= 0) begin
+      if (earliest > latest)
+        fail($sformatf("no strobe window for offset %0d and gap %0d", offset, gap));
+      for (int lane = 0; lane < 2; lane++) begin
+        if (strobe_slot == last_slot[lane] - 1)
+          earliest_hits[lane]++;
+        if (new_symbol >= 0 && strobe_slot == first_slot[lane] - 2 * lane - 2)
+          latest_hits[lane]++;
+      end
+    end
+
+    fork
+      begin
+        if (old_symbol >= 0)
+          send_timed(WEST, old_symbol, symbol_sample_count[WEST][old_symbol] - TAIL_SAMPLES, TAIL_SAMPLES,
+                     base);
+        if (new_symbol >= 0)
+          send_timed(WEST, new_symbol, 0, head[WEST], first_slot[WEST]);
+      end
+      begin
+        if (old_symbol >= 0)
+          send_timed(EAST, old_symbol, symbol_sample_count[EAST][old_symbol] - TAIL_SAMPLES, TAIL_SAMPLES,
+                     base + offset);
+        if (new_symbol >= 0)
+          send_timed(EAST, new_symbol, 0, head[EAST], first_slot[EAST]);
+      end
+      begin
+        if (old_symbol >= 0)
+          pulse_strobe(strobe_slot);
+      end
+    join
+  endtask
+
+  task automatic run_strobe_window();
+    int plays;
+    int offsets [6] = '{0, 0, 2, 2, 0, 2};
+    int gaps [6] = '{4, 4, 4, 4, 3, 3};
+    int placements [6] = '{STROBE_EARLIEST, STROBE_LATEST, STROBE_EARLIEST, STROBE_LATEST, STROBE_EARLIEST,
+                           STROBE_LATEST};
+    int symbols;
+
+    load_case(WEST, "missing");
+    load_case(EAST, "missing");
+    configure(WEST, 0);
+    configure(EAST, 0);
+    ring_idle(4);
+    symbols = packet_symbol_count[WEST][0];
+
+    foreach (offsets[p]) begin
+      $display("packet %0d: east %0d cycles behind west, gap %0d, strobe at the %s allowed cycle", p, offsets[p],
+               gaps[p], placements[p] == STROBE_EARLIEST ? "earliest" : "latest");
+      fork
+        send_rwords(WEST, 0);
+        send_rwords(EAST, 0);
+      join
+      wait_r_complete(WEST);
+      wait_r_complete(EAST);
+      for (int s = 0; s <= symbols; s++)
+        timed_boundary(0, s - 1, s < symbols ? s : -1, offsets[p], gaps[p], placements[p]);
+      drain();
+    end
+
+    $display("strobe_window: earliest cycle met %0d times for west and %0d for east, latest %0d and %0d",
+             earliest_hits[WEST], earliest_hits[EAST], latest_hits[WEST], latest_hits[EAST]);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (earliest_hits[lane] == 0 || latest_hits[lane] == 0)
+        fail($sformatf("%s: the strobe window was not met at both of its ends", lane_name(lane)));
+      if (strobe_closes[lane] == 0)
+        fail($sformatf("%s: no half was closed by the strobe", lane_name(lane)));
+    end
+
+    idle_core(1500);
+    for (int lane = 0; lane < 2; lane++)
+      check_status(lane);
+  endtask
+
+  // whole row, east two cycles behind west
+  task automatic play_row(input int packet);
+    fork
+      send_rwords(WEST, packet);
+      send_rwords(EAST, packet);
+      begin
+        int symbol;
+        int start;
+        int strobe_slot;
+        while (r_state[WEST] == R_IDLE || r_state[EAST] == R_IDLE)
+          @(negedge core_clk);
+        start = core_cycle + 2;
+        for (int s = 0; s < packet_symbol_count[WEST][packet]; s++) begin
+          symbol = packet_symbol_first[WEST][packet] + s;
+          fork
+            send_paced(WEST, symbol, start);
+            send_paced(EAST, symbol, start + 2);
+          join
+          strobe_slot = core_cycle;
+          pulse_strobe(strobe_slot);
+          start = strobe_slot + 2;
+        end
+      end
+    join
+  endtask
+
+  bit lane_sent [2] = '{1'b0, 1'b0};
+
+  // one instance at a time, so that the other's filling half is empty at each strobe
+  task automatic play_lane(input int lane, input int packet);
+    fork
+      send_rwords(lane, packet);
+      begin
+        int symbol;
+        int start;
+        int strobe_slot;
+        while (r_state[lane] == R_IDLE)
+          @(negedge core_clk);
+        start = core_cycle + 2;
+        for (int s = 0; s < packet_symbol_count[lane][packet]; s++) begin
+          symbol = packet_symbol_first[lane][packet] + s;
+          send_paced(lane, symbol, start);
+          strobe_slot = core_cycle;
+          pulse_strobe(strobe_slot);
+          start = strobe_slot + 2 + 2 * lane;
+        end
+        lane_sent[lane] = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic run_ring();
+    logic [15:0] answer;
+    bit answered;
+
+    load_case(WEST, "missing");
+    load_case(EAST, "short");
+
+    // reset values, served frames leaving with hop 0x80
+    for (int lane = 0; lane < 2; lane++) begin
+      ring_read_check(lane, REG_ID);
+      ring_read_check(lane, REG_MODULATION);
+      ring_read_check(lane, REG_TONE_COUNT);
+      ring_read_check(lane, REG_NOISE_WEIGHT);
+      ring_read_check(lane, 7'h7F);
+      check_status(lane);
+    end
+
+    // frames for later instances
+    ring_frame(8'h02, {1'b0, REG_ID}, 16'h1234, 4, answer, answered);
+    ring_frame(8'h05, {1'b1, REG_NOISE_WEIGHT}, 16'h0011, 5, answer, answered);
+    ring_frame(8'h80, {1'b1, REG_MODULATION}, 16'h0000, 4, answer, answered);
+    ring_frame(8'hC3, {1'b0, REG_MODULATION}, 16'hBEEF, 6, answer, answered);
+    ring_frame(8'h7F, {1'b1, REG_TONE_COUNT}, 16'h0001, 4, answer, answered);
+
+    // different configurations
+    configure(WEST, 0);
+    configure(EAST, 0);
+    ring_write(EAST, 7'h12, 16'hFFFF);
+    for (int lane = 0; lane < 2; lane++)
+      for (int address = REG_ID; address <= REG_NOISE_WEIGHT; address++)
+        ring_read_check(lane, 7'(address));
+    ring_read_check(EAST, 7'h12);
+    ring_idle(4);
+
+    // each with its own configuration, east taking words at half rate
+    llr_ready_percent[EAST] = 50;
+    fork
+      play_lane(WEST, 0);
+      begin
+        while (!lane_sent[WEST])
+          @(negedge core_clk);
+        play_lane(EAST, 0);
+      end
+    join
+    drain();
+    llr_ready_percent[EAST] = 100;
+
+    idle_core(1500);
+    for (int lane = 0; lane < 2; lane++) begin
+      check_status(lane);
+      ring_read_check(lane, REG_NOISE_WEIGHT);
+    end
+    if (strobe_closes[WEST] == 0)
+      fail("west: no half was closed by the strobe");
+  endtask
+
+  task automatic run_workload();
+    real cycles_per_word;
+    real rate;
+    real pair_rate;
+
+    cycle_limit = 90000;
+    load_case(WEST, "workload");
+    load_case(EAST, "workload");
+    configure(WEST, 0);
+    configure(EAST, 0);
+    ring_idle(4);
+    play_row(0);
+    drain();
+
+    pair_rate = 0.0;
+    for (int lane = 0; lane < 2; lane++) begin
+      cycles_per_word = real'(last_llr_cycle[lane] - first_llr_cycle[lane]) / real'(words_checked[lane] - 1);
+      rate = 1000.0 / (core_period_ns * cycles_per_word);
+      pair_rate += rate;
+      $display("workload %s: %0d LLR words from cycle %0d to %0d, %.3f cycles a word, %.2f M words a second",
+               lane_name(lane), words_checked[lane], first_llr_cycle[lane], last_llr_cycle[lane], cycles_per_word,
+               rate);
+      if (cycles_per_word > WORKLOAD_CYCLES_PER_WORD)
+        fail($sformatf("%s: sustained rate is %.3f cycles a word, above %.2f", lane_name(lane), cycles_per_word,
+                       WORKLOAD_CYCLES_PER_WORD));
+    end
+    $display("FIGURE mtones_per_s %.2f", pair_rate);
+
+    idle_core(1500);
+    for (int lane = 0; lane < 2; lane++)
+      check_status(lane);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "strobe_window": random_state = 32'h7061_0001;
+      "ring": random_state = 32'h7061_0002;
+      default: random_state = 32'h7061_0003;
+    endcase
+
+    start_up();
+    case (test_name)
+      "strobe_window": run_strobe_window();
+      "ring": run_ring();
+      "workload": run_workload();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
