@@ -24,8 +24,8 @@ First review
      - serious
      - A half closes at its tone count. A strobe closes only a half that holds samples. The strobe window for each instance of a
        row is specified, pass-through latency included.
-     - bench run ``strobe`` (earliest and latest strobe); pair bench
-     - open
+     - bench run ``strobe``; pair bench run ``strobe_window`` (both instances, earliest and latest strobe, N words a symbol)
+     - passed
    * - D2
      - With R and samples started together, a half fills before R is loaded and tones 490 onward use the old packet's R. A one-cycle
        gap between halves lets the next packet's R overwrite words still to be read.
@@ -149,3 +149,33 @@ Second review
      - The toggle synchronizer and its history flop are not reset, so a write near reset release always gives a later event.
      - bench run ``core_reset`` (write at reset release)
      - open
+
+Architecture changes after the plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - A1
+     - Passes split by destination (16 sources against 8 destinations) instead of by source. If stage 7 of a layer's first pass
+       wrote its eight new states, stage 1 of the second pass, one cycle later, would read them as sources and mix two layers.
+     - serious
+     - The first pass's eight results stay in the context, and stage 7 of the second pass writes all 16 states. Ties still go to
+       the lower source, because each destination is decided in one tree over all 16 sources.
+     - loop comparison with the model over 8,400 tones; every bench run
+     - passed
+   * - A2
+     - Alternate context banks store the complement. A reader that takes a complemented bank as plain would invert residuals or
+       metrics, and the wrap from stage 7 to stage 1 must invert once.
+     - moderate
+     - Every read of a bank goes through one view that undoes its polarity, and the injection multiplexer takes the wrap's
+       inversion.
+     - loop comparison with the model over 8,000 tones; every bench run
+     - passed

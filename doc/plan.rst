@@ -49,8 +49,11 @@ so a masked state never wins.
 Schedule
 --------
 
-The add-compare-select width W (``ACS_WIDTH``) is the number of source states evaluated in a cycle against all 16 destinations.
-A layer takes 16/W passes and a tone 128/W passes. The recursion is a loop of seven pipeline stages that holds seven tones, one in
+The add-compare-select width W (``ACS_WIDTH``) sets how many of the 256 source-to-destination branches of a layer are evaluated in a
+cycle: 16 W. A layer takes 16/W passes and a tone 128/W passes. The first plan evaluated W sources against all 16 destinations and
+merged each destination's best with the best of the earlier pass. The design evaluates all 16 sources against W destinations
+instead, so that each pass completes W destinations in one compare tree and no merge with a running best is needed. The number
+of branches a cycle, the passes and the schedule are the same. The recursion is a loop of seven pipeline stages that holds seven tones, one in
 each slot, and a slot issues one pass every seven cycles.
 
 === ================= ======================= ============= =======================
@@ -71,17 +74,22 @@ stage registers, so no stage needs a read multiplexer for its slot.
 ======= ================================================================================================
 Stage   Work at W = 8
 ======= ================================================================================================
-1       select the pass's 8 source residuals, subtract the 16 products ``d[k] s``, limit, absolute value
-2       squares, partial products
-3       squares completed, source metric added with saturation
-4       compare-select, 8 candidates to 4 for each destination
+1       subtract the pass's 8 products ``d[k] s`` from the 16 source residuals, limit to +-2047
+2       128 squares
+3       source metric added with saturation, compare-select 16 candidates to 8 for each destination
+4       compare-select, 8 to 4
 5       compare-select, 4 to 2
-6       compare-select, 2 to 1, and merge with the best of the earlier pass
-7       on a layer's last pass: residual multiplexer by predecessor, residual update, survivor update
+6       compare-select, 2 to 1; products ``p[m][k] s`` and the next layer's ``d[k] s`` formed
+7       on a layer's last pass: residual multiplexer by predecessor, residual update, survivor update, masking
 ======= ================================================================================================
 
-The multiplies for the initial residuals and the rescaled R run in the loop's pipeline during a pass that does not yet need them,
-so no multiplier is on the recursion.
+The multiplies for the initial residuals and the rescaled R run in stages 3 to 5 of a pass that does not yet need them (the first
+pass of layer 8 forms ``d[m] y[m]``, every last pass the next column's ``d[m] r[m][k]``), so no multiplier is on the recursion.
+The eight results of a layer's first pass are held in the context until stage 7 of the second pass updates all 16 states.
+
+ASAP7's flops that have a scan twin offer only an inverted output. Alternate stage banks of the rotating context therefore store the
+complement of their content, so that a bit that only passes through a stage goes from one flop's output straight into the next
+flop, and the one inversion left at the wrap from stage 7 to stage 1 is taken inside the injection multiplexer.
 
 **Latency.** The budget from a tone's first R read to its LLR word is 128 cycles:
 
@@ -118,11 +126,16 @@ timing figures are estimates, derated by 10%.
 Size
 ----
 
-The slot context holds, for each of the seven slots, 16 states of metric (16 bits), survivor (32) and seven residuals (14 each),
-16 running bests with their source index, the tone's rescaled R and the products of the current layer: about 3,100 bits a slot and
-21,700 flops over the seven stages. The residual multiplexer is 16 destinations of about 130 bits, each 16 to 1. The estimate
-before synthesis was 90,000 cells, and the synthesized count at W = 8 is held to at most 100,000 because scan, the clock tree and
-repair add to it.
+The slot context holds, for each of the seven slots, 16 states of metric (16 bits) and a 102-bit word that packs the residuals still
+needed (14 bits each, the current layer's first) with the survivor fields of the decided layers, the first pass's eight results,
+the tone's R and weights and the products of the current layer. The residual multiplexer is 16 destinations of 102 bits, each 16 to
+1. The estimate before synthesis was 90,000 cells, and the synthesized count at W = 8 was to be held to at most 100,000 because
+scan, the clock tree and repair add to it.
+
+The first synthesis gave 147,679 cells (run 001). Complemented context banks, samples and the final bundle taken out of the
+rotating context, and a decoded source multiplexer cut the loop by 19,000 cells (run 003). The measured size is in the runs
+table. It is above the 100,000 ceiling, and the remaining large parts are fixed by the exact arithmetic: 128 branch metrics of
+about 400 cells each, 25,700 flops of context and pipeline, and the 16-wide residual multiplexer and update.
 
 Floorplan
 ---------

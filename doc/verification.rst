@@ -1,0 +1,94 @@
+Chamois-MDET verification
+=========================
+
+The macro is verified against the interface specification and the reference model (``model/mdet_model.py``), which fixes every
+width, rounding and table. The model is checked first, then the RTL by a self-checking testbench that drives only the ports,
+then the netlists by the sign-off command and the project's own checks listed below.
+
+Reference model
+---------------
+
+``model/test_model.py`` checks the model against hand-worked QPSK cases and the tie-break to the lower source, replays every
+survivor's path metric, compares LLR signs with the transmitted bits at high SNR for all four modulations, checks missing,
+repeated and out-of-range tones at half and packet level, replays every case file, and confirms that a corrupted expected word is
+caught. ``model/gen_cases.py`` writes the cases in ``tests/cases/``, and the self-test checks that two runs give the same bytes.
+
+======================= ======= ========== ===================================================================
+Case                    Packets LLR words  Content
+======================= ======= ========== ===================================================================
+workload                1       2,940      256-QAM, N = 980, three symbols, 25 dB
+modulations             4       192        QPSK, 16-, 64- and 256-QAM back to back, N of 37, 24, 19 and 16
+missing                 1       120        64-QAM, N = 40, a half closed by a strobe, a repeated tone, a tone of N or more
+extremes                2       72         full-scale and saturating values, negative and zero weights, NW of 255 and 0
+short                   1       72         16-QAM, N = 12, six symbols
+======================= ======= ========== ===================================================================
+
+The channels are random 4x4 complex Gaussian matrices, decomposed by QR and put into real-valued form with layer 2a-1 the real
+part and layer 2a the imaginary part of stream a. The weights are scaled per case so that they use the 12-bit range, as the QR
+block is expected to do.
+
+Testbench
+---------
+
+``tb/mdet_tb.sv`` instantiates the macro once and checks every LLR word in order against the case files. It writes each packet's
+configuration through the register ring before the packet's first R word, unless a run tests otherwise. Each run has a watchdog
+and fails if no LLR word arrives for 20,000 cycles while words are expected. The runs below are the ones the sign-off command
+executes.
+
+=============== ========================================================================================= =============
+Run             What it shows                                                                             Findings
+=============== ========================================================================================= =============
+workload        full rate with ``llr_ready`` high; prints ``FIGURE mtones_per_s``; activity for power     D8
+modulations     four modulations back to back, a restart at an odd R word count and a resend              D9, R2, R4
+packet          samples faster than R, ``llr_ready`` low across a packet boundary, the next packet's      D2, R1
+                first R word offered while a half is partly filled
+strobe          the strobe at the earliest and latest cycle of its window                                 D1
+ring_traffic    ring reads and writes at random phases during detection, status read back             D4, D10
+core_reset      core reset alone in mid-traffic after odd and even configuration writes, a ring write at  D3, R5
+                reset release, an access in the first cycle after reset
+ring_reset      ring reset alone in mid-traffic, a frame cut by the reset, an access right after it       D3
+backpressure    random ``llr_ready`` and gaps on ``r_valid`` and ``smp_valid``
+missing         missing, repeated and out-of-range tones, exactly N words a half, MISSING_TONES           R3
+extremes        saturation of residuals and metrics, extreme weights, the latency bound on every half
+short           a plain run of a small packet
+=============== ========================================================================================= =============
+
+After a reset the bench checks that no port accepts a transfer, drops the expectations of the words lost in flight, and resends
+the packet from its first R word. Every half's first LLR word must come within 150 cycles of the handshake that closes the half
+(the worst seen was 146 cycles). The bench was seen to catch six deliberate faults at the ports (an LLR bit, ``strobe_out`` late,
+``r_ready`` open in reset, idle ring data, ``ring_out_frame`` late, ``smp_ready`` low after a strobe).
+
+Assertions in the RTL check the loop latency of 112 cycles, the LLR unit's latency of 10, the read-to-injection timing, the
+credit range, that a tone enters only a free slot, and that no SRAM bank is written and read in one cycle.
+
+Project checks
+--------------
+
+=============================== ============================================= ==============================================
+Check                           Command                                       Seen to fail on
+=============================== ============================================= ==============================================
+four-state reset check          ``make four-state``                           a copy of the RTL with a reset removed
+equivalence, netlist to RTL     ``make eqcheck-synth``                        a netlist with one gate changed
+scan shift through every chain  ``make scan-shift``                           a netlist with two scan inputs swapped
+floorplan and scan targets      ``make check-floorplan``                      a DEF with ``strobe_out`` moved by 1.968 um
+slack and routing gate          ``scripts/stage_gate.py``                     a pending list without the placed slack row
+=============================== ============================================= ==============================================
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 85% and 70% of
+them. The run of the first RTL caught enough of both draws. Three mutants survived, and each was read to see whether a test could
+reach it.
+
+=========================================================== ====================================================================
+Survivor                                                    Reason
+=========================================================== ====================================================================
+``mdet_seq``: bit 1 of ``phase + 1`` inverted               The tick still repeats every 16 cycles and the issue and bundle
+                                                            phases stay 4 cycles apart, so only the tick's phase after reset
+                                                            moves. The specification bounds the latency, not that phase.
+``mdet_ring``: the configuration write select stuck at 1    Every write then also recaptures the configuration, whose value
+                                                            has not changed, so no port can see it.
+``mdet_rbuf``: ``!core_reset`` stuck at 1 on the capture     The R read register then loads during reset, but nothing reads it
+                                                            until a tone is issued after reset.
+=========================================================== ====================================================================
