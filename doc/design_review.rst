@@ -33,7 +33,7 @@ First review
      - A packet's first R word comes first. A half is handed over only when R is complete. The next packet's first R word waits
        for an idle detector.
      - bench run ``packet`` (samples faster than R, ``llr_ready`` low across a packet boundary)
-     - open
+     - passed
    * - D3
      - After a core reset alone the configuration depends on the parity of earlier ring writes. A ring reset alone makes the core
        take defaults in mid-symbol.
@@ -41,51 +41,51 @@ First review
      - The core captures the held configuration in its first cycle after reset. The ring side makes one toggle event when its
        reset ends. Configuration applies per packet.
      - bench runs ``core_reset`` and ``ring_reset``
-     - open
+     - passed
    * - D4
      - A ring write during detection takes effect at a tone that depends on synchronizer jitter. Lowering the tone count below the
        samples already written makes an equality compare never fire.
      - serious
      - Configuration is sampled at the packet's first R word. Hand-over compares with greater or equal.
      - bench run ``ring_traffic``
-     - open
+     - passed
    * - D5
      - The cell count was under-estimated. W = 16 exceeds what one sign-off run fits.
      - serious
      - W = 8. Slot contexts rotate, so there is no slot read multiplexer. The count is held to 100,000.
      - synthesis record in ``runs/``
-     - open
+     - open: 130,416 cells after the first cut, above 100,000
    * - D6
      - Wide channels left the loop region at 72% to 89% density.
      - serious
      - Buses cross the macros on M5 to M7, channels of 10 um and 8 um, loop region held to 65% density.
      - floorplan check in CI; global route overflow
-     - open
+     - passed at placement: loop region at 44%, no overflow
    * - D7
      - Loop stages did not fit 0.694 ns at SS (a 7:1 read, a multiply and two compare levels in one stage).
      - serious
      - Pre-scaled residuals and rescaled R keep multiplies off the recursion. Stages re-split to one compare level each, with
        low-Vt cells allowed in stage 6.
      - placed timing at SS, slack per stage
-     - open
+     - open: placed WNS in the runs table
    * - D8
      - An 8-entry output buffer gives 88.6 to 89.3 M tones a second.
      - moderate
      - 10 entries.
      - bench run ``workload`` (``FIGURE mtones_per_s``)
-     - open
+     - passed
    * - D9
      - The R write pointer stands at 980 after a packet, so the next packet's tones land at shifted addresses.
      - moderate
      - The pointer wraps at the packet's tone count. The ring restart is for recovery only.
      - bench run ``modulations`` (back-to-back packets, restart at an odd word count)
-     - open
+     - passed
    * - D10
      - A counter that crosses by toggle is lost or torn (0x00FF to 0x0100 read as 0x01FF).
      - moderate
      - Request and acknowledge into shadow registers. A new snapshot is loaded only after the acknowledge.
      - bench run ``ring_traffic``; crossings check
-     - open
+     - passed
    * - D11
      - Flops behind a closed clock gate keep their power-up value through a synchronous reset, so ``llr_valid`` can be 1 after
        reset.
@@ -120,28 +120,28 @@ Second review
      - The next packet's first R word waits until no half holds a sample or is waiting or being detected, and no tone is in the
        pipeline.
      - bench run ``packet``
-     - open
+     - passed
    * - R2
      - A half freed at its last read lets the next packet's configuration be sampled while seven of the old tones are still in the
        loop, which then use the new modulation and noise weight.
      - serious
      - For the R gate the detector counts as busy until the last tone has been written to the output buffer.
      - bench run ``modulations`` (different settings back to back)
-     - open
+     - passed
    * - R3
      - A half closed early by a strobe has no defined output, so the deinterleaver, counting words, slips by the missing tones.
      - serious
      - Exactly N words leave for every half, in tone order. Each sample word carries a fill tag, and a tone whose tag does not
        match gives a zero LLR word.
      - bench run ``missing``
-     - open
+     - passed
    * - R4
      - A restart that waits for a word-pair boundary can hang the load or shift every later record by one word.
      - moderate
      - The restart acts at once: pointer and word phase cleared, the half-received pair dropped, halves not yet detected
        emptied.
      - bench run ``modulations`` (restart at an odd word count)
-     - open
+     - passed
    * - R5
      - With the toggle synchronizer reset with the core, a ring write at reset release can leave a torn configuration that no
        later event repairs.
