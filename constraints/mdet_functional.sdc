@@ -7,6 +7,14 @@ source [file join [file dirname [info script]] mdet_margins.sdc]
 # scan shift is off in functional mode, so every scan flop takes D and every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]
 
+# scan lockup latches exist only once the chains are stitched
+set lockup_loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet scan_lockup_*/Q]] -filter "direction == input"]
+if {[llength $lockup_loads]} {
+  # the flop behind a lockup latch takes SI from the other clock, and its cell also has SI setup and hold checks without an SE condition, which the case analysis leaves on.
+  # a chain crosses between the clocks only in shift mode, where both ports carry one clock, so those checks are disabled.
+  set_disable_timing -from CLK -to SI [get_cells -of_objects $lockup_loads]
+}
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]

@@ -355,6 +355,11 @@ def check_placed(check, design, settings, sizes, macros, width, height, notch):
     density = used / area
     check.figure("loop region density", "%.1f %% of %.0f x %.0f um" % (100 * density, region[2] - region[0], region[3] - region[1]),
                  density <= settings["loop_region_density"], "at most %.0f %%" % (100 * settings["loop_region_density"]))
+    masters = [master for master, location in design.components.values() if sizes.get(master, {}).get("class") == "CORE"]
+    slvt = sum(1 for master in masters if master.endswith("_SL"))
+    share = slvt / len(masters) if masters else 0.0
+    check.figure("SLVT cells", "%.1f %% of %d" % (100 * share, len(masters)), share <= settings["slvt_cell_share"],
+                 "at most %.0f %%" % (100 * settings["slvt_cell_share"]))
     unplaced = [name for name, (master, location) in design.components.items() if location is None]
     check.figure("unplaced instances", str(len(unplaced)), not unplaced, "0")
 

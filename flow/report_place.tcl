@@ -19,6 +19,41 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
 report_checks -path_delay min -group_path_count 5 -sort_by_slack > $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 
+# cells and threshold flavours
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+
+# the notch is what the die polygon leaves out of its bounding box
+set die_points [[$block getDieAreaPolygon] getPoints]
+set die_area 0.0
+foreach point $die_points next [concat [lrange $die_points 1 end] [lrange $die_points 0 0]] {
+  set die_area [expr {$die_area + double([lindex $point 0]) * [lindex $next 1] - double([lindex $next 0]) * [lindex $point 1]}]
+}
+set notch_area [expr {[[$block getDieArea] area] - abs($die_area) / 2}]
+set core_area [expr {([[$block getCoreArea] area] - $notch_area) / $dbu / $dbu}]
+puts [format "cells %d, slvt %.1f%%, cell area %.1f um2, utilization %.1f%%" \
+  $cells [expr {100.0 * $slvt / $cells}] $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
 # slack by register group
 # Registers are grouped by name with their bit indices taken off, so each
 # stage register of the loop units shows as one line.

@@ -84,6 +84,11 @@ set scan_sync_pattern {*sync*stage1*}
 
 # placement
 set place_density 0.60
+set max_fanout 32
+# FAx1 is the only full adder, and its SN and CON outputs take 60 to 190 ps into a few fF, so repair rebuilds late adder cones without it
+set place_dont_use_cells {FAx1_ASAP7*}
+set setup_margin 0
+set slvt_cell_share 0.35
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 
