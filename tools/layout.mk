@@ -37,7 +37,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl
 
 $(LAYOUT_DIR)/reports/3_place_setup.rpt: $(LAYOUT_DIR)/3_place.odb flow/report_place.tcl
 	$(call layout_stage,report_place,$<,,$(LAYOUT_REPORT_SDC))
-	grep -E '^(worst slack|tns)' $(LAYOUT_LOGS)/report_place.log
+	grep -E '^(worst slack|tns|cells)' $(LAYOUT_LOGS)/report_place.log
 
 $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LAYOUT_DIR)/3_place.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
