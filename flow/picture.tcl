@@ -6,7 +6,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(LAYOUT_PICTURE_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   -display_option {Layers/M1 false} \
@@ -14,4 +18,6 @@ save_image -resolution 0.25 \
   -display_option {Layers/M3 false} \
   -display_option {Layers/M5 false} \
   -display_option {Layers/M6 false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
   $::env(LAYOUT_PICTURE)

@@ -41,3 +41,14 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - not run
      - 23,478 (with scan)
      - 002-first-placement.rst
+   * - 003
+     - loop cut
+     - placement with repair
+     - 130,416
+     - +18.9
+     - 0
+     - -3.8
+     - 0
+     - not run
+     - 19,957 (synthesized)
+     - 003-loop-cut-and-placement-repair.rst

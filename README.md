@@ -1,0 +1,71 @@
+# Chamois-MDET
+
+Chamois-MDET is a 4x4 soft-output trellis MIMO detector for Wi-Fi 7 receive, hardened as a flat ASAP7 macro (`mdet`) at
+1.44 GHz. It searches the eight real layers of a QR-decomposed tone as a trellis of up to 16 PAM states, keeps the best path into
+every state, and turns the 16 final candidates into 32 max-log LLRs of 6 bits, one tone every 16 cycles. Sixteen SRAMs hold the R
+matrices of a packet and a ping-pong of received vectors. Instances are abutted in a row (`mdet_pair` is the two-instance top),
+chained by a register ring and a symbol strobe.
+
+![Placed mdet, run 003](doc/images/mdet_placed.png)
+
+The picture is the placed macro of run 003 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
+them, the loop datapath east of the SRAMs and the south-east notch left free for the top level's deinterleaver SRAM.
+
+**The design is not signed off.** It is placed and meets setup at SS with ideal clocks; the clock tree, routing, the whole
+sign-off run and the hand-off views are open. Every known miss is listed in `signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+| --- | --- | --- | --- |
+| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | placed WNS +18.9 ps, TNS 0, ideal clocks | run 003 |
+| throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
+| two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
+| latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
+| results | bit-exact to the reference model | every LLR word of 11 runs matches | sign-off bench |
+| cells | about 80,000 planned, at most 100,000 | 130,416 synthesized (over) | run 003 |
+| SLVT share | at most 35% | 29.6% placed | run 003 |
+| utilization | 62% at the floorplan | 61.9% | run 003 |
+| loop region density | at most 65% | 44.3% | run 003 |
+| clock insertion and skew | at most 380 ps and 60 ps | not yet measured | |
+| setup and hold, SS and FF, routed | met | not yet measured | |
+| static IR drop | at most 2.0% a rail in the macro | not yet measured | |
+| Liberty models against flat timing | within 10 ps or 3% | not yet built | |
+| abutted pair on ring and strobe | setup and hold met at SS and FF | RTL bench passes; timing not yet run | pair bench |
+| coverage | 90% of lines and branches | passed | sign-off `coverage` |
+| mutants | 85% and 70% caught | passed, 3 survivors explained | sign-off `mutants`, doc/verification.rst |
+
+Runs are recorded in `runs/`, with a table in `runs/runs.rst`.
+
+## Building and testing
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutants checks at both levels,
+synthesis, the layout flow through placement with the floorplan and scan check, the early sign-off run on the placed DEF, the
+equivalence check of the netlist against the RTL, the four-state reset check and the scan shift simulation. It fails on negative
+slack that `signoff/pending` does not list.
+
+Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
+`make scan-shift`, `make eqcheck-synth`, `make check-floorplan`. Outputs go to `build/`.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (its configurations are in `signoff/`; only SIGNOFF PASS is signed
+off) and the tools that `tools/README.rst` lists with their versions and the step each runs. Everything that names a tool is in
+`tools/`.
+
+## Contents
+
+| Folder | Content |
+| --- | --- |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the verification plan |
+| `rtl/` | SystemVerilog, one module per file; `mdet.sv` is the macro, `mdet_pair.sv` the two-instance top |
+| `model/` | the bit-exact reference model, its self-test and the case generator |
+| `tb/`, `tests/` | the testbenches, the SRAM models for simulation, the generated cases, the four-state and scan checks |
+| `constraints/` | SDC by mode, clock and interface |
+| `flow/` | the layout scripts by stage, the floorplan check |
+| `signoff/` | sign-off configurations, the specification's locked limits and the list of open items |
+| `runs/` | the table of runs and a record of each run that decided something |
