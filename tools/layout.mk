@@ -53,3 +53,8 @@ place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/reports/3_place_setup.rpt $(LAYOU
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_floorplan.py \
 		--floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/3_place.def
+
+# the picture committed with the documents, from the placed layout
+.PHONY: doc-picture
+doc-picture: $(LAYOUT_DIR)/3_place.png
+	convert $< -resize 40% -colors 64 doc/images/mdet_placed.png
