@@ -7,7 +7,5 @@ set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
-# scan_en is held low in functional mode, so no flop captures what scan_in carries
-set_false_path -from $scan_inputs
 # no flop shifts in functional mode, so scan_out carries nothing
 set_false_path -to $scan_outputs

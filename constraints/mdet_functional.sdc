@@ -15,6 +15,27 @@ if {[llength $lockup_loads]} {
   set_disable_timing -from CLK -to SI [get_cells -of_objects $lockup_loads]
 }
 
+# the first flop of each chain exists only once the chains are stitched, and port buffers may stand in front of it
+set chain_heads {}
+set chain_loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports -quiet {scan_in[*]}]] -filter "direction == input"]
+while {[llength $chain_loads]} {
+  set next_loads {}
+  foreach load $chain_loads {
+    if {[get_property $load lib_pin_name] eq "SI"} {
+      lappend chain_heads [get_cells -of_objects $load]
+    } else {
+      set outputs [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      lappend next_loads {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $outputs] -filter "direction == input"]
+    }
+  }
+  set chain_loads $next_loads
+}
+if {[llength $chain_heads]} {
+  # scan_in reaches only the SI pins of the chain heads, whose cells keep SI checks without an SE condition; scan_en is 0 here, so those checks are disabled.
+  # shift mode times the same pins from scan_in at the shift period.
+  set_disable_timing -from CLK -to SI $chain_heads
+}
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -47,5 +68,10 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# reset pins
+# the resets are asynchronous and only reach their synchronisers, which mdet_crossings.sdc bounds; the delay gives those paths a start
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 source [file join [file dirname [info script]] mdet_crossings.sdc]

@@ -28,4 +28,8 @@ set_false_path -from $functional_inputs
 # no flop launches functional data in shift mode, so the functional outputs carry nothing
 set_false_path -to $functional_outputs
 
+# reset pins
+# the resets are asynchronous and only reach their synchronisers, which mdet_crossings.sdc bounds; the delay gives those paths a start
+set_input_delay 0 -clock shift_clk [get_ports {core_rst_n ring_rst_n}]
+
 source [file join [file dirname [info script]] mdet_crossings.sdc]
