@@ -12,6 +12,7 @@ module mdet_four_state_tb;
   logic         core_rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
 
+  // data buses stay unknown while their valid is low, so no control output may depend on them
   logic         r_valid = 1'b0;
   logic         r_ready;
   logic [255:0] r_data = 'x;
