@@ -30,6 +30,12 @@ define eqcheck_run
 		test $$status -eq 0 || { echo "equivalence check $(1): exit $$status, see $(EQCHECK_DIR)/$(1)/eqcheck.log"; exit 1; }
 endef
 
+define write_verilog
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(abspath $(2)) > $(EQCHECK_DIR)/layout/write_verilog.tcl
+	$(LAYPNR) -threads $(THREADS) -exit $(EQCHECK_DIR)/layout/write_verilog.tcl > $(EQCHECK_DIR)/layout/write_verilog.log 2>&1 \
+		|| { tail -5 $(EQCHECK_DIR)/layout/write_verilog.log; exit 1; }
+endef
+
 .PHONY: eqcheck-synth eqcheck-layout
 
 eqcheck-synth: $(SYNTH_DIR)/mdet.v
@@ -40,11 +46,15 @@ eqcheck-synth: $(SYNTH_DIR)/mdet.v
 		$(RTL) > $(EQCHECK_DIR)/synth/reference.log 2>&1 || { tail -5 $(EQCHECK_DIR)/synth/reference.log; exit 1; }
 	$(call eqcheck_run,synth)
 
-# scan_out is tied low in the RTL and driven by the chains in the layout, so it is taken off both sides
+# A database is written out as Verilog first. scan_out is tied low in the RTL and driven by the chains in the
+# layout, so it is taken off both sides.
+LAYOUT_VERILOG = $(if $(filter %.odb,$(NETLIST)),$(EQCHECK_DIR)/layout/written.v,$(NETLIST))
+
 eqcheck-layout: | $(SYNTH_DIR)/mdet.v
-	test -n "$(NETLIST)" || { echo "give NETLIST=, a netlist written from the placed or routed database"; exit 1; }
+	test -n "$(NETLIST)" || { echo "give NETLIST=, the placed or routed database or a netlist written from it"; exit 1; }
 	$(call eqcheck_prepare,layout)
-	$(PYTHON) tools/eqcheck/remove_port.py --top mdet --port scan_out $(NETLIST) $(EQCHECK_DIR)/layout/in/netlist.v
+	$(if $(filter %.odb,$(NETLIST)),$(call write_verilog,$(NETLIST),$(LAYOUT_VERILOG)))
+	$(PYTHON) tools/eqcheck/remove_port.py --top mdet --port scan_out $(LAYOUT_VERILOG) $(EQCHECK_DIR)/layout/in/netlist.v
 	$(GATESYN) ref --top mdet $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 		-o $(EQCHECK_DIR)/layout/in/reference.v --findings $(EQCHECK_DIR)/layout/in/reference.findings \
 		$(RTL) > $(EQCHECK_DIR)/layout/reference.log 2>&1 || { tail -5 $(EQCHECK_DIR)/layout/reference.log; exit 1; }
