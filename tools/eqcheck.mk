@@ -36,9 +36,9 @@ define write_verilog
 		|| { tail -5 $(EQCHECK_DIR)/layout/write_verilog.log; exit 1; }
 endef
 
-.PHONY: eqcheck-synth eqcheck-layout
+.PHONY: equivalence-synth equivalence-layout
 
-eqcheck-synth: $(SYNTH_DIR)/mdet.v
+equivalence-synth: $(SYNTH_DIR)/mdet.v
 	$(call eqcheck_prepare,synth)
 	cp $(SYNTH_DIR)/mdet.v $(EQCHECK_DIR)/synth/in/netlist.v
 	$(GATESYN) ref --top mdet $(addprefix --lib ,$(EQCHECK_LIBS)) \
@@ -50,7 +50,7 @@ eqcheck-synth: $(SYNTH_DIR)/mdet.v
 # layout, so it is taken off both sides.
 LAYOUT_VERILOG = $(if $(filter %.odb,$(NETLIST)),$(EQCHECK_DIR)/layout/written.v,$(NETLIST))
 
-eqcheck-layout: | $(SYNTH_DIR)/mdet.v
+equivalence-layout: | $(SYNTH_DIR)/mdet.v
 	test -n "$(NETLIST)" || { echo "give NETLIST=, the placed or routed database or a netlist written from it"; exit 1; }
 	$(call eqcheck_prepare,layout)
 	$(if $(filter %.odb,$(NETLIST)),$(call write_verilog,$(NETLIST),$(LAYOUT_VERILOG)))
