@@ -42,12 +42,15 @@ ci-model:
 	$(PYTHON) model/test_model.py
 
 ci-function:
-	$(SIGNOFF) run signoff/mdet.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/mdet_pair.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/pair_function
 
-ci-flow: place check-floorplan
+ci-flow: place check-floorplan cts route route-report
 	$(PYTHON) scripts/stage_gate.py --stage place --log $(LAYOUT_LOGS)/report_place.log --figures setup_slack,hold_slack
+	$(PYTHON) scripts/stage_gate.py --stage route --log $(LAYOUT_LOGS)/report_route.log --figures setup_slack,hold_slack,router_violations
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/mdet.toml --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
 
-ci-gates: ci-flow eqcheck-synth four-state
+ci-gates: ci-flow equivalence-synth four-state scan-shift
+	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/5_route.odb

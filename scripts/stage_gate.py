@@ -10,7 +10,7 @@ PATTERNS = {
     "setup_slack": r"^worst slack max (\S+)",
     "hold_slack": r"^worst slack min (\S+)",
     "overflow": r"Overflow: (\d+) tracks",
-    "router_violations": r"Number of violations = (\d+)",
+    "router_violations": r"^router violations: (\d+)",
 }
 
 BOUNDS = {"setup_slack": 0.0, "hold_slack": 0.0, "overflow": 0, "router_violations": 0}

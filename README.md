@@ -49,7 +49,7 @@ equivalence check of the netlist against the RTL, the four-state reset check and
 slack that `signoff/pending` does not list.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
-`make scan-shift`, `make eqcheck-synth`, `make check-floorplan`. Outputs go to `build/`.
+`make scan-shift`, `make equivalence-synth`, `make check-floorplan`. Outputs go to `build/`.
 
 ## Tools
 
