@@ -68,7 +68,9 @@
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": []
+    "sdc": [
+      "constraints/mdet_pair_func.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_mtones_per_s",
