@@ -27,7 +27,7 @@ $(filter-out $(DEFINED_STAGES),$(LATER_STAGES)):
 
 .PHONY: clean
 clean:
-	rm -rf build/mdet
+	rm -rf build/mdet build/mdet_pair
 
 # continuous integration: the checks a landing must pass, in order of cost
 SIGNOFF ?= signoff
@@ -49,8 +49,9 @@ ci-flow: place check-floorplan cts route route-report
 	$(PYTHON) scripts/stage_gate.py --stage place --log $(LAYOUT_LOGS)/report_place.log --figures setup_slack,hold_slack
 	$(PYTHON) scripts/stage_gate.py --stage route --log $(LAYOUT_LOGS)/report_route.log --figures setup_slack,hold_slack,router_violations
 
-ci-early: ci-flow
+ci-early: ci-flow pair-synth
 	$(SIGNOFF) run signoff/mdet.toml --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
+	$(SIGNOFF) run signoff/mdet_pair.toml --early build/mdet_pair/synth/mdet_pair.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/pair_early
 
 ci-gates: ci-flow equivalence-synth four-state scan-shift
 	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/5_route.odb
