@@ -52,3 +52,25 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - not run
      - 19,957 (synthesized)
      - 003-loop-cut-and-placement-repair.rst
+   * - 004
+     - size trials
+     - synthesis
+     - 129,759 (not taken)
+     - estimate +5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 004-second-size-attempt.rst
+   * - 005
+     - loop cut
+     - detailed route
+     - 130,416
+     - -33.5
+     - -3.7
+     - -9.0 (FF)
+     - 0
+     - 0
+     - 
+     - 005-first-route.rst
