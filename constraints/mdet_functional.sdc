@@ -17,7 +17,7 @@ if {[llength $lockup_loads]} {
 
 # the first flop of each chain exists only once the chains are stitched, and port buffers may stand in front of it
 set chain_heads {}
-set chain_loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports -quiet {scan_in[*]}]] -filter "direction == input"]
+set chain_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
 while {[llength $chain_loads]} {
   set next_loads {}
   foreach load $chain_loads {
