@@ -1,0 +1,165 @@
+source [file dirname [info script]]/settings.tcl
+
+set corners {ss tt ff}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [string map [list _SS_ _[string toupper $corner]_] $slow_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(LAYOUT_INPUT)
+
+set reports [file dirname $::env(LAYOUT_OUTPUT)]/reports
+file mkdir $reports
+
+# routed parasitics
+# The routed report writes this SPEF from the same database. It is read again
+# after the constraints, because their set_load is timed wrongly until the SPEF
+# is read anew.
+set spef [file rootname $::env(LAYOUT_INPUT)].spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_dont_use $dont_use_cells
+set_dont_use $place_dont_use_cells
+
+puts "before eco"
+report_worst_slack -max
+report_tns
+foreach corner {ss ff} {
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+
+# netlist before the edits
+set block [ord::get_db_block]
+array set old_master {}
+array set old_location {}
+foreach inst [$block getInsts] {
+  set old_master([$inst getName]) [[$inst getMaster] getName]
+  set old_location([$inst getName]) [$inst getLocation]
+}
+array set old_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set old_pins([$net getName]) [lsort $pins]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# hold, then setup
+# Hold repair works only on ends that miss the margin, because padding every
+# narrow end added 4,700 buffers to the routed block. Setup repair aims 10 ps
+# past zero, since the rerouted nets cost about 7 ps after extraction. Sizing
+# and threshold swaps go first because they keep the wiring, and buffers follow
+# only for what is left.
+set hold_margin 5
+set eco_setup_margin 10
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap swap} -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+
+# hold ends left by the repair
+# Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell of
+# its own ahead of the pin. The delay cells are barred from repair with the
+# other thin cells, so they are only placed here by name.
+set delay_cell HB2xp67_ASAP7_75t_R
+set delay_count 0
+foreach corner {ff ss} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+      -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set pin_name [get_full_name $pin]
+    if {[string first / $pin_name] < 0} {
+      continue
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin_name \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr delay_count
+  }
+}
+puts "hold delay cells: $delay_count"
+
+# legalize only what changed
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists old_master($name)]} {
+    incr added
+    continue
+  }
+  if {$old_master($name) ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set removed [expr {[array size old_master] + $added - [llength [$block getInsts]]}]
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "eco cells: $added added, $resized resized, $removed removed"
+
+# nets whose pins changed or moved
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    lappend pins $inst_name/[[$iterm getMTerm] getName]
+    if {![info exists old_master($inst_name)] || $old_master($inst_name) ne [[$inst getMaster] getName]
+        || $old_location($inst_name) ne [$inst getLocation]} {
+      set moved 1
+    }
+  }
+  if {!$moved && [info exists old_pins($name)] && $old_pins($name) eq [lsort $pins]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rewired
+}
+puts "eco nets rewired: $rewired"
+
+# routing
+global_route -end_incremental
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+global_connect
+
+write_db $::env(LAYOUT_OUTPUT)
+write_def [file rootname $::env(LAYOUT_OUTPUT)].def
