@@ -4,13 +4,13 @@ ECO_THREADS ?= 8
 ECO_REPORTS := $(LAYOUT_DIR)/reports
 
 $(LAYOUT_DIR)/6_eco.odb: private THREADS = $(ECO_THREADS)
-$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/5_route.odb $(ECO_REPORTS)/5_route_setup.rpt flow/eco.tcl
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/5_route.odb $(ECO_REPORTS)/5_route_setup.rpt $(call content,flow/eco.tcl)
 	$(call layout_stage,eco,$<,$@)
 	grep -E '^(eco |hold delay cells)' $(LAYOUT_LOGS)/eco.log
 	grep 'DRT-0199' $(LAYOUT_LOGS)/eco.log | tail -1
 
 $(ECO_REPORTS)/6_eco_setup.rpt: private THREADS = $(ECO_THREADS)
-$(ECO_REPORTS)/6_eco_setup.rpt: $(LAYOUT_DIR)/6_eco.odb flow/report_eco.tcl
+$(ECO_REPORTS)/6_eco_setup.rpt: $(LAYOUT_DIR)/6_eco.odb $(call content,flow/report_eco.tcl)
 	$(call layout_stage,report_eco,$<,,$(LAYOUT_REPORT_SDC))
 	grep -E '^(worst slack|tns|router violations|cells)' $(LAYOUT_LOGS)/report_eco.log
 	grep -A5 '^hold at' $(LAYOUT_LOGS)/report_eco.log

@@ -48,7 +48,7 @@ $(SYNTH_DIR)/inputs.txt: FORCE
 
 SYNTH_SDC := constraints/mdet_func.sdc constraints/mdet_functional.sdc constraints/mdet_margins.sdc constraints/mdet_crossings.sdc
 
-$(SYNTH_DIR)/mdet.v: $(RTL) $(SYNTH_DIR)/inputs.txt $(SYNTH_SDC) tools/synth.tcl
+$(SYNTH_DIR)/mdet.v: $(call content,$(RTL) $(SYNTH_SDC) tools/synth.tcl) $(SYNTH_DIR)/inputs.txt
 	@mkdir -p $(SYNTH_DIR)
 	$(call synth_command,mdet,$(SYNTH_DIR),$(firstword $(SYNTH_SDC)))
 	$(call cell_report,$(SYNTH_DIR)/mdet)

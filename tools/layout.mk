@@ -3,7 +3,7 @@ LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/mdet.v
 LAYOUT_SDC ?= constraints/mdet_flow.sdc
 LAYOUT_REPORT_SDC ?= constraints/mdet_func.sdc
-LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(wildcard constraints/*.sdc)
+LAYOUT_COMMON := $(call content,flow/settings.tcl flow/libraries.tcl $(wildcard constraints/*.sdc))
 
 # $(1) stage script, $(2) input database, $(3) output database, $(4) constraints if not the flow's
 layout_stage = mkdir -p $(LAYOUT_LOGS) && \
@@ -13,33 +13,33 @@ layout_stage = mkdir -p $(LAYOUT_LOGS) && \
 	$(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
 	|| { tail -20 $(LAYOUT_LOGS)/$(1).log; exit 1; }
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_NETLIST) $(call content,flow/floorplan.tcl) $(LAYOUT_COMMON)
 	rm -f $(LAYOUT_LOGS)/runtime.txt
 	$(call layout_stage,floorplan,,$@)
 	grep '^floorplan:' $(LAYOUT_LOGS)/floorplan.log
 
-$(LAYOUT_DIR)/2_2_pins.odb: $(LAYOUT_DIR)/2_1_floorplan.odb flow/pins.tcl
+$(LAYOUT_DIR)/2_2_pins.odb: $(LAYOUT_DIR)/2_1_floorplan.odb $(call content,flow/pins.tcl)
 	$(call layout_stage,pins,$<,$@)
 
-$(LAYOUT_DIR)/2_3_pdn.odb: $(LAYOUT_DIR)/2_2_pins.odb flow/pdn.tcl
+$(LAYOUT_DIR)/2_3_pdn.odb: $(LAYOUT_DIR)/2_2_pins.odb $(call content,flow/pdn.tcl)
 	$(call layout_stage,pdn,$<,$@)
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_3_pdn.odb flow/scan_swap.tcl
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_3_pdn.odb $(call content,flow/scan_swap.tcl)
 	$(call layout_stage,scan_swap,$<,$@)
 	grep '^scan swap:' $(LAYOUT_LOGS)/scan_swap.log
 
-$(LAYOUT_DIR)/3_1_stitch.odb: $(LAYOUT_DIR)/2_floorplan.odb flow/scan_stitch.tcl
+$(LAYOUT_DIR)/3_1_stitch.odb: $(LAYOUT_DIR)/2_floorplan.odb $(call content,flow/scan_stitch.tcl)
 	$(call layout_stage,scan_stitch,$<,$@)
 	grep '^scan:' $(LAYOUT_LOGS)/scan_stitch.log
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_1_stitch.odb $(call content,flow/place.tcl)
 	$(call layout_stage,place,$<,$@)
 
-$(LAYOUT_DIR)/reports/3_place_setup.rpt: $(LAYOUT_DIR)/3_place.odb flow/report_place.tcl
+$(LAYOUT_DIR)/reports/3_place_setup.rpt: $(LAYOUT_DIR)/3_place.odb $(call content,flow/report_place.tcl)
 	$(call layout_stage,report_place,$<,,$(LAYOUT_REPORT_SDC))
 	grep -E '^(worst slack|tns|cells)' $(LAYOUT_LOGS)/report_place.log
 
-$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb $(call content,flow/picture.tcl)
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LAYOUT_DIR)/3_place.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1 \
 	|| { tail -20 $(LAYOUT_LOGS)/picture.log; exit 1; }

@@ -4,7 +4,7 @@ PAIR_SYNTH_DIR := build/mdet_pair/synth
 PAIR_SDC := constraints/mdet_pair_func.sdc constraints/mdet_pair_margins.sdc
 
 # mdet is a hardened macro at this level, so synthesis keeps both instances as black boxes and builds only the pair's own nets
-$(PAIR_SYNTH_DIR)/mdet_pair.v: $(PAIR_RTL) $(PAIR_JSON) $(PAIR_SDC) tools/pair.mk
+$(PAIR_SYNTH_DIR)/mdet_pair.v: $(call content,$(PAIR_RTL) $(PAIR_JSON) $(PAIR_SDC) tools/pair.mk)
 	@mkdir -p $(@D)
 	@echo "synthesis of mdet_pair, log in $(@D)/mdet_pair.log"
 	@$(GATESYN) --top mdet_pair --blackbox mdet \

@@ -16,11 +16,11 @@ $(SCAN_DIR)/mdet_placed.v: $(SCAN_DATABASE)
 	$(LAYPNR) -threads $(THREADS) -exit $(SCAN_DIR)/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
 		|| { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }
 
-$(SCAN_DIR)/chains.memh: $(SCAN_ORDER) tests/scan/chain_table.py
+$(SCAN_DIR)/chains.memh: $(SCAN_ORDER) $(call content,tests/scan/chain_table.py)
 	@mkdir -p $(@D)
 	$(PYTHON) tests/scan/chain_table.py --chains $< --output $@ > $(SCAN_DIR)/chains.txt
 
-$(SCAN_DIR)/cells.v: $(SCAN_DIR)/mdet_placed.v tests/scan/cell_models.py $(SCAN_MODELS)
+$(SCAN_DIR)/cells.v: $(SCAN_DIR)/mdet_placed.v $(call content,tests/scan/cell_models.py $(SCAN_MODELS))
 	$(PYTHON) tests/scan/cell_models.py --netlist $< --kit $(SCAN_KIT_MODELS) --models $(SCAN_MODELS) --output $@
 
 # $(1) netlist, $(2) run folder

@@ -12,7 +12,7 @@ SIM_MODELS := $(wildcard tb/models/*.sv)
 BENCH_RUNS ?= workload modulations packet strobe ring_traffic core_reset ring_reset backpressure missing extremes short
 BENCH_BINARY := $(SIM_DIR)/verilator/Vmdet_tb
 
-$(BENCH_BINARY): $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+$(BENCH_BINARY): $(call content,$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH))
 	@mkdir -p $(SIM_DIR)/verilator
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--top-module mdet_tb --Mdir $(SIM_DIR)/verilator -o Vmdet_tb --build-jobs $(SIM_THREADS) \
@@ -44,7 +44,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY)
 	$(BENCH_BINARY) +test=$* +period_ns=$(CORE_PERIOD_NS) | tee $(SIM_DIR)/runs/$*.log | tail -40
 
 # four-state run of the short case: no control output may be unknown once reset has acted
-$(SIM_DIR)/poppy.f: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+$(SIM_DIR)/poppy.f: $(call content,$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH))
 	@mkdir -p $(SIM_DIR)
 	printf "%s\n" $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $@
 
