@@ -1,6 +1,15 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
+# a stage reruns when the content of a source changes, not its date: each source is stood in for by a checksum file that is
+# rewritten only when the source differs
+STAMP_DIR := build/stamps
+content = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+.PHONY: FORCE
+
 include tools/flow.mk
 include $(filter-out tools/flow.mk,$(sort $(wildcard tools/*.mk)))
 
@@ -55,5 +64,6 @@ ci-early: ci-flow pair-synth
 	$(SIGNOFF) run signoff/mdet.toml --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
 	$(SIGNOFF) run signoff/mdet_pair.toml --early build/mdet_pair/synth/mdet_pair.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/pair_early
 
-ci-gates: ci-flow equivalence-synth four-state scan-shift
+ci-gates: ci-flow equivalence-synth four-state
+	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
 	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/6_eco.odb
