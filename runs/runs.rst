@@ -74,3 +74,14 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 
      - 005-first-route.rst
+   * - 006
+     - loop cut
+     - ECO after routing
+     - 130,416
+     - +5.9
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 
+     - 006-eco.rst

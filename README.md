@@ -11,24 +11,26 @@ chained by a register ring and a symbol strobe.
 The picture is the placed macro of run 003 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
 them, the loop datapath east of the SRAMs and the south-east notch left free for the top level's deinterleaver SRAM.
 
-**The design is not signed off.** It is placed and meets setup at SS with ideal clocks; the clock tree, routing, the whole
-sign-off run and the hand-off views are open. Every known miss is listed in `signoff/pending`.
+**The design is not signed off.** It is placed, clock-tree synthesized, routed with no router violation and repaired by a scripted
+ECO on the routed database, after which setup and hold are met at SS and FF in the flow's own extracted timing (run 006). The whole
+sign-off run, DRC, LVS, IR drop and the hand-off views are open. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | placed WNS +18.9 ps, TNS 0, ideal clocks | run 003 |
+| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | routed and extracted WNS +5.9 ps after the ECO (-33.5 ps before it) | runs 005, 006 |
+| hold | met at SS and FF | +8.5 ps at SS, +4.3 ps at FF after the ECO | run 006 |
+| router violations | none | 0 | runs 005, 006 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
 | results | bit-exact to the reference model | every LLR word of 11 runs matches | sign-off bench |
 | cells | about 80,000 planned, at most 100,000 | 130,416 synthesized (over) | run 003 |
-| SLVT share | at most 35% | 29.6% placed | run 003 |
+| SLVT share | at most 35% | 21.4% of the routed cells | run 006 |
 | utilization | 62% at the floorplan | 61.9% | run 003 |
 | loop region density | at most 65% | 44.3% | run 003 |
-| clock insertion and skew | at most 380 ps and 60 ps | not yet measured | |
-| setup and hold, SS and FF, routed | met | not yet measured | |
+| clock insertion and skew | at most 380 ps and 60 ps | 333 ps and 55.9 ps at SS, 262 and 47.8 at TT, 227 and 47.4 at FF | run 005 |
 | static IR drop | at most 2.0% a rail in the macro | not yet measured | |
 | Liberty models against flat timing | within 10 ps or 3% | not yet built | |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | RTL bench passes; timing not yet run | pair bench |
