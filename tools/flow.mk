@@ -10,7 +10,7 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SDC_HELPER_DIR ?= /opt/signoff
+SDC_SOURCE_DIR ?= /opt/signoff
 
 # cell libraries of one corner, every threshold flavour
 VT_FLAVOURS ?= LVT SLVT RVT
@@ -37,7 +37,7 @@ UNITS ?= mdet_rbuf mdet_sbuf mdet_seq mdet_bm mdet_acs mdet_resid mdet_llr
 synth_command = @echo "synthesis of $(1), log in $(2)/$(1).log"; \
 	SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_SDC=$(3) \
 	SYNTH_SOURCES="$(wildcard $(RTL))" SYNTH_LIBERTY="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(THREADS) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(THREADS) SDC_SOURCE_DIR=$(SDC_SOURCE_DIR) \
 	$(GATESYN) tools/synth.tcl > $(2)/$(1).log 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
 cell_report = @$(PYTHON) flow/cell_report.py --netlist $(1).v --liberty $(SLOW_LIBS) $(MACRO_LIBS) > $(1).report.txt
 

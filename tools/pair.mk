@@ -10,7 +10,7 @@ $(PAIR_SYNTH_DIR)/mdet_pair.v: $(call content,$(PAIR_RTL) $(PAIR_JSON) $(PAIR_SD
 	@$(GATESYN) --top mdet_pair --blackbox mdet \
 		$(foreach library,$(SLOW_LIBS),--lib $(library)) \
 		$(foreach cell,$(DONT_USE_CELLS),--dont-use '$(cell)') \
-		--sdc $(firstword $(PAIR_SDC)) --sdc-dir $(SDC_HELPER_DIR) \
+		--sdc $(firstword $(PAIR_SDC)) --sdc-dir $(SDC_SOURCE_DIR) \
 		--same-polarity --threads $(THREADS) \
 		-o $@ $(PAIR_RTL) > $(@D)/mdet_pair.log 2>&1 || { tail -20 $(@D)/mdet_pair.log; exit 1; }
 

@@ -19,7 +19,7 @@ set_design_rules -same_polarity
 set_layout_estimate -figures {latency 0}
 
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SDC_SOURCE_DIR) $::env(SYNTH_SDC)
 
 # clock gates
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
