@@ -146,6 +146,11 @@ top level places its deinterleaver SRAM. Utilization is the area of standard cel
 ``H = sqrt((A + 33,580) / 0.62 * 6 / 11)`` and the width 2H. With the estimate of 20,200 um2 of cells this gives 435 x 218 um and a
 109 x 73 um notch.
 
+The floorplan script sizes the outline from the synthesized cell area, the exact area of the scan flops that replace the plain
+ones, and 10% more for the clock tree and repair. With the netlist of run 003 (19,957 um2 of cells, 2,361 um2 added by the scan
+swap, 33,580 um2 of SRAM) the die is 461.7 x 230.85 um with a 115.4 x 76.95 um notch, and the notched core of 95,841 um2 is at 62.0%.
+The SRAM block is 242.5 um wide, the bands above and below it are 28.9 and 31.1 um, and the loop region is 216.5 x 151.2 um.
+
 * The 16 SRAMs stand in four column pairs on the west side, two macros high (168 um), with a band of about 25 um above and below. In
   each pair one column is mirrored so that both columns' pin edges face a shared channel of about 10 um (R) or 8 um (samples). The
   macros block only M1 to M4, so buses leave the channels over them on M5 to M7. The R pairs lie west of the sample pairs.
@@ -187,7 +192,11 @@ after it.
 
 **Clock tree.** ``core_clk`` enters at the middle of the north edge. A trunk on M6 and M7 runs to the datapath with at most two levels
 of buffering below it, and the SRAM clock pins hang on the register tree rather than a separate macro tree. Insertion must stay at
-or under 380 ps and skew at or under 60 ps at every corner, so that the array balances. The farthest registers from the pin would be
+or under 380 ps and skew at or under 60 ps at every corner, so that the array balances. The tree is built by the tool's own builder
+with SLVT BUFx12f buffers and the clock wires estimated on M5. Every slot bank's registers spread over nearly the whole core, so
+each clock gate is first moved to the middle of its registers and copied where the builder needs it. The SRAM clock pins stay on the
+register tree, where the builder clocks them inside the registers' window. Routed, the tree measures 333 ps of insertion and 56 ps of
+skew at SS (run 005). The farthest registers from the pin would be
 those in the south-west corner, about 375 um away, so the first read registers are kept east of the SRAM block.
 
 **Port budgets.** Inputs and outputs are timed from the mean clock arrival at the registers.
