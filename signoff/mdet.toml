@@ -6,6 +6,13 @@ synth = "build/mdet/synth/mdet.v"
 def = "build/mdet/6_final.def"
 gds = "build/mdet/6_final.gds"
 
+# the scan ports carry nothing in functional mode; they keep the shift mode's budget, as a share of the core period
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # functional mode first: it is the main mode
 [[mode]]
 name = "func"
@@ -29,6 +36,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by the layout flow, after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch at the end of a scan chain where the chain passes from core_clk flops to ring_clk flops"
 
 [power]
 workload = "test=workload"
