@@ -75,3 +75,13 @@ scheme = "qualified"
 from = ["u_ring.snapshot_missing_q", "u_ring.snapshot_halves_q", "u_ring.snapshot_complete_q"]
 modes = ["func"]
 reason = "status snapshot, frozen while the request is high and sampled by ring_clk only after the request has passed its synchroniser"
+
+# layout additions
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch that the scan stitch puts where chain 14 passes from the ring_clk flops to the core_clk flops"
+
+[[retimed]]
+registers = ["u_llr.pair_index", "u_llr.half_index", "u_llr.best_state"]
+reason = "synthesis names the bits of these unpacked arrays otherwise than the RTL reader, so they do not pair by name; the equivalence check proves the netlist equal to the RTL"
