@@ -40,7 +40,7 @@ reason = "scan flops are swapped in and the 16 chains stitched by the layout flo
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the lockup latch at the end of a scan chain where the chain passes from core_clk flops to ring_clk flops"
+reason = "the lockup latch that the scan stitch puts where chain 14 passes from the core_clk flops to the ring_clk flops"
 
 [power]
 workload = "test=workload"
@@ -77,11 +77,6 @@ modes = ["func"]
 reason = "status snapshot, frozen while the request is high and sampled by ring_clk only after the request has passed its synchroniser"
 
 # layout additions
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the lockup latch that the scan stitch puts where chain 14 passes from the ring_clk flops to the core_clk flops"
-
 [[retimed]]
 registers = ["u_llr.pair_index", "u_llr.half_index", "u_llr.best_state"]
 reason = "synthesis names the bits of these unpacked arrays otherwise than the RTL reader, so they do not pair by name; the equivalence check proves the netlist equal to the RTL"
