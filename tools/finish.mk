@@ -2,11 +2,11 @@
 LAYOUT_DIR ?= build/mdet
 FINISH_THREADS ?= 8
 
-# the ECO's database where one has been made, else the routed one
-FINISH_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_eco.odb) $(LAYOUT_DIR)/5_route.odb)
+# the ECO's database, the last one that changes the netlist
+FINISH_INPUT ?= $(LAYOUT_DIR)/6_eco.odb
 
 $(LAYOUT_DIR)/6_final.odb: private THREADS = $(FINISH_THREADS)
-$(LAYOUT_DIR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl flow/settings.tcl flow/libraries.tcl
+$(LAYOUT_DIR)/6_final.odb: $(FINISH_INPUT) $(call content,flow/finish.tcl flow/settings.tcl flow/libraries.tcl)
 	$(call layout_stage,finish,$<,$@)
 	grep -E '^(fill:|wiring faults)|DPL-0001' $(LAYOUT_LOGS)/finish.log
 
@@ -15,7 +15,7 @@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 # the SRAMs have no layout, so only their LEF goes to the stream, for their place
 GDS_MACRO_LEFS := $(patsubst $(LIB_DIR)/%.lib,$(PLATFORM_DIR)/lef/%.lef,$(MACRO_LIBS))
 
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds.py
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def $(call content,flow/gds.py)
 	FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f "gds %e s %M kB" -a -o $(LAYOUT_LOGS)/runtime.txt \
 	$(PYTHON) flow/gds.py --def $< --gds $@ --lef $(GDS_MACRO_LEFS) > $(LAYOUT_LOGS)/gds.log 2>&1 \
 	|| { tail -20 $(LAYOUT_LOGS)/gds.log; rm -f $@; exit 1; }
