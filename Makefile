@@ -28,7 +28,7 @@ bench:
 endif
 
 # a stage that an include defines is named in DEFINED_STAGES there, which retires its stub here
-LATER_STAGES := route gds views signoff
+LATER_STAGES := route gds views
 .PHONY: $(LATER_STAGES)
 $(filter-out $(DEFINED_STAGES),$(LATER_STAGES)):
 	@echo "make $@: this stage is not part of the flow yet" >&2
@@ -67,3 +67,13 @@ ci-early: ci-flow pair-synth
 ci-gates: ci-flow equivalence-synth four-state
 	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
 	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/6_eco.odb
+
+# the whole sign-off of every level from the sources, then the project's own checks; its failures are the next work
+.PHONY: signoff
+signoff: ci-flow gds pair-synth
+	$(SIGNOFF) run signoff/mdet.toml -j $(SIGNOFF_JOBS)
+	$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt
+	$(MAKE) four-state
+	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
+	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/6_eco.odb
+	$(SIGNOFF) run signoff/mdet_pair.toml -j $(SIGNOFF_JOBS)
