@@ -67,7 +67,7 @@ First review
      - Pre-scaled residuals and rescaled R keep multiplies off the recursion. Stages re-split to one compare level each, with
        low-Vt cells allowed in stage 6.
      - placed timing at SS, slack per stage
-     - open: placed WNS in the runs table
+     - passed: placed WNS +18.9 ps (run 003), routed +5.9 ps after the ECO (run 006)
    * - D8
      - An 8-entry output buffer gives 88.6 to 89.3 M tones a second.
      - moderate
@@ -92,13 +92,14 @@ First review
      - moderate
      - The synchronized reset is ORed into every clock-gate enable that feeds a reset flop.
      - four-state simulation, no control output unknown after reset
-     - open
+     - passed: six control outputs known after reset
    * - D12
      - Registers in the south-west corner lie 375 um from the clock pin, and the tree reaches 375 to 510 ps against 380.
      - moderate
      - No flops in the far south-west. An M6/M7 trunk with at most two levels below it.
      - insertion and skew at every corner after the clock tree
-     - open
+     - passed: 333 ps and 56 ps at SS, every corner within the limits (run 005); the tree builder's own trunk, not an M6/M7
+       trunk, reached it
 
 Second review
 -------------
