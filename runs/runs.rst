@@ -85,3 +85,14 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 
      - 006-eco.rst
+   * - 007
+     - loop cut
+     - whole sign-off, pre-ECO, unfinished
+     - 130,416
+     - -21.5 (sign-off)
+     - 
+     - -11.8 (FF)
+     - 0
+     - not reached
+     - 
+     - 007-first-whole-signoff.rst

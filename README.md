@@ -34,6 +34,8 @@ sign-off run, DRC, LVS, IR drop and the hand-off views are open. Every known mis
 | static IR drop | at most 2.0% a rail in the macro | not yet measured | |
 | Liberty models against flat timing | within 10 ps or 3% | not yet built | |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | RTL bench passes; timing not yet run | pair bench |
+| equivalence with the RTL | proved | synthesized and placed netlists proved; the netlist after the tree gave no answer (listed) | CI |
+| whole sign-off, first run | SIGNOFF PASS | 11 checks passed on the pre-ECO layout, 2 failed and were answered, the rest still running | run 007 |
 | coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 85% and 70% caught | passed, 3 survivors explained | sign-off `mutants`, doc/verification.rst |
 
@@ -46,12 +48,13 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutants checks at both levels,
-synthesis, the layout flow through placement with the floorplan and scan check, the early sign-off run on the placed DEF, the
-equivalence check of the netlist against the RTL, the four-state reset check and the scan shift simulation. It fails on negative
-slack that `signoff/pending` does not list.
+synthesis, the layout flow through placement, the clock tree, routing and the ECO, with the floorplan and scan check on the placed
+and the final DEF, the early sign-off runs of both levels, the equivalence checks of the synthesized and the placed netlist against
+the RTL, the four-state reset check and the scan shift simulation on the final database. It fails on negative slack or router
+violations that `signoff/pending` does not list. `make signoff` adds the GDS and the whole sign-off run of every level.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
-`make scan-shift`, `make equivalence-synth`, `make check-floorplan`. Outputs go to `build/`.
+`make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`. Outputs go to `build/`.
 
 ## Tools
 
