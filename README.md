@@ -35,7 +35,7 @@ sign-off run, DRC, LVS, IR drop and the hand-off views are open. Every known mis
 | Liberty models against flat timing | within 10 ps or 3% | not yet built | |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | RTL bench passes; timing not yet run | pair bench |
 | equivalence with the RTL | proved | synthesized and placed netlists proved; the netlist after the tree gave no answer (listed) | CI |
-| whole sign-off, first run | SIGNOFF PASS | 11 checks passed on the pre-ECO layout, 2 failed and were answered, the rest still running | run 007 |
+| whole sign-off, first run | SIGNOFF PASS | on the pre-ECO layout 11 checks passed and 2 failed (both answered since); the run stopped before DRC, timing, power and IR drop reported | run 007 |
 | coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 85% and 70% caught | passed, 3 survivors explained | sign-off `mutants`, doc/verification.rst |
 
