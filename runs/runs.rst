@@ -96,3 +96,14 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - not reached
      - 
      - 007-first-whole-signoff.rst
+   * - 008
+     - loop cut
+     - partial sign-off on the ECO layout
+     - 130,416
+     - not reported
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - 008-partial-signoff-after-eco.rst
