@@ -53,12 +53,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each passing a two-flop synchroniser in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronisers are chain members clocked by the one shift clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.config_toggle_q", "u_ring.restart_request_q", "u_ring.status_acknowledge_q", "u_ring.status_request_q", "u_core_reset_sync.stage2_q"]
 modes = ["func"]
@@ -80,3 +74,11 @@ reason = "status snapshot, frozen while the request is high and sampled by ring_
 [[retimed]]
 registers = ["u_llr.pair_index", "u_llr.half_index", "u_llr.best_state"]
 reason = "synthesis names the bits of these unpacked arrays otherwise than the RTL reader, so they do not pair by name; the equivalence check proves the netlist equal to the RTL"
+
+# chain 14 ends on a ring_clk flop, whose output is scan_out[14]
+[[crossing]]
+scheme = "other"
+from = ["u_ring.in_data_q"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of scan chain 14 drives scan_out[14], which carries nothing in functional mode and is timed in shift mode only"
