@@ -15,5 +15,6 @@ first whole run had failed or not reached: ``--only slack,clocks,electrical,sdc,
 The lockup-latch entry answered the structure failure of run 007. The crossings check found two faults of the configuration, not
 of the design. Chain 14 ends on a ring_clk flop of the register ring, which drives ``scan_out[14]``, a port timed against core_clk
 in functional mode where it carries nothing; it needs an entry of its own. The reset entry written for shift mode matches nothing,
-because the check searches only the main mode for crossings. The timing checks had not reported when this record was written, so
+because the check searches only the main mode for crossings. Both are mended in the configuration, and an early run with the
+mended configuration still passes its checks; the crossings check has not been rerun. The timing checks had not reported when this record was written, so
 setup, hold, clocks and electrical limits at sign-off remain without a verdict on this layout.
