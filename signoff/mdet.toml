@@ -1,5 +1,7 @@
 include = "signoff/mdet.limits.toml"
 design = "designs/mdet.json"
+# a million filler cells: the layout checks take hours
+patience = 3
 
 [files]
 synth = "build/mdet/synth/mdet.v"
