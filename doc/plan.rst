@@ -137,6 +137,26 @@ rotating context, and a decoded source multiplexer cut the loop by 19,000 cells 
 table. It is above the 100,000 ceiling, and the remaining large parts are fixed by the exact arithmetic: 128 branch metrics of
 about 400 cells each, 25,700 flops of context and pipeline, and the 16-wide residual multiplexer and update.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The figures below are from the synthesized netlist of run 003 and the
+database after the ECO of run 006, both of the frozen RTL.
+
+=================================== ======================================================
+Figure                              Value
+=================================== ======================================================
+synthesized cells                   130,416 (19,957 um2), 31,097 flops
+cells after scan, tree, repair, ECO 174,199 (26,065 um2), with 304 um2 of taps
+SRAMs                               16 macros, 33,580 um2
+outline at 62% planned utilization  456.84 x 228.42 um, notch 114.21 x 76.14 um at the south-east corner
+notched core                        93,813 um2, 61.9% planned, 63.9% after the ECO
+line and branch coverage            100% (638 lines, 229 branches), sign-off ``coverage``, run in CI
+=================================== ======================================================
+
+A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with that reason in
+*Chamois-MDET design review*.
+
 Floorplan
 ---------
 
@@ -147,9 +167,10 @@ top level places its deinterleaver SRAM. Utilization is the area of standard cel
 109 x 73 um notch.
 
 The floorplan script sizes the outline from the synthesized cell area, the exact area of the scan flops that replace the plain
-ones, and 10% more for the clock tree and repair. With the netlist of run 003 (19,957 um2 of cells, 2,361 um2 added by the scan
-swap, 33,580 um2 of SRAM) the die is 461.7 x 230.85 um with a 115.4 x 76.95 um notch, and the notched core of 95,841 um2 is at 62.0%.
-The SRAM block is 242.5 um wide, the bands above and below it are 28.9 and 31.1 um, and the loop region is 216.5 x 151.2 um.
+ones, and 10% more for the clock tree and repair. With the netlist of run 003 (19,957 um2 of cells, 2,267 um2 added by the scan
+swap on 31,097 flops, 33,580 um2 of SRAM) the die is 456.84 x 228.42 um with a 114.21 x 76.14 um notch, and the notched core of
+93,813 um2 is at 61.9%. The SRAM block is 242.5 um wide, the bands above and below it are 28.9 um, and the loop region is
+211.7 x 149.6 um. (Run 002, on the first full RTL, had a die of 461.7 x 230.85 um.)
 
 * The 16 SRAMs stand in four column pairs on the west side, two macros high (168 um), with a band of about 25 um above and below. In
   each pair one column is mirrored so that both columns' pin edges face a shared channel of about 10 um (R) or 8 um (samples). The

@@ -15,6 +15,11 @@ them, the loop datapath east of the SRAMs and the south-east notch left free for
 ECO on the routed database, after which setup and hold are met at SS and FF in the flow's own extracted timing (run 006). The whole
 sign-off run, DRC, LVS, IR drop and the hand-off views are open. Every known miss is listed in `signoff/pending`.
 
+**RTL freeze.** The RTL is frozen. The synthesized netlist has 130,416 cells (19,957 um2, run 003), the database after the ECO
+174,199 cells (26,065 um2, run 006) beside 16 SRAMs of 33,580 um2 in total, and the outline at 62% planned utilization is
+456.84 x 228.42 um with a 114.21 x 76.14 um notch (section RTL freeze of the plan). A later RTL change needs a reason from a
+report, a review finding or a failing test.
+
 ## Targets and results
 
 | Target | Specification | Measured | Source |
