@@ -32,4 +32,6 @@ set_false_path -to $functional_outputs
 # the resets are asynchronous and only reach their synchronisers, which mdet_crossings.sdc bounds; the delay gives those paths a start
 set_input_delay 0 -clock shift_clk [get_ports {core_rst_n ring_rst_n}]
 
+# The crossings' hold exceptions fall inside shift_clk here. Each endpoint is the D pin of a scan flop that takes SI while
+# scan_en is high, which the shift-hold proof checks on the netlist and the flops' Liberty functions.
 source [file join [file dirname [info script]] mdet_crossings.sdc]
