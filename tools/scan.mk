@@ -46,3 +46,21 @@ scan-shift-broken: $(SCAN_DIR)/cells.v $(SCAN_DIR)/chains.memh $(SCAN_BENCH)
 	@$(call scan_simulate,$(SCAN_DIR)/mdet_broken.v,$(SCAN_DIR)/broken); \
 		test $$status -ne 0 && [ "$$(grep -c '^chain.*FAIL' $(SCAN_DIR)/broken/run.log)" = 1 ] \
 		&& grep -q '^chain *$(SCAN_BROKEN_CHAIN) .*FAIL' $(SCAN_DIR)/broken/run.log
+
+# the shift mode's hold exceptions, proved on the ECO database
+SHIFT_HOLDS_DIR := build/shift_holds
+SHIFT_HOLDS_SDC := constraints/mdet_shift.sdc
+
+.PHONY: shift-holds shift-holds-broken
+shift-holds: $(LAYOUT_DIR)/6_eco.odb
+	$(call layout_stage,check_shift_holds,$<,,$(SHIFT_HOLDS_SDC))
+	grep '^shift holds:' $(LAYOUT_LOGS)/check_shift_holds.log
+
+# With scan_en held low instead of high, every endpoint must be a miss.
+shift-holds-broken: $(LAYOUT_DIR)/6_eco.odb
+	@mkdir -p $(SHIFT_HOLDS_DIR)
+	printf 'source %s\nset_case_analysis 0 [get_ports scan_en]\n' $(SHIFT_HOLDS_SDC) > $(SHIFT_HOLDS_DIR)/broken.sdc
+	! FLOW_HOME=$(FLOW_HOME) LAYOUT_INPUT=$< LAYOUT_SDC=$(SHIFT_HOLDS_DIR)/broken.sdc \
+		$(LAYPNR) -threads $(THREADS) -exit flow/check_shift_holds.tcl > $(SHIFT_HOLDS_DIR)/broken.log 2>&1
+	grep '^shift holds:' $(SHIFT_HOLDS_DIR)/broken.log
+	grep -Eq '^shift holds: [0-9]+ exceptions, ([0-9]+) endpoints, \1 misses$$' $(SHIFT_HOLDS_DIR)/broken.log
