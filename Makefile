@@ -66,6 +66,7 @@ ci-early: ci-flow pair-synth
 
 ci-gates: ci-flow equivalence-synth four-state
 	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
+	$(MAKE) shift-holds shift-holds-broken
 	# the placed netlist is the last one whose logic the flow changes (scan); the tree and the ECO only buffer, size and copy gates
 	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/3_place.odb
 
@@ -76,5 +77,6 @@ signoff: ci-flow gds pair-synth
 	$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt
 	$(MAKE) four-state
 	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
+	$(MAKE) shift-holds
 	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/6_eco.odb
 	$(SIGNOFF) run signoff/mdet_pair.toml -j $(SIGNOFF_JOBS)

@@ -68,10 +68,11 @@ Project checks
 Check                           Command                                       Seen to fail on
 =============================== ============================================= ==============================================
 four-state reset check          ``make four-state``                           a copy of the RTL with a reset removed
-equivalence, netlist to RTL     ``make equivalence-synth``                        a netlist with one gate changed
+equivalence, netlist to RTL     ``make equivalence-synth``                    a netlist with one gate changed
 scan shift through every chain  ``make scan-shift``                           a netlist with two scan inputs swapped
 floorplan and scan targets      ``make check-floorplan``                      a DEF with ``strobe_out`` moved by 1.968 um
 slack and routing gate          ``scripts/stage_gate.py``                     a pending list without the placed slack row
+shift-mode hold exceptions      ``make shift-holds``                          the shift constraints with ``scan_en`` held low
 =============================== ============================================= ==============================================
 
 Mutants
