@@ -5,10 +5,6 @@
 rename set_driving_cell functional_set_driving_cell
 proc set_driving_cell {args} {}
 
-# Port delays count from the clock port, not from a reference register. The model writer takes every port delay off
-# while it measures, and OpenSTA fails later on an input delay whose reference pin was removed.
-set ::clock_tree_built 0
-
 source [file join [file dirname [info script]] mdet_func.sdc]
 
 rename set_driving_cell {}

@@ -12,6 +12,9 @@ foreach lib [string map [list _SS_ _[string toupper $corner]_] $slow_libs] {
 read_verilog $::env(VIEWS_NETLIST)
 link_design mdet
 
+# parasitics before and after the constraints, as for the models
+read_spef $::env(VIEWS_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 # ports switch ideally, as the model's tables are read at a transition of zero

@@ -7,6 +7,10 @@ foreach lib [string map [list _SS_ _[string toupper $corner]_] $slow_libs] {
 }
 read_db $::env(LAYOUT_INPUT)
 
+# The SPEF is read before the constraints, so that the port budgets count from the extracted tree, and again after them,
+# because a load that the constraints set is timed wrongly until the SPEF is read anew.
+read_spef $::env(VIEWS_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
