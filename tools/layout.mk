@@ -3,7 +3,7 @@ LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/mdet.v
 LAYOUT_SDC ?= constraints/mdet_flow.sdc
 LAYOUT_REPORT_SDC ?= constraints/mdet_func.sdc
-LAYOUT_COMMON := $(call content,flow/settings.tcl flow/libraries.tcl $(filter-out constraints/mdet_pair_%,$(wildcard constraints/*.sdc)))
+LAYOUT_COMMON := $(call content,flow/settings.tcl flow/libraries.tcl $(filter-out constraints/mdet_pair_% constraints/mdet_views.sdc,$(wildcard constraints/*.sdc)))
 
 # $(1) stage script, $(2) input database, $(3) output database, $(4) constraints if not the flow's
 layout_stage = mkdir -p $(LAYOUT_LOGS) && \
