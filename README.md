@@ -13,7 +13,8 @@ them, the loop datapath east of the SRAMs and the south-east notch left free for
 
 **The design is not signed off.** It is placed, clock-tree synthesized, routed with no router violation and repaired by a scripted
 ECO on the routed database, after which setup and hold are met at SS and FF in the flow's own extracted timing (run 006). The whole
-sign-off run, DRC, LVS, IR drop and the hand-off views are open. Every known miss is listed in `signoff/pending`.
+sign-off run, DRC, LVS and IR drop are open. The hand-off views are built, and the pair has not yet been timed from them. Every
+known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ sign-off run, DRC, LVS, IR drop and the hand-off views are open. Every known mis
 | loop region density | at most 65% | 44.3% | run 003 |
 | clock insertion and skew | at most 380 ps and 60 ps | 333 ps and 55.9 ps at SS, 262 and 47.8 at TT, 227 and 47.4 at FF | run 005 |
 | static IR drop | at most 2.0% a rail in the macro | not yet measured | |
-| Liberty models against flat timing | within 10 ps or 3% | not yet built | |
+| Liberty models against flat timing | within 10 ps or 3% | worst 3.3 ps at SS, 1.8 ps at TT, 1.5 ps at FF, 2,320 arcs a corner | `make views-check` |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | RTL bench passes; timing not yet run | pair bench |
 | equivalence with the RTL | proved | synthesized and placed netlists proved; the netlist after the tree gave no answer (listed) | CI |
 | whole sign-off, first run | SIGNOFF PASS | on the pre-ECO layout 11 checks passed and 2 failed (both answered since); the run stopped before DRC, timing, power and IR drop reported | run 007 |
@@ -54,7 +55,9 @@ the RTL, the four-state reset check and the scan shift simulation on the final d
 violations that `signoff/pending` does not list. `make signoff` adds the GDS and the whole sign-off run of every level.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
-`make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`. Outputs go to `build/`.
+`make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`, `make views` (the LEF abstract,
+Liberty models, netlist, SPEF, SDC and pin order for the top) and `make views-check` (the models against flat timing). Outputs go
+to `build/`.
 
 ## Tools
 
