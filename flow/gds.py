@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with th
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--lef", nargs="*", default=[], help="macro LEF files beyond the kit's cells")
+parser.add_argument("--layout", nargs="*", default=[], help="GDS files of hardened macros, merged for their instances")
 arguments = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -28,9 +29,10 @@ lefdef.read_lef_with_def = False
 # cells from the kit's GDS
 # Every macro is taken as FOREIGN, so that a cell comes from the kit's layout
 # as an instance. The SRAMs have no layout and stay empty cells that hold
-# only their place.
+# only their place. A hardened macro comes from its own GDS.
 lefdef.macro_resolution_mode = 2
-lefdef.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "*.gds")))
+lefdef.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "*.gds"))) + \
+    [os.path.abspath(path) for path in arguments.layout]
 
 layout = db.Layout()
 layout.read(arguments.def_file, options)

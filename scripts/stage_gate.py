@@ -11,9 +11,17 @@ PATTERNS = {
     "hold_slack": r"^worst slack min (\S+)",
     "overflow": r"Overflow: (\d+) tracks",
     "router_violations": r"^router violations: (\d+)",
+    "link_setup_slack": r"^worst link slack setup (\S+)",
+    "link_hold_slack": r"^worst link slack hold (\S+)",
+    "ir_drop_pct": r"^Percentage drop\s*:\s*(\S+) %",
 }
 
-BOUNDS = {"setup_slack": 0.0, "hold_slack": 0.0, "overflow": 0, "router_violations": 0}
+# the pair's own grid takes 1.0% of the 3% a rail, the specification's share
+BOUNDS = {"setup_slack": 0.0, "hold_slack": 0.0, "overflow": 0, "router_violations": 0,
+          "link_setup_slack": 0.0, "link_hold_slack": 0.0, "ir_drop_pct": 1.0}
+
+# figures that a log gives once for each net, of which the worst counts
+WORST_OF_ALL = {"ir_drop_pct": max}
 
 
 def pending_keys(path):
@@ -25,9 +33,11 @@ def pending_keys(path):
     return keys
 
 
-def last_value(text, pattern):
-    found = re.findall(pattern, text, re.M)
-    return float(found[-1]) if found else None
+def last_value(text, figure):
+    found = [float(value) for value in re.findall(PATTERNS[figure], text, re.M)]
+    if not found:
+        return None
+    return WORST_OF_ALL[figure](found) if figure in WORST_OF_ALL else found[-1]
 
 
 def main():
@@ -46,7 +56,7 @@ def main():
     misses = 0
     for figure in arguments.figures.split(","):
         key = f"{arguments.stage}_{figure}"
-        value = last_value(text, PATTERNS[figure])
+        value = last_value(text, figure)
         if value is None:
             print(f"{key}: no figure in {arguments.log}, which counts as a miss")
             misses += 1
@@ -60,7 +70,7 @@ def main():
     for key in sorted(k for k in listed if k.startswith(arguments.stage + "_")):
         figure = key[len(arguments.stage) + 1:]
         if figure in PATTERNS and figure in arguments.figures.split(","):
-            value = last_value(text, PATTERNS[figure])
+            value = last_value(text, figure)
             met = value is not None and (value >= BOUNDS[figure] if figure.endswith("slack") else value <= BOUNDS[figure])
             if met:
                 print(f"{key}: listed in pending but met; remove the row")

@@ -1,0 +1,134 @@
+source [file dirname [info script]]/pair_settings.tcl
+source [file dirname [info script]]/pair_libraries.tcl
+
+read_verilog $::env(LAYOUT_NETLIST)
+link_design mdet_pair
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# macro outline
+# The notch is the south-east corner that the first-metal obstruction leaves
+# out of the macro's bounding box.
+set master [$db findMaster $pair_macro]
+set macro_width [expr {double([$master getWidth]) / $dbu}]
+set macro_height [expr {double([$master getHeight]) / $dbu}]
+set notch_x $macro_width
+set notch_y 0.0
+foreach box [$master getObstructions] {
+  if {[[$box getTechLayer] getName] ne "M1"} {
+    continue
+  }
+  set x_min [expr {double([$box xMin]) / $dbu}]
+  set y_min [expr {double([$box yMin]) / $dbu}]
+  set x_max [expr {double([$box xMax]) / $dbu}]
+  if {$y_min == 0.0 && $x_max < $macro_width} {
+    set notch_x [expr {min($notch_x, $x_max)}]
+  }
+  if {$y_min > 0.0 && $x_max == $macro_width} {
+    set notch_y [expr {max($notch_y, $y_min)}]
+  }
+}
+if {$notch_x >= $macro_width || $notch_y <= 0.0} {
+  error "pair floorplan: no south-east notch found in the obstructions of $pair_macro"
+}
+
+# outline
+# The die is the bounding box of both macros and their margins. It has to be
+# a rectangle, because each macro's own box includes its notch and must lie
+# inside the die.
+set west_x [snap_up $pair_side_margin $pair_grid_x]
+set macro_y [snap_up $pair_south_margin $pair_grid_y]
+set east_x [expr {$west_x + $macro_width}]
+set macro_top [expr {$macro_y + $macro_height}]
+set die_width [expr {$east_x + $macro_width + $west_x}]
+set die_height [expr {$macro_top + [snap_up $pair_north_margin $row_height]}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# M5 tracks
+# The macro is 9517.5 M5 pitches wide, so a single pattern would leave every
+# north and south pin of u_east half a pitch off the tracks. Each macro gets a
+# pattern of its own, the west one ending a pitch short of the abutment.
+set m5 [[$db getTech] findLayer M5]
+set m5_grid [$block findTrackGrid $m5]
+set m5_pitch [expr {round(0.048 * $dbu)}]
+set m5_offset [expr {round(0.012 * $dbu)}]
+odb::dbTrackGrid_destroy $m5_grid
+set m5_grid [odb::dbTrackGrid_create $block $m5]
+set east_start [expr {round($east_x * $dbu) + $m5_offset}]
+set west_count [expr {($east_start - $m5_offset) / $m5_pitch}]
+set east_count [expr {(round($die_width * $dbu) - $east_start) / $m5_pitch + 1}]
+$m5_grid addGridPatternX $m5_offset $west_count $m5_pitch
+$m5_grid addGridPatternX $east_start $east_count $m5_pitch
+$m5_grid addGridPatternY $m5_offset [expr {round($die_height * $dbu) / $m5_pitch}] $m5_pitch
+
+# macros
+foreach {name x} [list $pair_west $west_x $pair_east $east_x] {
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# rows
+# Cells are needed only for the shared inputs, whose macro pins are all on
+# the north edges, so rows stand only in a strip of the north margin between
+# the outermost of those pins.
+set strip_low 1e9
+set strip_high -1e9
+foreach port $pair_shared_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set box [$iterm getBBox]
+    set strip_low [expr {min($strip_low, double([$box xMin]) / $dbu)}]
+    set strip_high [expr {max($strip_high, double([$box xMax]) / $dbu)}]
+  }
+}
+set strip_low [expr {floor(($strip_low - $pair_strip_overhang) / $site_width) * $site_width}]
+set strip_high [expr {ceil(($strip_high + $pair_strip_overhang) / $site_width) * $site_width}]
+set strip_bottom [expr {$macro_top + $pair_strip_gap}]
+set strip_sites [expr {int(round(($strip_high - $strip_low) / $site_width))}]
+set site_master [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+for {set index 0} {$index < $pair_strip_rows} {incr index} {
+  set y [expr {$strip_bottom + $index * $row_height}]
+  odb::dbRow_create $block ROW_$index $site_master [expr {round($strip_low * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $strip_sites [expr {round($site_width * $dbu)}]
+}
+
+# notches
+# Both notches stay empty for the top level's deinterleaver SRAMs. Blockages
+# on every metal keep the router and the power grid out of them, and no row
+# reaches them.
+set tech [$db getTech]
+foreach x [list $west_x $east_x] {
+  set notch [list [expr {round(($x + $notch_x) * $dbu)}] [expr {round($macro_y * $dbu)}] \
+    [expr {round(($x + $macro_width) * $dbu)}] [expr {round(($macro_y + $notch_y) * $dbu)}]]
+  if {$x == $east_x} {
+    lset notch 2 [expr {round($die_width * $dbu)}]
+  }
+  lset notch 1 0
+  for {set level 1} {$level <= 9} {incr level} {
+    odb::dbObstruction_create $block [$tech findLayer M$level] {*}$notch
+  }
+}
+
+puts [format "pair floorplan: die %.3f x %.3f um, macros at %.3f and %.3f, %.3f um up, notch %.3f x %.3f um" \
+  $die_width $die_height $west_x $east_x $macro_y [expr {$macro_width - $notch_x}] $notch_y]
+puts [format "pair floorplan: %d rows of %d sites from %.3f to %.3f um, %.3f um above the macros" \
+  $pair_strip_rows $strip_sites $strip_low $strip_high $pair_strip_gap]
+
+# taps
+# The halo is what the strip keeps from the macros, because the default cut
+# every row of the strip away.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 0 -halo_width_y [expr {$pair_strip_gap / 2}]
+
+write_db $::env(LAYOUT_OUTPUT)

@@ -1,0 +1,115 @@
+source [file dirname [info script]]/pair_settings.tcl
+
+set macro_views $::env(PAIR_MACRO_VIEWS)
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_views/$pair_macro.lef
+foreach lib [string map {_SS_ _TT_} [lsearch -all -inline -not -glob $slow_libs *fakeram*]] {
+  read_liberty $lib
+}
+read_liberty $macro_views/${pair_macro}_tt.lib
+read_db $::env(LAYOUT_INPUT)
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the analysis. They
+# take the extraction rules' values for a wire of least width.
+set_layer_rc -layer M8 -resistance 8.44656e-3
+set_layer_rc -layer M9 -resistance 8.89465e-3
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports [file dirname $::env(LAYOUT_INPUT)]/reports
+file mkdir $reports
+
+# macro power
+foreach inst [list $pair_west $pair_east] {
+  set_pdnsim_inst_power -inst $inst -power [expr {$pair_macro_power_mw * 1e-3}]
+}
+
+# feed points
+# Bumps stand on a square grid, the two nets in a checkerboard. A bump feeds
+# every M9 strap of its net that it overlaps, at points spread evenly along
+# the strap under it. Bumps over a notch are left out.
+set notch_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M9"} {
+    lappend notch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc in_notch {x y} {
+  global notch_boxes
+  foreach notch $notch_boxes {
+    lassign $notch x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+set die [$block getDieArea]
+set pitch [expr {round($pair_bump_pitch * $dbu)}]
+set half [expr {round($pair_bump_size * $dbu / 2)}]
+# The same points, as the sign-off configuration's power sources.
+set sources_report [open $reports/6_final_sources.toml w]
+foreach net_name {VDD VSS} parity {0 1} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] [$box dx]]
+      }
+    }
+  }
+  set points {}
+  set bumps 0
+  for {set row 0} {($row + 1) * $pitch <= [$die yMax]} {incr row} {
+    for {set column 0} {($column + 1) * $pitch <= [$die xMax]} {incr column} {
+      if {($row + $column) % 2 != $parity} {
+        continue
+      }
+      set bump_x [expr {$column * $pitch + $pitch / 2}]
+      set bump_y [expr {$row * $pitch + $pitch / 2}]
+      if {[in_notch $bump_x $bump_y]} {
+        continue
+      }
+      incr bumps
+      foreach strap $straps {
+        lassign $strap x low high width
+        if {abs($x - $bump_x) > $half + $width / 2} {
+          continue
+        }
+        for {set index 0} {$index < $pair_source_rows} {incr index} {
+          set y [expr {$bump_y - $half + round((2 * $index + 1) * $half / $pair_source_rows)}]
+          if {$y >= $low && $y <= $high && ![in_notch $x $y]} {
+            lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+          }
+        }
+      }
+    }
+  }
+  set voltage [expr {$net_name eq "VDD" ? $pair_supply_volts : 0.0}]
+  set vsrc [open $reports/6_final_$net_name.vsrc w]
+  set entries {}
+  foreach point $points {
+    puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" {*}$point $pair_source_size $voltage]
+    lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+  }
+  close $vsrc
+  puts $sources_report "sources.$net_name = \["
+  for {set first 0} {$first < [llength $entries]} {incr first 4} {
+    puts $sources_report "  [join [lrange $entries $first [expr {$first + 3}]] {, }],"
+  }
+  puts $sources_report "\]"
+  puts "ir: $bumps bumps, [llength $points] feed points on $net_name"
+}
+close $sources_report
+
+# static drop
+foreach net_name {VDD VSS} {
+  analyze_power_grid -net $net_name -vsrc $reports/6_final_$net_name.vsrc \
+    -voltage_file $reports/6_final_${net_name}_voltage.csv
+}
