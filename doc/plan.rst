@@ -233,7 +233,8 @@ mdet_pair    two instances abutted, timed from mdet's SS, TT and FF models   1.0
 ============ =============================================================== ===============
 
 Signals route on M1 to M7 at both levels, and the pair's grid uses M8 and M9. The pair is the abutted-pair check of the hand-off: its
-ring and strobe paths must meet setup at SS and hold at SS and FF from the Liberty models.
+ring and strobe paths must meet setup at SS and hold at SS and FF from the Liberty models. The pair's floorplan, grid and figures are given in the
+Chamois-MDET pair document.
 
 Risks
 -----

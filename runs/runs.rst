@@ -107,3 +107,35 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - not run
      - 
      - 008-partial-signoff-after-eco.rst
+
+Pair runs
+---------
+
+Runs of ``mdet_pair`` use the same columns. Its slacks are those of the pair's ports, timed from the macro's models, and area is
+that of the pair's own cells without taps and fillers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - pair-001
+     - pair synthesis, two macro instances
+     - GDS, drop analysis, flat link timing
+     - 46
+     - -402.6 (ports; links +154.7)
+     - -95.5
+     - -415.2 (ports; links +160.9 at FF)
+     - 0
+     - 0
+     - 5.4
+     - pair-001-first-layout.rst

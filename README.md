@@ -33,7 +33,7 @@ sign-off run, DRC, LVS, IR drop and the hand-off views are open. Every known mis
 | clock insertion and skew | at most 380 ps and 60 ps | 333 ps and 55.9 ps at SS, 262 and 47.8 at TT, 227 and 47.4 at FF | run 005 |
 | static IR drop | at most 2.0% a rail in the macro | not yet measured | |
 | Liberty models against flat timing | within 10 ps or 3% | not yet built | |
-| abutted pair on ring and strobe | setup and hold met at SS and FF | RTL bench passes; timing not yet run | pair bench |
+| abutted pair on ring and strobe | setup and hold met at SS and FF | from the models +154.7 ps setup at SS, +160.9 ps hold at FF; flat within 0.6 ps | run pair-001 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved; the netlist after the tree gave no answer (listed) | CI |
 | whole sign-off, first run | SIGNOFF PASS | on the pre-ECO layout 11 checks passed and 2 failed (both answered since); the run stopped before DRC, timing, power and IR drop reported | run 007 |
 | coverage | 90% of lines and branches | passed | sign-off `coverage` |
@@ -54,7 +54,8 @@ the RTL, the four-state reset check and the scan shift simulation on the final d
 violations that `signoff/pending` does not list. `make signoff` adds the GDS and the whole sign-off run of every level.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
-`make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`. Outputs go to `build/`.
+`make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`, and for the pair
+`make pair-layout pair-flat`. Outputs go to `build/`.
 
 ## Tools
 
