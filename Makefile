@@ -54,15 +54,15 @@ ci-function:
 	$(SIGNOFF) run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 	$(SIGNOFF) run signoff/mdet_pair.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/pair_function
 
-ci-flow: place check-floorplan cts route route-report eco eco-report
+ci-flow: place check-floorplan cts route route-report eco eco-report views views-check pair-layout pair-flat
 	$(PYTHON) scripts/stage_gate.py --stage place --log $(LAYOUT_LOGS)/report_place.log --figures setup_slack,hold_slack
 	$(PYTHON) scripts/stage_gate.py --stage route --log $(LAYOUT_LOGS)/report_route.log --figures setup_slack,hold_slack,router_violations
 	$(PYTHON) scripts/stage_gate.py --stage eco --log $(LAYOUT_LOGS)/report_eco.log --figures setup_slack,hold_slack,router_violations
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/6_eco.def
 
-ci-early: ci-flow pair-synth
+ci-early: ci-flow
 	$(SIGNOFF) run signoff/mdet.toml --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
-	$(SIGNOFF) run signoff/mdet_pair.toml --early build/mdet_pair/synth/mdet_pair.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/pair_early
+	$(SIGNOFF) run signoff/mdet_pair.toml --early build/mdet_pair/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/pair_early
 
 ci-gates: ci-flow equivalence-synth four-state
 	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
@@ -72,7 +72,7 @@ ci-gates: ci-flow equivalence-synth four-state
 
 # the whole sign-off of every level from the sources, then the project's own checks; its failures are the next work
 .PHONY: signoff
-signoff: ci-flow gds pair-synth
+signoff: ci-flow gds
 	$(SIGNOFF) run signoff/mdet.toml -j $(SIGNOFF_JOBS)
 	$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt
 	$(MAKE) four-state

@@ -54,10 +54,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutants checks at both levels,
-synthesis, the layout flow through placement, the clock tree, routing and the ECO, with the floorplan and scan check on the placed
-and the final DEF, the early sign-off runs of both levels, the equivalence checks of the synthesized and the placed netlist against
-the RTL, the four-state reset check and the scan shift simulation on the final database. It fails on negative slack or router
-violations that `signoff/pending` does not list. `make signoff` adds the GDS and the whole sign-off run of every level.
+synthesis, the macro's layout flow through placement, the clock tree, routing and the ECO, with the floorplan and scan check on the
+placed and the final DEF, the hand-off views and their comparison with flat timing, the pair's layout flow to GDS with its drop
+analysis and flat timing of the links, the early sign-off runs of both levels, the equivalence checks of the synthesized and the
+placed netlist against the RTL, the four-state reset check, the scan shift simulation on the final database and the proof of the
+shift mode's hold exceptions. It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS and the whole sign-off run of every level.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
 `make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`, `make views` (the LEF abstract,
