@@ -101,6 +101,13 @@ on every link. The port budgets miss because the pair has no registers of its ow
 while the models' arcs carry the macro's own clock tree of about 330 ps at SS on top of the pair's. The macro's own sign-off judges
 the same budgets against its register arrival.
 
+Counting the pair's port delays from the macros' registers instead (the clock at each macro's pin plus the macro's mean register
+arrival of 291.6 ps at SS, 226.4 ps at TT and 192.4 ps at FF, measured in the model sessions) met setup by 18.2 ps and hold by
+8.5 ps in a trial, but the sign-off command reads such delays against the clock at the macro pins, where they are easier than the
+budgets, and fails them. The budgets at this level therefore need the macro's ports timed against its clock pin: its input and
+output registers on a short early branch of the tree, so that the models' hold and clock-to-output arcs no longer carry the full
+insertion delay. That is macro-level work and is not done.
+
 Results
 -------
 
