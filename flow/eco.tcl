@@ -1,5 +1,11 @@
 source [file dirname [info script]]/settings.tcl
 
+# The functional round repairs with the flow's constraints. The shift round follows it with the scan shift constraints,
+# where the mean clock arrival and so the port budgets differ, and repairs hold alone.
+if {![info exists eco_mode]} {
+  set eco_mode func
+}
+
 set corners {ss tt ff}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -17,16 +23,17 @@ set reports [file dirname $::env(LAYOUT_OUTPUT)]/reports
 file mkdir $reports
 
 # routed parasitics
-# The routed report writes this SPEF from the same database. It is read again
-# after the constraints, because their set_load is timed wrongly until the SPEF
-# is read anew.
+# The extraction stage writes this SPEF from the same layout. It is read again after the constraints, because their
+# set_load is timed wrongly until the SPEF is read anew.
 set spef [file rootname $::env(LAYOUT_INPUT)].spef
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
-unset_case_analysis [get_ports scan_en]
+if {$eco_mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $spef
@@ -66,18 +73,53 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# hold, then setup
-# Hold repair works only on ends that miss the margin, because padding every
-# narrow end added 4,700 buffers to the routed block. Setup repair aims 10 ps
-# past zero, since the rerouted nets cost about 7 ps after extraction. Sizing
-# and threshold swaps go first because they keep the wiring, and buffers follow
-# only for what is left.
+# Hold repair works only on ends that miss the margin, because padding every narrow end added 4,700 buffers to the
+# routed block.
 set hold_margin 5
-set eco_setup_margin 10
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
-repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap swap} -skip_cell_moves
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+
+if {$eco_mode eq "func"} {
+  # port buffers
+  # An input that reaches logic straight from its pin gets a buffer ahead of all its loads, so that the outside sees one
+  # known input pin. Clock ports and inputs that reach only buffers, inverters and registers keep their nets.
+  set port_buffer_cell BUFx2_ASAP7_75t_R
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {core_clk ring_clk}} {
+      continue
+    }
+    set loads {}
+    set reaches_logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set reaches_logic 1
+      }
+    }
+    if {$reaches_logic} {
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_buffer -net_name port_buffer_net
+      incr port_buffers
+    }
+  }
+  puts "port buffers: $port_buffers"
+
+  # hold, then setup
+  # Setup repair aims 10 ps past zero, since the rerouted nets cost about 7 ps after extraction. Sizing and threshold
+  # swaps go first because they keep the wiring, and buffers follow only for what is left.
+  set eco_setup_margin 10
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap swap} -skip_cell_moves
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+
+  # slew, capacitance and fanout
+  # Hold buffers placed after routing can drive more wire than their size allows, so the electrical limits are repaired
+  # before the last hold round.
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+} else {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+}
 
 # hold ends left by the repair
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell of
@@ -158,7 +200,7 @@ puts "eco nets rewired: $rewired"
 
 # routing
 global_route -end_incremental
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/[file rootname [file tail $::env(LAYOUT_OUTPUT)]]_drc.rpt -verbose 1
 global_connect
 
 write_db $::env(LAYOUT_OUTPUT)

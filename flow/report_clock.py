@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 # the specification's limits, at every corner
 INSERTION_LIMIT_PS = 380.0
@@ -36,10 +37,23 @@ def read_report(path):
     return rows
 
 
+def pending_keys(path):
+    keys = set()
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.lstrip().startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock insertion and skew at every corner.")
     parser.add_argument("report", help="clock latency report written by the layout flow")
+    parser.add_argument("--stage", default="eco", help="stage name that the open items' keys start with")
+    parser.add_argument("--pending", type=Path, help="list of open items; a miss keyed STAGE_clock_skew_CORNER_CLOCK or "
+                        "STAGE_clock_insertion_CORNER_CLOCK there is reported and does not fail")
     args = parser.parse_args()
+    listed = pending_keys(args.pending) if args.pending else set()
 
     rows = read_report(args.report)
     if not rows:
@@ -51,14 +65,18 @@ def main():
     for corner, clock, earliest, latest, early_sink, late_sink in rows:
         skew = latest - earliest
         misses = []
-        if latest > INSERTION_LIMIT_PS:
-            misses.append(f"insertion over {INSERTION_LIMIT_PS:.0f}")
-        if skew > SKEW_LIMIT_PS:
-            misses.append(f"skew over {SKEW_LIMIT_PS:.0f}")
+        open_misses = []
+        for kind, over, limit in (("insertion", latest > INSERTION_LIMIT_PS, INSERTION_LIMIT_PS),
+                                  ("skew", skew > SKEW_LIMIT_PS, SKEW_LIMIT_PS)):
+            key = f"{args.stage}_clock_{kind}_{corner}_{clock}"
+            if key in listed and not over:
+                print(f"note: {key} is listed in pending but met: remove the row")
+            if over:
+                (open_misses if key in listed else misses).append(f"{kind} over {limit:.0f}")
         failed = failed or bool(misses)
-        result = ", ".join(misses) if misses else "met"
+        result = ", ".join(misses + [f"{miss} (listed in pending)" for miss in open_misses]) or "met"
         print(f"{corner:8} {clock:10} {earliest:9.1f} {latest:10.1f} {skew:7.1f}  {result}")
-        if misses:
+        if misses or open_misses:
             print(f"{'':8} earliest at {early_sink}")
             print(f"{'':8} latest at {late_sink}")
     return 1 if failed else 0

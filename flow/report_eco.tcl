@@ -17,12 +17,10 @@ set reports [file dirname $::env(LAYOUT_INPUT)]/reports
 file mkdir $reports
 
 # parasitics
-# The SPEF is read before the constraints, so that the port budgets are taken
-# from the extracted tree, and again after them, because set_load in the
-# constraints is timed wrongly until the SPEF is read anew.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extraction stage writes this SPEF from the same layout. It is read before the constraints, so that the port budgets
+# are taken from the extracted tree, and again after them, because set_load in the constraints is timed wrongly until the
+# SPEF is read anew.
 set spef [file rootname $::env(LAYOUT_INPUT)].spef
-write_spef $spef
 foreach corner $corners {
   read_spef -corner $corner $spef
 }

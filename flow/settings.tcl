@@ -94,3 +94,13 @@ set clock_routing_layers M4-M7
 
 # reports
 set loop_unit_pattern {^u_(resid|bm|acs)\.}
+
+# extraction
+# The technology LEF gives the cuts no resistance, so the extractor would count every via as a short. Each cut takes the
+# platform's via resistance (its setRC.tcl, in ohms here) before extraction.
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+proc set_cut_resistances {} {
+  foreach {layer ohms} $::cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}

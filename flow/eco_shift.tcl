@@ -1,0 +1,2 @@
+set eco_mode shift
+source [file dirname [info script]]/eco.tcl
