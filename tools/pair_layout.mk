@@ -90,7 +90,7 @@ pair-place: $(PAIR_DIR)/3_place.odb
 pair-route: $(PAIR_DIR)/5_route.odb
 
 pair-route-report: $(PAIR_REPORTS)/5_route_setup.rpt
-	$(PYTHON) flow/report_clock.py $(PAIR_REPORTS)/5_route_clock.rpt
+	$(PYTHON) flow/report_clock.py $(PAIR_REPORTS)/5_route_clock.rpt --stage pair --pending signoff/pending
 	cat $(PAIR_LOGS)/runtime.txt
 
 pair-gate: $(PAIR_REPORTS)/5_route_setup.rpt

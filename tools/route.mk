@@ -15,8 +15,23 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(call content,flow/route.tcl
 	grep -E '^(antenna violations|wiring faults)|GRT-9011' $(LAYOUT_LOGS)/route.log
 	grep 'DRT-0199' $(LAYOUT_LOGS)/route.log | tail -1
 
+# extraction
+# The router's own extractor gave 6 ps more hold at FF than the sign-off extraction of the same layout, so every routed
+# layout is extracted in OpenROAD from its DEF instead.
+$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/6_1_eco.def: $(LAYOUT_DIR)/6_1_eco.odb
+$(LAYOUT_DIR)/6_eco.def: $(LAYOUT_DIR)/6_eco.odb
+
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(call content,flow/extract.tcl flow/settings.tcl)
+	mkdir -p $(LAYOUT_LOGS)
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_SPEF=$@.tmp \
+	/usr/bin/time -f "extract $* %e s %M kB" -a -o $(LAYOUT_LOGS)/runtime.txt \
+	$(OPENROAD) -threads $(THREADS) -exit flow/extract.tcl > $(LAYOUT_LOGS)/extract_$*.log 2>&1 \
+	|| { tail -20 $(LAYOUT_LOGS)/extract_$*.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 $(ROUTE_REPORTS)/5_route_setup.rpt: private THREADS = $(ROUTE_THREADS)
-$(ROUTE_REPORTS)/5_route_setup.rpt: $(LAYOUT_DIR)/5_route.odb $(call content,flow/report_route.tcl)
+$(ROUTE_REPORTS)/5_route_setup.rpt: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.spef $(call content,flow/report_route.tcl)
 	$(call layout_stage,report_route,$<,,$(LAYOUT_REPORT_SDC))
 	grep -E '^(worst slack|tns|router violations)' $(LAYOUT_LOGS)/report_route.log
 	grep -A5 '^hold at' $(LAYOUT_LOGS)/report_route.log
@@ -25,12 +40,12 @@ $(ROUTE_REPORTS)/5_route_clock.rpt: $(ROUTE_REPORTS)/5_route_setup.rpt
 
 .PHONY: cts route route-report
 cts: $(LAYOUT_DIR)/4_cts.odb
-	$(PYTHON) flow/report_clock.py $(ROUTE_REPORTS)/4_cts_clock.rpt
+	$(PYTHON) flow/report_clock.py $(ROUTE_REPORTS)/4_cts_clock.rpt --stage cts --pending signoff/pending
 
 route: $(LAYOUT_DIR)/5_route.odb
 
 route-report: $(ROUTE_REPORTS)/5_route_setup.rpt
-	$(PYTHON) flow/report_clock.py $(ROUTE_REPORTS)/5_route_clock.rpt
+	$(PYTHON) flow/report_clock.py $(ROUTE_REPORTS)/5_route_clock.rpt --stage route --pending signoff/pending
 	cat $(LAYOUT_LOGS)/runtime.txt
 
 DEFINED_STAGES += route
