@@ -74,7 +74,7 @@ ci-gates: ci-flow equivalence-synth four-state
 .PHONY: signoff
 signoff: ci-flow gds
 	$(SIGNOFF) run signoff/mdet.toml -j $(SIGNOFF_JOBS)
-	$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt
+	$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt --stage eco --pending signoff/pending
 	$(MAKE) four-state
 	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
 	$(MAKE) shift-holds
