@@ -107,6 +107,28 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - not run
      - 
      - 008-partial-signoff-after-eco.rst
+   * - 009
+     - loop cut
+     - whole sign-off on the ECO layout of 006
+     - 130,416
+     - +9.1 (sign-off)
+     - 0
+     - -6.6 (FF, shift)
+     - 0
+     - 0
+     - 26,065
+     - 009-whole-signoff-after-eco.rst
+   * - 010
+     - loop cut
+     - ECO in two rounds, extraction with via resistance
+     - 130,416
+     - +3.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - not run
+     - 
+     - 010-extraction-and-eco-rounds.rst
 
 Pair runs
 ---------
