@@ -11,10 +11,12 @@ chained by a register ring and a symbol strobe.
 The picture is the placed macro of run 003 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
 them, the loop datapath east of the SRAMs and the south-east notch left free for the top level's deinterleaver SRAM.
 
-**The design is not signed off.** It is placed, clock-tree synthesized, routed with no router violation and repaired by a scripted
-ECO on the routed database, after which setup and hold are met at SS and FF in the flow's own extracted timing (run 006). The whole
-sign-off run, DRC, LVS and IR drop are open. The hand-off views are built, and the pair has not yet been timed from them. Every
-known miss is listed in `signoff/pending`.
+**The design is not signed off.** The first whole sign-off run finished on the ECO layout of run 006 (run 009): 26 checks
+passed, DRC, LVS, the routing trace, power and IR drop among them, and it failed on hold at FF (-1.8 ps functional, -6.6 ps in
+shift mode), one slew 0.5 ps over its limit and two unbuffered inputs. The flow now extracts with via resistance, as sign-off
+does, and repairs hold in both modes, slew and port buffers in its ECO (run 010); that layout has not had a whole run yet. The
+pair is routed to GDS from the macro's views (run pair-001); its port budgets and its drop are open. Every known miss is listed
+in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen. The synthesized netlist has 130,416 cells (19,957 um2, run 003), the database after the ECO
 174,199 cells (26,065 um2, run 006) beside 16 SRAMs of 33,580 um2 in total, and the outline at 62% planned utilization is
@@ -25,23 +27,24 @@ report, a review finding or a failing test.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | routed and extracted WNS +5.9 ps after the ECO (-33.5 ps before it) | runs 005, 006 |
-| hold | met at SS and FF | +8.5 ps at SS, +4.3 ps at FF after the ECO | run 006 |
-| router violations | none | 0 | runs 005, 006 |
+| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +9.1 ps on the layout of run 006; flow +3.0 ps after the ECO of run 010 | runs 009, 010 |
+| hold | met at SS and FF | sign-off -1.8 ps at FF (functional), -6.6 ps (shift) on run 006; flow +7.6 ps at SS and +5.1 ps at FF in run 010 | runs 009, 010 |
+| router violations | none | 0; the sign-off routing trace passes | runs 009, 010 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
 | results | bit-exact to the reference model | every LLR word of 11 runs matches | sign-off bench |
-| cells | about 80,000 planned, at most 100,000 | 130,416 synthesized (over) | run 003 |
-| SLVT share | at most 35% | 21.4% of the routed cells | run 006 |
+| cells | about 80,000 planned, at most 100,000 | 130,416 synthesized (over the plan, under the 160,000 limit); 174,774 after the ECO | runs 003, 010 |
+| SLVT share | at most 35% | 21.1% of the routed cells | run 010 |
 | utilization | 62% at the floorplan | 61.9% | run 003 |
 | loop region density | at most 65% | 44.3% | run 003 |
-| clock insertion and skew | at most 380 ps and 60 ps | 333 ps and 55.9 ps at SS, 262 and 47.8 at TT, 227 and 47.4 at FF | run 005 |
-| static IR drop | at most 2.0% a rail in the macro | not yet measured | |
+| clock insertion and skew | at most 380 ps and 60 ps | 339 ps and 61.1 ps at SS (skew listed), 266 and 50.6 at TT, 233 and 50.8 at FF | run 010 |
+| static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair | 1.33% VDD, 1.74% VSS in the macro; the pair 2.48% and 1.92% (listed) | runs 009, pair-002 |
+| power | estimated on the workload | 312.9 mW at TT (140.2 mW of it the SRAMs' stated estimate) | run 009 |
 | Liberty models against flat timing | within 10 ps or 3% | worst 3.3 ps at SS, 1.8 ps at TT, 1.5 ps at FF, 2,320 arcs a corner | `make views-check` |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | from the models +154.7 ps setup at SS, +160.9 ps hold at FF; flat within 0.6 ps | run pair-001 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved; the netlist after the tree gave no answer (listed) | CI |
-| whole sign-off, first run | SIGNOFF PASS | on the pre-ECO layout 11 checks passed and 2 failed (both answered since); the run stopped before DRC, timing, power and IR drop reported | run 007 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack and electrical fail (run 006 layout) | run 009 |
 | coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 85% and 70% caught | passed, 3 survivors explained | sign-off `mutants`, doc/verification.rst |
 
