@@ -190,13 +190,26 @@ sources.VSS = [
 
 # the pair's own reset pins, since the ring's crossings belong to the macro
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each passing a two-flop synchroniser in its own domain inside both macros"
+reason = "asynchronous reset pins wired straight to both macros, where each passes a two-flop synchroniser in its own domain that the macro's own sign-off checks as a reset crossing"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset synchronisers of both macros are chain members clocked by the one shift clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_west.scan_out[14]", "u_east.scan_out[14]"]
+to = ["west_scan_out", "east_scan_out"]
+modes = ["func"]
+reason = "the last flop of each macro's scan chain 14 is a ring_clk flop that drives scan_out[14], which carries nothing in functional mode and is timed in shift mode only"
+
+[[crossing]]
+scheme = "other"
+from = ["west_r_valid", "west_r_data", "west_smp_valid", "west_smp_data", "west_smp_tone", "west_llr_ready", "east_r_valid", "east_r_data", "east_smp_valid", "east_smp_data", "east_smp_tone", "east_llr_ready", "strobe_in", "ring_in_data", "ring_in_frame"]
+modes = ["shift"]
+reason = "in scan shift every flop of both macros takes SI, so no flop captures what the functional inputs carry, and the shift constraints take them off timing"
