@@ -93,3 +93,7 @@ Survivor                                                    Reason
 ``mdet_rbuf``: ``!core_reset`` stuck at 1 on the capture     The R read register then loads during reset, but nothing reads it
                                                             until a tone is issued after reset.
 =========================================================== ====================================================================
+
+The pair's own draw (run pair-002) left three other survivors, which have not yet been read against the pair's bench or given a
+better test: the clock inverted at the gate of ``u_best_gray_gate`` in ``u_east``'s LLR unit, ``ring_running_q`` inverted in
+``u_west``'s ring unit, and bit 111 of the write data of ``u_west``'s sample bank 2 stuck at 0.
