@@ -161,3 +161,14 @@ that of the pair's own cells without taps and fillers.
      - 0
      - 5.4
      - pair-001-first-layout.rst
+   * - pair-002
+     - pair synthesis, two macro instances
+     - whole sign-off, unfinished at DRC
+     - 46
+     - not reported
+     - 
+     - not reported
+     - 0
+     - not reached
+     - 5.4
+     - pair-002-whole-signoff.rst
