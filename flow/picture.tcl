@@ -10,6 +10,16 @@ set resolution 0.25
 if {[info exists ::env(LAYOUT_PICTURE_RESOLUTION)]} {
   set resolution $::env(LAYOUT_PICTURE_RESOLUTION)
 }
+# The placed picture shows cells and the M4 and M7 straps. The routed one adds the signal and clock wires.
+if {[info exists ::env(LAYOUT_PICTURE_ROUTED)]} {
+  save_image -resolution $resolution \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/M1 false} \
+    $::env(LAYOUT_PICTURE)
+  exit
+}
+
 save_image -resolution $resolution \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
