@@ -58,3 +58,13 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 .PHONY: doc-picture
 doc-picture: $(LAYOUT_DIR)/3_place.png
 	convert $< -resize 40% -colors 64 doc/images/mdet_placed.png
+
+# the routed picture beside it, from the ECO's layout
+$(LAYOUT_DIR)/6_eco.png: $(LAYOUT_DIR)/6_eco.def $(call content,flow/picture.tcl)
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture_routed.log 2>&1 \
+	|| { tail -20 $(LAYOUT_LOGS)/picture_routed.log; exit 1; }
+
+.PHONY: doc-picture-routed
+doc-picture-routed: $(LAYOUT_DIR)/6_eco.png
+	convert $< -resize 40% -colors 64 doc/images/mdet_routed.png
