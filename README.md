@@ -11,6 +11,10 @@ chained by a register ring and a symbol strobe.
 The picture is the placed macro of run 003 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
 them, the loop datapath east of the SRAMs and the south-east notch left free for the top level's deinterleaver SRAM.
 
+![Routed mdet, run 010](doc/images/mdet_routed.png)
+
+The routed macro after the ECO of run 010 (`make doc-picture-routed`), with signal and clock wires on M2 to M7.
+
 **The design is not signed off.** The first whole sign-off run finished on the ECO layout of run 006 (run 009): 26 checks
 passed, DRC, LVS, the routing trace, power and IR drop among them, and it failed on hold at FF (-1.8 ps functional, -6.6 ps in
 shift mode), one slew 0.5 ps over its limit and two unbuffered inputs. The flow now extracts with via resistance, as sign-off
