@@ -2,14 +2,15 @@ Run pair-002: whole sign-off of the pair
 =========================================
 
 ``signoff run signoff/mdet_pair.toml -j 8 --record`` on the layout of run pair-001, whose two macros are the layout of run 006
-with its views. The DRC deck drew 442 windows of 10 um over the pair and both macros, at about 2.4 minutes a window on one core
-each. The run had not finished its DRC when this record was written, so drc and the checks that follow it (slack, levels, goals,
-faults, record) have no verdict here.
+with its views. It took 60 minutes. The DRC deck drew 442 windows of 10 um over the pair and both macros and found no violation
+(352,838 markers in 16 rules that stock blocks break too). The run added the pair's figures to ``runs/signoff.csv``.
 
 .. code-block:: text
 
    PASS  lock, placement, corners, size, structure, equiv, clocks, constrained, exceptions, rtl, sdc, design, grid, macros,
-         bench, routing, power, coverage, mutants, lvs
+         bench, routing, power, coverage, mutants, lvs, drc
+   OPEN  slack        30 of 36 items passed (the port budgets, listed since run pair-001)
+   FAIL  levels       fail mdet: no run of its own has judged this GDS
    FAIL  parasitics   0 of 3 items passed
            fail SS: 10 of 1265 loaded nets have no or partial parasitics (unrouted or open?): _0001_, _0002_, ...
    FAIL  electrical   6 of 13 items passed
@@ -23,6 +24,7 @@ faults, record) have no verdict here.
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 2.4756 % (at most 1), 17.3 mV at u_east (682.542, 125.283)
            fail drop/VSS: 1.9243 % (at most 1), 13.5 mV at u_east (681.454, 125.283)
+   SIGNOFF FAIL mdet_pair (not signed off): 21 passed; failed: gatesim, crossings, ir, parasitics, electrical, levels; open: slack
 
 The links need no wire: the routing trace and LVS both pass with each ring and strobe pin of ``u_west`` abutting its partner on
 ``u_east``. The misses and what answers them:
@@ -41,5 +43,7 @@ The links need no wire: the routing trace and LVS both pass with each ring and s
 * **ir.** 2.48% and 1.92% against the level's 1.0%, at the bumps of the configuration with 250 mW a macro, where the flow's own
   analysis of the same grid read 0.92%. Listed, with a denser M8/M9 grid or more feed points as the next step.
 
-Three mutant survivors of the pair's draw are listed in the verification plan. The port budgets, listed since run pair-001,
-were not reported by this run.
+* **levels.** The macro's own whole run (009) failed, so no run of its own has passed its GDS. Listed until the macro passes.
+
+Three mutant survivors of the pair's draw are listed in the verification plan. The port budgets stay open as in run pair-001:
+-416 ps of output setup and -429 ps of input hold at SS.

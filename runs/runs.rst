@@ -163,12 +163,12 @@ that of the pair's own cells without taps and fillers.
      - pair-001-first-layout.rst
    * - pair-002
      - pair synthesis, two macro instances
-     - whole sign-off, unfinished at DRC
+     - whole sign-off
      - 46
-     - not reported
+     - -416.2 (ports, sign-off)
      - 
-     - not reported
+     - -428.9 (ports, sign-off)
      - 0
-     - not reached
+     - 0
      - 5.4
      - pair-002-whole-signoff.rst

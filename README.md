@@ -49,7 +49,7 @@ report, a review finding or a failing test.
 | abutted pair on ring and strobe | setup and hold met at SS and FF | from the models +154.7 ps setup at SS, +160.9 ps hold at FF; flat within 0.6 ps | run pair-001 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved; the netlist after the tree gave no answer (listed) | CI |
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack and electrical fail (run 006 layout) | run 009 |
-| whole sign-off of the pair | SIGNOFF PASS | unfinished at DRC: 20 checks pass; parasitics, electrical, crossings (since listed), gatesim and IR drop fail, each listed | run pair-002 |
+| whole sign-off of the pair | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, DRC and LVS among them; parasitics, electrical, crossings (since listed), gatesim, IR drop and levels fail, the port budgets are open, each listed | run pair-002 |
 | coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 85% and 70% caught | passed, 3 survivors explained | sign-off `mutants`, doc/verification.rst |
 
