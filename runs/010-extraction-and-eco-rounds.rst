@@ -70,4 +70,21 @@ The skew at SS now reads 61.1 ps after the ECO and 62.1 ps after routing, agains
 lengthens the longest branches of a tree that was built on estimates. Both are listed in ``signoff/pending``. Extraction takes
 about 2.5 minutes a layout and 0.7 GB.
 
-Not run on this layout: a whole sign-off run. The pair (run pair-001) and its whole run were built from the macro of run 006.
+The sign-off command's timing checks on this layout, from a clean checkout's build
+(``signoff run signoff/mdet.toml --only slack,electrical,clocks``), agree with the flow within 0.2 ps and pass every item that
+run 009 failed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3546 s
+   PASS  slack        36 of 36 items passed, 3550 s
+
+============ ============== ============== ============== ==============
+Mode         Setup at SS    Hold at SS     Hold at TT     Hold at FF
+============ ============== ============== ============== ==============
+functional   +3.2 ps        +7.6 ps        +9.0 ps        +5.1 ps
+shift        +404.5 ps      +7.6 ps        +9.0 ps        +5.1 ps
+============ ============== ============== ============== ==============
+
+The worst slew is now 313.8 ps against 320 ps. Not run on this layout: a whole sign-off run. The pair (run pair-001) and its
+whole run (pair-002) were built from the macro of run 006.

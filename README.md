@@ -18,7 +18,8 @@ The routed macro after the ECO of run 010 (`make doc-picture-routed`), with sign
 **The design is not signed off.** The first whole sign-off run finished on the ECO layout of run 006 (run 009): 26 checks
 passed, DRC, LVS, the routing trace, power and IR drop among them, and it failed on hold at FF (-1.8 ps functional, -6.6 ps in
 shift mode), one slew 0.5 ps over its limit and two unbuffered inputs. The flow now extracts with via resistance, as sign-off
-does, and repairs hold in both modes, slew and port buffers in its ECO (run 010); that layout has not had a whole run yet. The
+does, and repairs hold in both modes, slew and port buffers in its ECO (run 010), where sign-off's slack and electrical checks
+pass alone; that layout has not had a whole run yet. The
 pair is routed to GDS from the macro's views (run pair-001); its port budgets and its drop are open. Every known miss is listed
 in `signoff/pending`.
 
@@ -31,8 +32,8 @@ report, a review finding or a failing test.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +9.1 ps on the layout of run 006; flow +3.0 ps after the ECO of run 010 | runs 009, 010 |
-| hold | met at SS and FF | sign-off -1.8 ps at FF (functional), -6.6 ps (shift) on run 006; flow +7.6 ps at SS and +5.1 ps at FF in run 010 | runs 009, 010 |
+| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +9.1 ps on the layout of run 006, +3.2 ps on that of run 010 (slack check alone) | runs 009, 010 |
+| hold | met at SS and FF | sign-off -1.8 ps at FF (functional), -6.6 ps (shift) on run 006; +7.6 ps at SS and +5.1 ps at FF in both modes on run 010 | runs 009, 010 |
 | router violations | none | 0; the sign-off routing trace passes | runs 009, 010 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
