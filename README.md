@@ -18,10 +18,10 @@ The routed macro after the ECO of run 010 (`make doc-picture-routed`), with sign
 **The design is not signed off.** The first whole sign-off run finished on the ECO layout of run 006 (run 009): 26 checks
 passed, DRC, LVS, the routing trace, power and IR drop among them, and it failed on hold at FF (-1.8 ps functional, -6.6 ps in
 shift mode), one slew 0.5 ps over its limit and two unbuffered inputs. The flow now extracts with via resistance, as sign-off
-does, and repairs hold in both modes, slew and port buffers in its ECO (run 010), where sign-off's slack and electrical checks
-pass alone; that layout has not had a whole run yet. The
-pair is routed to GDS from the macro's views (run pair-001); its port budgets and its drop are open. Every known miss is listed
-in `signoff/pending`.
+does, and repairs hold in both modes, slew and port buffers in its ECO (run 010). On that layout sign-off's slack and
+electrical checks pass when run alone, and no whole run has been made yet. The pair is routed to GDS from the macro's views
+(run pair-001), and its whole run (pair-002) passes 21 checks, DRC and LVS among them; its port budgets, drop, link
+parasitics, port buffers and a power-up assertion are open. Every known miss is listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen. The synthesized netlist has 130,416 cells (19,957 um2, run 003), the database after the ECO
 174,199 cells (26,065 um2, run 006) beside 16 SRAMs of 33,580 um2 in total, and the outline at 62% planned utilization is
