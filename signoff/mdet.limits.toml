@@ -79,3 +79,9 @@ macro_mw = { fakeram7_256x256 = 6.0, fakeram_256x128 = 3.5 }
 [[goal]]
 figure = "bench_mtones_per_s"
 min = 90.0
+
+# frozen outline: the notched 2:1 rectangle that 62% starting utilization gives,
+# 456.84 x 228.42 um; the figure is the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 104352.0

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# the pair adds no logic of its own
-cells = 200
+# the pair's own cells: a buffer at each of about 1,200 ports and the shared-input chains
+cells = 2600
 
 [timing]
 max_delay_ns = 0.694
