@@ -13,7 +13,8 @@ layout_stage = mkdir -p $(LAYOUT_LOGS) && \
 	$(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
 	|| { tail -20 $(LAYOUT_LOGS)/$(1).log; exit 1; }
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_NETLIST) $(call content,flow/floorplan.tcl) $(LAYOUT_COMMON)
+# the netlist counts by content too: a synthesis that gives the same netlist again (an edit to assertions only) redoes no layout
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(call content,$(LAYOUT_NETLIST) flow/floorplan.tcl) $(LAYOUT_COMMON)
 	rm -f $(LAYOUT_LOGS)/runtime.txt
 	$(call layout_stage,floorplan,,$@)
 	grep '^floorplan:' $(LAYOUT_LOGS)/floorplan.log
