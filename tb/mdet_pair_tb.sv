@@ -858,6 +858,9 @@ module mdet_pair_tb;
   // resets
 
   task automatic start_up();
+    // a random power-up state is not judged: the design's assertions start once the core reset has passed its
+    // synchroniser, some cycles after time 0
+    $assertoff;
     repeat (4)
       @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -865,6 +868,7 @@ module mdet_pair_tb;
     ring_live_from = ring_cycle + 4;
     repeat (20)
       @(negedge core_clk);
+    $asserton;
     core_rst_n = 1'b1;
     repeat (3)
       @(negedge core_clk);

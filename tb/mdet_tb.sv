@@ -1271,6 +1271,9 @@ module mdet_tb;
   endtask
 
   task automatic start_up();
+    // a random power-up state is not judged: the design's assertions start once the core reset has passed its
+    // synchroniser, some cycles after time 0
+    $assertoff;
     missing_held.push_back(0);
     for (int i = 0; i < LOAD_LIMIT; i++)
       load_finished[i] = 1'b0;
@@ -1283,6 +1286,7 @@ module mdet_tb;
     ring_reset_release();
     repeat (20)
       @(negedge core_clk);
+    $asserton;
     core_rst_n = 1'b1;
     core_reset_to = core_cycle;
     status_floor_from = core_cycle + 3000;
