@@ -104,3 +104,21 @@ proc set_cut_resistances {} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
+
+# Estimates after the tree and at global route take wire values per layer (kohm and fF per um) that
+# flow/fit_wire_rc.py fitted to the extraction of run 010's routed layout, from each net's routed length on each layer.
+# The platform's own values are a fit to other designs and read M2 and M3 resistance and M4 capacitance high. The cuts
+# keep the platform's resistances, which are the ones above.
+set extracted_wire_rc {
+  M2 0.0310 0.171
+  M3 0.0317 0.173
+  M4 0.0184 0.162
+  M5 0.0191 0.181
+  M6 0.0120 0.165
+  M7 0.01275 0.185
+}
+proc set_extracted_wire_rc {} {
+  foreach {layer resistance capacitance} $::extracted_wire_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
