@@ -3,15 +3,14 @@ source [file dirname [info script]]/settings.tcl
 # Hold is repaired at the slow and fast corners together, and the clock report
 # covers all three. The SRAMs have a typical view only, which serves every corner.
 set corners {ss tt ff}
-# The platform prices clock wire at 51 ohm/um. The tree is estimated as M5 wire
-# (19 ohm/um) instead, which is nearer the routed trunk.
-set clock_wire_layer M5
 # SLVT buffers, because the LVT tree reached 395 ps of insertion at the slow corner.
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate ICGx1_ASAP7_75t_R
 # skew aim of the tree builder, below the limit of 60 ps to leave room for routing
 set tree_skew 32
-set tree_slew 60
+# A slew aim of 45 ps at the registers gave the tree 22 ps of skew of its own, against 34 ps at 60 ps, for 42 more
+# buffers. Routing adds about 27 ps at SS, so the sharper edges are what keeps the routed tree under the limit.
+set tree_slew 45
 set hold_margin 10
 set reports [file dirname $::env(LAYOUT_OUTPUT)]/reports
 file mkdir $reports
@@ -31,7 +30,6 @@ read_db $::env(LAYOUT_INPUT)
 read_sdc $::env(LAYOUT_SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 # The tree builder may copy clock gates next to their register clusters, and it
 # takes its copies from the gate cell of the netlist only.
@@ -68,11 +66,17 @@ detailed_placement
 # The SRAM clock pins stay on the tree. Taken off and hung on the nearest
 # ungated leaf afterwards, they arrived 400 to 580 ps late, because the few
 # ungated registers lie far from the SRAM channels.
+# No wider rule on the trunk nets: the router builds them at the default width
+# (every segment TAPER in run 010), and estimates would count a width that is not
+# there.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none -clone_clock_gates
 report_cts
 
 # port budgets follow the tree
+# The tree is built on the platform's wire values, on which it was judged. Repair
+# takes the values of the routed extraction.
+set_extracted_wire_rc
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 unset_case_analysis [get_ports scan_en]
@@ -91,30 +95,6 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-
-# trunk rule
-# The levels above the leaves get double width and spacing. The rule is set
-# after repair, because repair stops on clock nets that carry one (ODB-0445).
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_buffer} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [$inst getMaster]} {
-      set trunk 0
-      break
-    }
-  }
-  if {$trunk} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  }
-}
-puts "clock trunk nets: $trunk_nets"
 
 estimate_parasitics -placement
 puts "after repair"
