@@ -38,7 +38,9 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+# nets that the edits make or change are estimated with the extraction's wire values until they are routed
 source $platform_dir/setRC.tcl
+set_extracted_wire_rc
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use_cells
 set_dont_use $place_dont_use_cells

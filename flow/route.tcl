@@ -1,5 +1,17 @@
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/libraries.tcl
+
+# Hold is repaired at the slow and fast corners together, as after the tree.
+set corners {ss tt ff}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [string map [list _SS_ _[string toupper $corner]_] $slow_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
 
 read_db $::env(LAYOUT_INPUT)
 set ::clock_tree_built 1
@@ -7,6 +19,10 @@ read_sdc $::env(LAYOUT_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+set_extracted_wire_rc
+set_dont_use $dont_use_cells
+set_dont_use $place_dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 set output_dir [file dirname $::env(LAYOUT_OUTPUT)]
@@ -18,9 +34,32 @@ file mkdir $reports
 # detailed routing.
 global_route -verbose -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max
+report_tns
+foreach corner {ss ff} {
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+
+# timing repair on the global routes
+repair_design
+set grt_hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $grt_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "after repair"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+foreach corner {ss ff} {
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_design_area
 write_db $output_dir/5_1_grt.odb
 write_def $output_dir/5_1_grt.def
 
@@ -36,3 +75,14 @@ puts "wiring faults: [check_wiring]"
 
 write_db $::env(LAYOUT_OUTPUT)
 write_def [file rootname $::env(LAYOUT_OUTPUT)].def
+
+# clock report on the global routes
+# Latencies are taken without the derates, so that skew is the tree's own.
+unset_timing_derate
+set clock_report [open $reports/5_1_grt_clock.rpt w]
+foreach corner $corners {
+  with_output_to_variable latency {report_clock_latency -scenes $corner}
+  puts $clock_report "corner $corner"
+  puts $clock_report $latency
+}
+close $clock_report
