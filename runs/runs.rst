@@ -129,6 +129,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - not run
      - 
      - 010-extraction-and-eco-rounds.rst
+   * - 011
+     - loop cut
+     - ECO after routing, tree and repairs on the extraction's wire values
+     - 130,416
+     - +10.6
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 
+     - 011-tree-and-repairs-on-extracted-rc.rst
 
 Pair runs
 ---------
