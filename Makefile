@@ -70,13 +70,25 @@ ci-gates: ci-flow equivalence-synth four-state
 	# the placed netlist is the last one whose logic the flow changes (scan); the tree and the ECO only buffer, size and copy gates
 	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/3_place.odb
 
-# the whole sign-off of every level from the sources, then the project's own checks; its failures are the next work
+# the whole sign-off of every level from the sources, then the project's own checks; its failures are the next work.
+# the macro runs first, since the pair's levels check reads the macro's run. every step runs, and the target fails at the
+# end if any did; build/signoff/duration.txt keeps each step's time
+SIGNOFF_WHOLE_JOBS ?= 8
+SIGNOFF_STEPS := \
+	"$(SIGNOFF) run signoff/mdet.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+	"$(SIGNOFF) run signoff/mdet_pair.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+	"$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt --stage eco --pending signoff/pending" \
+	"$(MAKE) four-state" \
+	"$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb" \
+	"$(MAKE) shift-holds shift-holds-broken" \
+	"$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/3_place.odb"
+
 .PHONY: signoff
 signoff: ci-flow gds
-	$(SIGNOFF) run signoff/mdet.toml -j $(SIGNOFF_JOBS)
-	$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt --stage eco --pending signoff/pending
-	$(MAKE) four-state
-	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
-	$(MAKE) shift-holds
-	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/6_eco.odb
-	$(SIGNOFF) run signoff/mdet_pair.toml -j $(SIGNOFF_JOBS)
+	@mkdir -p build/signoff; : > build/signoff/duration.txt; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); echo "== $$step"; \
+		if $$step; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+		echo "$$verdict $$(( $$(date +%s) - start )) s $$step" | tee -a build/signoff/duration.txt; \
+	done; \
+	cat build/signoff/duration.txt; exit $$failed
