@@ -1,0 +1,332 @@
+Chamois-MDET integration notes
+==============================
+
+``mdet`` is a hard ASAP7 macro of 456.84 x 228.42 um with a notch of 114.21 x 76.14 um at its south-east corner. It runs on one
+supply (VDD, VSS), on ``core_clk`` at 1.44 GHz and on ``ring_clk`` at 100 MHz, and is arrayed in a row of abutted instances that
+pass the symbol strobe and the register ring from west to east. The chip places it from its LEF abstract, times it from its
+Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 straps. The views and their checks are described in
+*Chamois-MDET hand-off views*, and the behaviour at the ports in *Chamois-MDET interface specification*.
+
+The figures below name the run that made them. Run 009 is the macro's last whole sign-off run, on the layout of run 006. Run
+010 is the current layout, from which the hand-off views are made. Run pair-002 is the whole sign-off run of the two-instance
+top ``mdet_pair``, whose macros are the layout of run 006. The macro is not signed off: run 009 failed on hold at FF and three
+electrical items, which the slack and electrical checks on the layout of run 010 pass when run alone, and no whole run has
+been made on that layout. The SRAMs have a typical-only timing view and a stated power, so every figure that involves them
+(paths through an SRAM, power and IR drop) is an estimate.
+
+Placement in a row
+------------------
+
+Every instance is placed in orientation R0, as both instances of the pair are. No other orientation has been tried. Instances
+abut along their west and east edges, so the row pitch is the macro width.
+
+================================== ==========================================================================================
+Item                               Value
+================================== ==========================================================================================
+outline (LEF ``SIZE``)             456.84 x 228.42 um, ``CLASS BLOCK``
+notch                              x 342.63 to 456.84 um, y 0 to 76.14 um from the macro's origin
+row pitch                          456.84 um (instance k at k x 456.84 um from the first)
+origin in y                        the same for every instance, on a 2.16 um grid (rows and M4 tracks) in the pair
+width on the M5 tracks             9,517.5 pitches of 0.048 um
+================================== ==========================================================================================
+
+Because the width is an odd number of half M5 pitches, the north and south pins of every second instance lie half a pitch off
+the M5 tracks of its neighbour. The top therefore needs an M5 track pattern of its own over each instance, as the pair has
+(run pair-001). The west and east pins are on M4 and abut at equal heights, so the ring and strobe links need no wire.
+
+**Notch.** The notch holds the top's deinterleaver SRAM that the instance feeds. The macro has no cells, rows, pins, wires or
+supply straps in it, and the abstract's obstructions, from the implants up to M7, are cut so that the notch is free on every
+layer. The LEF ``SIZE`` is still the whole rectangle. No run has yet placed a macro inside the notch. The pair leaves both
+notches empty and blocked on M1 to M9. The LLR pins lie on the south edge west of the notch, and their output budget of 35% of
+the period covers the wire to that SRAM.
+
+**Keep-outs.** Outside the notch the abstract blocks every layer up to M7, so top signals reach the macro only at its edge pins.
+M8 and M9 over the macro are left to the chip's supply grid, and the pair routes its signals no higher than M7. In the pair,
+margins of 0.864 um to the west and east and 2.16 um to the south held each port as one straight wire, and the shared-input
+buffers stand in a strip of four rows north of the macros (run pair-001).
+
+Pins
+----
+
+Signal pins are 0.024 um wide and 0.084 um deep, centred on the tracks of the macro's own grid. No pin lies on the edges of the
+notch. The positions below are those of the run 010 abstract.
+
+====== ====== ========================================================================== ========================
+Edge   Layer  Pins                                                                       Span (um)
+====== ====== ========================================================================== ========================
+north  M5     ``r_data[0]`` to ``r_data[255]``, ``r_ready``, ``r_valid``                 x 1.644 to 156.252
+north  M5     ``smp_data``, ``smp_ready``, ``smp_tone``, ``smp_valid``                   x 159.036 to 243.420
+north  M5     ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``                 x 225.420 to 231.420
+north  M5     ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``       x 422.364 to 454.332
+south  M5     ``llr_data[0]`` to ``llr_data[191]``, ``llr_ready``, ``llr_valid``         x 180.348 to 319.644
+west   M4     ``strobe_in``, ``ring_in_frame``, ``ring_in_data[7]`` to ``[0]``           y 203.772 to 221.772
+east   M4     ``strobe_out``, ``ring_out_frame``, ``ring_out_data[7]`` to ``[0]``        y 203.772 to 221.772
+====== ====== ========================================================================== ========================
+
+The R pins stand above the R SRAM pairs and the sample pins above the sample pairs, with the clock and reset pins at the middle
+of the edge inside the sample group. In all there are 403 pins on the north edge, 194 on the south edge and 10 on each side,
+617 signal pins and the two supplies. The ten pins of each side edge are about 2 um apart, from the strobe at the south end to
+bit 0 of the ring data at the north end, and each east pin is at the height of its west partner.
+
+**Pin-order file.** ``mdet_pin_order.txt`` is written by ``flow/pin_order.py`` from the abstract and the final DEF's outline. A
+pin line gives the edge, the index along it, the pin, its direction and layer, and the offset, width and depth of its shape in
+um. Offsets are pin centres from the macro's origin, along x on the north and south edges (west to east) and along y on the west
+and east edges (south to north). A strap line gives the supply net, the layer and the strap's rectangle.
+
+Clocks
+------
+
+To balance with its own registers, the top's tree must reach each instance's ``core_clk`` pin earlier by the macro's insertion
+delay, which the models give as their clock tree path arcs. The tree inside the macro has a limit of 380 ps of insertion and
+60 ps of skew at every corner.
+
+======= ====================== ====================== =====================
+Corner  core_clk tree path     ring_clk tree path     core_clk skew inside
+======= ====================== ====================== =====================
+SS      266.4 to 325.3 ps      61.2 to 66.5 ps        61.1 ps (over 60 ps)
+TT      207.9 to 257.1 ps      48.6 to 52.5 ps        50.6 ps
+FF      176.5 to 226.5 ps      41.9 to 45.3 ps        50.8 ps
+======= ====================== ====================== =====================
+
+The tree path arcs are those of the run 010 models for a rising edge at zero input transition, and the skew is the routed tree's
+after the ECO of run 010, read from the extraction with via resistance. The 61.1 ps at SS exceeds the 60 ps limit and stays
+listed as a miss. Sign-off measured the mean clock arrival at the registers, from which the port budgets count, as 308.0 ps at
+SS, 238.8 ps at TT and 202.5 ps at FF for ``core_clk`` (run 009), and the registers behind the ports within 14.9 ps of that
+mean at SS.
+
+Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
+slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 169.7 and
+176.4 ps at SS, 6.7 ps apart, and 3.0 ps apart at FF (run pair-001). The links then meet hold by 160.9 ps (strobe) and 190.5 ps
+(ring) at FF.
+
+``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
+a synchronizer. One ``ring_clk`` serves the whole row. In scan shift both clock ports are driven from one tester clock at
+200 MHz.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own domain, after
+which it acts synchronously. The clock of a domain must therefore run while its reset is low. The domain enters reset two to three
+of its cycles after the pin falls and leaves it two cycles after the pin rises. For the core reset, the testbench offers transfers
+from the fourth rising edge after the pin falls and makes its first access on the third rising edge after the pin rises.
+
+=============== ========================================================== ==========================================================
+Reset alone     While in reset                                             After it ends
+=============== ========================================================== ==========================================================
+``core_rst_n``  ``r_ready``, ``smp_ready``, ``llr_valid`` and              Every core port works in the first cycle. ``smp_ready``
+                ``strobe_out`` are low, and no transfer is taken. Every    stays low for 256 cycles while the fill tags are cleared.
+                half is emptied, the R load returns to IDLE and every tone The next packet takes the configuration that the ring
+                in flight is dropped. The ring keeps running, and the      reads back.
+                status registers read 0.
+``ring_rst_n``  ``ring_out_frame`` is low. The ring registers return to    Every ring port works in the first cycle. The core takes
+                their reset values, and a frame in progress is dropped,    the reset values once, for the next packet. A packet in
+                as is the rest of a frame that began during the reset.     progress keeps the configuration it sampled.
+                The core keeps detecting.
+=============== ========================================================== ==========================================================
+
+The full effects are given in the interface specification, section Resets.
+
+**Power-up.** Both resets are held low from power-up, with both clocks running. The order that the testbenches exercise with
+traffic releases ``ring_rst_n`` first, after four ``ring_clk`` cycles, and ``core_rst_n`` 20 ``core_clk`` cycles later. The core
+copies the ring registers in every cycle of its own reset, so the first packet then starts with the ring's reset values. If
+``core_rst_n`` is released before the ring's reset has acted (three ``ring_clk`` edges after ``ring_rst_n`` falls), the core's
+copy of the configuration is undefined until the ring's reset ends and its configuration event crosses into ``core_clk``, so no
+R word should be offered before then. The four-state simulation releases ``core_rst_n`` first and finds all six control outputs
+known after reset.
+
+At the top the reset pins are timed as asynchronous inputs, as in the pair's constraints. The wire from the top's reset source to
+each macro pin is bounded by one ``core_clk`` period (694 ps), without a hold check. The setup and hold arcs that the models carry
+at the reset pins are not used, because the macro bounds its own path from the pin to the synchronizer.
+
+Strobe and register ring
+------------------------
+
+The strobe and the ring enter the row at the west edge of instance 0 and leave at the east edge of the last instance. Each
+instance repeats ``strobe_in`` on ``strobe_out`` two ``core_clk`` cycles later, so instance k sees the row's strobe 2k cycles
+after the row input. A strobe only closes a half whose samples did not all arrive, and a strobe into an empty half does nothing.
+
+The row's strobe must rise no earlier than one cycle before the last sample of the old symbol is accepted at any instance, and
+early enough before each instance's first sample of the new symbol:
+
+======== ============================ =================================================
+Instance Strobe delay after row input Strobe at least this long before the first sample
+======== ============================ =================================================
+0        0 cycles                     2 cycles
+1        2 cycles                     4 cycles
+2        4 cycles                     6 cycles
+3        6 cycles                     8 cycles
+======== ============================ =================================================
+
+The rule is that of the interface specification, section Strobe. The bench of the macro tests the earliest and latest strobe
+at one instance, and the pair's bench at both instances of a row of two (run ``strobe_window``). Rows of three or four have not
+been simulated.
+
+The register ring is clocked by ``ring_clk``. A frame holds ``ring_in_frame`` high for four or more cycles and is followed by at
+least one cycle with the frame marker low.
+
+==== ==================================================================================================
+Byte Content
+==== ==================================================================================================
+1    hop count (0 addresses the receiving instance, 1 to 0x7F pass on decremented, 0x80 and above were served)
+2    command (bit 7 is 1 for a write, bits 6 to 0 give the register address)
+3    data, high byte, replaced by the register's value on a read
+4    data, low byte, replaced on a read (a write takes effect when this byte arrives)
+==== ==================================================================================================
+
+Instances are counted from the ring input, so hop count k addresses instance k of the row, and every instance is identical.
+Each instance repeats the ring two ``ring_clk`` cycles later, so a frame leaves a row of n instances 2n cycles after it
+enters. A hop count of 0x80 at the row's output shows that an instance served the frame. A configuration write applies from
+the next packet's first R word. The registers are listed in the interface specification, section Register ring, and the pair's
+bench run ``ring`` addresses both instances of a row of two.
+
+Scan
+----
+
+The macro is full scan with 16 chains, shifted at 200 MHz (5.0 ns) with ``scan_en`` high. In shift mode both clock ports carry
+the tester's clock, and ``scan_en`` holds every clock gate open. ``scan_en`` drives one BUFx12f trunk buffer for each chain and
+BUFx4f leaf buffers of up to 32 flops each. The scan ports have a budget of 40% of the shift period (2,000 ps) outside the macro.
+
+============== ========================= ====================== =================================
+Chains         Flops                     Clock                  Output after the chain
+============== ========================= ====================== =================================
+0 to 8         1,944 each                ``core_clk``           the shifted value
+9 to 13, 15    1,943 each                ``core_clk``           its complement
+14             1,831, a lockup latch,    ``core_clk``, then     its complement
+               then 112                  ``ring_clk``
+============== ========================= ====================== =================================
+
+The chains hold 31,097 flops (run 010). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
+the complement of what was shifted in. Chain 14 ends on the ring's input register ``u_ring.in_data_q[0]``, which drives
+``scan_out[14]``. The stitch step writes the order of every chain to ``scan_chains.txt`` beside the layout, and that list is not
+yet among the hand-off views. The scan shift simulation runs through every chain on the final database. Its result on the layout
+of run 010 is not recorded in a run.
+
+In shift mode the layout of run 010 meets setup by 404.5 ps at SS and hold by 7.6 ps at SS, 9.0 ps at TT and 5.1 ps at FF
+(sign-off's slack check alone). Run 009, on the layout of run 006, missed hold in shift mode by 6.6 ps at FF. Capture cycles are
+functional mode with ``scan_en`` low, and the flow makes no test patterns.
+
+The models describe functional mode only, so shift timing cannot be read from them today. ``scan_in`` and ``scan_en`` carry no
+arcs, and the clock-to-output arcs at ``scan_out`` come from paths that functional mode does not time. Their slew of up to
+519 ps at the pair's ports is a miss of run pair-002 that the macro's own sign-off does not see. The models are to gain real
+scan arcs.
+
+Power
+-----
+
+The macro's supply pins are its M7 straps, and the chip's M8/M9 grid lands on them with V7 vias. There are 42 VDD and 42 VSS
+straps, 0.544 um wide and running north to south, in pairs every 10.8 um. The VSS strap of pair n starts at x = 2.078 + 10.8n um
+and its VDD strap at x = 3.166 + 10.8n um. The 32 pairs west of the notch span y 1.341 to 227.079 um, and the 10 pairs above the
+notch start at y 76.212 um. The pin-order file lists every strap.
+
+The macro's drop was analysed with every M7 strap held at its supply, so the top must connect every strap. The pair does so with
+1.6 um M8 straps every 5.4 um over the macros and V7 vias at a 78 nm pitch (run pair-001).
+
+========================================= ====================================================================== =========
+Figure                                    Value                                                                  Run
+========================================= ====================================================================== =========
+supply at SS, TT, FF                      0.63 V, 0.70 V, 0.77 V
+power on the workload at TT               312.9 mW, of which 30.7 clock, 67.9 sequential, 74.0 combinational      009
+                                          and 140.2 in the SRAMs (the SRAMs' stated power, an estimate)
+mean current at TT                        about 447 mA (312.9 mW at 0.70 V)                                      009
+power taken for the pair's drop analysis  250 mW an instance (an estimate below the measured 312.9 mW)           pair-002
+========================================= ====================================================================== =========
+
+The power is the average over the workload run, with activity from a simulation without cell delays, so glitch power is left
+out. No dynamic drop has been analysed.
+
+The static drop limit of 3% a rail is shared between the levels: 2.0% inside the macro and 1.0% for the top's grid above it.
+
+======== ========== =============== =============== ========== ======================================================
+Level    Share      VDD             VSS             Run        Note
+======== ========== =============== =============== ========== ======================================================
+macro    2.0%       1.33% (9.3 mV)  1.74% (12.1 mV) 009        estimate, every M7 strap held at its supply
+pair     1.0%       2.48% (17.3 mV) 1.92% (13.5 mV) pair-002   estimate, fed at the bumps with 250 mW an instance;
+                                                               fails, and the pair's grid is being reworked
+======== ========== =============== =============== ========== ======================================================
+
+The flow's own analysis of the same pair grid read 0.92% and 0.74% (run pair-001), so sign-off's layer resistances above M7
+differ from the flow's. Both the grid and its feed points are being reworked.
+
+Port budgets
+------------
+
+Every port except the clocks is sampled or launched by a register next to its pin. The budgets below are the share of the period
+left to the logic and wires outside the macro. They count from the mean clock arrival at the macro's registers, given under
+Clocks.
+
+================================== ========== ============================ ============
+Ports                              Clock      Budget outside the macro     Delay
+================================== ========== ============================ ============
+``r_*``, ``smp_*``                 core_clk   50% of the period            347.0 ps
+``llr_*``                          core_clk   35% of the period            242.9 ps
+``strobe_*``                       core_clk   40% of the period            277.6 ps
+``ring_*``                         ring_clk   40% of the period            4,000 ps
+``scan_*`` (shift mode)            shift      40% of the period            2,000 ps
+``core_rst_n``, ``ring_rst_n``     none       asynchronous                 at most 694 ps
+================================== ========== ============================ ============
+
+The macro was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and with 5% derates on cells and nets
+early and late. Inside these budgets run 009 met output setup by 105.6 ps at SS (``strobe_out``) and output hold by 34.1 ps at FF
+(``llr_data[1]``).
+
+At a level without registers of its own the budgets cannot be read this way, because they then count from the clock at the
+top's port while the models' arcs carry the macro's own tree. That is what the pair sees today: its links meet setup by 154.7 ps
+at SS and hold by 160.9 ps at FF, but its ports miss by 416.2 ps of setup and 428.9 ps of hold at SS (run pair-002). The port
+timing is being reworked, with the macro's port registers on an early branch of its tree, and the arcs below will change with it.
+Until then the top times the macro's ports from the models' arcs.
+
+Arcs of the run 010 models at zero input transition and 5 fF beyond the pin, without derates (ps):
+
+===================== ================= ================== =========================================
+Port                  Setup at SS       Hold at FF         Clock
+===================== ================= ================== =========================================
+``r_data``            -154.6 to -109.8  155.5 to 177.9     core_clk
+``r_valid``           -24.4 to -17.0    150.7 to 153.5     core_clk
+``smp_data``          -152.4 to -108.7  155.9 to 174.3     core_clk
+``smp_tone``          -78.0 to -26.3    150.2 to 178.2     core_clk
+``smp_valid``         -71.9 to -56.0    157.0 to 163.5     core_clk
+``llr_ready``         28.1 to 32.5      161.1 to 166.2     core_clk
+``strobe_in``         -137.7 to -119.6  155.9 to 162.1     core_clk
+``ring_in_data``      27.6 to 72.7      -5.0 to 19.3       ring_clk
+``ring_in_frame``     137.2 to 140.5    0.0 to 10.6        ring_clk
+===================== ================= ================== =========================================
+
+===================== =========================== ============================ ==========
+Port                  Clock to output, late at SS Clock to output, early at FF Clock
+===================== =========================== ============================ ==========
+``r_ready``           449.8 to 457.5              267.3 to 267.8               core_clk
+``smp_ready``         449.7 to 456.4              265.2 to 267.4               core_clk
+``llr_data``          388.1 to 476.8              222.9 to 274.5               core_clk
+``llr_valid``         508.6 to 519.7              301.3 to 302.9               core_clk
+``strobe_out``        556.2 to 564.1              334.4 to 336.4               core_clk
+``ring_out_data``     306.7 to 356.2              179.7 to 215.0               ring_clk
+``ring_out_frame``    355.1 to 370.1              206.5 to 208.6               ring_clk
+===================== =========================== ============================ ==========
+
+Models
+------
+
+The three models are written from the routed layout with its extracted parasitics, one corner a session. Each contains:
+
+* setup and hold arcs at every functional input against its clock
+* late and early clock-to-output arcs at every output (the early ones in the timing groups that carry an ``sdf_cond``)
+* clock tree path arcs, the minimum period (691.0 ps for ``core_clk`` at SS, 524.5 ps at TT and 470.9 ps at FF) and the
+  minimum pulse width at both clock pins
+* pin capacitances and the maximum transition at every pin
+* setup and hold arcs at the reset pins and clock-to-output arcs at ``scan_out``, which have no timed counterpart in the
+  functional constraints and are not used at the top
+
+They leave out:
+
+* power, since the models have no internal or leakage power, so the top takes the macro's figure under Power
+* shift mode, with no arcs at ``scan_in`` or ``scan_en``
+* the derates, which the delay arcs are written without, so the top must set the same 5% derates on cells and nets as the macro
+* port delays and the outside driving cell, since each arc is measured from the pin
+* exceptions that name ``-to`` or ``-through`` points, which the model writer ignores
+* corner data for the SRAMs, whose typical view serves every corner, so arcs through them at SS and FF are estimates
+
+Compared with flat timing of the routed netlist, the run 010 models agree within 3.5 ps at SS, 1.6 ps at TT and 1.3 ps at FF over
+2,320 arcs a corner, against the limit of 10 ps or 3%. The 68 arcs of each model without a flat path and the 4 that the
+constraints bound by a maximum delay are not compared. The LEF abstract has 619 pins and 34 obstruction shapes, and leaves M8, M9
+and the pad layer free (run 010).
