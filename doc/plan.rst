@@ -128,14 +128,55 @@ Size
 
 The slot context holds, for each of the seven slots, 16 states of metric (16 bits) and a 102-bit word that packs the residuals still
 needed (14 bits each, the current layer's first) with the survivor fields of the decided layers, the first pass's eight results,
-the tone's R and weights and the products of the current layer. The residual multiplexer is 16 destinations of 102 bits, each 16 to
-1. The estimate before synthesis was 90,000 cells, and the synthesized count at W = 8 was to be held to at most 100,000 because
-scan, the clock tree and repair add to it.
+the tone's R and weights and the products of the current layer. The residual multiplexer is 16 destinations of 102 bits, each
+16 to 1.
 
-The first synthesis gave 147,679 cells (run 001). Complemented context banks, samples and the final bundle taken out of the
-rotating context, and a decoded source multiplexer cut the loop by 19,000 cells (run 003). The measured size is in the runs
-table. It is above the 100,000 ceiling, and the remaining large parts are fixed by the exact arithmetic: 128 branch metrics of
-about 400 cells each, 25,700 flops of context and pipeline, and the 16-wide residual multiplexer and update.
+The planned size at W = 8 is the measured size of the frozen RTL's netlist, 130,416 synthesized cells of 19,957 um2 with 31,097
+flops and 63 clock gates (run 003). The cell report of the current synthesis of the frozen RTL, which gives the same count,
+splits it by unit and counts each gate with the unit of the register or SRAM that it feeds.
+
+=============================================================== ======== ======== ===========
+Unit                                                            Cells    Flops    Area (um2)
+=============================================================== ======== ======== ===========
+loop (``u_resid``)                                              111,179  25,722   16,949.7
+LLR unit and output buffer (``u_llr``)                          12,848   3,329    2,007.7
+R buffer (``u_rbuf``), with 8 SRAMs                             3,188    1,235    544.7
+sample buffer (``u_sbuf``), with 8 SRAMs                        2,079    560      314.5
+register-ring slave (``u_ring``)                                527      173      79.4
+sequencer (``u_seq``)                                           368      74       49.6
+reset synchronizers                                             8        4        1.4
+output ports (202 inverters, 16 buffers, a tie)                 219      0        10.0
+total                                                           130,416  31,097   19,957.0
+=============================================================== ======== ======== ===========
+
+Within the loop, the same report taken two levels deep gives:
+
+=============================================================== ======== ======== ===========
+Part of the loop                                                Cells    Flops    Area (um2)
+=============================================================== ======== ======== ===========
+branch metrics (``u_bm``), 128 squares and their pipeline       50,628   4,672    6,401.2
+compare-select (``u_acs``)                                      4,693    1,040    625.6
+context bank 1, with the stage-7 multiplexer and update         29,989   2,593    3,936.5
+context banks 2 to 7                                            16,134   15,558   4,591.7
+entry, products and control, outside the banks                  9,735    1,859    1,394.8
+=============================================================== ======== ======== ===========
+
+The large parts are fixed by the exact arithmetic: 128 branch metrics of about 400 cells each, 18,151 flops of slot context, and
+the 16-wide residual multiplexer and update. Scan, the clock tree, repair and the ECO take the layout to 174,774 cells (run 010).
+
+Before synthesis the size was an estimate of 90,000 cells, with a ceiling of 100,000 synthesized cells because scan, the clock
+tree and repair add to it and the layout had to fit one sign-off run. Three recorded attempts missed that ceiling:
+
+* complemented context banks, the samples and final bundle taken out of the rotating context and a decoded source
+  multiplexer, found from the count of the first full synthesis (147,679 cells, run 001), which cut it to 130,416 (run 003)
+* squarers from shared partial products and a stage 7 that finalizes each pass's destinations, also proposed from run 001,
+  which were measured and rejected (run 003)
+* four further levers on the loop and the LLR unit, which reached 129,759 at best, within the swing of about 1,000 cells
+  between synthesis runs, and were not taken (run 004)
+
+The ceiling is therefore replaced by the measured size, with nothing padded and no function cut. W stays 8, because W = 4 would
+carry 45 M tones a second, half the specification's goal of 90 M tones a second. The whole sign-off run at this size
+finished in 4 hours 3 minutes with a peak of 15 GB (run 009), so the macro fits one run on the machine.
 
 RTL freeze
 ----------
@@ -268,5 +309,6 @@ in seven stages                                                  is final
 the 256-bit R bus fans out to eight banks, the sample bus to     input registers at the pins, a second register stage at each channel
 eight more
 the notch squeezes the LLR pins and unit into the L              the LLR unit west of the notch, its latency counted in the budget
-a cell count above about 110,000 does not fit one sign-off run   W = 8, rotating slot contexts, widths at what the model needs
+a cell count above about 110,000 does not fit one sign-off run   W = 8, rotating slot contexts, widths at what the model needs, and
+                                                                 the whole run at 130,416 cells finished (run 009)
 ================================================================ ===================================================================
