@@ -100,8 +100,8 @@ slack of the link between them. With the pair's balanced buffer chains, the two 
 (ring) at FF.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
-a synchronizer. One ``ring_clk`` serves the whole row. In scan shift both clock ports are driven from one tester clock at
-200 MHz.
+a synchronizer or is qualified by one. The ring links between instances are timed as synchronous paths, so one ``ring_clk``
+serves the whole row, as in the pair. In scan shift both clock ports are driven from one tester clock at 200 MHz.
 
 Resets
 ------
