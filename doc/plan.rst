@@ -263,16 +263,16 @@ those in the south-west corner, about 375 um away, so the first read registers a
 
 **Port budgets.** Inputs and outputs are timed from the mean clock arrival at the registers.
 
-============================= =========================================== ================
-Ports                         Budget outside the macro                    Delay
-============================= =========================================== ================
-``r_*``, ``smp_*``            50% of the core period (the QR block is far) 347 ps
-``llr_*``                     35% of the core period (deinterleaver in the 243 ps
+============================= ============================================== ==========
+Ports                         Budget outside the macro                       Delay
+============================= ============================================== ==========
+``r_*``, ``smp_*``            50% of the core period (the QR block is far)   347 ps
+``llr_*``                     35% of the core period (deinterleaver in the   243 ps
                               notch)
-``strobe_*``                  40% of the core period, registered at the pin 278 ps
-``ring_*``                    40% of the ring period, registered at the pin 4,000 ps
-``scan_*`` (shift mode)       40% of the shift period                      2,000 ps
-============================= =========================================== ================
+``strobe_*``                  40% of the core period, registered at the pin  278 ps
+``ring_*``                    40% of the ring period, registered at the pin  4,000 ps
+``scan_*`` (shift mode)       40% of the shift period                        2,000 ps
+============================= ============================================== ==========
 
 **Resets and crossings.** ASAP7 scan flops have no asynchronous reset, so every reset is synchronous, and each reset pin passes a
 two-flop synchronizer in its own domain. The synchronized reset is ORed into every clock-gate enable that feeds a reset flop.
