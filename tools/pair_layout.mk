@@ -67,20 +67,28 @@ $(PAIR_REPORTS)/6_final_VDD.vsrc: $(PAIR_DIR)/6_final.odb $(call content,flow/pa
 	$(call pair_stage,report_ir,$<,)
 	grep -E '^ir:|^Net|Worstcase IR|Percentage' $(PAIR_LOGS)/report_ir.log
 
-# flat timing of the links, one corner a session, from the routed netlists and parasitics of both levels
+# flat timing of every endpoint, one mode and corner a session, from the routed netlists and parasitics of both levels
 PAIR_MACRO_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 PAIR_MACRO_SPEF ?= $(LAYOUT_DIR)/6_eco.spef
+PAIR_MACRO_CROSSINGS := constraints/mdet_crossings.sdc
+PAIR_FLAT_RUNS := func_ss shift_ss func_ff shift_ff
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
 
+# A path between clocks that have no common period is left untimed, with only a warning (STA-1010), so the warning fails
+# the session.
 $(PAIR_REPORTS)/flat_%.txt: $(PAIR_DIR)/6_final.odb $(PAIR_REPORTS)/5_route_setup.rpt $(PAIR_MACRO_NETLIST) $(PAIR_MACRO_SPEF) \
-		$(call content,flow/pair_flat.tcl)
-	FLOW_HOME=$(FLOW_HOME) PAIR_CORNER=$* PAIR_MACRO_NETLIST=$(PAIR_MACRO_NETLIST) PAIR_MACRO_SPEF=$(PAIR_MACRO_SPEF) \
+		$(call content,flow/pair_flat.tcl constraints/mdet_pair_func.sdc constraints/mdet_pair_shift.sdc \
+		constraints/mdet_pair_margins.sdc $(PAIR_MACRO_CROSSINGS))
+	FLOW_HOME=$(FLOW_HOME) PAIR_MODE=$(call flat_mode,$*) PAIR_CORNER=$(call flat_corner,$*) \
+	PAIR_MACRO_NETLIST=$(PAIR_MACRO_NETLIST) PAIR_MACRO_SPEF=$(PAIR_MACRO_SPEF) PAIR_MACRO_CROSSINGS=$(PAIR_MACRO_CROSSINGS) \
 	PAIR_SPEF=$(PAIR_DIR)/5_route.spef PAIR_MODEL_LOG=$(PAIR_LOGS)/report_route.log \
-	LAYOUT_NETLIST=$(PAIR_DIR)/6_final.v LAYOUT_SDC=$(PAIR_LAYOUT_SDC) \
+	LAYOUT_NETLIST=$(PAIR_DIR)/6_final.v LAYOUT_SDC=constraints/mdet_pair_$(call flat_mode,$*).sdc \
 	/usr/bin/time -f "flat $* %e s %M kB" -a -o $(PAIR_LOGS)/runtime.txt \
 	$(LAYPNR) -threads $(THREADS) -exit flow/pair_flat.tcl > $(PAIR_LOGS)/flat_$*.log 2>&1 \
 	|| { tail -20 $(PAIR_LOGS)/flat_$*.log; exit 1; }
+	! grep -m5 'STA-1010' $(PAIR_LOGS)/flat_$*.log
 	grep -E '^flat' $(PAIR_LOGS)/flat_$*.log > $@
-	cat $@
 
 .PHONY: pair-floorplan pair-place pair-route pair-route-report pair-gate pair-gds pair-ir pair-flat pair-layout
 pair-floorplan: $(PAIR_DIR)/2_floorplan.odb
@@ -102,6 +110,7 @@ pair-gds: $(PAIR_DIR)/6_final.gds
 pair-ir: $(PAIR_REPORTS)/6_final_VDD.vsrc
 	$(PYTHON) scripts/stage_gate.py --stage pair --log $(PAIR_LOGS)/report_ir.log --figures ir_drop_pct
 
-pair-flat: $(PAIR_REPORTS)/flat_ss.txt $(PAIR_REPORTS)/flat_ff.txt
+pair-flat: $(foreach run,$(PAIR_FLAT_RUNS),$(PAIR_REPORTS)/flat_$(run).txt)
+	$(PYTHON) scripts/flat_gate.py --pending signoff/pending $^
 
 pair-layout: pair-route-report pair-gds pair-ir pair-gate
