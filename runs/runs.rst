@@ -172,3 +172,14 @@ that of the pair's own cells without taps and fillers.
      - 0
      - 5.4
      - pair-002-whole-signoff.rst
+   * - pair-flat-001
+     - pair layout on the views of run 010, both macros flat
+     - flat timing of every endpoint, functional and shift at SS and FF
+     - 349,628 (flat)
+     - -10.38 (input port; inside the macros +3.04, links +146.88)
+     - not reported
+     - -3.12 (input port at FF; inside the macros +5.11 at FF)
+     - not run
+     - not run
+     - 
+     - pair-flat-001-every-endpoint.rst
