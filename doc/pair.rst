@@ -108,6 +108,55 @@ budgets, and fails them. The budgets at this level therefore need the macro's po
 output registers on a short early branch of the tree, so that the models' hold and clock-to-output arcs no longer carry the full
 insertion delay. That is macro-level work and is not done.
 
+Flat timing
+-----------
+
+The pair is also timed flat. Both instances are read as the macro's final netlist, each with the macro's ECO parasitics under
+its own path, together with the pair's routed netlist and parasitics. Each mode (functional and shift) and corner (SS and FF) is
+a session of its own with the pair's constraints of that mode. The macro's crossing constraints are read once for each instance,
+with their cell and pin names taken under the instance path, and in functional mode the SI checks at the chain heads and behind
+the lockup latch are disabled as in the macro's own functional constraints. The pair's own reset exceptions end at the macro
+pins, where no path of the flat netlist ends, so there the macro's exceptions bound the resets at their synchronisers.
+
+Every path starts and ends in a macro or at a port, and is reported in one class:
+
+======= =================================================
+Class   Paths
+======= =================================================
+west    from ``u_west`` to ``u_west``
+east    from ``u_east`` to ``u_east``
+link    from ``u_west`` to ``u_east`` (ring and strobe)
+back    from ``u_east`` to ``u_west``, of which none exist
+input   from an input port of the pair
+output  to an output port of the pair
+======= =================================================
+
+Only the input and output classes depend on the port budgets. ``make pair-flat`` fails on negative slack in a class that
+``signoff/pending`` does not list under ``pair_flat_CLASS_CHECK`` (``pair_flat_input_hold``, for example), on a listed key that
+every report meets, on a report line that it cannot read, on a class without a line, and where the worst of all paths is not the
+worst class. A warning that two clocks have no common period also fails the session, because the timer leaves such a path
+untimed, which is how a crossing that has lost its bound shows.
+
+============== ====== ========== ========== ========== ==========
+Class          Check  func SS    shift SS   func FF    shift FF
+============== ====== ========== ========== ========== ==========
+west and east  setup  +3.0 ps    +404.6 ps  +223.1 ps  +531.9 ps
+west and east  hold   +7.6 ps    +7.6 ps    +5.1 ps    +5.1 ps
+link           setup  +146.9 ps  +4,302 ps  +379.8 ps  +4,604 ps
+link           hold   +297.4 ps  +297.4 ps  +166.1 ps  +166.1 ps
+input          setup  -10.4 ps   +436.3 ps  +135.8 ps  +549.2 ps
+input          hold   +18.3 ps   +24.5 ps   -3.1 ps    -1.9 ps
+output         setup  +41.8 ps   +2,115 ps  +187.9 ps  +2,533 ps
+output         hold   +26.8 ps   +114.8 ps  -2.3 ps    +16.8 ps
+============== ====== ========== ========== ========== ==========
+
+These are the figures of run pair-flat-001, on the macro of run 010. Inside each macro they equal the macro's own figures on the
+same paths, because both clock paths of an inner path share the pair's chains and the reconvergence credit takes their derates
+off again. The links agree with the models of the same layout within 0.7 ps. A port delay counts from the clock pin of one macro
+register near the mean arrival of both macros, and earns no reconvergence credit on an input path and only that of the pair's
+root buffer on an output path. The ports therefore carry the derates of the pair's chains and read 10 to 21 ps below the same
+paths in the macro alone.
+
 Results
 -------
 
