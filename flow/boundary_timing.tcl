@@ -23,12 +23,15 @@ read_spef $::env(VIEWS_SPEF)
 
 # Each arc is taken as the model writer defines it. Setup is the data arrival less the capture clock's latency plus the
 # library's setup time, hold the capture latency plus the hold time less the arrival, both at zero input delay, and
-# clock-to-output the arrival at the output from the clock port's edge.
+# clock-to-output the arrival at the output from the clock port's edge. Each output also gets its late and early
+# transition at the port, which the model gives beside the arcs of the same side.
 set table [open $::env(VIEWS_FLAT).partial w]
 puts $table "port\tarc\tedge\tclock\tps\tpaths\tbounded\tload_ff"
 
-proc start_arrival {end} {
-  get_property [lindex [get_property $end points] 0] arrival
+# Between core_clk and ring_clk a path is launched at an edge far from time zero. The path's arrival includes that edge
+# and the arrivals of its points do not, so the arcs are taken from the points.
+proc point_arrival {end index} {
+  get_property [lindex [get_property $end points] $index] arrival
 }
 
 # arcs are named by the clock's port, as in the model
@@ -55,7 +58,7 @@ foreach port [get_ports -filter "direction == input"] {
           continue
         }
         set clock [clock_port [$end target_clk]]
-        set arrival [expr {[get_property $end arrival] - [start_arrival $end]}]
+        set arrival [expr {[point_arrival $end end] - [point_arrival $end 0]}]
         set latency [sta::time_sta_ui [$end target_clk_delay]]
         set margin [sta::time_sta_ui [$end margin]]
         set value [expr {$arc eq "setup" ? $arrival - $latency + $margin : $latency + $margin - $arrival}]
@@ -90,7 +93,7 @@ foreach port [get_ports -filter "direction == output"] {
           continue
         }
         set clock [clock_port $launch]
-        set value [get_property $end arrival]
+        set value [point_arrival $end end]
         if {[dict exists $worst $clock]} {
           lassign [dict get $worst $clock] best count
           set value [expr {$arc eq "late" ? max($best, $value) : min($best, $value)}]
@@ -102,6 +105,8 @@ foreach port [get_ports -filter "direction == output"] {
       dict for {clock entry} $worst {
         lassign $entry value count
         puts $table [format "%s\t%s\t%s\t%s\t%.3f\t%d\t0\t%.3f" $name $arc $edge $clock $value $count $load]
+        puts $table [format "%s\t%s_transition\t%s\t%s\t%.3f\t%d\t0\t%.3f" $name $arc $edge $clock \
+          [get_property $port slew_${delay}_$edge] $count $load]
       }
     }
   }

@@ -113,6 +113,7 @@ def model_arcs(path, loads, derates):
         pins.extend(bus.find("pin"))
 
     arcs = {}
+    limits = {}
     for pin in pins:
         name = pin.names[0]
         capacitance = float(pin.attributes.get("capacitance", 0.0))
@@ -132,7 +133,14 @@ def model_arcs(path, loads, derates):
                 for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
                     for group in timing.find(table):
                         arcs[(name, side, edge, clock)] = derates[side] * table_value(group, templates, variables)
-    return arcs
+                for edge in ("rise", "fall"):
+                    for group in timing.find(f"{edge}_transition"):
+                        value = table_value(group, templates, variables)
+                        arcs[(name, f"{side}_transition", edge, clock)] = value
+                        limit = float(pin.attributes.get("max_transition", "inf"))
+                        if side == "late" and value > limit:
+                            limits[(name, edge, clock)] = (value, limit)
+    return arcs, limits
 
 
 def flat_arcs(path):
@@ -172,7 +180,7 @@ def main():
             continue
         flat, bounded, loads = flat_arcs(flat_path)
         try:
-            model = model_arcs(model_path, loads, {"early": args.delay_derate[0], "late": args.delay_derate[1]})
+            model, limits = model_arcs(model_path, loads, {"early": args.delay_derate[0], "late": args.delay_derate[1]})
         except (ValueError, KeyError, IndexError) as error:
             print(f"corner {corner}: {model_path} not read: {error}")
             failed = True
@@ -192,6 +200,18 @@ def main():
             print(f"corner {corner}: {len(compared)} arcs compared, worst difference {worst[0]:.1f} ps at "
                   f"{' '.join(worst[1])} (model {worst[2]:.1f}, flat {worst[3]:.1f}), {len(over_limit)} over "
                   f"{args.limit_ps:g} ps and {100 * args.limit_share:g}%")
+            groups = (("functional ports", lambda key: not key[0].startswith("scan_") and "transition" not in key[1]),
+                      ("scan ports", lambda key: key[0].startswith("scan_") and "transition" not in key[1]),
+                      ("transitions", lambda key: "transition" in key[1]))
+            for title, chosen in groups:
+                entries = [entry for entry in compared if chosen(entry[1])]
+                if entries:
+                    worst = max(entries)
+                    print(f"  {title}: {len(entries)} arcs, worst difference {worst[0]:.1f} ps at "
+                          f"{' '.join(worst[1])} (model {worst[2]:.1f}, flat {worst[3]:.1f})")
+                else:
+                    print(f"  {title}: no arc compared")
+                    failed = True
         else:
             print(f"corner {corner}: no arc compared")
             failed = True
@@ -202,6 +222,11 @@ def main():
         if without_flat:
             print(f"  {len(without_flat)} model arcs have no flat path under the constraints, "
                   f"{len(set(model) & bounded)} are bounded by a maximum delay there; neither is compared")
+        # a transition over the pin's own limit is the layout's, and the top's timer reports it, so it is listed here only
+        for (name, edge, clock), (value, limit) in sorted(limits.items(), key=lambda item: -item[1][0])[:args.list]:
+            print(f"  transition over the pin's limit: {name} {edge} {clock} {value:.1f} ps (at most {limit:g})")
+        if len(limits) > args.list:
+            print(f"  {len(limits)} transitions over the pin's limit in all")
         if over_limit or without_model:
             failed = True
 
