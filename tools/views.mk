@@ -29,18 +29,30 @@ $(VIEWS_DIR)/mdet.lef: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def \
 VIEWS_CORNERS := ss tt ff
 VIEWS_SPEF := $(LAYOUT_DIR)/6_eco.spef
 VIEWS_SDC := constraints/mdet_views.sdc
-VIEWS_SDC_SOURCES := $(VIEWS_SDC) constraints/mdet_func.sdc constraints/mdet_functional.sdc constraints/mdet_margins.sdc \
-	constraints/mdet_crossings.sdc
+VIEWS_SDC_SOURCES := $(VIEWS_SDC) constraints/mdet_functional.sdc constraints/mdet_margins.sdc constraints/mdet_crossings.sdc
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mdet_$(corner).lib)
+VIEWS_CLOCK_PARTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/logs/clock_$(corner).toml)
 
+# each session also measures the clock arrival at the registers of its corner
 $(VIEWS_DIR)/mdet_%.lib: $(LAYOUT_DIR)/6_final.odb $(VIEWS_SPEF) \
 		$(call content,flow/timing_model.tcl flow/settings.tcl $(VIEWS_SDC_SOURCES))
 	@mkdir -p $(VIEWS_LOGS)
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_INPUT=$< VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_LIB=$@.tmp \
+	VIEWS_CLOCKS=$(VIEWS_LOGS)/clock_$*.toml \
 	/usr/bin/time -f "model $* %e s %M kB" -a -o $(VIEWS_LOGS)/runtime.txt \
 	$(LAYPNR) -threads $(THREADS) -exit flow/timing_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 \
 	|| { tail -20 $(VIEWS_LOGS)/model_$*.log; rm -f $@.tmp; exit 1; }
-	grep -A1 -E '^(model:|worst slack)' $(VIEWS_LOGS)/model_$*.log
+	grep -A8 -E '^model:' $(VIEWS_LOGS)/model_$*.log | grep -E '^(model:|scan_|path delay|core_clk|ring_clk)'
+	grep '^clock:' $(VIEWS_LOGS)/model_$*.log
+	mv $@.tmp $@
+
+$(VIEWS_CLOCK_PARTS): $(VIEWS_LOGS)/clock_%.toml: $(VIEWS_DIR)/mdet_%.lib ;
+
+# clock arrival of every corner in one file, for the top's constraints
+$(VIEWS_DIR)/mdet_clock.toml: $(VIEWS_CLOCK_PARTS)
+	{ echo "# clock arrival at the registers of the routed macro, in ps from the clock port's edge"; \
+	  echo "# written by flow/timing_model.tcl from $(LAYOUT_DIR)/6_final.odb and $(VIEWS_SPEF) under $(VIEWS_SDC)"; \
+	  echo; cat $^; } > $@.tmp
 	mv $@.tmp $@
 
 # netlist and parasitics
@@ -53,14 +65,18 @@ $(VIEWS_DIR)/mdet.spef: $(VIEWS_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@.tmp && mv $@.tmp $@
 
-# functional constraints, with the port budgets resolved against the routed tree
-$(VIEWS_DIR)/mdet.sdc: $(LAYOUT_DIR)/6_final.v $(VIEWS_SPEF) \
-		$(call content,flow/functional_sdc.tcl flow/settings.tcl $(filter-out $(VIEWS_SDC),$(VIEWS_SDC_SOURCES)))
+# constraints of each mode written out flat, with the port budgets resolved against the routed tree
+VIEWS_MODES := func shift
+VIEWS_MODE_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mdet_$(mode).sdc)
+VIEWS_MODE_SOURCES := constraints/mdet_functional.sdc constraints/mdet_margins.sdc constraints/mdet_crossings.sdc
+
+$(VIEWS_MODE_SDCS): $(VIEWS_DIR)/mdet_%.sdc: $(LAYOUT_DIR)/6_final.v $(VIEWS_SPEF) \
+		$(call content,constraints/mdet_%.sdc flow/functional_sdc.tcl flow/settings.tcl $(VIEWS_MODE_SOURCES))
 	@mkdir -p $(VIEWS_LOGS)
-	FLOW_HOME=$(FLOW_HOME) VIEWS_NETLIST=$< VIEWS_SPEF=$(VIEWS_SPEF) LAYOUT_SDC=$(LAYOUT_REPORT_SDC) VIEWS_SDC_OUTPUT=$@.tmp \
-	/usr/bin/time -f "functional sdc %e s %M kB" -a -o $(VIEWS_LOGS)/runtime.txt \
-	$(LAYPNR) -threads $(THREADS) -exit flow/functional_sdc.tcl > $(VIEWS_LOGS)/functional_sdc.log 2>&1 \
-	|| { tail -20 $(VIEWS_LOGS)/functional_sdc.log; rm -f $@.tmp; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) VIEWS_NETLIST=$< VIEWS_SPEF=$(VIEWS_SPEF) LAYOUT_SDC=constraints/mdet_$*.sdc \
+	VIEWS_SDC_OUTPUT=$@.tmp /usr/bin/time -f "sdc $* %e s %M kB" -a -o $(VIEWS_LOGS)/runtime.txt \
+	$(LAYPNR) -threads $(THREADS) -exit flow/functional_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 \
+	|| { tail -20 $(VIEWS_LOGS)/sdc_$*.log; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 # pin order for the top's pin placement
@@ -69,8 +85,8 @@ $(VIEWS_DIR)/mdet_pin_order.txt: $(VIEWS_DIR)/mdet.lef $(LAYOUT_DIR)/6_final.def
 
 .PHONY: views views-check
 .NOTPARALLEL: views views-check
-views: $(VIEWS_DIR)/mdet.lef $(VIEWS_LIBS) $(VIEWS_DIR)/mdet.v $(VIEWS_DIR)/mdet.spef $(VIEWS_DIR)/mdet.sdc \
-		$(VIEWS_DIR)/mdet_pin_order.txt
+views: $(VIEWS_DIR)/mdet.lef $(VIEWS_LIBS) $(VIEWS_DIR)/mdet_clock.toml $(VIEWS_DIR)/mdet.v $(VIEWS_DIR)/mdet.spef \
+		$(VIEWS_MODE_SDCS) $(VIEWS_DIR)/mdet_pin_order.txt
 	cat $(VIEWS_LOGS)/runtime.txt
 
 # models against flat timing
@@ -88,14 +104,68 @@ $(VIEWS_CHECK)/flat_%.tsv: $(LAYOUT_DIR)/6_final.v $(VIEWS_SPEF) \
 	$(LAYPNR) -threads $(THREADS) -exit flow/boundary_timing.tcl > $(VIEWS_LOGS)/flat_$*.log 2>&1 \
 	|| { tail -20 $(VIEWS_LOGS)/flat_$*.log; exit 1; }
 
-views-check: $(VIEWS_LIBS) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/flat_$(corner).tsv) $(VIEWS_DIR)/mdet.lef \
+# the comparison is kept only when it passes, so the hand-off can depend on it
+$(VIEWS_CHECK)/compare.txt: $(VIEWS_LIBS) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/flat_$(corner).tsv) \
 		$(call content,flow/compare_models.py)
 	$(PYTHON) flow/compare_models.py --corners $(VIEWS_CORNERS) --model '$(VIEWS_DIR)/mdet_{corner}.lib' \
-		--flat '$(VIEWS_CHECK)/flat_{corner}.tsv' --delay-derate $(VIEWS_DELAY_DERATE)
+		--flat '$(VIEWS_CHECK)/flat_{corner}.tsv' --delay-derate $(VIEWS_DELAY_DERATE) > $@.tmp \
+	|| { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+views-check: $(VIEWS_CHECK)/compare.txt $(VIEWS_DIR)/mdet.lef
+	cat $<
 	# the abstract check must refuse the writer's own LEF, whose obstructions cover the notch
 	if FLOW_HOME=$(FLOW_HOME) VIEWS_LEF=$(VIEWS_DIR)/mdet.lef.raw LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def \
 		$(OPENROAD) -no_init -exit flow/check_abstract.tcl > $(VIEWS_LOGS)/check_abstract_raw.log 2>&1; then \
 		echo "the abstract check passed the unmended LEF"; exit 1; fi
 	grep '^abstract check: [0-9]* pins' $(VIEWS_LOGS)/check_abstract_raw.log
+
+# hand-off
+HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+HANDOFF_VIEWS := mdet.lef $(notdir $(VIEWS_LIBS)) mdet_pin_order.txt mdet_clock.toml mdet.v mdet.spef \
+	$(notdir $(VIEWS_MODE_SDCS))
+HANDOFF_FILES := $(HANDOFF_DIR)/mdet.gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+# copies, not links, so that a later rewrite of a source in place cannot change a file that the manifest has summed
+$(HANDOFF_DIR)/mdet.gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@.tmp && mv $@.tmp $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@.tmp && mv $@.tmp $@
+
+# the checkout's commit and uncommitted changes, rewritten only when they differ
+HANDOFF_SOURCE := $(LAYOUT_LOGS)/handoff_source.txt
+$(HANDOFF_SOURCE): FORCE
+	@mkdir -p $(@D)
+	@{ echo "commit $$(git rev-parse HEAD)"; git status --porcelain | sed 's/^/changed /'; } > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+# The models reach the hand-off only once they agree with flat timing.
+$(HANDOFF_DIR)/manifest.toml: $(HANDOFF_FILES) $(HANDOFF_SOURCE) $(VIEWS_CHECK)/compare.txt
+	{ echo "# hand-off of mdet to the chip's top, written by make handoff"; \
+	  echo "design = \"mdet\""; \
+	  echo "commit = \"$$(sed -n 's/^commit //p' $(HANDOFF_SOURCE))\""; \
+	  if grep -q '^changed ' $(HANDOFF_SOURCE); then \
+	    echo "uncommitted_changes = true"; \
+	    echo "changed = [$$(sed -n 's/^changed ...\(.*\)/"\1"/p' $(HANDOFF_SOURCE) | paste -sd, -)]"; \
+	  else \
+	    echo "uncommitted_changes = false"; \
+	  fi; \
+	  echo "layout = \"$(LAYOUT_DIR)/6_final.odb\""; \
+	  echo "parasitics = \"$(VIEWS_SPEF)\""; \
+	  for file in $(HANDOFF_FILES); do \
+	    echo; echo "[[file]]"; \
+	    echo "name = \"$$(basename $$file)\""; \
+	    echo "sha256 = \"$$(sha256sum $$file | cut -d' ' -f1)\""; \
+	    echo "bytes = $$(stat -c %s $$file)"; \
+	  done; } > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/manifest.toml
+	grep -E '^(commit|uncommitted_changes)' $<
+	ls -l $(HANDOFF_DIR)
 
 DEFINED_STAGES += views
