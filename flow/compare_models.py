@@ -162,6 +162,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--model", required=True, help="model path with {corner}")
     parser.add_argument("--flat", required=True, help="flat arc table with {corner}")
+    parser.add_argument("--shift-flat", help="flat arc table of scan shift mode with {corner}, for the scan ports")
     parser.add_argument("--delay-derate", nargs=2, type=float, metavar=("EARLY", "LATE"), default=(1.0, 1.0),
                         help="cell delay derates of the constraints, which a timer applies to the model's delay arcs")
     parser.add_argument("--limit-ps", type=float, default=10.0)
@@ -229,6 +230,39 @@ def main():
             print(f"  {len(limits)} transitions over the pin's limit in all")
         if over_limit or without_model:
             failed = True
+
+        # Shift mode has one clock on both clock ports, so its arcs are matched to the model's by port, arc and edge.
+        if args.shift_flat:
+            shift_path = args.shift_flat.format(corner=corner)
+            if not os.path.exists(shift_path):
+                print(f"  shift mode: missing {shift_path}")
+                failed = True
+                continue
+            shift, _, _ = flat_arcs(shift_path)
+            matched = []
+            for key, value in sorted(shift.items()):
+                if not key[0].startswith("scan_"):
+                    continue
+                candidates = [other for other in model if other[:3] == key[:3]]
+                if len(candidates) != 1:
+                    print(f"  shift mode: {' '.join(key[:3])} has {len(candidates)} model arcs")
+                    failed = True
+                    continue
+                difference = model[candidates[0]] - value
+                over = abs(difference) > args.limit_ps and abs(difference) > args.limit_share * abs(value)
+                matched.append((abs(difference), candidates[0], model[candidates[0]], value, over))
+            if matched:
+                worst = max(matched)
+                over = [entry for entry in matched if entry[4]]
+                print(f"  shift mode: {len(matched)} scan arcs compared, worst difference {worst[0]:.1f} ps at "
+                      f"{' '.join(worst[1])} (model {worst[2]:.1f}, flat {worst[3]:.1f}), {len(over)} over the limit")
+                for difference, key, model_value, flat_value, _ in sorted(over, reverse=True)[:args.list]:
+                    print(f"  over in shift mode: {' '.join(key)} model {model_value:.1f} flat {flat_value:.1f}")
+                if over:
+                    failed = True
+            else:
+                print("  shift mode: no scan arc compared")
+                failed = True
 
     if failed:
         print("compare: FAIL")
