@@ -104,11 +104,24 @@ $(VIEWS_CHECK)/flat_%.tsv: $(LAYOUT_DIR)/6_final.v $(VIEWS_SPEF) \
 	$(LAYPNR) -threads $(THREADS) -exit flow/boundary_timing.tcl > $(VIEWS_LOGS)/flat_$*.log 2>&1 \
 	|| { tail -20 $(VIEWS_LOGS)/flat_$*.log; exit 1; }
 
+# the scan arcs against shift mode alone, whose derates are the same
+VIEWS_SHIFT_SDC := constraints/mdet_views_shift.sdc
+VIEWS_SHIFT_SOURCES := $(VIEWS_SHIFT_SDC) constraints/mdet_shift.sdc constraints/mdet_margins.sdc constraints/mdet_crossings.sdc
+
+$(VIEWS_CHECK)/shift_%.tsv: $(LAYOUT_DIR)/6_final.v $(VIEWS_SPEF) \
+		$(call content,flow/boundary_timing.tcl flow/settings.tcl $(VIEWS_SHIFT_SOURCES))
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=$* VIEWS_NETLIST=$< VIEWS_SDC=$(VIEWS_SHIFT_SDC) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_FLAT=$@ \
+	/usr/bin/time -f "flat shift $* %e s %M kB" -a -o $(VIEWS_LOGS)/runtime.txt \
+	$(LAYPNR) -threads $(THREADS) -exit flow/boundary_timing.tcl > $(VIEWS_LOGS)/shift_$*.log 2>&1 \
+	|| { tail -20 $(VIEWS_LOGS)/shift_$*.log; exit 1; }
+
 # the comparison is kept only when it passes, so the hand-off can depend on it
 $(VIEWS_CHECK)/compare.txt: $(VIEWS_LIBS) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/flat_$(corner).tsv) \
-		$(call content,flow/compare_models.py)
+		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/shift_$(corner).tsv) $(call content,flow/compare_models.py)
 	$(PYTHON) flow/compare_models.py --corners $(VIEWS_CORNERS) --model '$(VIEWS_DIR)/mdet_{corner}.lib' \
-		--flat '$(VIEWS_CHECK)/flat_{corner}.tsv' --delay-derate $(VIEWS_DELAY_DERATE) > $@.tmp \
+		--flat '$(VIEWS_CHECK)/flat_{corner}.tsv' --shift-flat '$(VIEWS_CHECK)/shift_{corner}.tsv' \
+		--delay-derate $(VIEWS_DELAY_DERATE) > $@.tmp \
 	|| { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
