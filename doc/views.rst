@@ -2,8 +2,9 @@ Chamois-MDET hand-off views
 ===========================
 
 The top level places ``mdet`` as a hard macro and times it from its own models. ``make views`` writes these views from the final
-layout into ``build/mdet/views/``, and ``make views-check`` compares the models with flat timing of the routed netlist. The GDS is
-the finishing stage's ``build/mdet/6_final.gds``.
+layout into ``build/mdet/views/``, ``make views-check`` compares the models with flat timing of the routed netlist, and
+``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below come from the
+layout of run 010.
 
 Views
 -----
@@ -15,13 +16,39 @@ File                     Content and origin
 ``mdet_ss.lib``          timing model at SS (0.63 V, 100 C)
 ``mdet_tt.lib``          timing model at TT
 ``mdet_ff.lib``          timing model at FF
+``mdet_clock.toml``      clock arrival at the registers at each corner, measured in the model sessions
 ``mdet.v``               the final netlist, written without fillers and taps (a copy of ``6_final.v``)
 ``mdet.spef``            parasitics extracted after the ECO (a copy of ``6_eco.spef``)
-``mdet.sdc``             the functional-mode constraints as sign-off reads them, written out flat
+``mdet_func.sdc``        the functional-mode constraints as sign-off reads them, written out flat
+``mdet_shift.sdc``       the scan shift constraints, written out flat in the same way
 ``mdet_pin_order.txt``   every pin by edge and in order along it, with layer, offset and width, and the supply straps
 ======================== ============================================================================================
 
 Every view is first written under a temporary name and takes its own name only once it is complete and, for the abstract, checked.
+The flat SDC files resolve each port budget to a ``-reference_pin`` at the register nearest the mean clock arrival of the routed
+tree, at SS.
+
+Hand-off
+--------
+
+``build/mdet/handoff/`` holds the merged GDS of the finishing stage (``build/mdet/6_final.gds``, as ``mdet.gds``), the abstract,
+the three models, the clock arrival file, the pin-order file, the final netlist, the SPEF and the flat SDC of both modes. Every
+file is a copy, so that a later rewrite of its source cannot change a file whose checksum is recorded. ``manifest.toml`` beside
+them contains:
+
+=========================== =========================================================================================
+Key                         Content
+=========================== =========================================================================================
+``commit``                  the commit of the checkout that wrote the manifest
+``uncommitted_changes``     ``true`` when that checkout had changes that were not committed
+``changed``                 the paths of those changes, present only when there are any
+``layout``, ``parasitics``  the database and SPEF that the views were made from
+``[[file]]``                one table a file, with ``name``, ``sha256`` and ``bytes``
+=========================== =========================================================================================
+
+``make handoff`` copies a file again only when its view is newer, and the views themselves are remade only when their layout,
+scripts or constraints change. The manifest is rewritten when any file, the commit or the set of uncommitted changes differs.
+It depends on a passing ``make views-check``, so models that disagree with flat timing never reach the folder.
 
 Abstract
 --------
@@ -50,25 +77,72 @@ fast model would receive the slow corner's clock-to-output times. The SRAMs have
 Parasitics come from the one extraction after the ECO, since the kit has a single RC set, and the fillers of the final database
 add no nets to it.
 
-The models are made from ``constraints/mdet_views.sdc``, which reads the functional constraints without the outside driving
-cell, because the model writer would count its delay into every arc. The port budgets are resolved against the extracted tree as
-at sign-off, but port delays do not enter the arcs, which are measured from each port at zero delay.
+The models are made from ``constraints/mdet_views.sdc``. It reads the functional constraints without the outside driving cell,
+because the model writer would count its delay into every arc. It then gives the scan ports the arcs that shift mode uses. The
+functional constraints hold ``scan_en`` at 0 and switch off the SI checks of the chain heads, so both are undone, and the scan
+ports take budgets against core_clk. ``scan_en`` drives only SE pins and the clock gates' test enables, so the functional arcs
+are the same as without these lines (no arc differs). The port budgets are resolved against the extracted tree as at sign-off,
+but port delays do not enter the arcs, which are measured from each port at zero delay.
+
+Every signal port carries arcs to the clock of the registers behind it. The chain heads are all clocked by core_clk, and chain 14
+ends on a ring_clk register, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
+and hold arcs to both clocks. In shift mode both clock ports carry the shift clock, and a timer at the top applies it to each arc
+through the port that the arc names.
 
 The models keep the functional derates. Setup and hold arcs carry them (late data, early clock for setup and the reverse for
 hold), while the delay arcs from the clock to each output are written without them. A timer at the top applies its own cell derate
 to those delay arcs, so the top must set the same 5% derates as the macro, which ``constraints/mdet_pair_margins.sdc`` does.
 The early times of each output stand in the timing group that carries an ``sdf_cond``.
 
-Without the driving cell the ports switch ideally, which takes some delay off the input paths. In the models' own sessions the
-worst setup slack is +5.9 ps at SS, and hold is +8.5 ps at SS, +4.6 ps at TT and -4.4 ps at FF. The FF misses are the
-``r_data`` input registers, which meet hold (+4.3 ps) with the driving cell of the functional constraints. At the top these
-inputs are timed against the model's hold arcs and the real drivers.
+Without the driving cell the ports switch ideally, which takes some delay off the input paths. The models' own sessions report
+the scan ports in path groups of their own, because they are timed at the functional period there, where their setup slack
+means nothing. The worst slacks are:
 
-The model writer ignores exceptions that name ``-to`` or ``-through`` points. Two kinds of arc are therefore in the models but
-have no flat counterpart: clock-to-output at ``scan_out``, whose paths are false in functional mode, and hold at ``core_rst_n``
-and ``ring_rst_n``, which the macro's constraints remove. Setup at the two reset pins is bounded by a maximum delay of one core
-period inside the macro, so the top must time the reset pins as asynchronous inputs. ``scan_en`` carries no arcs because it is
-held at 0.
+======= ================ =============== ==========================
+Corner  core_clk setup   core_clk hold   Hold of the scan inputs
+======= ================ =============== ==========================
+SS      +3.0 ps          +7.6 ps         +7.7 ps
+TT      +113.7 ps        +4.9 ps         +0.4 ps
+FF      +155.6 ps        -3.9 ps         -7.5 ps
+======= ================ =============== ==========================
+
+The functional FF misses are the ``smp_tone`` and ``r_data`` input registers, and the scan input misses are two chain heads
+(-7.5 and -1.1 ps). Each meets hold with the driving cell of its mode's constraints (the chain heads by +8.1 ps in shift mode).
+At the top these inputs are timed against the model's hold arcs and their real drivers.
+
+The model writer ignores exceptions that name ``-to`` or ``-through`` points. Hold at ``core_rst_n`` and ``ring_rst_n``, which
+the macro's constraints remove, is therefore in the models but has no flat counterpart. Setup at the two reset pins is bounded by
+a maximum delay of one core period inside the macro, so the top must time the reset pins as asynchronous inputs.
+
+Clock arrival
+-------------
+
+Each model session also measures the clock arrival at the macro's registers and writes it to ``mdet_clock.toml``, which the
+top's constraints and the integration notes quote. A table ``[CORNER.CLOCK]`` (for example ``[ss.core_clk]``) holds, in ps from
+the clock port's edge with the views' constraints:
+
+==================== ==========================================================================================
+Key                  Value
+==================== ==========================================================================================
+``registers``        rising-edge registers counted, without the SRAMs
+``mean_arrival_ps``  mean of the arrival midway between early and late, as the port budgets count it
+``arrival_min_ps``   the same midway arrival at the earliest register
+``arrival_max_ps``   the same at the latest register
+``early_min_ps``     the earliest early arrival, with the 0.95 derate
+``late_max_ps``      the latest late arrival, with the 1.05 derate
+==================== ==========================================================================================
+
+======= ========= ================= =============== ========= =================
+Corner  core_clk  core_clk range    early to late   ring_clk  ring_clk range
+        mean                                        mean
+======= ========= ================= =============== ========= =================
+SS      295.1     278.2 to 318.0    253.1 to 341.5  64.1      62.6 to 64.7
+TT      230.1     215.5 to 251.6    197.5 to 269.9  50.8      49.6 to 51.2
+FF      196.3     182.1 to 218.6    167.7 to 234.2  43.7      42.7 to 44.3
+======= ========= ================= =============== ========= =================
+
+There are 30,985 core_clk and 112 ring_clk registers. Without the outside driving cell on the clock port the arrival is 13.0 ps
+earlier at SS than under the functional constraints.
 
 Comparison with flat timing
 ---------------------------
@@ -76,47 +150,78 @@ Comparison with flat timing
 ``flow/boundary_timing.tcl`` times ``6_final.v`` with the same SPEF and constraints at one corner a session, with every input at a
 transition of zero, as the model's tables are read. For every input it takes, at each data edge, the worst setup (data arrival
 less capture clock latency plus the library's setup time) and the worst hold (capture latency plus hold time less the early
-arrival), and for every output the late and early arrival from the clock port's edge at the output's load (5 fF).
+arrival), and for every output the late and early arrival from the clock port's edge and the late and early transition at the
+output's load (5 fF). Arrivals are taken along the path's points, since a path between the two clocks is launched at an edge far
+from time zero.
+
 ``flow/compare_models.py`` reads each model's tables at the same transitions and at the output's pin capacitance plus its load,
 applies the cell derates of 0.95 and 1.05 to the delay arcs as the top's timer does, and fails when any arc differs by more than
-10 ps and more than 3%. It also fails when a corner's model or flat table is missing, when no arc was compared, or when a flat arc
-has no model arc.
+10 ps and more than 3%. It compares the scan arcs a second time against a flat session of shift mode alone
+(``constraints/mdet_views_shift.sdc``, the shift constraints without the driving cell), matched by port, arc and edge because that
+mode has one clock on both ports. It also fails when a corner's model or flat table is missing, when a group below has no arc,
+or when a flat arc has no model arc. A model with one scan setup arc or one output transition raised by 20 ps
+fails, as does the SS model given as the TT and FF ones.
 
-======= ======== ================== =====================================
-Corner  Compared Worst difference   Where
-======= ======== ================== =====================================
-SS      2,320    3.3 ps             ``smp_valid`` setup, rising
-TT      2,320    1.8 ps             ``smp_valid`` setup, falling
-FF      2,320    1.5 ps             ``smp_valid`` setup, rising
-======= ======== ================== =====================================
+======= ============================ ============================ ============================ ============================
+Corner  Functional ports (2,320)     Scan ports (136)             Transitions (884)            Shift mode (192)
+======= ============================ ============================ ============================ ============================
+SS      3.5 ps, ``smp_valid`` setup  1.1 ps, ``scan_out[1]``      6.1 ps, ``llr_data[190]``    1.6 ps, ``scan_out[14]``
+                                     early                        late fall                    early transition
+TT      1.6 ps, ``smp_valid`` setup  0.7 ps, ``scan_out[1]``      4.1 ps, ``llr_data[190]``    1.3 ps, ``scan_out[14]``
+                                     early                        late fall                    early transition
+FF      1.3 ps, ``smp_valid`` setup  0.5 ps, ``scan_out[4]`` late 2.9 ps, ``llr_data[190]``    1.2 ps, ``scan_out[1]``
+                                                                  late fall                    late transition
+======= ============================ ============================ ============================ ============================
 
-At each corner 68 model arcs have no flat path (the ``scan_out`` and reset hold arcs above) and the 4 reset setup arcs are
-bounded by the maximum delay. None of these is compared. A model with one setup arc raised by 20 ps fails the comparison, as
-does the SS model given as the FF one.
+Each entry is the worst difference of its group. At each corner the 4 reset hold arcs have no flat path and the 4 reset setup
+arcs are bounded by the maximum delay. None of these is compared. The flat arcs of the functional ports are the same as with
+``scan_en`` held at 0.
 
-Arc ranges of the models, in ps, without derates on the delay arcs, at zero transition and a 5 fF load (functional ports only):
+Arc ranges of the models, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a 5 fF load:
 
-============================= ============= ============= =============
-Arc                           SS            TT            FF
-============================= ============= ============= =============
-core_clk to output, late      416 to 580    307 to 436    249 to 358
-core_clk to output, early     386 to 557    288 to 420    235 to 345
-ring_clk to output, late      320 to 392    239 to 300    192 to 250
-setup to core_clk             -152 to 41    -134 to 4     -125 to -15
-hold to core_clk              196 to 239    165 to 197    148 to 175
-setup to ring_clk             33 to 146     18 to 94      9 to 65
-hold to ring_clk              -31 to 15     -16 to 15     -7 to 16
-core_clk insertion, late      319           252           221
-core_clk minimum period       688.1         521.6         467.1
-============================= ============= ============= =============
+================================== ============= ============= =============
+Arc                                SS            TT            FF
+================================== ============= ============= =============
+core_clk to output, late           417 to 579    309 to 437    251 to 359
+core_clk to output, early          388 to 556    290 to 420    237 to 346
+ring_clk to output, late           324 to 389    245 to 294    199 to 246
+setup to core_clk                  -155 to 33    -136 to -3    -127 to -22
+hold to core_clk                   198 to 249    167 to 200    150 to 178
+setup to ring_clk                  28 to 140     14 to 90      6 to 63
+hold to ring_clk                   -28 to 20     -13 to 19     -5 to 19
+output transition, late            54 to 419     39 to 386     30 to 370
+``scan_in`` setup to core_clk      -167 to 274   -143 to 180   -128 to 122
+``scan_in`` hold to core_clk       -128 to 256   -76 to 205    -38 to 182
+``scan_en`` setup to core_clk      2235 to 2255  1525 to 1530  1118 to 1126
+``scan_en`` hold to core_clk       186 to 194    156 to 164    143 to 153
+``scan_en`` setup to ring_clk      1335 to 1377  904 to 915    654 to 657
+``scan_en`` hold to ring_clk       -764 to -752  -516 to -508  -376 to -363
+core_clk to ``scan_out``, late     500 to 1066   374 to 761    305 to 588
+core_clk to ``scan_out``, early    480 to 1021   360 to 730    295 to 565
+ring_clk to ``scan_out[14]``, late 530           369           278
+``scan_out`` transition, late      41 to 479     28 to 453     21 to 439
+core_clk insertion, late           325           257           226
+core_clk minimum period            691.0         524.5         470.9
+================================== ============= ============= =============
 
-The latest output at every corner is ``strobe_out``, the latest core_clk setup is at ``llr_ready`` and the largest hold at
-``r_data[0]``.
+The latest functional output at every corner is ``strobe_out``, the latest core_clk setup is at ``llr_ready`` and the largest
+hold at ``smp_tone[7]`` (``smp_tone[4]`` at FF). The latest scan output is ``scan_out[1]``, and ``scan_en`` reaches the SE pins
+through a buffer tree about 2.3 ns deep at SS, which the shift period of 5 ns allows.
+
+Transitions over the limit
+--------------------------
+
+At the 5 fF load the models give a late transition above the pins' limit of 320 ps on 8 outputs at SS, 4 at TT and 2 at FF.
+``make views-check`` lists them without failing, because they belong to the layout and agree with flat timing.
+``scan_out[0]`` reaches 479 ps at SS: its last buffer stands at x = 121.6 um and the pin at x = 439.4 um, and the wire between
+them has 6.9 kOhm and 37 fF. ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reach 322 to 419 ps on their way to the east
+edge, and the other ring outputs lie just below the limit. The macro's constraints set no transition limit on its output ports,
+while the top's timer holds the model's pins to 320 ps. The cure is a buffer near each of these pins in the macro's layout.
 
 Not checked here
 ----------------
 
 The pair has not yet been timed from these models, and sign-off's macro check, which compares the LEF with the layout and the
-Liberty pins with the LEF, runs only in a whole sign-off run. The netlist, SPEF and flat SDC are copies or a rewrite of the final
-layout's files and are not compared with anything further. Figures that involve the SRAMs rest on their typical-only view and
-are estimates at SS and FF.
+Liberty pins with the LEF, runs only in a whole sign-off run. The netlist, SPEF, GDS and flat SDC files are copies or a rewrite of
+the final layout's files and are not compared with anything further. Figures that involve the SRAMs rest on their typical-only
+view and are estimates at SS and FF.
