@@ -42,7 +42,7 @@ $(VIEWS_DIR)/mdet_%.lib: $(LAYOUT_DIR)/6_final.odb $(VIEWS_SPEF) \
 	/usr/bin/time -f "model $* %e s %M kB" -a -o $(VIEWS_LOGS)/runtime.txt \
 	$(LAYPNR) -threads $(THREADS) -exit flow/timing_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 \
 	|| { tail -20 $(VIEWS_LOGS)/model_$*.log; rm -f $@.tmp; exit 1; }
-	grep -A8 -E '^model:' $(VIEWS_LOGS)/model_$*.log | grep -E '^(model:|scan_|path delay|core_clk|ring_clk)'
+	grep -A20 -E '^model:' $(VIEWS_LOGS)/model_$*.log | grep -E '^(model:|scan_|path delay|core_clk|ring_clk)'
 	grep '^clock:' $(VIEWS_LOGS)/model_$*.log
 	mv $@.tmp $@
 
