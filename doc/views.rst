@@ -87,7 +87,8 @@ but port delays do not enter the arcs, which are measured from each port at zero
 Every signal port carries arcs to the clock of the registers behind it. The chain heads are all clocked by core_clk, and chain 14
 ends on a ring_clk register, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
 and hold arcs to both clocks. In shift mode both clock ports carry the shift clock, and a timer at the top applies it to each arc
-through the port that the arc names.
+through the port that the arc names. A model cannot make its scan arcs depend on ``scan_en``, so in functional mode the top must
+hold ``scan_en`` at 0 and take the paths into ``scan_in`` off timing, as the macro's own functional constraints do.
 
 The models keep the functional derates. Setup and hold arcs carry them (late data, early clock for setup and the reverse for
 hold), while the delay arcs from the clock to each output are written without them. A timer at the top applies its own cell derate
