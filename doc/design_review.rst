@@ -183,3 +183,27 @@ Architecture changes after the plan
        inversion.
      - loop comparison with the model over 8,000 tones; every bench run
      - passed
+
+Findings after RTL freeze
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - In the pair's gate-level runs from a random power-up state (seeds 2 and 3 of the whole run pair-002), the assertions
+       ``credit_range`` and ``sample_to_free_half`` fail at time 0. The core reset reaches the units through a two-flop
+       synchronizer, so for the first cycles the credit counter and the half states hold random values while the reset still
+       reads 0.
+     - minor
+     - The testbenches turn assertions off at time 0 and on again once the core reset has been held for 20 cycles, ahead of its
+       release. The RTL is unchanged, because the design's own behaviour after reset is not at fault.
+     - pair sign-off ``gatesim``, every seed
+     - passed: 7 of 7 items in a gatesim run of its own on the layout of run 010
