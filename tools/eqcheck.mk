@@ -31,12 +31,12 @@ define eqcheck_run
 endef
 
 define write_verilog
-	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(abspath $(2)) > $(EQCHECK_DIR)/layout/write_verilog.tcl
-	$(LAYPNR) -threads $(THREADS) -exit $(EQCHECK_DIR)/layout/write_verilog.tcl > $(EQCHECK_DIR)/layout/write_verilog.log 2>&1 \
-		|| { tail -5 $(EQCHECK_DIR)/layout/write_verilog.log; exit 1; }
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(abspath $(2)) > $(dir $(2))write_verilog.tcl
+	$(LAYPNR) -threads $(THREADS) -exit $(dir $(2))write_verilog.tcl > $(dir $(2))write_verilog.log 2>&1 \
+		|| { tail -5 $(dir $(2))write_verilog.log; exit 1; }
 endef
 
-.PHONY: equivalence-synth equivalence-layout
+.PHONY: equivalence-synth equivalence-layout equivalence-final equivalence-final-broken
 
 equivalence-synth: $(SYNTH_DIR)/mdet.v
 	$(call eqcheck_prepare,synth)
@@ -59,3 +59,34 @@ equivalence-layout: | $(SYNTH_DIR)/mdet.v
 		-o $(EQCHECK_DIR)/layout/in/reference.v --findings $(EQCHECK_DIR)/layout/in/reference.findings \
 		$(RTL) > $(EQCHECK_DIR)/layout/reference.log 2>&1 || { tail -5 $(EQCHECK_DIR)/layout/reference.log; exit 1; }
 	$(call eqcheck_run,layout)
+
+# eqcheck gave no answer on the netlist after the tree and the ECO, so that netlist is proved against the placed one
+# by scripts/netlist_equivalence.py in ABC instead. The placed database is written out just as equivalence-layout
+# writes it, and the proof drops its taps as the flow's final netlist does.
+FINAL_EQUIVALENCE_DIR := build/equivalence
+FINAL_EQUIVALENCE_BUDGET ?= 600
+PLACED_DATABASE ?= $(LAYOUT_DIR)/3_place.odb
+FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+prove_final = $(PYTHON) scripts/netlist_equivalence.py --top mdet --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+	--remove-cells 'TAPCELL*' 'FILLER*' --budget $(FINAL_EQUIVALENCE_BUDGET) --reference $(1)/placed.v --revised $(2) --work $(1)
+
+equivalence-final:
+	test -f $(PLACED_DATABASE) && test -f $(FINAL_NETLIST) || { echo "no $(PLACED_DATABASE) or $(FINAL_NETLIST)"; exit 1; }
+	rm -rf $(FINAL_EQUIVALENCE_DIR)/final
+	mkdir -p $(FINAL_EQUIVALENCE_DIR)/final
+	$(call write_verilog,$(PLACED_DATABASE),$(FINAL_EQUIVALENCE_DIR)/final/placed.v)
+	grep '^wrote' $(FINAL_EQUIVALENCE_DIR)/final/write_verilog.log
+	$(call prove_final,$(FINAL_EQUIVALENCE_DIR)/final,$(FINAL_NETLIST))
+
+# the first AND2 of the final netlist made an OR2, which the proof must reject as not equivalent
+equivalence-final-broken:
+	test -f $(PLACED_DATABASE) && test -f $(FINAL_NETLIST) || { echo "no $(PLACED_DATABASE) or $(FINAL_NETLIST)"; exit 1; }
+	rm -rf $(FINAL_EQUIVALENCE_DIR)/broken
+	mkdir -p $(FINAL_EQUIVALENCE_DIR)/broken
+	$(call write_verilog,$(PLACED_DATABASE),$(FINAL_EQUIVALENCE_DIR)/broken/placed.v)
+	sed '0,/ AND2x2_ASAP7_75t_/s// OR2x2_ASAP7_75t_/' $(FINAL_NETLIST) > $(FINAL_EQUIVALENCE_DIR)/broken/final.v
+	! cmp -s $(FINAL_NETLIST) $(FINAL_EQUIVALENCE_DIR)/broken/final.v
+	! $(call prove_final,$(FINAL_EQUIVALENCE_DIR)/broken,$(FINAL_EQUIVALENCE_DIR)/broken/final.v) \
+		> $(FINAL_EQUIVALENCE_DIR)/broken/result.txt
+	cat $(FINAL_EQUIVALENCE_DIR)/broken/result.txt
+	grep -q '^abc: Networks are NOT EQUIVALENT' $(FINAL_EQUIVALENCE_DIR)/broken/result.txt
