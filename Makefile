@@ -69,6 +69,8 @@ ci-gates: ci-flow equivalence-synth four-state
 	$(MAKE) shift-holds shift-holds-broken
 	# the placed netlist is the last one whose logic the flow changes (scan); the tree and the ECO only buffer, size and copy gates
 	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/3_place.odb
+	# the final netlist against the placed one, register by register in the open tools, where the equivalence checker gave no answer
+	$(MAKE) equivalence-final
 
 # the whole sign-off of every level from the sources, then the project's own checks; its failures are the next work
 .PHONY: signoff

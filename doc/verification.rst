@@ -69,11 +69,42 @@ Check                           Command                                       Se
 =============================== ============================================= ==============================================
 four-state reset check          ``make four-state``                           a copy of the RTL with a reset removed
 equivalence, netlist to RTL     ``make equivalence-synth``                    a netlist with one gate changed
+equivalence, final to placed    ``make equivalence-final``                    a final netlist with one gate changed
 scan shift through every chain  ``make scan-shift``                           a netlist with two scan inputs swapped
 floorplan and scan targets      ``make check-floorplan``                      a DEF with ``strobe_out`` moved by 1.968 um
 slack and routing gate          ``scripts/stage_gate.py``                     a pending list without the placed slack row
 shift-mode hold exceptions      ``make shift-holds``                          the shift constraints with ``scan_en`` held low
 =============================== ============================================= ==============================================
+
+Equivalence
+-----------
+
+The final netlist is proved equal to the RTL in two steps. The equivalence checker proves the placed netlist equal to the RTL,
+with ``scan_en`` held at 0 and ``scan_out`` taken off both sides. The clock tree and the ECO keep every register and its name, and
+only add buffers, resize cells, change threshold flavours and copy clock gates, so ``scripts/netlist_equivalence.py`` then proves
+the final netlist (``6_final.v``, as the flow writes it without fillers and taps) equal to the placed one. Every flop, latch and
+SRAM pin is a cut point matched by name, and ABC's ``cec`` proves each register's next state and clock, each SRAM input and each
+output port equal. The next state contains the scan multiplexer, so the scan chains are proved as well, with ``scan_en`` free.
+
+A clock gate is modelled as its clock ANDed with the OR of its enable and test pins. The copies of one gate share its enable and
+clock source, so they give every register the same clock function that the original gate gave, and no pairing of gates by name is
+needed. This model would also accept a gate rebuilt from plain logic, so the script also requires every clock pin to be reached
+from a clock port through buffers, inverters and library clock gates alone. An output that ABC leaves undecided fails the proof.
+
+============================== ======================== =========== =======
+Step                           Tool                     Result      Time
+============================== ======================== =========== =======
+RTL to placed netlist          the equivalence checker  equivalent  109 s
+placed to final netlist        ABC                      equivalent  79 s
+============================== ======================== =========== =======
+
+Both steps were run on the layout of run 010, in the way CI runs them. The second compared 65,665 points at 31,097 flops, one
+latch and 16 SRAMs, with 63 clock gates in the placed netlist and 226 in the final one. Before, the equivalence checker had given
+no answer on the netlist after the tree and the ECO in four trials of 1,800 s each. The proof was seen to fail on two bad final
+netlists: with its first AND2 made an OR2 (``make equivalence-final-broken``, the next state of ``u_ring.out_data_q[0]`` differs)
+and with the enable of one copied gate in the LLR unit moved to its neighbour's (the clocks of ten registers differ). Because the
+first step holds ``scan_en`` at 0, the chain proves the final netlist equal to the RTL in functional mode. The shift path is
+covered by the scan shift simulation.
 
 Mutants
 -------
