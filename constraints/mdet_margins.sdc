@@ -17,3 +17,6 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # outside drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# the top's own limit holds at the macro's output pins, where a long wire from a deep driver ends
+set_max_transition 320 [all_outputs]
