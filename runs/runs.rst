@@ -129,6 +129,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - not run
      - 
      - 010-extraction-and-eco-rounds.rst
+   * - 011
+     - loop cut
+     - ECO, slew limit at the output ports
+     - 130,416
+     - +10.4
+     - 0
+     - +5.1 (FF)
+     - 0
+     - not run
+     - 
+     - 011-output-slew-limit.rst
 
 Pair runs
 ---------
