@@ -55,6 +55,7 @@
     "plusargs": [
       "+test=strobe_window",
       "+test=ring",
+      "+test=ring_reset",
       "+test=workload"
     ]
   },

@@ -37,6 +37,14 @@ module mdet_pair_tb;
   localparam int PAIR_STROBE_DELAY = 4;
   localparam int PAIR_RING_DELAY = 4;
 
+  // reset pins pass two synchroniser flops and the pin registers take the next edge, so ports close in the third
+  // cycle after the pin falls and an access offered in the second cycle after it rises is served
+  localparam int RESET_ACT_CYCLES = 3;
+  localparam int RESET_FIRST_ACCESS_CYCLES = 2;
+
+  // the specification's bound for a configuration write to reach the core copy
+  localparam real CORE_COPY_NS = 5.0;
+
   // end of a symbol, sent in one burst with the next symbol's start
   localparam int TAIL_SAMPLES = 6;
 
@@ -145,8 +153,6 @@ module mdet_pair_tb;
   int failures = 0;
   int cycle_limit = 60000;
   bit core_live = 1'b0;
-  bit ring_live = 1'b0;
-  int ring_live_from = 1 << 30;
   int words_checked [2] = '{0, 0};
   int halves_closed [2] = '{0, 0};
   int strobe_closes [2] = '{0, 0};
@@ -363,6 +369,7 @@ module mdet_pair_tb;
   int expected_head [2] = '{0, 0};
   int expected_count [2] = '{0, 0};
   int fed_symbol [2][SYMBOL_LIMIT];
+  int fed_tones [2][SYMBOL_LIMIT];
   int fed_head [2] = '{0, 0};
   int fed_count [2] = '{0, 0};
 
@@ -379,12 +386,16 @@ module mdet_pair_tb;
   logic [191:0] llr_waiting_data [2];
   bit strobe_history [PAIR_STROBE_DELAY];
 
-  task automatic feed_symbol(input int lane, input int symbol);
+  // a fill holds the first tones of a symbol, all of them unless the packet has fewer
+  task automatic feed_symbol(input int lane, input int symbol, input int tones);
+    int slot;
     if (fed_count[lane] == SYMBOL_LIMIT) begin
       fail($sformatf("%s: more than %0d symbols fed and not closed", lane_name(lane), SYMBOL_LIMIT));
       return;
     end
-    fed_symbol[lane][(fed_head[lane] + fed_count[lane]) % SYMBOL_LIMIT] = symbol;
+    slot = (fed_head[lane] + fed_count[lane]) % SYMBOL_LIMIT;
+    fed_symbol[lane][slot] = symbol;
+    fed_tones[lane][slot] = tones;
     fed_count[lane]++;
   endtask
 
@@ -392,6 +403,8 @@ module mdet_pair_tb;
     int symbol;
     int slot;
     int tones;
+    int fill_tones;
+    int counted;
 
     if (fed_count[lane] == 0) begin
       fail($sformatf("%s: a half closed with %0d samples and no symbol fed", lane_name(lane), open_samples[lane]));
@@ -399,13 +412,15 @@ module mdet_pair_tb;
       return;
     end
     symbol = fed_symbol[lane][fed_head[lane]];
+    fill_tones = fed_tones[lane][fed_head[lane]];
     fed_head[lane] = (fed_head[lane] + 1) % SYMBOL_LIMIT;
     fed_count[lane]--;
 
     // a miscount here is the bench's own strobe placement going wrong
-    if (open_samples[lane] != symbol_counted[lane][symbol])
+    counted = fill_tones < symbol_expect_count[lane][symbol] ? fill_tones : symbol_counted[lane][symbol];
+    if (open_samples[lane] != counted)
       fail($sformatf("%s: symbol %0d closed after %0d of its %0d counted samples", lane_name(lane), symbol,
-                     open_samples[lane], symbol_counted[lane][symbol]));
+                     open_samples[lane], counted));
 
     tones = load_tones[lane];
     if (by_strobe) begin
@@ -417,7 +432,7 @@ module mdet_pair_tb;
     halves_closed[lane]++;
     open_samples[lane] = 0;
 
-    for (int t = 0; t < symbol_expect_count[lane][symbol]; t++) begin
+    for (int t = 0; t < fill_tones; t++) begin
       if (expected_count[lane] == QUEUE_DEPTH) begin
         fail($sformatf("%s: more than %0d LLR words outstanding", lane_name(lane), QUEUE_DEPTH));
         return;
@@ -561,12 +576,18 @@ module mdet_pair_tb;
   logic [15:0] ring_answer = '0;
   bit ring_answer_valid = 1'b0;
   int ring_answer_lane = -1;
-  logic [8:0] ring_history [PAIR_RING_DELAY + 1];
+  int ring_reset_serial = 0;
+  int ring_reset_from = 0;
+  int ring_reset_to = 1 << 30;
+  realtime ring_release_time = 0.0;
+  int ring_release_cycle = 0;
+  bit frame_live = 1'b0;
+  logic [8:0] ring_history [PAIR_RING_DELAY + 2];
   logic [7:0] frame_in_bytes [$];
   logic [7:0] frame_out_bytes [$];
 
   initial begin
-    for (int i = 0; i <= PAIR_RING_DELAY; i++)
+    for (int i = 0; i <= PAIR_RING_DELAY + 1; i++)
       ring_history[i] = '0;
     forever begin
       @(negedge ring_clk);
@@ -624,13 +645,32 @@ module mdet_pair_tb;
     frame_out_bytes.delete();
   endtask
 
+  // A byte is lost when one of the four edges that carry it through the pair falls in the reset, which holds the
+  // ring logic from the third edge after the pin falls to the second after it rises. A frame whose first byte is lost
+  // is dropped whole. Both are judged as the byte leaves, since a reset can fall on bytes already inside.
+  function automatic bit byte_live(input int cycle);
+    return !(cycle >= ring_reset_from - 1 && cycle <= ring_reset_to + 1);
+  endfunction
+
   task automatic ring_monitor_step();
+    int cycle;
+    int sent;
+    bit live;
     bit in_frame;
 
-    for (int i = PAIR_RING_DELAY; i > 0; i--)
+    cycle = ring_cycle;
+    sent = cycle - PAIR_RING_DELAY;
+    for (int i = PAIR_RING_DELAY + 1; i > 0; i--)
       ring_history[i] = ring_history[i - 1];
     ring_history[0] = {ring_in_frame, ring_in_data};
-    if (!ring_live || ring_cycle < ring_live_from)
+    if (!ring_history[PAIR_RING_DELAY][8])
+      frame_live = 1'b0;
+    else if (!ring_history[PAIR_RING_DELAY + 1][8])
+      frame_live = byte_live(sent);
+    else
+      frame_live = frame_live && byte_live(sent);
+    live = ring_history[PAIR_RING_DELAY][8] ? frame_live : byte_live(sent);
+    if (cycle < RESET_ACT_CYCLES)
       return;
 
     if ($isunknown(ring_out_frame)) begin
@@ -640,10 +680,14 @@ module mdet_pair_tb;
     if (ring_out_frame && $isunknown(ring_out_data))
       fail($sformatf("ring_out_data has unknown bits inside a frame: %h", ring_out_data));
 
-    in_frame = ring_history[PAIR_RING_DELAY][8];
-    if (ring_out_frame !== in_frame)
-      fail($sformatf("ring_out_frame is %b, ring_in_frame %0d cycles earlier was %b", ring_out_frame, PAIR_RING_DELAY,
-                     in_frame));
+    in_frame = live && ring_history[PAIR_RING_DELAY][8];
+    if (ring_out_frame !== in_frame) begin
+      if (ring_history[PAIR_RING_DELAY][8] && !live)
+        fail("ring_out_frame is high for a byte that the ring reset should have dropped");
+      else
+        fail($sformatf("ring_out_frame is %b, ring_in_frame %0d cycles earlier was %b", ring_out_frame,
+                       PAIR_RING_DELAY, in_frame));
+    end
     if (in_frame) begin
       frame_in_bytes.push_back(ring_history[PAIR_RING_DELAY][7:0]);
       frame_out_bytes.push_back(ring_out_data);
@@ -651,7 +695,7 @@ module mdet_pair_tb;
     else begin
       if (frame_in_bytes.size() != 0)
         check_frame();
-      if (ring_out_data !== ring_history[PAIR_RING_DELAY][7:0])
+      if (live && ring_out_data !== ring_history[PAIR_RING_DELAY][7:0])
         fail($sformatf("idle ring_out_data is %h, ring_in_data %0d cycles earlier was %h", ring_out_data,
                        PAIR_RING_DELAY, ring_history[PAIR_RING_DELAY][7:0]));
     end
@@ -666,8 +710,12 @@ module mdet_pair_tb;
   task automatic ring_frame(input logic [7:0] hop, input logic [7:0] command, input logic [15:0] data,
                             input int length, output logic [15:0] answer, output bit answered);
     int lane;
+    int serial;
+    bit dead;
 
     @(negedge ring_clk);
+    serial = ring_reset_serial;
+    dead = ring_rst_n !== 1'b1 || ring_cycle <= ring_reset_to + 1;
     ring_answer_valid = 1'b0;
     ring_answer_lane = -1;
     for (int i = 0; i < length; i++) begin
@@ -685,7 +733,7 @@ module mdet_pair_tb;
     ring_in_data = 8'(next_random());
 
     lane = serving_lane(hop);
-    if (lane >= 0 && command[7] && length >= 4) begin
+    if (!dead && serial == ring_reset_serial && lane >= 0 && command[7] && length >= 4) begin
       case (command[6:0])
         REG_MODULATION: model_modulation[lane] = data[1:0];
         REG_TONE_COUNT: model_tone_count[lane] = data[9:0];
@@ -698,7 +746,7 @@ module mdet_pair_tb;
       @(negedge ring_clk);
     ring_in_data = 8'(next_random());
     answer = ring_answer;
-    answered = ring_answer_valid && ring_answer_lane == lane;
+    answered = ring_answer_valid && ring_answer_lane == lane && serial == ring_reset_serial;
   endtask
 
   task automatic ring_write(input int lane, input logic [6:0] address, input logic [15:0] data);
@@ -778,24 +826,34 @@ module mdet_pair_tb;
       fail($sformatf("the bench reached slot %0d late, at %0d", slot, core_cycle));
   endtask
 
+  task automatic send_rword(input int lane, input logic [255:0] word);
+    align_core();
+    r_data[lane] = word;
+    r_valid[lane] = 1'b1;
+    while (r_ready[lane] !== 1'b1)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    r_valid[lane] = 1'b0;
+  endtask
+
   task automatic send_rwords(input int lane, input int packet);
     pending_tones[lane] = packet_tones[lane][packet];
-    for (int i = 0; i < packet_rword_count[lane][packet]; i++) begin
-      align_core();
-      r_data[lane] = rword_of(lane, packet, i);
-      r_valid[lane] = 1'b1;
-      while (r_ready[lane] !== 1'b1)
-        @(negedge core_clk);
-      @(negedge core_clk);
-    end
-    r_valid[lane] = 1'b0;
+    for (int i = 0; i < packet_rword_count[lane][packet]; i++)
+      send_rword(lane, rword_of(lane, packet, i));
+  endtask
+
+  // words of a load that no half will read, for a packet of the given tone count
+  task automatic send_filler_rwords(input int lane, input int count, input int tones);
+    pending_tones[lane] = tones;
+    for (int i = 0; i < count; i++)
+      send_rword(lane, {8{next_random()}});
   endtask
 
   task automatic present_sample(input int lane, input int symbol, input int index);
     logic [271:0] entry;
     entry = sample_of(lane, symbol, index);
     if (index == 0)
-      feed_symbol(lane, symbol);
+      feed_symbol(lane, symbol, symbol_expect_count[lane][symbol]);
     smp_data[lane] = entry[95:0];
     smp_tone[lane] = entry[105:96];
     smp_valid[lane] = 1'b1;
@@ -855,7 +913,27 @@ module mdet_pair_tb;
         fail($sformatf("%s: %0d fed symbols never closed", lane_name(lane), fed_count[lane]));
   endtask
 
-  // resets
+  // resets; the ring reset pin changes at a falling edge of ring_clk
+
+  task automatic ring_reset_assert();
+    ring_rst_n = 1'b0;
+    ring_reset_serial++;
+    ring_reset_from = ring_cycle;
+    ring_reset_to = 1 << 30;
+    ring_answer_valid = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      model_modulation[lane] = 2'd3;
+      model_tone_count[lane] = 10'd980;
+      model_noise_weight[lane] = 8'd64;
+    end
+  endtask
+
+  task automatic ring_reset_release();
+    ring_rst_n = 1'b1;
+    ring_reset_to = ring_cycle;
+    ring_release_time = $realtime;
+    ring_release_cycle = ring_cycle;
+  endtask
 
   task automatic start_up();
     // a random power-up state is not judged: the design's assertions start once the core reset has passed its
@@ -863,9 +941,7 @@ module mdet_pair_tb;
     $assertoff;
     repeat (4)
       @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    ring_live = 1'b1;
-    ring_live_from = ring_cycle + 4;
+    ring_reset_release();
     repeat (20)
       @(negedge core_clk);
     $asserton;
@@ -1098,6 +1174,181 @@ module mdet_pair_tb;
       fail("west: no half was closed by the strobe");
   endtask
 
+  // a write of MODULATION to west cut by the ring reset after its command byte, then a whole write to east in reset;
+  // the pin falls an even or odd number of ring_clk cycles after the previous release, as parity says
+  task automatic ring_reset_in_frame(input int parity);
+    @(negedge ring_clk);
+    if ((ring_cycle - ring_release_cycle) % 2 != parity)
+      @(negedge ring_clk);
+    ring_in_frame = 1'b1;
+    ring_in_data = 8'h00;
+    @(negedge ring_clk);
+    ring_in_data = {1'b1, REG_MODULATION};
+    @(negedge ring_clk);
+    ring_in_data = 8'h00;
+    ring_reset_assert();
+    @(negedge ring_clk);
+    ring_in_data = 8'h02;
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+
+    @(negedge ring_clk);
+    ring_in_frame = 1'b1;
+    ring_in_data = 8'h01;
+    @(negedge ring_clk);
+    ring_in_data = {1'b1, REG_NOISE_WEIGHT};
+    @(negedge ring_clk);
+    ring_in_data = 8'h00;
+    @(negedge ring_clk);
+    ring_in_data = 8'h05;
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    ring_in_data = 8'h00;
+  endtask
+
+  task automatic run_ring_reset();
+    int words_before;
+    realtime copy_time;
+
+    load_case(WEST, "short");
+    load_case(EAST, "short");
+
+    // three and four configuration writes to each instance since the last ring reset, each with the pin falling an
+    // even and an odd number of ring_clk cycles after the last release
+    for (int round = 0; round < 4; round++) begin
+      configure(WEST, 0);
+      configure(EAST, 0);
+      if (round >= 2) begin
+        ring_write(WEST, REG_NOISE_WEIGHT, 16'(packet_weight[WEST][0]));
+        ring_write(EAST, REG_NOISE_WEIGHT, 16'(packet_weight[EAST][0]));
+      end
+      ring_idle(4);
+
+      // the packet in progress keeps the configuration it sampled
+      words_before = words_checked[EAST];
+      fork
+        play_row(0);
+        begin
+          while (words_checked[EAST] < words_before + 8)
+            @(negedge core_clk);
+          ring_reset_in_frame(round % 2);
+        end
+      join
+      $display("ring reset after %0d configuration writes to each instance, %0d ring cycles after the last release",
+               3 + round / 2, ring_reset_from - ring_release_cycle);
+      wait_detector_idle();
+
+      // A read in the first cycle after the reset, and both next packets' first R words at the specification's bound
+      // for the core copy, counted from the first ring_clk edge of working logic. Twice the old packet's words then
+      // leave the load in LOADING, because the reset tone count of 980 holds.
+      @(negedge ring_clk);
+      ring_reset_release();
+      copy_time = ring_release_time + (real'(RESET_FIRST_ACCESS_CYCLES) + 0.5) * RING_PERIOD_NS + CORE_COPY_NS;
+      fork
+        begin
+          repeat (RESET_FIRST_ACCESS_CYCLES - 1)
+            @(negedge ring_clk);
+          ring_read_check(WEST, REG_MODULATION);
+          ring_read_check(EAST, REG_MODULATION);
+          ring_read_check(WEST, REG_TONE_COUNT);
+          ring_read_check(EAST, REG_NOISE_WEIGHT);
+        end
+        begin
+          align_core();
+          while ($realtime < copy_time)
+            @(negedge core_clk);
+          fork
+            send_filler_rwords(WEST, packet_rword_count[WEST][0], 980);
+            send_filler_rwords(EAST, packet_rword_count[EAST][0], 980);
+          join
+        end
+      join
+      idle_core(1000);
+      ring_read_check(WEST, REG_STATUS);
+      ring_read_check(EAST, REG_STATUS);
+
+      fork
+        send_filler_rwords(WEST, 2 * 980 - packet_rword_count[WEST][0], 980);
+        send_filler_rwords(EAST, 2 * 980 - packet_rword_count[EAST][0], 980);
+      join
+      idle_core(1000);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (r_state[lane] != R_COMPLETE)
+          fail($sformatf("%s: the load of 980 tones did not complete", lane_name(lane)));
+        check_status(lane);
+        ring_read_check(lane, REG_ID);
+        ring_read_check(lane, REG_TONE_COUNT);
+      end
+    end
+  endtask
+
+  localparam int SINGLE_TONE_FILLS = 32768;
+
+  // One tone a packet, so that every sample fills and closes a half. Tone 0 of the case's symbols in turn gives the
+  // case's own words for tone 0.
+  task automatic fill_single_tones(input int lane, input int fills);
+    int symbols;
+    int symbol;
+    int index;
+    logic [271:0] entry;
+
+    pending_tones[lane] = 1;
+    send_rword(lane, rword_of(lane, 0, 0));
+    send_rword(lane, rword_of(lane, 0, 1));
+    symbols = packet_symbol_count[lane][0];
+    for (int f = 0; f < fills; f++) begin
+      symbol = packet_symbol_first[lane][0] + f % symbols;
+      index = -1;
+      for (int i = 0; i < symbol_sample_count[lane][symbol]; i++) begin
+        entry = sample_of(lane, symbol, i);
+        if (entry[105:96] == 10'd0)
+          index = i;
+      end
+      if (index < 0) begin
+        fail($sformatf("%s: symbol %0d has no sample of tone 0", lane_name(lane), symbol));
+        return;
+      end
+      entry = sample_of(lane, symbol, index);
+      feed_symbol(lane, symbol, 1);
+      smp_data[lane] = entry[95:0];
+      smp_tone[lane] = 10'd0;
+      smp_valid[lane] = 1'b1;
+      while (smp_ready[lane] !== 1'b1)
+        @(negedge core_clk);
+      @(negedge core_clk);
+    end
+    smp_valid[lane] = 1'b0;
+  endtask
+
+  // Fill tags past 2^15, then whole symbols in both halves. The 32,768 fills take about 520,000 cycles, so this run
+  // is left out of the sign-off runs and is started by hand.
+  task automatic run_fill_tags();
+    cycle_limit = SINGLE_TONE_FILLS * 20 + 40000;
+    load_case(WEST, "short");
+    load_case(EAST, "short");
+    for (int lane = 0; lane < 2; lane++) begin
+      ring_write(lane, REG_MODULATION, 16'(packet_mod[lane][0]));
+      ring_write(lane, REG_TONE_COUNT, 16'd1);
+      ring_write(lane, REG_NOISE_WEIGHT, 16'(packet_weight[lane][0]));
+    end
+    ring_idle(4);
+    fork
+      fill_single_tones(WEST, SINGLE_TONE_FILLS);
+      fill_single_tones(EAST, SINGLE_TONE_FILLS);
+    join
+    wait_detector_idle();
+    $display("fill_tags: %0d halves closed in west and %0d in east", halves_closed[WEST], halves_closed[EAST]);
+
+    configure(WEST, 0);
+    configure(EAST, 0);
+    ring_idle(4);
+    play_row(0);
+    drain();
+    idle_core(1500);
+    for (int lane = 0; lane < 2; lane++)
+      check_status(lane);
+  endtask
+
   task automatic run_workload();
     real cycles_per_word;
     real rate;
@@ -1137,6 +1388,8 @@ module mdet_pair_tb;
     case (test_name)
       "strobe_window": random_state = 32'h7061_0001;
       "ring": random_state = 32'h7061_0002;
+      "ring_reset": random_state = 32'h7061_0004;
+      "fill_tags": random_state = 32'h7061_0005;
       default: random_state = 32'h7061_0003;
     endcase
 
@@ -1144,6 +1397,8 @@ module mdet_pair_tb;
     case (test_name)
       "strobe_window": run_strobe_window();
       "ring": run_ring();
+      "ring_reset": run_ring_reset();
+      "fill_tags": run_fill_tags();
       "workload": run_workload();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
