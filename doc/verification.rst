@@ -94,6 +94,58 @@ Survivor                                                    Reason
                                                             until a tone is issued after reset.
 =========================================================== ====================================================================
 
-The pair's own draw (run pair-002) left three other survivors, which have not yet been read against the pair's bench or given a
-better test: the clock inverted at the gate of ``u_best_gray_gate`` in ``u_east``'s LLR unit, ``ring_running_q`` inverted in
-``u_west``'s ring unit, and bit 111 of the write data of ``u_west``'s sample bank 2 stuck at 0.
+Pair
+~~~~
+
+The pair's draw (run pair-002) left ten survivors, four of the 30 over all modules and six of the 20 in control logic, so both
+bars were met with no mutant to spare. The three below have been read against the pair's bench.
+
+=========================================================== ====================================================================
+Survivor                                                    Answer
+=========================================================== ====================================================================
+``u_east`` LLR unit: clock inverted at ``u_best_gray_gate`` No port can see it while ``scan_en`` is low. The gate then loads
+                                                            ``best_gray_fields`` at the falling edge inside the cycle in which
+                                                            it is enabled (step 3 of a tone) instead of at the rising edge that
+                                                            ends it, and the value is the same. Its only reader is the select
+                                                            register, whose gate opens in steps 4 to 7 and never in step 3, so
+                                                            the early value is never sampled. With ``scan_en`` high every gate
+                                                            is open and the select register sees the value a cycle early, but
+                                                            the outputs in scan shift are not specified. Every run of the pair's
+                                                            bench passes with this mutant made by hand.
+``u_west`` ring unit: ``ring_running_q`` inverted           Caught by run ``ring_reset``. The configuration toggle then flips in
+                                                            every ``ring_clk`` cycle from the second one after a ring reset,
+                                                            instead of once in the first, so when it is low as the reset begins
+                                                            the core copy keeps the old configuration until about 11 ns after
+                                                            the first edge of working ring logic. The run offers each next
+                                                            packet's first R word 5 ns after that edge and reads STATUS after
+                                                            twice the old packet's R words, which must leave the load in
+                                                            LOADING under the reset tone count of 980. The reset pin falls an
+                                                            even and an odd number of ``ring_clk`` cycles after the previous
+                                                            release, so one of the rounds finds the toggle low. With the mutant
+                                                            made by hand STATUS reads 1 in the second round.
+``u_west`` sample bank 2: bit 111 of the write data stuck   Caught only by run ``fill_tags``, which is not among the sign-off
+at 0                                                        runs. The bit is bit 15 of the stored fill tag, which differs from
+                                                            the half's tag only once 32,768 halves have been filled since the
+                                                            core reset. Every fill needs a detected tone, one every 16 cycles,
+                                                            so the run takes about 520,000 cycles with packets of one tone
+                                                            before it plays whole symbols in both halves, ten times the
+                                                            workload run and most of the 40 s that all runs together may take.
+                                                            With the mutant made by hand the run fails on the zero words of
+                                                            tones 2, 6 and 10 in the first half.
+=========================================================== ====================================================================
+
+The bench takes the specification's 5 ns for a configuration write to reach the core copy also for the copy that follows a ring
+reset, counted from the first ``ring_clk`` edge at which the ring logic works again.
+
+The other seven survivors have not yet been read against the pair's bench:
+
+* ``u_east`` LLR unit: bit 1 of a counter-hypothesis key stuck at 1 in ``smaller`` (``next_tree_high``).
+* ``u_east`` sequencer: ``!core_reset`` stuck at 1 in ``read_word1``.
+* ``u_west`` sample buffer: ``first_sample`` stuck at 1 as the condition that advances ``fill_tag``.
+* ``u_west`` sequencer: ``first_accept && !restart`` stuck at 1 as the condition that samples ``packet_tones``.
+* ``u_west`` sample buffer: ``half_state[h] != DETECTING`` inverted in the restart of ``half_state_next``.
+* ``u_east`` sequencer: ``!restart`` stuck at 1 where ``packet_mod`` is sampled.
+* ``u_east`` ring unit: ``config_toggle_seen_q`` stuck at 0 in ``config_capture``.
+
+Two of them (``half_state[h] != DETECTING`` and ``!restart``) act only on a restart, which the pair's bench never writes, and
+the stuck sampling of ``packet_tones`` needs a TONE_COUNT write during a packet, which it does not make either.
