@@ -1213,7 +1213,7 @@ module mdet_pair_tb;
     load_case(WEST, "short");
     load_case(EAST, "short");
 
-    // three and four configuration writes to each instance since the last ring reset, each with the pin falling an
+    // four and five configuration writes to each instance since the last ring reset, each with the pin falling an
     // even and an odd number of ring_clk cycles after the last release
     for (int round = 0; round < 4; round++) begin
       configure(WEST, 0);
@@ -1224,18 +1224,20 @@ module mdet_pair_tb;
       end
       ring_idle(4);
 
-      // the packet in progress keeps the configuration it sampled
+      // the packet in progress keeps the configuration it sampled, through a tone count write and the reset
       words_before = words_checked[EAST];
       fork
         play_row(0);
         begin
           while (words_checked[EAST] < words_before + 8)
             @(negedge core_clk);
+          ring_write(WEST, REG_TONE_COUNT, 16'(packet_tones[WEST][0] - 7));
+          ring_write(EAST, REG_TONE_COUNT, 16'(packet_tones[EAST][0] + 7));
           ring_reset_in_frame(round % 2);
         end
       join
       $display("ring reset after %0d configuration writes to each instance, %0d ring cycles after the last release",
-               3 + round / 2, ring_reset_from - ring_release_cycle);
+               4 + round / 2, ring_reset_from - ring_release_cycle);
       wait_detector_idle();
 
       // A read in the first cycle after the reset, and both next packets' first R words at the specification's bound
