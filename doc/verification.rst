@@ -98,7 +98,7 @@ Pair
 ~~~~
 
 The pair's draw (run pair-002) left ten survivors, four of the 30 over all modules and six of the 20 in control logic, so both
-bars were met with no mutant to spare. The three below have been read against the pair's bench.
+bars were met with no mutant to spare. The three below, and a fourth, have been read against the pair's bench.
 
 =========================================================== ====================================================================
 Survivor                                                    Answer
@@ -117,12 +117,13 @@ Survivor                                                    Answer
                                                             instead of once in the first, so when it is low as the reset begins
                                                             the core copy keeps the old configuration until about 11 ns after
                                                             the first edge of working ring logic. The run offers each next
-                                                            packet's first R word 5 ns after that edge and reads STATUS after
-                                                            twice the old packet's R words, which must leave the load in
-                                                            LOADING under the reset tone count of 980. The reset pin falls an
-                                                            even and an odd number of ``ring_clk`` cycles after the previous
-                                                            release, so one of the rounds finds the toggle low. With the mutant
-                                                            made by hand STATUS reads 1 in the second round.
+                                                            packet's first R word 5 ns after that edge, and reads STATUS after
+                                                            24 R words and again after 1,960, which must find the load LOADING
+                                                            and then COMPLETE under the reset tone count of 980. The reset pin
+                                                            falls an even and an odd number of ``ring_clk`` cycles after the
+                                                            previous release, so one of the rounds finds the toggle low. With
+                                                            the mutant made by hand STATUS still reads 0 after 1,960 words in
+                                                            the second round.
 ``u_west`` sample bank 2: bit 111 of the write data stuck   Caught only by run ``fill_tags``, which is not among the sign-off
 at 0                                                        runs. The bit is bit 15 of the stored fill tag, which differs from
                                                             the half's tag only once 32,768 halves have been filled since the
@@ -137,15 +138,17 @@ at 0                                                        runs. The bit is bit
 The bench takes the specification's 5 ns for a configuration write to reach the core copy also for the copy that follows a ring
 reset, counted from the first ``ring_clk`` edge at which the ring logic works again.
 
-The other seven survivors have not yet been read against the pair's bench:
+A fourth, ``first_accept && !restart`` stuck at 1 as the condition that samples ``packet_tones`` in ``u_west``'s sequencer, lets
+a TONE_COUNT write reach the packet in progress. Run ``ring_reset`` writes TONE_COUNT to both instances during the packet
+that it resets, and with this mutant made by hand the packet's LLR words come out as zeros.
+
+The other six survivors have not yet been read against the pair's bench:
 
 * ``u_east`` LLR unit: bit 1 of a counter-hypothesis key stuck at 1 in ``smaller`` (``next_tree_high``).
 * ``u_east`` sequencer: ``!core_reset`` stuck at 1 in ``read_word1``.
 * ``u_west`` sample buffer: ``first_sample`` stuck at 1 as the condition that advances ``fill_tag``.
-* ``u_west`` sequencer: ``first_accept && !restart`` stuck at 1 as the condition that samples ``packet_tones``.
 * ``u_west`` sample buffer: ``half_state[h] != DETECTING`` inverted in the restart of ``half_state_next``.
 * ``u_east`` sequencer: ``!restart`` stuck at 1 where ``packet_mod`` is sampled.
 * ``u_east`` ring unit: ``config_toggle_seen_q`` stuck at 0 in ``config_capture``.
 
-Two of them (``half_state[h] != DETECTING`` and ``!restart``) act only on a restart, which the pair's bench never writes, and
-the stuck sampling of ``packet_tones`` needs a TONE_COUNT write during a packet, which it does not make either.
+Two of them (``half_state[h] != DETECTING`` and ``!restart``) act only on a restart, which the pair's bench never writes.
