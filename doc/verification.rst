@@ -139,8 +139,9 @@ The bench takes the specification's 5 ns for a configuration write to reach the 
 reset, counted from the first ``ring_clk`` edge at which the ring logic works again.
 
 A fourth, ``first_accept && !restart`` stuck at 1 as the condition that samples ``packet_tones`` in ``u_west``'s sequencer, lets
-a TONE_COUNT write reach the packet in progress. Run ``ring_reset`` writes TONE_COUNT to both instances during the packet
-that it resets, and with this mutant made by hand the packet's LLR words come out as zeros.
+a change of the core copy reach the packet in progress. Run ``ring_reset`` changes the copy during the packet that it resets,
+by a TONE_COUNT write to both instances and, in half of its rounds, by the reset values that the copy takes as the reset
+begins. With this mutant made by hand the packet's LLR words come out as zeros.
 
 The other six survivors have not yet been read against the pair's bench:
 
