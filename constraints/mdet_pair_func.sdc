@@ -2,54 +2,64 @@ set core_period 694
 set ring_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# macro register clocks
+# The pair has no registers, and each macro model carries the macro's own clock tree inside its arcs, while the port budgets
+# of the macro count from the mean clock arrival at its registers. The ports are therefore timed from one virtual clock per
+# clock and macro, whose latency is set at each corner in mdet_pair_registers.sdc.
+foreach macro {west east} {
+  # the macro's mean register arrival of core_clk, behind its clock pin
+  create_clock -name core_clk_$macro -period $core_period
+  # the macro's mean register arrival of ring_clk, behind its clock pin
+  create_clock -name ring_clk_$macro -period $ring_period
+}
 source [file join [file dirname [info script]] mdet_pair_margins.sdc]
+source [file join [file dirname [info script]] mdet_pair_registers.sdc]
 
 # the macro is timed with scan_en low in functional mode, so the pair holds its scan_en port low as well
 set_case_analysis 0 [get_ports scan_en]
 
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set ring_outside [at_mean_arrival ring_clk]
+foreach macro {west east} {
+  # R load and samples
+  set upstream_inputs [get_ports "${macro}_r_valid ${macro}_r_data[*] ${macro}_smp_valid ${macro}_smp_data[*] ${macro}_smp_tone[*]"]
+  set_input_delay -clock core_clk_$macro -max [expr {0.50 * $core_period}] $upstream_inputs
+  set_input_delay -clock core_clk_$macro -min 0 $upstream_inputs
+  set upstream_outputs [get_ports "${macro}_r_ready ${macro}_smp_ready"]
+  set_output_delay -clock core_clk_$macro -max [expr {0.50 * $core_period}] $upstream_outputs
+  set_output_delay -clock core_clk_$macro -min 0 $upstream_outputs
 
-# R load and samples
-set upstream_inputs [get_ports {west_r_valid west_r_data[*] west_smp_valid west_smp_data[*] west_smp_tone[*] east_r_valid east_r_data[*] east_smp_valid east_smp_data[*] east_smp_tone[*]}]
-set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $upstream_inputs
-set_input_delay {*}$core_outside -min 0 $upstream_inputs
-set upstream_outputs [get_ports {west_r_ready west_smp_ready east_r_ready east_smp_ready}]
-set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $upstream_outputs
-set_output_delay {*}$core_outside -min 0 $upstream_outputs
+  # LLRs
+  set downstream_inputs [get_ports ${macro}_llr_ready]
+  set_input_delay -clock core_clk_$macro -max [expr {0.35 * $core_period}] $downstream_inputs
+  set_input_delay -clock core_clk_$macro -min 0 $downstream_inputs
+  set downstream_outputs [get_ports "${macro}_llr_valid ${macro}_llr_data[*]"]
+  set_output_delay -clock core_clk_$macro -max [expr {0.35 * $core_period}] $downstream_outputs
+  set_output_delay -clock core_clk_$macro -min 0 $downstream_outputs
 
-# LLRs
-set downstream_inputs [get_ports {west_llr_ready east_llr_ready}]
-set_input_delay {*}$core_outside -max [expr {0.35 * $core_period}] $downstream_inputs
-set_input_delay {*}$core_outside -min 0 $downstream_inputs
-set downstream_outputs [get_ports {west_llr_valid west_llr_data[*] east_llr_valid east_llr_data[*]}]
-set_output_delay {*}$core_outside -max [expr {0.35 * $core_period}] $downstream_outputs
-set_output_delay {*}$core_outside -min 0 $downstream_outputs
+  # scan ports
+  set scan_inputs [get_ports ${macro}_scan_in[*]]
+  set scan_outputs [get_ports ${macro}_scan_out[*]]
+  set_input_delay -clock core_clk_$macro -max [expr {0.40 * $core_period}] $scan_inputs
+  set_input_delay -clock core_clk_$macro -min 0 $scan_inputs
+  set_output_delay -clock core_clk_$macro -max [expr {0.40 * $core_period}] $scan_outputs
+  set_output_delay -clock core_clk_$macro -min 0 $scan_outputs
+  # no flop in either macro shifts in functional mode, so scan_out carries nothing
+  set_false_path -to $scan_outputs
+}
 
-# strobe
-set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports strobe_in]
-set_input_delay {*}$core_outside -min 0 [get_ports strobe_in]
-set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports strobe_out]
-set_output_delay {*}$core_outside -min 0 [get_ports strobe_out]
+# strobe, into u_west and out of u_east
+set_input_delay -clock core_clk_west -max [expr {0.40 * $core_period}] [get_ports strobe_in]
+set_input_delay -clock core_clk_west -min 0 [get_ports strobe_in]
+set_output_delay -clock core_clk_east -max [expr {0.40 * $core_period}] [get_ports strobe_out]
+set_output_delay -clock core_clk_east -min 0 [get_ports strobe_out]
 
-# register ring
+# register ring, into u_west and out of u_east
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
-set_input_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_input_delay -clock ring_clk_west -max [expr {0.40 * $ring_period}] $ring_inputs
+set_input_delay -clock ring_clk_west -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
-set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] $ring_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_outputs
-
-# scan ports
-set scan_inputs [get_ports {west_scan_in[*] east_scan_in[*]}]
-set scan_outputs [get_ports {west_scan_out[*] east_scan_out[*]}]
-set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
-# no flop in either macro shifts in functional mode, so scan_out carries nothing
-set_false_path -to $scan_outputs
+set_output_delay -clock ring_clk_east -max [expr {0.40 * $ring_period}] $ring_outputs
+set_output_delay -clock ring_clk_east -min 0 $ring_outputs
 
 # reset pins
 set crossing_delay 694.0

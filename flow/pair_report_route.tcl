@@ -30,27 +30,61 @@ write_spef $spef
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+
+# The constraints set the macro register clocks from the arrival at the macro
+# pins, which this session holds at three corners, so the latency of each
+# corner is set again here before that corner is reported.
 set ::clock_tree_built 1
+set ::env(PAIR_CORNER) ss
 read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+set_propagated_clock [get_clocks {core_clk ring_clk}]
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
+proc set_register_latency {corner} {
+  set channel [open build/mdet_pair/mdet_arrival_$corner.txt]
+  set macro_arrival [dict create {*}[read $channel]]
+  close $channel
+  foreach clock {core_clk ring_clk} {
+    foreach macro {west east} {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 u_$macro/$clock}
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at u_$macro/$clock at $corner"
+      }
+      set latency [expr {($early + $late) / 2 + [dict get $macro_arrival $clock]}]
+      set_clock_latency -source $latency [get_clocks ${clock}_$macro]
+      puts [format "register clock %s_%s at %s: %.1f ps" $clock $macro $corner $latency]
+    }
+  }
+}
+
+proc worst_slack {check corner} {
+  set slacks [lmap path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1] {
+    get_property $path slack
+  }]
+  tcl::mathfunc::min {*}$slacks
+}
+
 # setup at the slow corner
-report_worst_slack -max
+set_register_latency ss
+puts "worst slack max [worst_slack max ss]"
 report_tns
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end
 report_checks -path_delay max -scenes ss -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/5_route_setup.rpt
 
 # hold at the slow and fast corners
+set hold_slacks {}
 foreach corner {ss ff} {
+  set_register_latency $corner
   puts "hold at $corner"
   report_checks -path_delay min -scenes $corner -format slack_only
   report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack > $reports/5_route_hold_$corner.rpt
+  lappend hold_slacks [worst_slack min $corner]
 }
 report_tns -min
-report_worst_slack -min
+puts "worst slack min [tcl::mathfunc::min {*}$hold_slacks]"
+set_register_latency ss
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.rpt
 
 # links between the macros

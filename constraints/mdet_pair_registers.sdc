@@ -1,0 +1,27 @@
+# Sets the latency of the macro register clocks at one corner: the clock's arrival at the macro's clock pin through the
+# pair's own tree, plus the macro's mean register arrival behind that pin. The macro figure is measured on its routed layout
+# (build/mdet_pair/mdet_arrival_CORNER.txt), the pin figure here, both midway between early and late as the macro's own
+# budgets count them. The corner is the sign-off session's, or else the flow's PAIR_CORNER, and a session must hold that
+# corner alone, since the pin's arrival is read over all loaded corners.
+
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set register_corner [string tolower $::env(SIGNOFF_CORNER)]
+} else {
+  set register_corner $::env(PAIR_CORNER)
+}
+set arrival_channel [open build/mdet_pair/mdet_arrival_$register_corner.txt]
+set macro_arrival [dict create {*}[read $arrival_channel]]
+close $arrival_channel
+
+# the pin arrival follows the built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {core_clk ring_clk}]
+}
+find_timing_paths -path_delay max -group_path_count 1
+foreach clock {core_clk ring_clk} {
+  foreach macro {west east} {
+    set pin [get_pins u_$macro/$clock]
+    set pin_arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    set_clock_latency -source [expr {$pin_arrival + [dict get $macro_arrival $clock]}] [get_clocks ${clock}_$macro]
+  }
+}
