@@ -77,30 +77,53 @@ foreach {name x} [list $pair_west $west_x $pair_east $east_x] {
 }
 
 # rows
-# Cells are needed only for the shared inputs, whose macro pins are all on
-# the north edges, so rows stand only in a strip of the north margin between
-# the outermost of those pins.
-set strip_low 1e9
-set strip_high -1e9
-foreach port $pair_shared_ports {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set box [$iterm getBBox]
-    set strip_low [expr {min($strip_low, double([$box xMin]) / $dbu)}]
-    set strip_high [expr {max($strip_high, double([$box xMax]) / $dbu)}]
+# Cells are needed for the shared inputs and for a buffer at every port, so
+# rows stand in a strip of four in the north margin over all north pins, and
+# in the south margin under each macro's south pins. No row reaches a notch,
+# and the side margins have none.
+proc pin_span {pins} {
+  global pair_strip_overhang site_width
+  set low [expr {floor(([tcl::mathfunc::min {*}$pins] - $pair_strip_overhang) / $site_width) * $site_width}]
+  set high [expr {ceil(([tcl::mathfunc::max {*}$pins] + $pair_strip_overhang) / $site_width) * $site_width}]
+  list $low $high
+}
+set north_pins {}
+set south_pins {west {} east {}}
+foreach iterm [concat [[$block findInst $pair_west] getITerms] [[$block findInst $pair_east] getITerms]] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set outline [[$iterm getInst] getBBox]
+  if {[$box yMax] == [$outline yMax]} {
+    lappend north_pins $x
+  } elseif {[$box yMin] == [$outline yMin]} {
+    dict lappend south_pins [string map {u_ {}} [[$iterm getInst] getName]] $x
   }
 }
-set strip_low [expr {floor(($strip_low - $pair_strip_overhang) / $site_width) * $site_width}]
-set strip_high [expr {ceil(($strip_high + $pair_strip_overhang) / $site_width) * $site_width}]
-set strip_bottom [expr {$macro_top + $pair_strip_gap}]
-set strip_sites [expr {int(round(($strip_high - $strip_low) / $site_width))}]
 set site_master [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
-for {set index 0} {$index < $pair_strip_rows} {incr index} {
-  set y [expr {$strip_bottom + $index * $row_height}]
-  odb::dbRow_create $block ROW_$index $site_master [expr {round($strip_low * $dbu)}] [expr {round($y * $dbu)}] \
-    [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $strip_sites [expr {round($site_width * $dbu)}]
+proc add_strip {name low high bottom} {
+  global block site_master pair_strip_rows row_height site_width dbu die_width
+  set low [expr {max(0.0, $low)}]
+  set high [expr {min($die_width, $high)}]
+  set sites [expr {int(round(($high - $low) / $site_width))}]
+  for {set index 0} {$index < $pair_strip_rows} {incr index} {
+    set y [expr {$bottom + $index * $row_height}]
+    odb::dbRow_create $block ${name}_$index $site_master [expr {round($low * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $sites [expr {round($site_width * $dbu)}]
+  }
+  puts [format "pair floorplan: %d rows of %d sites from %.3f to %.3f um, %.3f um up" $pair_strip_rows $sites $low $high $bottom]
+}
+lassign [pin_span $north_pins] strip_low strip_high
+add_strip NORTH $strip_low $strip_high [expr {$macro_top + $pair_strip_gap}]
+foreach {side x} [list west $west_x east $east_x] {
+  lassign [pin_span [dict get $south_pins $side]] low high
+  add_strip SOUTH_[string toupper $side] $low [expr {min($high, $x + $notch_x)}] $pair_south_strip_gap
 }
 
 # notches
@@ -122,12 +145,10 @@ foreach x [list $west_x $east_x] {
 
 puts [format "pair floorplan: die %.3f x %.3f um, macros at %.3f and %.3f, %.3f um up, notch %.3f x %.3f um" \
   $die_width $die_height $west_x $east_x $macro_y [expr {$macro_width - $notch_x}] $notch_y]
-puts [format "pair floorplan: %d rows of %d sites from %.3f to %.3f um, %.3f um above the macros" \
-  $pair_strip_rows $strip_sites $strip_low $strip_high $pair_strip_gap]
 
 # taps
-# The halo is what the strip keeps from the macros, because the default cut
-# every row of the strip away.
+# The halo is what the strips keep from the macros, because the default cut
+# every row of them away.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x 0 -halo_width_y [expr {$pair_strip_gap / 2}]
 

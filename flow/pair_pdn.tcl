@@ -9,13 +9,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strip straps
-# The strip's rails reach M8 through short M7 straps. Two narrow M8 straps run
-# over its second and fourth rails, and the wide M8 straps over the macros stop
-# short of them by the wide-metal spacing of 1 um. The stripe's strap count is
-# a count of VDD and VSS pairs.
-set rows [[ord::get_db_block] getRows]
-set strip_bottom [expr {double([[[lindex $rows 0] getBBox] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set strip_m8_offset [expr {$strip_bottom + $row_height}]
+# The strips' rails reach M8 through short M7 straps. Two narrow M8 straps run
+# over the second and fourth rails of each strip, and the wide M8 straps over
+# the macros, which start at the macros' south edge, stop short of the north
+# strip's by the wide-metal spacing of 1 um. The stripe's strap count is a
+# count of VDD and VSS pairs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set north_bottom 1e18
+set south_bottom 1e18
+foreach row [$block getRows] {
+  set bottom [expr {double([[$row getBBox] yMin]) / $dbu}]
+  if {[string match NORTH_* [$row getName]]} {
+    set north_bottom [expr {min($north_bottom, $bottom)}]
+  } else {
+    set south_bottom [expr {min($south_bottom, $bottom)}]
+  }
+}
+set pair_m8_offset [expr {double([[[$block findInst $pair_west] getBBox] yMin]) / $dbu}]
+set strip_m8_offset [expr {$north_bottom + $row_height}]
+set south_m8_offset [expr {$south_bottom + $row_height}]
 set m8_top [expr {$strip_m8_offset - $pair_strip_m8_width / 2 - $pair_m8_wide_spacing - $pair_m8_width / 2}]
 set m8_sets [expr {int(floor(($m8_top - $pair_m8_offset - $pair_m8_pitch / 2) / $pair_m8_pitch)) + 1}]
 
@@ -27,8 +40,10 @@ add_pdn_stripe -grid pair -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid pair -layer M7 -width $pair_strip_m7_width -pitch $pair_strip_m7_pitch -offset 1.0
 add_pdn_stripe -grid pair -layer M8 -width $pair_m8_width -pitch $pair_m8_pitch -offset $pair_m8_offset -extend_to_boundary \
   -number_of_straps $m8_sets
-add_pdn_stripe -grid pair -layer M8 -width $pair_strip_m8_width -spacing $pair_strip_m8_spacing -pitch $pair_strip_m8_pitch \
-  -offset $strip_m8_offset -number_of_straps 2
+foreach offset [list $strip_m8_offset $south_m8_offset] {
+  add_pdn_stripe -grid pair -layer M8 -width $pair_strip_m8_width -spacing $pair_strip_m8_spacing -pitch $pair_strip_m8_pitch \
+    -offset $offset -number_of_straps 2
+}
 add_pdn_stripe -grid pair -layer M9 -width $pair_m9_width -pitch $pair_m9_pitch -offset $pair_m9_offset -extend_to_boundary
 add_pdn_connect -grid pair -layers {M1 M2}
 # pdngen packs the V6 cuts of the stack 34 nm apart, below the 45 nm of the kit

@@ -10,8 +10,16 @@ set dbu [$block getDbUnitsPerMicron]
 # strip rows
 set strip_bottom 1e18
 set strip_top -1e18
+set south_top -1e18
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {![string match NORTH_* [$row getName]]} {
+    if {[$box yMax] > $south_top} {
+      set south_top [$box yMax]
+      set south_orient [$row getOrient]
+    }
+    continue
+  }
   set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
   set strip_top [expr {max($strip_top, [$box yMax])}]
 }
@@ -81,6 +89,53 @@ foreach port $pair_shared_ports {
   incr buffers $added
 }
 puts "pair trees: $buffers buffers"
+
+# port buffers
+# Every port that meets one macro pin gets a buffer in line with that pin, in
+# the strip row next to the macro: the top row of a south strip, the bottom row
+# of the north strip. A port on a side edge has no row beside it and is left
+# unbuffered.
+set port_master [$db findMaster $pair_port_buffer]
+set port_buffers 0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $pair_shared_ports $port] >= 0} {
+    continue
+  }
+  set net [$bterm getNet]
+  set sink [lindex [$net getITerms] 0]
+  set pin [$sink getBBox]
+  set outline [[$sink getInst] getBBox]
+  if {[$pin yMax] == [$outline yMax]} {
+    set y $strip_bottom
+    set orient R0
+  } elseif {[$pin yMin] == [$outline yMin]} {
+    set y [expr {$south_top - [$port_master getHeight]}]
+    set orient $south_orient
+  } else {
+    lappend unbuffered $port
+    continue
+  }
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $port_master ${name}_buffer]
+  set inner [odb::dbNet_create $block ${name}_pin]
+  $sink disconnect
+  $sink connect $inner
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$port_master getWidth] / 2}]
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "pair ports: $port_buffers buffers, [llength $unbuffered] ports on the side edges without one"
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -10,18 +10,24 @@ foreach lib [string map {_SS_ _TT_} [lsearch -all -inline -not -glob $slow_libs 
   read_liberty $lib
 }
 read_liberty $macro_views/${pair_macro}_tt.lib
-read_db $::env(LAYOUT_INPUT)
+# The analysis runs in the sign-off tool, from the DEF, since the router's own
+# reads the same grid at under half of sign-off's drop.
+read_def $::env(LAYOUT_DEF)
+set ::env(PAIR_CORNER) tt
 read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-# The platform gives M8 and M9 no resistance, which stops the analysis. They
-# take the extraction rules' values for a wire of least width.
-set_layer_rc -layer M8 -resistance 8.44656e-3
-set_layer_rc -layer M9 -resistance 8.89465e-3
+set_propagated_clock [get_clocks {core_clk ring_clk}]
+
+# resistances
+# The analysis reads the database's sheet and cut resistances, which the
+# technology LEF leaves empty, and takes no set_layer_rc.
+set tech [ord::get_db_tech]
+foreach {layer ohms} [concat $pair_sheet_resistances $cut_resistances $pair_top_cut_resistance] {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reports [file dirname $::env(LAYOUT_INPUT)]/reports
+set reports [file dirname $::env(LAYOUT_DEF)]/reports
 file mkdir $reports
 
 # macro power
@@ -60,7 +66,7 @@ foreach net_name {VDD VSS} parity {0 1} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] [$box dx]]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] [expr {[$box xMax] - [$box xMin]}]]
       }
     }
   }

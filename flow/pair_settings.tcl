@@ -11,15 +11,19 @@ set pair_east u_east
 set pair_grid_x 0.432
 set pair_grid_y 2.16
 set pair_side_margin 0.864
-set pair_south_margin 2.16
+set pair_south_margin 4.32
 set pair_north_margin 2.16
 set pair_strip_gap 0.54
 set pair_strip_rows 4
 set pair_strip_overhang 10.8
+set pair_south_strip_gap 0.54
 
 # pins
 set pair_shared_ports {core_clk core_rst_n ring_clk ring_rst_n scan_en}
 set pair_shared_pitch 0.576
+
+# port buffers
+set pair_port_buffer BUFx2_ASAP7_75t_L
 
 # shared inputs
 set pair_clock_ports {core_clk ring_clk}
@@ -29,11 +33,10 @@ set pair_tree_segment 60.0
 # power grid
 set pair_m8_width 1.6
 set pair_m8_pitch 5.4
-set pair_m8_offset 2.16
 set pair_m8_wide_spacing 1.0
-set pair_m9_width 1.6
-set pair_m9_pitch 5.4
-set pair_m9_offset 2.7
+set pair_m9_width 3.2
+set pair_m9_pitch 8.64
+set pair_m9_offset 4.32
 set pair_strip_m7_width 0.16
 set pair_strip_m7_pitch 21.6
 set pair_strip_m8_width 0.288
@@ -49,11 +52,17 @@ set pair_clock_routing_layers M4-M7
 set pair_m2_adjustment 0.9
 
 # drop analysis
-# The macro's power is an estimate until its own sign-off run reports it, the
-# same as in the sign-off configuration.
-set pair_macro_power_mw 250.0
+# The macro's power is the total of its own sign-off run 009 at TT, which the
+# pair's sign-off takes for each instance.
+set pair_macro_power_mw 312.9
+# Sheet resistances in ohms a square, as sign-off takes them: the platform's
+# wire resistance at each layer's least width on M1 to M7, and M7's value on
+# M8 and M9, which the platform leaves without one. The cuts take the
+# platform's via resistances (cut_resistances), V9 that of V8.
+set pair_sheet_resistances {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401}
+set pair_top_cut_resistance {V9 6.3}
 set pair_supply_volts 0.7
-set pair_bump_pitch 36.0
+set pair_bump_pitch 30.0
 set pair_bump_size 16.0
-set pair_source_size 0.4
-set pair_source_rows 1
+set pair_source_size 1.6
+set pair_source_rows 5
