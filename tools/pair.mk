@@ -1,7 +1,7 @@
 PAIR_JSON := designs/mdet_pair.json
 PAIR_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PAIR_JSON)"))["files"]))')
 PAIR_SYNTH_DIR := build/mdet_pair/synth
-PAIR_SDC := constraints/mdet_pair_func.sdc constraints/mdet_pair_margins.sdc
+PAIR_SDC := constraints/mdet_pair_func.sdc constraints/mdet_pair_margins.sdc constraints/mdet_pair_registers.sdc
 
 # mdet is a hardened macro at this level, so synthesis keeps both instances as black boxes and builds only the pair's own nets
 $(PAIR_SYNTH_DIR)/mdet_pair.v: $(call content,$(PAIR_RTL) $(PAIR_JSON) $(PAIR_SDC) tools/pair.mk)

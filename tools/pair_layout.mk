@@ -10,6 +10,23 @@ PAIR_LAYOUT_SDC ?= constraints/mdet_pair_func.sdc
 PAIR_MACRO_VIEW_FILES := $(PAIR_VIEWS)/mdet.lef $(foreach corner,ss tt ff,$(PAIR_VIEWS)/mdet_$(corner).lib)
 PAIR_COMMON := $(call content,flow/settings.tcl flow/pair_settings.tcl flow/pair_libraries.tcl)
 
+# mean register arrival of the macro, one corner a session, read as its models are written
+PAIR_ARRIVAL_CORNERS := ss tt ff
+PAIR_ARRIVALS := $(foreach corner,$(PAIR_ARRIVAL_CORNERS),$(PAIR_DIR)/mdet_arrival_$(corner).txt)
+PAIR_ARRIVAL_SPEF ?= $(LAYOUT_DIR)/6_eco.spef
+PAIR_ARRIVAL_SDC := constraints/mdet_views.sdc
+PAIR_ARRIVAL_SDC_SOURCES := $(PAIR_ARRIVAL_SDC) constraints/mdet_func.sdc constraints/mdet_functional.sdc \
+	constraints/mdet_margins.sdc constraints/mdet_crossings.sdc
+
+$(PAIR_DIR)/mdet_arrival_%.txt: $(LAYOUT_DIR)/6_final.odb $(PAIR_ARRIVAL_SPEF) \
+		$(call content,flow/pair_arrival.tcl flow/settings.tcl $(PAIR_ARRIVAL_SDC_SOURCES))
+	@mkdir -p $(PAIR_LOGS)
+	FLOW_HOME=$(FLOW_HOME) PAIR_CORNER=$* LAYOUT_INPUT=$< VIEWS_SPEF=$(PAIR_ARRIVAL_SPEF) VIEWS_SDC=$(PAIR_ARRIVAL_SDC) \
+	PAIR_ARRIVAL=$@ /usr/bin/time -f "arrival $* %e s %M kB" -a -o $(PAIR_LOGS)/runtime.txt \
+	$(LAYPNR) -threads $(THREADS) -exit flow/pair_arrival.tcl > $(PAIR_LOGS)/arrival_$*.log 2>&1 \
+	|| { tail -20 $(PAIR_LOGS)/arrival_$*.log; exit 1; }
+	grep '^arrival:' $(PAIR_LOGS)/arrival_$*.log
+
 # $(1) stage script, $(2) input database, $(3) output database
 pair_stage = mkdir -p $(PAIR_LOGS) && \
 	FLOW_HOME=$(FLOW_HOME) PAIR_MACRO_VIEWS=$(PAIR_VIEWS) LAYOUT_NETLIST=$(PAIR_SYNTH_DIR)/mdet_pair.v \
@@ -37,14 +54,17 @@ $(PAIR_DIR)/3_place.odb: $(PAIR_DIR)/2_floorplan.odb $(call content,flow/pair_pl
 
 $(PAIR_DIR)/3_place.def: $(PAIR_DIR)/3_place.odb
 
-$(PAIR_DIR)/5_route.odb: $(PAIR_DIR)/3_place.odb $(call content,flow/pair_route.tcl $(PAIR_LAYOUT_SDC))
+$(PAIR_DIR)/5_route.odb: $(PAIR_DIR)/3_place.odb $(PAIR_ARRIVALS) \
+		$(call content,flow/pair_route.tcl $(PAIR_LAYOUT_SDC) constraints/mdet_pair_registers.sdc)
 	$(call pair_stage,route,$<,$@)
 	grep -A12 'GRT-0096' $(PAIR_LOGS)/route.log
 	grep 'DRT-0199' $(PAIR_LOGS)/route.log | tail -1
+	grep '^pair links:' $(PAIR_LOGS)/route.log
 
-$(PAIR_REPORTS)/5_route_setup.rpt: $(PAIR_DIR)/5_route.odb $(call content,flow/pair_report_route.tcl)
+$(PAIR_REPORTS)/5_route_setup.rpt: $(PAIR_DIR)/5_route.odb $(PAIR_ARRIVALS) \
+		$(call content,flow/pair_report_route.tcl constraints/mdet_pair_registers.sdc)
 	$(call pair_stage,report_route,$<,)
-	grep -E '^(worst slack|tns|router violations|link|worst link)' $(PAIR_LOGS)/report_route.log
+	grep -E '^(register clock|worst slack|tns|router violations|link|worst link)' $(PAIR_LOGS)/report_route.log
 
 $(PAIR_REPORTS)/5_route_clock.rpt $(PAIR_REPORTS)/5_route_links.rpt: $(PAIR_REPORTS)/5_route_setup.rpt
 
@@ -63,8 +83,12 @@ $(PAIR_DIR)/6_final.gds: $(PAIR_DIR)/6_final.odb $(PAIR_MACRO_GDS) $(call conten
 		> $(PAIR_LOGS)/gds.log 2>&1 || { tail -20 $(PAIR_LOGS)/gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(PAIR_LOGS)/gds.log
 
-$(PAIR_REPORTS)/6_final_VDD.vsrc: $(PAIR_DIR)/6_final.odb $(call content,flow/pair_report_ir.tcl)
-	$(call pair_stage,report_ir,$<,)
+# drop analysis in openroad, whose solver sign-off runs, from the DEF
+$(PAIR_REPORTS)/6_final_VDD.vsrc: $(PAIR_DIR)/6_final.odb $(PAIR_ARRIVALS) $(call content,flow/pair_report_ir.tcl)
+	mkdir -p $(PAIR_LOGS) && FLOW_HOME=$(FLOW_HOME) PAIR_MACRO_VIEWS=$(PAIR_VIEWS) LAYOUT_SDC=$(PAIR_LAYOUT_SDC) \
+	LAYOUT_DEF=$(PAIR_DIR)/6_final.def /usr/bin/time -f "report_ir %e s %M kB" -a -o $(PAIR_LOGS)/runtime.txt \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/pair_report_ir.tcl > $(PAIR_LOGS)/report_ir.log 2>&1 \
+	|| { tail -20 $(PAIR_LOGS)/report_ir.log; exit 1; }
 	grep -E '^ir:|^Net|Worstcase IR|Percentage' $(PAIR_LOGS)/report_ir.log
 
 # flat timing of the links, one corner a session, from the routed netlists and parasitics of both levels
