@@ -78,9 +78,9 @@ foreach {name x} [list $pair_west $west_x $pair_east $east_x] {
 
 # rows
 # Cells are needed for the shared inputs and for a buffer at every port, so
-# rows stand in a strip of four in the north margin over all north pins, and
-# in the south margin under each macro's south pins. No row reaches a notch,
-# and the side margins have none.
+# rows stand in a strip of four in the north margin over all north pins, in
+# the south margin under each macro's south pins, and in each side margin
+# beside the ring and strobe pins. No row reaches a notch.
 proc pin_span {pins} {
   global pair_strip_overhang site_width
   set low [expr {floor(([tcl::mathfunc::min {*}$pins] - $pair_strip_overhang) / $site_width) * $site_width}]
@@ -89,6 +89,7 @@ proc pin_span {pins} {
 }
 set north_pins {}
 set south_pins {west {} east {}}
+set side_pins {}
 foreach iterm [concat [[$block findInst $pair_west] getITerms] [[$block findInst $pair_east] getITerms]] {
   set net [$iterm getNet]
   if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} {
@@ -101,6 +102,8 @@ foreach iterm [concat [[$block findInst $pair_west] getITerms] [[$block findInst
     lappend north_pins $x
   } elseif {[$box yMin] == [$outline yMin]} {
     dict lappend south_pins [string map {u_ {}} [[$iterm getInst] getName]] $x
+  } else {
+    lappend side_pins [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
 }
 set site_master [[lindex [$block getRows] 0] getSite]
@@ -151,5 +154,28 @@ puts [format "pair floorplan: die %.3f x %.3f um, macros at %.3f and %.3f, %.3f 
 # every row of them away.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x 0 -halo_width_y [expr {$pair_strip_gap / 2}]
+
+# side rows
+# Rows this short get no taps from tapcell, so they are added after it, each
+# with a tap at its outer end.
+set side_bottom [expr {floor(([tcl::mathfunc::min {*}$side_pins] - $pair_side_row_overhang) / $row_height) * $row_height}]
+set side_top [expr {ceil(([tcl::mathfunc::max {*}$side_pins] + $pair_side_row_overhang) / $row_height) * $row_height}]
+set side_rows [expr {int(round(($side_top - $side_bottom) / $row_height))}]
+set side_sites [expr {int(floor(($west_x - $pair_side_row_gap) / $site_width))}]
+set tap [$db findMaster $tap_master]
+foreach {side low} [list WEST 0.0 EAST [expr {$die_width - $side_sites * $site_width}]] {
+  for {set index 0} {$index < $side_rows} {incr index} {
+    set y [expr {$side_bottom + $index * $row_height}]
+    set orient [expr {int(round($y / $row_height)) % 2 ? "MX" : "R0"}]
+    set row [odb::dbRow_create $block SIDE_${side}_$index $site_master [expr {round($low * $dbu)}] [expr {round($y * $dbu)}] \
+      $orient HORIZONTAL $side_sites [expr {round($site_width * $dbu)}]]
+    set cell [odb::dbInst_create $block $tap TAP_SIDE_${side}_$index]
+    set tap_x [expr {$side eq "WEST" ? round($low * $dbu) : round($die_width * $dbu) - [$tap getWidth]}]
+    $cell setOrient $orient
+    $cell setLocation $tap_x [expr {round($y * $dbu)}]
+    $cell setPlacementStatus FIRM
+  }
+}
+puts [format "pair floorplan: %d rows of %d sites on each side, from %.3f to %.3f um up" $side_rows $side_sites $side_bottom $side_top]
 
 write_db $::env(LAYOUT_OUTPUT)

@@ -22,7 +22,7 @@ foreach row [$block getRows] {
   set bottom [expr {double([[$row getBBox] yMin]) / $dbu}]
   if {[string match NORTH_* [$row getName]]} {
     set north_bottom [expr {min($north_bottom, $bottom)}]
-  } else {
+  } elseif {[string match SOUTH_* [$row getName]]} {
     set south_bottom [expr {min($south_bottom, $bottom)}]
   }
 }
@@ -38,6 +38,12 @@ define_pdn_grid -name pair -voltage_domains CORE -pins M9
 add_pdn_stripe -grid pair -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid pair -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid pair -layer M7 -width $pair_strip_m7_width -pitch $pair_strip_m7_pitch -offset 1.0
+# The side rows reach M8 through a VDD and a VSS strap on M7 in each side
+# margin, whose set repeats from the west margin into the east one.
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set side_margin [expr {double([[[$block findInst $pair_west] getBBox] xMin]) / $dbu}]
+add_pdn_stripe -grid pair -layer M7 -width $pair_strip_m7_width -spacing $pair_side_m7_spacing \
+  -pitch [expr {$die_width - $side_margin}] -offset $pair_side_m7_offset -number_of_straps 2
 add_pdn_stripe -grid pair -layer M8 -width $pair_m8_width -pitch $pair_m8_pitch -offset $pair_m8_offset -extend_to_boundary \
   -number_of_straps $m8_sets
 foreach offset [list $strip_m8_offset $south_m8_offset] {

@@ -13,6 +13,9 @@ set strip_top -1e18
 set south_top -1e18
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[string match SIDE_* [$row getName]]} {
+    continue
+  }
   if {![string match NORTH_* [$row getName]]} {
     if {[$box yMax] > $south_top} {
       set south_top [$box yMax]
@@ -92,9 +95,9 @@ puts "pair trees: $buffers buffers"
 
 # port buffers
 # Every port that meets one macro pin gets a buffer in line with that pin, in
-# the strip row next to the macro: the top row of a south strip, the bottom row
-# of the north strip. A port on a side edge has no row beside it and is left
-# unbuffered.
+# the strip row next to the macro (the top row of a south strip, the bottom row
+# of the north strip), or on a side edge in the side row under the pin, next to
+# its tap.
 set port_master [$db findMaster $pair_port_buffer]
 set port_buffers 0
 set unbuffered {}
@@ -107,6 +110,7 @@ foreach bterm [$block getBTerms] {
   set sink [lindex [$net getITerms] 0]
   set pin [$sink getBBox]
   set outline [[$sink getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$port_master getWidth] / 2}]
   if {[$pin yMax] == [$outline yMax]} {
     set y $strip_bottom
     set orient R0
@@ -114,8 +118,23 @@ foreach bterm [$block getBTerms] {
     set y [expr {$south_top - [$port_master getHeight]}]
     set orient $south_orient
   } else {
-    lappend unbuffered $port
-    continue
+    set center [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set row ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[string match SIDE_* [$candidate getName]] && [$row_box yMin] <= $center && $center < [$row_box yMax]
+          && abs(([$row_box xMin] + [$row_box xMax]) / 2 - [$pin xMin]) < [$outline dx] / 2} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      lappend unbuffered $port
+      continue
+    }
+    set row_box [$row getBBox]
+    set x [expr {([$row_box xMin] + [$row_box xMax]) / 2 - [$port_master getWidth] / 2}]
+    set y [$row_box yMin]
+    set orient [$row getOrient]
   }
   set name [string map {[ _ ] {}} $port]
   set buffer [odb::dbInst_create $block $port_master ${name}_buffer]
@@ -129,13 +148,12 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   }
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$port_master getWidth] / 2}]
   $buffer setOrient $orient
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr port_buffers
 }
-puts "pair ports: $port_buffers buffers, [llength $unbuffered] ports on the side edges without one"
+puts "pair ports: $port_buffers buffers, [llength $unbuffered] ports without one"
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

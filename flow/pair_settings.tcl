@@ -10,7 +10,9 @@ set pair_east u_east
 # that u_west's pins lie on the pair's tracks.
 set pair_grid_x 0.432
 set pair_grid_y 2.16
-set pair_side_margin 0.864
+set pair_side_margin 1.728
+set pair_side_row_gap 0.216
+set pair_side_row_overhang 1.08
 set pair_south_margin 4.32
 set pair_north_margin 2.16
 set pair_strip_gap 0.54
@@ -39,6 +41,8 @@ set pair_m9_pitch 8.64
 set pair_m9_offset 4.32
 set pair_strip_m7_width 0.16
 set pair_strip_m7_pitch 21.6
+set pair_side_m7_offset 0.3
+set pair_side_m7_spacing 0.2
 set pair_strip_m8_width 0.288
 set pair_strip_m8_spacing 0.252
 set pair_strip_m8_pitch 10.8
