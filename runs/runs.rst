@@ -172,3 +172,14 @@ that of the pair's own cells without taps and fillers.
      - 0
      - 5.4
      - pair-002-whole-signoff.rst
+   * - pair-003
+     - pair synthesis, two macro instances
+     - GDS, drop analysis, flat link timing, sign-off checks
+     - 1,250
+     - +7.7 (ports, sign-off; links +149.6)
+     - 0
+     - +21.3 (ports at FF, sign-off; links +163.6)
+     - 0
+     - 0
+     - 93.1
+     - pair-003-register-clocks-and-port-buffers.rst
