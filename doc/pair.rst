@@ -121,18 +121,18 @@ a corner is the arrival of the clock at the macro's clock pin through the pair's
 both taken midway between early and late. The macro's figure is measured on its routed layout, one corner a session, with the
 constraints from which its models are written (``make pair-layout`` writes ``build/mdet_pair/mdet_arrival_CORNER.txt``).
 
-========== ============ ============ ===========================
-Corner     ``core_clk`` ``ring_clk`` Register clock (SS, west)
-========== ============ ============ ===========================
-SS         295.1 ps     64.1 ps      465.7 ps
-TT         230.1 ps     50.8 ps
-FF         196.3 ps     43.7 ps      288.8 ps
-========== ============ ============ ===========================
+========== ===================== ===================== =========================
+Corner     Macro, ``core_clk``   Macro, ``ring_clk``   ``core_clk_west``
+========== ===================== ===================== =========================
+SS         295.1 ps              64.1 ps               465.7 ps
+TT         230.1 ps              50.8 ps               not reported
+FF         196.3 ps              43.7 ps               288.8 ps
+========== ===================== ===================== =========================
 
 The port budgets are the macro's (50% of the period on R and samples, 35% on the LLRs, 40% on the ring, strobe and scan ports).
 Sign-off reads them against these clocks and cannot see behind the model whether their latency is right, so the measurement is the
 flow's. The macro's own sign-off keeps judging the same budgets against its registers. The port registers of the macro stay on the
-balanced tree.
+balanced tree. The port buffers lie inside the timed paths and cost about 19 ps of setup on the worst input (run pair-003).
 
 =================== ======= ====== ============ =================================
 Path                Check   Corner Slack        Run
@@ -149,7 +149,8 @@ output ports        hold    FF     +21.3 ps     pair-003, ``east_llr_data[1]``
 =================== ======= ====== ============ =================================
 
 The flat timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.6 ps
-on every link. 
+on every link.
+
 Results
 -------
 
