@@ -1,9 +1,6 @@
-# Sets the latency of the macro register clocks at one corner: the clock's arrival at the macro's clock pin through the
-# pair's own tree, plus the macro's mean register arrival behind that pin. The macro figure is measured on its routed layout
-# (build/mdet_pair/mdet_arrival_CORNER.txt), the pin figure here, both midway between early and late as the macro's own
-# budgets count them. The corner is the sign-off session's, or else the flow's PAIR_CORNER, and a session must hold that
-# corner alone, since the pin's arrival is read over all loaded corners.
-
+# corner
+# A sign-off session names its corner, and the flow's sessions set PAIR_CORNER. The session must hold that corner alone,
+# because the pin arrivals below are read over every loaded corner.
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set register_corner [string tolower $::env(SIGNOFF_CORNER)]
 } else {
@@ -17,6 +14,11 @@ close $arrival_channel
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {core_clk ring_clk}]
 }
+
+# register clock latency
+# The clock's arrival at the macro pin through the pair's chains, plus the macro's mean register arrival behind that pin as
+# measured on its routed layout, both midway between early and late as the macro's own budgets count them. The search
+# beforehand builds the timing graph, without which the pin properties are not there.
 find_timing_paths -path_delay max -group_path_count 1
 foreach clock {core_clk ring_clk} {
   foreach macro {west east} {
