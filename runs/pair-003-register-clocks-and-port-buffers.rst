@@ -29,7 +29,8 @@ about 19 ps of setup on the worst input, which still meets by 7.7 ps.
 
 **Links.** Each of the ten abutted links gets an M4 wire over its two pins after detailed routing. Extraction now annotates every
 loaded net (parasitics 4 of 4, where pair-002 had 10 nets without parasitics), and the link slacks from the models are unchanged:
-strobe setup +149.6 ps at SS and hold +163.6 ps at FF in sign-off, within 0.8 ps of flat timing.
+strobe setup +149.6 ps at SS and hold +163.6 ps at FF in sign-off. Flat timing agrees with the flow's timing from the models
+within 0.8 ps on every link.
 
 **Drop.** The flow's analysis had read 0.92% where sign-off read 2.48%, for two reasons. It took the platform's per-micron wire
 values and the router's own solver, which on the same grid and the same 312.9 mW a macro read 1.31% where sign-off's solver read
