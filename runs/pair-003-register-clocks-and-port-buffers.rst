@@ -78,5 +78,7 @@ die                          915.408 x 232.740   917.136 x 234.900
 
 Still failing: the drop against the pair's 1.0%, and the slew at the macros' ``scan_out[0]`` (444 ps) and ``ring_out`` pins (up to
 431 ps) against 320 ps, which is the models' own output transition into a single buffer or the abutting pin. Not run: the whole
-sign-off, DRC and LVS of the new GDS, antennas, crossings, equivalence, structure and the gate-level benches, so the side rows and
-the new grid have passed the router's checker and sign-off's routing trace but not the kit's DRC deck.
+sign-off, LVS of the new GDS, antennas, crossings, equivalence, structure and the gate-level benches. A DRC run
+(``--only drc``) was stopped after 32 of its 442 windows, for time, so the side rows and the new grid have passed the router's
+checker and sign-off's routing trace but not the kit's DRC deck. Those 32 windows held 15,982 markers, nearly all of the via
+enclosure rules (``V7.M8.AUX.2``, ``V4.M5.AUX.2`` and others) that stock blocks break too, and one ``M8.S.8``.
