@@ -81,4 +81,5 @@ Still failing: the drop against the pair's 1.0%, and the slew at the macros' ``s
 sign-off, LVS of the new GDS, antennas, crossings, equivalence, structure and the gate-level benches. A DRC run
 (``--only drc``) was stopped after 32 of its 442 windows, for time, so the side rows and the new grid have passed the router's
 checker and sign-off's routing trace but not the kit's DRC deck. Those 32 windows held 15,982 markers, nearly all of the via
-enclosure rules (``V7.M8.AUX.2``, ``V4.M5.AUX.2`` and others) that stock blocks break too, and one ``M8.S.8``.
+enclosure rules (``V7.M8.AUX.2``, ``V4.M5.AUX.2`` and others) that stock blocks break too, and ``M8.S.8`` along the north strip's narrow M8 strap, which run pair-002 showed at the same
+place under a passing deck.
