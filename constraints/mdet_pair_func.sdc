@@ -43,8 +43,10 @@ foreach macro {west east} {
   set_input_delay -clock core_clk_$macro -min 0 $scan_inputs
   set_output_delay -clock core_clk_$macro -max [expr {0.40 * $core_period}] $scan_outputs
   set_output_delay -clock core_clk_$macro -min 0 $scan_outputs
-  # no flop in either macro shifts in functional mode, so scan_out carries nothing
+  # No flop in either macro shifts in functional mode, so scan_out carries nothing and no flop takes scan_in. The models
+  # carry scan_in's arcs for the shift mode, where scan_en selects SI; the macro's own functional timing holds scan_en low.
   set_false_path -to $scan_outputs
+  set_false_path -from $scan_inputs
 }
 
 # strobe, into u_west and out of u_east

@@ -1,3 +1,9 @@
+# a flat session of both levels sources this file once the macros' own crossings are in, since the search below would
+# otherwise meet their crossings untimed
+if {[info exists ::pair_register_clocks_later] && $::pair_register_clocks_later} {
+  return
+}
+
 # corner
 # A sign-off session names its corner, and the flow's sessions set PAIR_CORNER. The session must hold that corner alone,
 # because the pin arrivals below are read over every loaded corner.

@@ -33,6 +33,7 @@ proc read_parasitics {} {
 read_parasitics
 
 set ::clock_tree_built 1
+set ::pair_register_clocks_later 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 # The SRAMs have a typical view only, which takes the 10% derate of the macro's
@@ -111,6 +112,10 @@ if {$mode eq "func"} {
     set_disable_timing -from CLK -to SI [concat [get_cells -quiet -of_objects $lockup_loads] $chain_heads]
   }
 }
+
+# register clocks of the ports, now that every crossing is constrained
+set ::pair_register_clocks_later 0
+source [file join [file dirname $::env(LAYOUT_SDC)] mdet_pair_registers.sdc]
 read_parasitics
 
 # endpoint classes
