@@ -52,9 +52,12 @@ First review
    * - D5
      - The cell count was under-estimated. W = 16 exceeds what one sign-off run fits.
      - serious
-     - W = 8. Slot contexts rotate, so there is no slot read multiplexer. The count is held to 100,000.
-     - synthesis record in ``runs/``
-     - open: 130,416 cells after the first cut, above 100,000
+     - W = 8. Slot contexts rotate, so there is no slot read multiplexer. The ceiling of 100,000 cells, set from the estimate
+       before synthesis, was missed by three recorded attempts, so the plan's size is now the measured 130,416 synthesized cells
+       by unit, with nothing padded and no function cut. W = 4 would halve the throughput to 45 M tones a second.
+     - synthesis records (runs 001, 003, 004), sign-off's size check and the whole run at that size (run 009)
+     - passed: the size check on the 130,416-cell netlist, and the whole run at that size finished in 4 h 3 min with a 15 GB
+       peak (run 009)
    * - D6
      - Wide channels left the loop region at 72% to 89% density.
      - serious
@@ -180,3 +183,27 @@ Architecture changes after the plan
        inversion.
      - loop comparison with the model over 8,000 tones; every bench run
      - passed
+
+Findings after RTL freeze
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - In the pair's gate-level runs from a random power-up state (seeds 2 and 3 of the whole run pair-002), the assertions
+       ``credit_range`` and ``sample_to_free_half`` fail at time 0. The core reset reaches the units through a two-flop
+       synchronizer, so for the first cycles the credit counter and the half states hold random values while the reset still
+       reads 0.
+     - minor
+     - The testbenches turn assertions off at time 0 and on again once the core reset has been held for 20 cycles, ahead of its
+       release. The RTL is unchanged, because the design's own behaviour after reset is not at fault.
+     - pair sign-off ``gatesim``, every seed
+     - passed: 7 of 7 items in a gatesim run of its own on the layout of run 010

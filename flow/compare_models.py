@@ -113,6 +113,7 @@ def model_arcs(path, loads, derates):
         pins.extend(bus.find("pin"))
 
     arcs = {}
+    limits = {}
     for pin in pins:
         name = pin.names[0]
         capacitance = float(pin.attributes.get("capacitance", 0.0))
@@ -132,7 +133,14 @@ def model_arcs(path, loads, derates):
                 for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
                     for group in timing.find(table):
                         arcs[(name, side, edge, clock)] = derates[side] * table_value(group, templates, variables)
-    return arcs
+                for edge in ("rise", "fall"):
+                    for group in timing.find(f"{edge}_transition"):
+                        value = table_value(group, templates, variables)
+                        arcs[(name, f"{side}_transition", edge, clock)] = value
+                        limit = float(pin.attributes.get("max_transition", "inf"))
+                        if side == "late" and value > limit:
+                            limits[(name, edge, clock)] = (value, limit)
+    return arcs, limits
 
 
 def flat_arcs(path):
@@ -154,6 +162,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--model", required=True, help="model path with {corner}")
     parser.add_argument("--flat", required=True, help="flat arc table with {corner}")
+    parser.add_argument("--shift-flat", help="flat arc table of scan shift mode with {corner}, for the scan ports")
     parser.add_argument("--delay-derate", nargs=2, type=float, metavar=("EARLY", "LATE"), default=(1.0, 1.0),
                         help="cell delay derates of the constraints, which a timer applies to the model's delay arcs")
     parser.add_argument("--limit-ps", type=float, default=10.0)
@@ -172,7 +181,7 @@ def main():
             continue
         flat, bounded, loads = flat_arcs(flat_path)
         try:
-            model = model_arcs(model_path, loads, {"early": args.delay_derate[0], "late": args.delay_derate[1]})
+            model, limits = model_arcs(model_path, loads, {"early": args.delay_derate[0], "late": args.delay_derate[1]})
         except (ValueError, KeyError, IndexError) as error:
             print(f"corner {corner}: {model_path} not read: {error}")
             failed = True
@@ -192,6 +201,18 @@ def main():
             print(f"corner {corner}: {len(compared)} arcs compared, worst difference {worst[0]:.1f} ps at "
                   f"{' '.join(worst[1])} (model {worst[2]:.1f}, flat {worst[3]:.1f}), {len(over_limit)} over "
                   f"{args.limit_ps:g} ps and {100 * args.limit_share:g}%")
+            groups = (("functional ports", lambda key: not key[0].startswith("scan_") and "transition" not in key[1]),
+                      ("scan ports", lambda key: key[0].startswith("scan_") and "transition" not in key[1]),
+                      ("transitions", lambda key: "transition" in key[1]))
+            for title, chosen in groups:
+                entries = [entry for entry in compared if chosen(entry[1])]
+                if entries:
+                    worst = max(entries)
+                    print(f"  {title}: {len(entries)} arcs, worst difference {worst[0]:.1f} ps at "
+                          f"{' '.join(worst[1])} (model {worst[2]:.1f}, flat {worst[3]:.1f})")
+                else:
+                    print(f"  {title}: no arc compared")
+                    failed = True
         else:
             print(f"corner {corner}: no arc compared")
             failed = True
@@ -202,8 +223,46 @@ def main():
         if without_flat:
             print(f"  {len(without_flat)} model arcs have no flat path under the constraints, "
                   f"{len(set(model) & bounded)} are bounded by a maximum delay there; neither is compared")
+        # a transition over the pin's own limit is the layout's, and the top's timer reports it, so it is listed here only
+        for (name, edge, clock), (value, limit) in sorted(limits.items(), key=lambda item: -item[1][0])[:args.list]:
+            print(f"  transition over the pin's limit: {name} {edge} {clock} {value:.1f} ps (at most {limit:g})")
+        if len(limits) > args.list:
+            print(f"  {len(limits)} transitions over the pin's limit in all")
         if over_limit or without_model:
             failed = True
+
+        # Shift mode has one clock on both clock ports, so its arcs are matched to the model's by port, arc and edge.
+        if args.shift_flat:
+            shift_path = args.shift_flat.format(corner=corner)
+            if not os.path.exists(shift_path):
+                print(f"  shift mode: missing {shift_path}")
+                failed = True
+                continue
+            shift, _, _ = flat_arcs(shift_path)
+            matched = []
+            for key, value in sorted(shift.items()):
+                if not key[0].startswith("scan_"):
+                    continue
+                candidates = [other for other in model if other[:3] == key[:3]]
+                if len(candidates) != 1:
+                    print(f"  shift mode: {' '.join(key[:3])} has {len(candidates)} model arcs")
+                    failed = True
+                    continue
+                difference = model[candidates[0]] - value
+                over = abs(difference) > args.limit_ps and abs(difference) > args.limit_share * abs(value)
+                matched.append((abs(difference), candidates[0], model[candidates[0]], value, over))
+            if matched:
+                worst = max(matched)
+                over = [entry for entry in matched if entry[4]]
+                print(f"  shift mode: {len(matched)} scan arcs compared, worst difference {worst[0]:.1f} ps at "
+                      f"{' '.join(worst[1])} (model {worst[2]:.1f}, flat {worst[3]:.1f}), {len(over)} over the limit")
+                for difference, key, model_value, flat_value, _ in sorted(over, reverse=True)[:args.list]:
+                    print(f"  over in shift mode: {' '.join(key)} model {model_value:.1f} flat {flat_value:.1f}")
+                if over:
+                    failed = True
+            else:
+                print("  shift mode: no scan arc compared")
+                failed = True
 
     if failed:
         print("compare: FAIL")

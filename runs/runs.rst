@@ -131,6 +131,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 010-extraction-and-eco-rounds.rst
    * - 011
      - loop cut
+     - ECO, slew limit at the output ports
+     - 130,416
+     - +10.4
+     - 0
+     - +5.1 (FF)
+     - 0
+     - not run
+     - 
+     - 011-output-slew-limit.rst
+   * - 012
+     - loop cut
      - ECO after routing, tree and repairs on the extraction's wire values
      - 130,416
      - +10.6
@@ -139,7 +150,7 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 0
      - 
-     - 011-tree-and-repairs-on-extracted-rc.rst
+     - 012-tree-and-repairs-on-extracted-rc.rst
 
 Pair runs
 ---------
@@ -183,3 +194,25 @@ that of the pair's own cells without taps and fillers.
      - 0
      - 5.4
      - pair-002-whole-signoff.rst
+   * - pair-flat-001
+     - pair layout on the views of run 010, both macros flat
+     - flat timing of every endpoint, functional and shift at SS and FF
+     - 349,628 (flat)
+     - -10.38 (input port; inside the macros +3.04, links +146.88)
+     - not reported
+     - -3.12 (input port at FF; inside the macros +5.11 at FF)
+     - not run
+     - not run
+     - 
+     - pair-flat-001-every-endpoint.rst
+   * - pair-003
+     - pair synthesis, two macro instances
+     - GDS, drop analysis, flat link timing, sign-off checks
+     - 1,250
+     - +7.7 (ports, sign-off; links +149.6)
+     - 0
+     - +21.3 (ports at FF, sign-off; links +163.6)
+     - 0
+     - 0
+     - 93.1
+     - pair-003-register-clocks-and-port-buffers.rst

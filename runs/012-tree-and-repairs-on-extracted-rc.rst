@@ -1,4 +1,4 @@
-Run 011: clock tree and repairs on the extraction's wire values
+Run 012: clock tree and repairs on the extraction's wire values
 =================================================================
 
 Run 010 left two routed misses. The core_clk skew read 62.1 ps at SS after routing and 61.1 ps after the ECO, against the
@@ -59,7 +59,7 @@ estimates, and the routed and ECO figures use the extraction with via resistance
 
    * - Figure
      - Run 010
-     - Run 011
+     - Run 012
    * - setup WNS after the tree
      - +0.2 ps (trunk rule counted)
      - -2.4 ps (port path ``smp_tone`` to ``smp_ready``)
