@@ -1,7 +1,15 @@
 set shift_period 5000
 # the tester drives both clock ports from one source in scan shift, so they are one clock here, as in each macro
 create_clock -name shift_clk -period $shift_period [get_ports {core_clk ring_clk}]
+
+# macro register clocks
+# As in the functional constraints, each macro's scan ports count from the mean clock arrival at its registers, which its
+# model hides. The latencies are set at each corner in mdet_pair_registers.sdc.
+foreach macro {west east} {
+  create_clock -name shift_clk_$macro -period $shift_period
+}
 source [file join [file dirname [info script]] mdet_pair_margins.sdc]
+source [file join [file dirname [info script]] mdet_pair_registers.sdc]
 
 # scan shift mode holds scan_en high in both macros, so every scan flop takes SI and every clock gate stays open
 set_case_analysis 1 [get_ports scan_en]
@@ -10,12 +18,17 @@ source /opt/signoff/sdc.tcl
 set shift_outside [at_mean_arrival shift_clk]
 
 # scan ports
-set scan_inputs [get_ports {scan_en west_scan_in[*] east_scan_in[*]}]
-set_input_delay {*}$shift_outside -max [expr {0.40 * $shift_period}] $scan_inputs
-set_input_delay {*}$shift_outside -min 0 $scan_inputs
-set scan_outputs [get_ports {west_scan_out[*] east_scan_out[*]}]
-set_output_delay {*}$shift_outside -max [expr {0.40 * $shift_period}] $scan_outputs
-set_output_delay {*}$shift_outside -min 0 $scan_outputs
+foreach macro {west east} {
+  set scan_inputs [get_ports ${macro}_scan_in[*]]
+  set_input_delay -clock shift_clk_$macro -max [expr {0.40 * $shift_period}] $scan_inputs
+  set_input_delay -clock shift_clk_$macro -min 0 $scan_inputs
+  set scan_outputs [get_ports ${macro}_scan_out[*]]
+  set_output_delay -clock shift_clk_$macro -max [expr {0.40 * $shift_period}] $scan_outputs
+  set_output_delay -clock shift_clk_$macro -min 0 $scan_outputs
+}
+# scan_en reaches both macros, whose clock pins are within a few picoseconds of each other
+set_input_delay -clock shift_clk_west -max [expr {0.40 * $shift_period}] [get_ports scan_en]
+set_input_delay -clock shift_clk_west -min 0 [get_ports scan_en]
 
 # functional ports
 set functional_inputs [get_ports {west_r_valid west_r_data[*] west_smp_valid west_smp_data[*] west_smp_tone[*] west_llr_ready east_r_valid east_r_data[*] east_smp_valid east_smp_data[*] east_smp_tone[*] east_llr_ready strobe_in ring_in_data[*] ring_in_frame}]
