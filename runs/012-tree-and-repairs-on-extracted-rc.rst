@@ -134,3 +134,35 @@ Weaknesses and what was not run
   margin at routed SS (12 ps) rests on the tighter tree, not on a better estimate.
 * The fit was made on run 010's layout and is not refitted on this one.
 * Not run on this layout: a whole sign-off run, the hand-off views and the pair, which were built from the macro of run 010.
+
+With the output slew limit of run 011
+-------------------------------------
+
+The same flow with the slew limit at the output ports of run 011 (the layout that the flow now builds) gave a different
+placement, and with it different figures. Routing now meets setup and hold before the ECO, and the ECO adds 16 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 011
+     - Run 012 with the limit
+   * - setup at SS: routed, after the ECO
+     - +0.02, +10.4 ps
+     - +11.8, +11.8 ps
+   * - hold at FF: routed, after the ECO
+     - -7.2, +5.1 ps
+     - +2.8, +5.1 ps
+   * - core_clk skew after the ECO, SS / TT / FF
+     - 57.1 / 51.4 / 51.4 ps
+     - 56.9 / 47.1 / 45.3 ps
+   * - ECO: cells added
+     - 1,217
+     - 16
+   * - cells after the ECO, SLVT share
+     - 176,690, 27.0%
+     - 181,842, 27.7%
+
+The skew at SS is 56.9 ps here against 47.9 ps without the limit, so the tree change alone does not hold the 12 ps margin.
+The spread follows the placement of the few far registers more than the estimate, and the margin at SS is 3.1 ps. The routed
+hold row leaves the pending list. This combined layout has not had a sign-off run of any kind.
