@@ -142,13 +142,13 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 011-output-slew-limit.rst
    * - 012
      - loop cut
-     - ECO after routing, tree and repairs on the extraction's wire values
+     - ECO after routing, tree and repairs on the extraction's wire values, with the output slew limit
      - 130,416
-     - +10.6
+     - +11.8
      - 0
      - +5.1 (FF)
      - 0
-     - 0
+     - not run
      - 
      - 012-tree-and-repairs-on-extracted-rc.rst
 
