@@ -121,6 +121,11 @@ a corner is the arrival of the clock at the macro's clock pin through the pair's
 both taken midway between early and late. The macro's figure is measured on its routed layout, one corner a session, with the
 constraints from which its models are written (``make pair-layout`` writes ``build/mdet_pair/mdet_arrival_CORNER.txt``).
 
+Scan shift has one clock at both clock pins, and its scan ports count from ``shift_clk_west`` and ``shift_clk_east`` in the same
+way, with the macro's ``core_clk`` mean standing for all its registers (112 of 31,097 are on ``ring_clk``, which moves the mean by
+under 1 ps). In functional mode ``scan_in`` and ``scan_out`` are false paths: no flop shifts while ``scan_en`` is low, and the
+models carry the scan arcs for the shift mode.
+
 ========== ===================== ===================== =========================
 Corner     Macro, ``core_clk``   Macro, ``ring_clk``   ``core_clk_west``
 ========== ===================== ===================== =========================
