@@ -3,8 +3,8 @@ Chamois-MDET hand-off views
 
 The top level places ``mdet`` as a hard macro and times it from its own models. ``make views`` writes these views from the final
 layout into ``build/mdet/views/``, ``make views-check`` compares the models with flat timing of the routed netlist, and
-``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below come from the
-layout of run 010.
+``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The comparison figures below come
+from the layout of run 011, the arc ranges from that of run 010.
 
 Views
 -----
@@ -166,19 +166,19 @@ fails, as does the SS model given as the TT and FF ones.
 ======= ============================ ============================ ============================ ============================
 Corner  Functional ports (2,320)     Scan ports (136)             Transitions (884)            Shift mode (192)
 ======= ============================ ============================ ============================ ============================
-SS      3.5 ps, ``smp_valid`` setup  1.1 ps, ``scan_out[1]``      6.1 ps, ``llr_data[190]``    1.6 ps, ``scan_out[14]``
-                                     early                        late fall                    early transition
-TT      1.6 ps, ``smp_valid`` setup  0.7 ps, ``scan_out[1]``      4.1 ps, ``llr_data[190]``    1.3 ps, ``scan_out[14]``
-                                     early                        late fall                    early transition
-FF      1.3 ps, ``smp_valid`` setup  0.5 ps, ``scan_out[4]`` late 2.9 ps, ``llr_data[190]``    1.2 ps, ``scan_out[1]``
-                                                                  late fall                    late transition
+SS      3.8 ps, ``smp_valid`` setup  1.3 ps, ``scan_out[1]``      6.5 ps, ``llr_data[188]``    1.3 ps, ``scan_out[1]``
+                                     late                         late fall                    late
+TT      2.6 ps, ``smp_valid`` setup  0.9 ps, ``scan_out[1]``      4.4 ps, ``llr_data[188]``    0.9 ps, ``scan_out[1]``
+                                     late                         late fall                    late
+FF      2.4 ps, ``smp_valid`` setup  1.0 ps, ``scan_out[1]``      3.1 ps, ``llr_data[191]``    1.0 ps, ``scan_out[1]``
+                                     late                         late fall                    late
 ======= ============================ ============================ ============================ ============================
 
 Each entry is the worst difference of its group. At each corner the 4 reset hold arcs have no flat path and the 4 reset setup
 arcs are bounded by the maximum delay. None of these is compared. The flat arcs of the functional ports are the same as with
 ``scan_en`` held at 0.
 
-Arc ranges of the models, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a 5 fF load:
+Arc ranges of the models of run 010, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a 5 fF load:
 
 ================================== ============= ============= =============
 Arc                                SS            TT            FF
@@ -209,20 +209,20 @@ The latest functional output at every corner is ``strobe_out``, the latest core_
 hold at ``smp_tone[7]`` (``smp_tone[4]`` at FF). The latest scan output is ``scan_out[1]``, and ``scan_en`` reaches the SE pins
 through a buffer tree about 2.3 ns deep at SS, which the shift period of 5 ns allows.
 
-Transitions over the limit
+Transitions at the outputs
 --------------------------
 
-At the 5 fF load the models give a late transition above the pins' limit of 320 ps on 8 outputs at SS, 4 at TT and 2 at FF.
-``make views-check`` lists them without failing, because they belong to the layout and agree with flat timing.
-``scan_out[0]`` reaches 479 ps at SS: its last buffer stands at x = 121.6 um and the pin at x = 439.4 um, and the wire between
-them has 6.9 kOhm and 37 fF. ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reach 322 to 419 ps on their way to the east
-edge, and the other ring outputs lie just below the limit. The macro's constraints set no transition limit on its output ports,
-while the top's timer holds the model's pins to 320 ps. The cure is a buffer near each of these pins in the macro's layout.
+The models of run 010 gave a late transition above the pins' limit of 320 ps on 8 outputs at SS, 4 at TT and 2 at FF.
+``scan_out[0]`` reached 479 ps at SS, because its last buffer stood at x = 121.6 um and the pin at x = 439.4 um, with 6.9 kOhm
+and 37 fF between them, and ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reached 322 to 419 ps. The macro's
+constraints now hold every output port to 320 ps, so the flow buffers such wires (run 011), and the slowest output transition
+of the run 011 models is 178 ps at SS (``llr_data[82]``). ``make views-check`` lists any transition over the limit without
+failing, because it belongs to the layout and the comparison with flat timing still holds.
 
 Not checked here
 ----------------
 
-The pair has not yet been timed from these models, and sign-off's macro check, which compares the LEF with the layout and the
+Sign-off's macro check, which compares the LEF with the layout and the
 Liberty pins with the LEF, runs only in a whole sign-off run. The netlist, SPEF, GDS and flat SDC files are copies or a rewrite of
 the final layout's files and are not compared with anything further. Figures that involve the SRAMs rest on their typical-only
 view and are estimates at SS and FF.
