@@ -7,12 +7,13 @@ pass the symbol strobe and the register ring from west to east. The chip places 
 Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 straps. The views and their checks are described in
 *Chamois-MDET hand-off views*, and the behaviour at the ports in *Chamois-MDET interface specification*.
 
-The figures below name the run that made them. Run 009 is the macro's last whole sign-off run, on the layout of run 006. Run
-010 is the current layout, from which the hand-off views are made. Run pair-002 is the whole sign-off run of the two-instance
-top ``mdet_pair``, whose macros are the layout of run 006. The macro is not signed off: run 009 failed on hold at FF and three
-electrical items, which the slack and electrical checks on the layout of run 010 pass when run alone, and no whole run has
-been made on that layout. The SRAMs have a typical-only timing view and a stated power, so every figure that involves them
-(paths through an SRAM, power and IR drop) is an estimate.
+The figures below name the run that made them. The hand-off views are made from the layout of run 011, which adds a slew
+limit of 320 ps at the output ports, and run 013 is the whole sign-off run that judges that layout. Run 012 is the layout that
+the flow now builds, with a new clock tree and repairs on the extraction's wire values, and has had no sign-off run. Run 009 is
+the macro's last finished whole sign-off run, on the layout of run 006, so the macro's power and its own static drop still come
+from it. Run pair-004 is the two-instance top ``mdet_pair`` laid out on the views of run 011, with the results of those of its
+sign-off checks that have finished. The SRAMs have a typical-only timing view and a stated power, so every figure that involves them (paths through an SRAM,
+power and IR drop) is an estimate.
 
 Placement in a row
 ------------------
@@ -32,7 +33,8 @@ width on the M5 tracks             9,517.5 pitches of 0.048 um
 
 Because the width is an odd number of half M5 pitches, the north and south pins of every second instance lie half a pitch off
 the M5 tracks of its neighbour. The top therefore needs an M5 track pattern of its own over each instance, as the pair has
-(run pair-001). The west and east pins are on M4 and abut at equal heights, so the ring and strobe links need no wire.
+(run pair-001). The west and east pins are on M4 and abut at equal heights. The router gives the ten link nets no wire, so
+the pair draws one M4 wire over each abutting pin pair, which extraction then annotates (pair-003).
 
 **Notch.** The notch holds the top's deinterleaver SRAM that the instance feeds. The macro has no cells, rows, pins, wires or
 supply straps in it, and the abstract's obstructions, from the implants up to M7, are cut so that the notch is free on every
@@ -41,15 +43,16 @@ notches empty and blocked on M1 to M9. The LLR pins lie on the south edge west o
 the period covers the wire to that SRAM.
 
 **Keep-outs.** Outside the notch the abstract blocks every layer up to M7, so top signals reach the macro only at its edge pins.
-M8 and M9 over the macro are left to the chip's supply grid, and the pair routes its signals no higher than M7. In the pair,
-margins of 0.864 um to the west and east and 2.16 um to the south held each port as one straight wire, and the shared-input
-buffers stand in a strip of four rows north of the macros (run pair-001).
+M8 and M9 over the macro are left to the chip's supply grid, and the pair routes its signals no higher than M7. In the pair, every
+port has a buffer in line with its pin, in a strip of four rows in the north margin of 2.16 um, in strips under the LLR pins in
+a south margin of 4.32 um and in rows of side margins of 1.728 um, so each port net and pin net is a short straight wire (runs
+pair-003 and pair-004).
 
 Pins
 ----
 
 Signal pins are 0.024 um wide and 0.084 um deep, centred on the tracks of the macro's own grid. No pin lies on the edges of the
-notch. The positions below are those of the run 010 abstract.
+notch. The positions below are those of the run 011 abstract, which are the same as in run 010.
 
 ====== ====== ========================================================================== ========================
 Edge   Layer  Pins                                                                       Span (um)
@@ -83,20 +86,21 @@ delay, which the models give as their clock tree path arcs. The tree inside the 
 ======= ====================== ====================== =====================
 Corner  core_clk tree path     ring_clk tree path     core_clk skew inside
 ======= ====================== ====================== =====================
-SS      266.4 to 325.3 ps      61.2 to 66.5 ps        61.1 ps (over 60 ps)
-TT      207.9 to 257.1 ps      48.6 to 52.5 ps        50.6 ps
-FF      176.5 to 226.5 ps      41.9 to 45.3 ps        50.8 ps
+SS      254.5 to 309.3 ps      74.2 to 79.0 ps        57.1 ps
+TT      200.3 to 250.4 ps      58.9 to 62.5 ps        51.4 ps
+FF      169.6 to 220.2 ps      51.0 to 53.9 ps        51.4 ps
 ======= ====================== ====================== =====================
 
-The tree path arcs are those of the run 010 models for a rising edge at zero input transition, and the skew is the routed tree's
-after the ECO of run 010, read from the extraction with via resistance. The 61.1 ps at SS exceeds the 60 ps limit and stays
-listed as a miss. Sign-off measured the mean clock arrival at the registers, from which the port budgets count, as 308.0 ps at
-SS, 238.8 ps at TT and 202.5 ps at FF for ``core_clk`` (run 009), and the registers behind the ports within 14.9 ps of that
-mean at SS.
+The tree path arcs are those of the run 011 models for a rising edge at zero input transition, and the skew is the routed
+tree's after the ECO of run 011, read from the extraction with via resistance. All three are within the 60 ps limit, and the
+insertion after that ECO is 324.6 ps at SS. The mean clock arrival at the registers, from which the port budgets count, is
+281.1 ps at SS, 219.1 ps at TT and 187.1 ps at FF for ``core_clk`` and 76.6, 60.8 and 52.5 ps for ``ring_clk`` (run 011,
+midway between early and late). The ``core_clk`` registers lie between 263.5 and 301.0 ps at SS. The views carry these
+figures in ``mdet_clock.toml``, described in *Chamois-MDET hand-off views*, section Clock arrival.
 
 Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
-slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 169.7 and
-176.4 ps at SS, 6.7 ps apart, and 3.0 ps apart at FF (run pair-001). The links then meet hold by 160.9 ps (strobe) and 190.5 ps
+slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 167.7 and
+173.7 ps at SS, 6.0 ps apart, and 2.8 ps apart at FF (pair-004). The links then meet hold by 155.9 ps (strobe) and 197.7 ps
 (ring) at FF.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
@@ -196,20 +200,22 @@ Chains         Flops                     Clock                  Output after the
                then 112                  ``ring_clk``
 ============== ========================= ====================== =================================
 
-The chains hold 31,097 flops (run 010). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
+The chains hold 31,097 flops (run 011). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
 the complement of what was shifted in. Chain 14 ends on the ring's input register ``u_ring.in_data_q[0]``, which drives
 ``scan_out[14]``. The stitch step writes the order of every chain to ``scan_chains.txt`` beside the layout, and that list is not
 yet among the hand-off views. The scan shift simulation runs through every chain on the final database. Its result on the layout
-of run 010 is not recorded in a run.
+of run 011 is not recorded in a run.
 
-In shift mode the layout of run 010 meets setup by 404.5 ps at SS and hold by 7.6 ps at SS, 9.0 ps at TT and 5.1 ps at FF
-(sign-off's slack check alone). Run 009, on the layout of run 006, missed hold in shift mode by 6.6 ps at FF. Capture cycles are
-functional mode with ``scan_en`` low, and the flow makes no test patterns.
+Inside the macro, shift mode of the layout of run 011 meets setup by 504.0 ps at SS and hold by 15.8 ps at SS and 5.1 ps at FF,
+as read by flat timing of the pair (pair-004), which gives the macro's own figures on its inner paths. Shift mode at TT has not
+been timed on this layout. Capture cycles are functional mode with ``scan_en`` low, and the flow makes no test patterns.
 
-The models describe functional mode only, so shift timing cannot be read from them today. ``scan_in`` and ``scan_en`` carry no
-arcs, and the clock-to-output arcs at ``scan_out`` come from paths that functional mode does not time. Their slew of up to
-519 ps at the pair's ports is a miss of run pair-002 that the macro's own sign-off does not see. The models are to gain real
-scan arcs.
+The models carry shift timing. ``scan_in`` has setup and hold arcs to ``core_clk``, ``scan_en`` to both clocks, and ``scan_out``
+has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[14]``). In shift mode the top applies the shift
+clock at both clock pins. A model cannot make these arcs depend on ``scan_en``, so in functional mode the top holds ``scan_en``
+at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is at
+most 138 ps at SS at a 5 fF load, where it was 479 ps in run 010. Every output of the models stays below the top's 320 ps at
+every corner, and the worst in flat timing is 178 ps at ``llr_data[82]`` at SS.
 
 Power
 -----
@@ -220,7 +226,8 @@ and its VDD strap at x = 3.166 + 10.8n um. The 32 pairs west of the notch span y
 notch start at y 76.212 um. The pin-order file lists every strap.
 
 The macro's drop was analysed with every M7 strap held at its supply, so the top must connect every strap. The pair does so with
-1.6 um M8 straps every 5.4 um over the macros and V7 vias at a 78 nm pitch (run pair-001).
+1.6 um M8 straps every 5.4 um over the macros and V7 vias at a 78 nm pitch. Its M9 straps are 3.2 um wide every 8.64 um, fed
+from a bump grid of 30 um pitch with 16 um bumps (pair-004).
 
 ========================================= ====================================================================== =========
 Figure                                    Value                                                                  Run
@@ -229,11 +236,11 @@ supply at SS, TT, FF                      0.63 V, 0.70 V, 0.77 V
 power on the workload at TT               312.9 mW, of which 30.7 clock, 67.9 sequential, 74.0 combinational      009
                                           and 140.2 in the SRAMs (the SRAMs' stated power, an estimate)
 mean current at TT                        about 447 mA (312.9 mW at 0.70 V)                                      009
-power taken for the pair's drop analysis  250 mW an instance (an estimate below the measured 312.9 mW)           pair-002
+power taken for the pair's drop analysis  312.9 mW an instance, the macro's figure of run 009                    pair-004
 ========================================= ====================================================================== =========
 
 The power is the average over the workload run, with activity from a simulation without cell delays, so glitch power is left
-out. No dynamic drop has been analysed.
+out. It was measured on the layout of run 006, and run 013 judges it on the layout of run 011. No dynamic drop has been analysed.
 
 The static drop limit of 3% a rail is shared between the levels: 2.0% inside the macro and 1.0% for the top's grid above it.
 
@@ -241,12 +248,14 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 Level    Share      VDD             VSS             Run        Note
 ======== ========== =============== =============== ========== ======================================================
 macro    2.0%       1.33% (9.3 mV)  1.74% (12.1 mV) 009        estimate, every M7 strap held at its supply
-pair     1.0%       2.48% (17.3 mV) 1.92% (13.5 mV) pair-002   estimate, fed at the bumps with 250 mW an instance;
-                                                               fails, and the pair's grid is being reworked
+pair     1.0%       1.89% (13.2 mV) 1.31% (9.15 mV) pair-004   estimate with 312.9 mW an instance, fed at the bumps,
+                                                               over the share and still open
 ======== ========== =============== =============== ========== ======================================================
 
-The flow's own analysis of the same pair grid read 0.92% and 0.74% (run pair-001), so sign-off's layer resistances above M7
-differ from the flow's. Both the grid and its feed points are being reworked.
+The flow's own analysis runs in the same solver and read 1.92% and 1.33% on the same grid (pair-004). The solver draws each
+macro's whole current from one node at the macro's centre, so the pair's figure is set by the M7, M8 and M9 metal around that
+node, as described in *Chamois-MDET pair*, section Power grid. With the macro's own 1.33% and 1.74% the levels add to 3.22% and
+3.05%, so no split of the specification's 3% holds at present.
 
 Port budgets
 ------------
@@ -268,40 +277,62 @@ Ports                              Clock      Budget outside the macro     Delay
 
 The macro was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and with 5% derates on cells and nets
 early and late. Inside these budgets run 009 met output setup by 105.6 ps at SS (``strobe_out``) and output hold by 34.1 ps at FF
-(``llr_data[1]``).
+(``llr_data[1]``) on the layout of run 006. Run 013 judges the same budgets on the layout of run 011.
 
-At a level without registers of its own the budgets cannot be read this way, because they then count from the clock at the
-top's port while the models' arcs carry the macro's own tree. That is what the pair sees today: its links meet setup by 154.7 ps
-at SS and hold by 160.9 ps at FF, but its ports miss by 416.2 ps of setup and 428.9 ps of hold at SS (run pair-002). The port
-timing is being reworked, with the macro's port registers on an early branch of its tree, and the arcs below will change with it.
-Until then the top times the macro's ports from the models' arcs.
+The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
+its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
+clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (281.1 ps
+for ``core_clk`` at SS in run 011). The pair does so, and its port and link figures on the views of run 011 are:
 
-Arcs of the run 010 models at zero input transition and 5 fF beyond the pin, without derates (ps):
+=================== ======= ====== ============ ===============================
+Path                Check   Corner Slack        Worst
+=================== ======= ====== ============ ===============================
+input ports         setup   SS     +7.8 ps      ``east_r_valid``
+input ports         hold    FF     +22.7 ps     ``east_r_data[107]``
+output ports        setup   SS     +54.5 ps     ``strobe_out``
+output ports        hold    FF     +29.6 ps     ``east_llr_data[1]``
+strobe link         setup   SS     +175.5 ps
+strobe link         hold    FF     +155.9 ps
+ring link           setup   SS     +9,198.0 ps
+ring link           hold    FF     +197.7 ps
+=================== ======= ====== ============ ===============================
+
+These are the flow's figures on the layout of pair-004, from the models with the pair's extracted parasitics, where every
+link net has a wire. Sign-off's slack check passes on the same layout (pair-004). Flat timing of the pair, with both macros as
+their routed netlists, meets at every endpoint in functional and shift mode at SS and FF, and agrees with the models within
+1.0 ps on the strobe link.
+
+Arcs of the run 011 models at zero input transition and 5 fF beyond the pin, without derates (ps):
 
 ===================== ================= ================== =========================================
 Port                  Setup at SS       Hold at FF         Clock
 ===================== ================= ================== =========================================
-``r_data``            -154.6 to -109.8  155.5 to 177.9     core_clk
-``r_valid``           -24.4 to -17.0    150.7 to 153.5     core_clk
-``smp_data``          -152.4 to -108.7  155.9 to 174.3     core_clk
-``smp_tone``          -78.0 to -26.3    150.2 to 178.2     core_clk
-``smp_valid``         -71.9 to -56.0    157.0 to 163.5     core_clk
-``llr_ready``         28.1 to 32.5      161.1 to 166.2     core_clk
-``strobe_in``         -137.7 to -119.6  155.9 to 162.1     core_clk
-``ring_in_data``      27.6 to 72.7      -5.0 to 19.3       ring_clk
-``ring_in_frame``     137.2 to 140.5    0.0 to 10.6        ring_clk
+``r_data``            -144.6 to -89.8   142.0 to 172.9     core_clk
+``r_valid``           -5.6 to -4.0      142.9 to 143.3     core_clk
+``smp_data``          -135.2 to -92.6   142.6 to 161.8     core_clk
+``smp_tone``          -65.5 to -13.7    141.3 to 169.1     core_clk
+``smp_valid``         -59.2 to -40.9    142.8              core_clk
+``llr_ready``         52.2 to 54.7      144.9 to 148.5     core_clk
+``strobe_in``         -126.2 to -112.8  146.2 to 152.0     core_clk
+``scan_in``           -156.3 to 279.3   -22.5 to 170.2     core_clk (shift)
+``scan_en``           2268.8 to 2296.9  163.3 to 175.7     core_clk (shift)
+``scan_en``           1308.6 to 1344.3  -360.2 to -348.6   ring_clk (shift)
+``ring_in_data``      24.1 to 74.8      -2.4 to 25.5       ring_clk
+``ring_in_frame``     153.7 to 159.6    0.8 to 13.2        ring_clk
 ===================== ================= ================== =========================================
 
 ===================== =========================== ============================ ==========
 Port                  Clock to output, late at SS Clock to output, early at FF Clock
 ===================== =========================== ============================ ==========
-``r_ready``           449.8 to 457.5              267.3 to 267.8               core_clk
-``smp_ready``         449.7 to 456.4              265.2 to 267.4               core_clk
-``llr_data``          388.1 to 476.8              222.9 to 274.5               core_clk
-``llr_valid``         508.6 to 519.7              301.3 to 302.9               core_clk
-``strobe_out``        556.2 to 564.1              334.4 to 336.4               core_clk
-``ring_out_data``     306.7 to 356.2              179.7 to 215.0               ring_clk
-``ring_out_frame``    355.1 to 370.1              206.5 to 208.6               ring_clk
+``r_ready``           464.5 to 475.8              274.5 to 275.8               core_clk
+``smp_ready``         463.8 to 472.9              276.0 to 278.9               core_clk
+``llr_data``          411.8 to 519.7              235.6 to 282.5               core_clk
+``llr_valid``         523.9 to 544.5              301.4 to 303.4               core_clk
+``strobe_out``        540.8 to 548.3              331.7 to 336.7               core_clk
+``scan_out``          509.3 to 950.3              282.3 to 493.9               core_clk (shift)
+``scan_out[14]``      531.9 to 545.8              254.2 to 254.6               ring_clk (shift)
+``ring_out_data``     458.7 to 547.8              235.6 to 269.9               ring_clk
+``ring_out_frame``    519.2 to 528.1              260.4 to 261.3               ring_clk
 ===================== =========================== ============================ ==========
 
 Models
@@ -309,24 +340,25 @@ Models
 
 The three models are written from the routed layout with its extracted parasitics, one corner a session. Each contains:
 
-* setup and hold arcs at every functional input against its clock
-* late and early clock-to-output arcs at every output (the early ones in the timing groups that carry an ``sdf_cond``)
-* clock tree path arcs, the minimum period (691.0 ps for ``core_clk`` at SS, 524.5 ps at TT and 470.9 ps at FF) and the
+* setup and hold arcs at every input against the clock of the registers behind it, ``scan_in`` and ``scan_en`` included
+* late and early clock-to-output arcs at every output, ``scan_out`` included (the early ones in the timing groups that carry an
+  ``sdf_cond``)
+* clock tree path arcs, the minimum period (682.4 ps for ``core_clk`` at SS, 527.7 ps at TT and 476.1 ps at FF) and the
   minimum pulse width at both clock pins
 * pin capacitances and the maximum transition at every pin
-* setup and hold arcs at the reset pins and clock-to-output arcs at ``scan_out``, which have no timed counterpart in the
-  functional constraints and are not used at the top
+* setup and hold arcs at the reset pins, which the top does not use
 
 They leave out:
 
 * power, since the models have no internal or leakage power, so the top takes the macro's figure under Power
-* shift mode, with no arcs at ``scan_in`` or ``scan_en``
+* the dependence of the scan arcs on ``scan_en``, so the top takes the scan ports off timing in functional mode
 * the derates, which the delay arcs are written without, so the top must set the same 5% derates on cells and nets as the macro
 * port delays and the outside driving cell, since each arc is measured from the pin
 * exceptions that name ``-to`` or ``-through`` points, which the model writer ignores
 * corner data for the SRAMs, whose typical view serves every corner, so arcs through them at SS and FF are estimates
 
-Compared with flat timing of the routed netlist, the run 010 models agree within 3.5 ps at SS, 1.6 ps at TT and 1.3 ps at FF over
-2,320 arcs a corner, against the limit of 10 ps or 3%. The 68 arcs of each model without a flat path and the 4 that the
-constraints bound by a maximum delay are not compared. The LEF abstract has 619 pins and 34 obstruction shapes, and leaves M8, M9
-and the pad layer free (run 010).
+Compared with flat timing of the routed netlist, the run 011 models agree within 6.5 ps at SS, 4.4 ps at TT and 3.1 ps at FF over
+3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3%. The scan arcs also
+agree with a flat session of shift mode within 1.3 ps. The 4 reset hold arcs of each model without a flat path and the 4 reset
+setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract has 619 pins and 34 obstruction
+shapes, and leaves M8, M9 and the pad layer free (run 011).
