@@ -151,6 +151,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - not run
      - 
      - 012-tree-and-repairs-on-extracted-rc.rst
+   * - 013
+     - loop cut, layout of run 011
+     - whole sign-off, unfinished (routing trace)
+     - 130,416
+     - +10.7 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 
+     - 013-whole-signoff-run-011.rst
 
 Pair runs
 ---------
@@ -216,3 +227,34 @@ that of the pair's own cells without taps and fillers.
      - 0
      - 93.1
      - pair-003-register-clocks-and-port-buffers.rst
+   * - pair-004
+     - pair synthesis, two macro instances, on the macro of run 011
+     - GDS, flat timing of every endpoint, sign-off checks but levels
+     - 1,250
+     - +7.6 (ports, sign-off; links +175.5)
+     - 0
+     - +22.6 (ports at FF, sign-off; links +155.9)
+     - 0
+     - 0
+     - 93.1
+     - pair-004-checks-on-run-011.rst
+
+Durations
+---------
+
+Measured on this machine (15 cores, 48 GB) while other jobs ran beside each, so they are upper figures.
+
+================================================ ============ ===============================================================
+Step                                             Time         Run
+================================================ ============ ===============================================================
+macro flow, synthesis to GDS (4 threads)         12 minutes   CI trial of run 012, per-stage times of the flow
+CI (``.ci/run``) from a clean clone              81 minutes   CI trial at commit 2327ef8 (44 minutes to the layout gates, which
+                                                              stopped on an unlisted placement miss, then 37 minutes resumed)
+macro whole sign-off (8 jobs)                    over 4 hours (unfinished)    run 013
+pair sign-off, every check but levels (6 jobs)   85 minutes    run pair-004
+================================================ ============ ===============================================================
+
+CI ran beside the macro's whole sign-off run in both parts, and aims at 30 minutes on its own. ``make signoff`` adds to the CI
+flow the macro's whole run, the pair's whole run and the project's scripts, so from the figures above it takes over 6 hours on this
+machine with other jobs beside it, which does not yet fit one session. The macro's routing trace and audits run one session at a
+time, so more jobs do not shorten them.
