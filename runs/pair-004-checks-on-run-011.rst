@@ -37,5 +37,6 @@ static drop, VDD and VSS                     1.89%, 1.31%             1.89%, 1.3
 DRC                                          not finished             0 violations on 442 windows
 ============================================ ======================== ========================
 
-Still open: the drop of the pair's grid (listed, with its cause in the pair documents, section Power grid), and ``levels``,
-which passes only once the macro's whole run on the same GDS says PASS. No whole run of the pair was made on this layout.
+Still open: the drop of the pair's grid (listed, with its cause in the pair documents, section Power grid). Once the macro's
+whole run 013 had passed, ``levels`` was run alone against its report on the same GDS and RTL and passed; its pending row is
+gone. No whole run of the pair was made on this layout.

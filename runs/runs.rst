@@ -153,7 +153,7 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 012-tree-and-repairs-on-extracted-rc.rst
    * - 013
      - loop cut, layout of run 011
-     - whole sign-off, unfinished (routing trace)
+     - whole sign-off, SIGNOFF PASS
      - 130,416
      - +10.7 (sign-off)
      - 0
@@ -250,11 +250,12 @@ Step                                             Time         Run
 macro flow, synthesis to GDS (4 threads)         12 minutes   CI trial of run 012, per-stage times of the flow
 CI (``.ci/run``) from a clean clone              81 minutes   CI trial at commit 2327ef8 (44 minutes to the layout gates, which
                                                               stopped on an unlisted placement miss, then 37 minutes resumed)
-macro whole sign-off (8 jobs)                    over 4 hours (unfinished)    run 013
+macro whole sign-off (8 jobs)                    3 hours 56 min    run 013
 pair sign-off, every check but levels (6 jobs)   85 minutes    run pair-004
 ================================================ ============ ===============================================================
 
 CI ran beside the macro's whole sign-off run in both parts, and aims at 30 minutes on its own. ``make signoff`` adds to the CI
-flow the macro's whole run, the pair's whole run and the project's scripts, so from the figures above it takes over 6 hours on this
-machine with other jobs beside it, which does not yet fit one session. The macro's routing trace and audits run one session at a
+flow the macro's whole run, the pair's whole run and the project's scripts, so from the figures above it takes about 6 hours 20 minutes
+on this machine with other jobs beside it (45 minutes of flow, 3 hours 56 minutes for the macro, about 85 for the pair and 15
+for the scripts), just over a session of six hours. The macro's routing trace and audits run one session at a
 time, so more jobs do not shorten them.

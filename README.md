@@ -15,14 +15,14 @@ them, the loop datapath east of the SRAMs and the south-east notch left free for
 
 The routed macro after the ECO of run 011 (the layout of the whole sign-off run 013, drawn by `flow/picture.tcl` as `make doc-picture-routed` does), with signal and clock wires on M2 to M7.
 
-**Sign-off status.** The macro's whole sign-off run on the layout of run 011 (run 013, commit d6635c6) passed every check that finished, 26 of
-them with DRC, LVS, crossings, slack, electrical, power, IR drop and the constraint audits among them, and 3 were not
-applicable. Its last check, the routing trace, had not finished at the end of the session, so the run has no verdict,
-and **the design is not signed off**. That run reads +10.7 ps of setup at SS and +5.1 ps of hold at FF in both modes, where
-run 009 had failed on hold, one slew and two unbuffered inputs.
+**Sign-off status.** The macro is signed off on the layout of run 011: its whole sign-off run 013 (commit d6635c6) gave
+SIGNOFF PASS, 28 checks with DRC, LVS, crossings, slack, electrical, power, IR drop, the routing trace and the constraint audits
+among them, and 6 not applicable. It reads +10.7 ps of setup at SS and +5.1 ps of hold at FF in both modes, where run 009 had
+failed on hold, one slew and two unbuffered inputs. **The pair is not signed off**, and neither is the layout that this
+checkout's flow now builds (run 012), which has had no sign-off run.
 
 The pair's checks were run on the same macro (run pair-004, every check but `levels`, which needs the macro's whole run in the
-same build): 25 pass, DRC and LVS among them. Crossings missed one entry for the scan inputs in functional mode, which the
+same build): 25 pass, DRC and LVS among them, and `levels` passes in a run of its own against run 013. Crossings missed one entry for the scan inputs in functional mode, which the
 configuration now gives (9 of 9 in a run of its own), and the static drop of the pair's own grid (1.89% on VDD, 1.31% on VSS
 against its 1.0% share) stays open with its cause in `signoff/pending`. The flow of this checkout builds run 012, which adds a clock tree and
 repairs on the extraction's own wire values. It meets setup and hold after routing, and it has had no sign-off run yet. Every known
@@ -39,7 +39,7 @@ failing test.
 | --- | --- | --- | --- |
 | core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +10.7 ps at SS on the layout of run 011; the flow reads +11.8 ps on run 012 | runs 013, 012 |
 | hold | met at SS and FF | sign-off +15.6 ps at SS, +9.4 ps at TT, +5.1 ps at FF in both modes on run 011 | run 013 |
-| router violations | none | 0, and the sign-off routing trace not finished in run 013 (passed in run 009) | runs 011, 012, 013 |
+| router violations | none | 0; the sign-off routing trace passes | runs 011, 012, 013 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
@@ -51,12 +51,12 @@ failing test.
 | clock insertion and skew | at most 380 ps and 60 ps | 325 ps and 57.1 ps at SS, 51.4 ps at TT and FF (run 011); 329 ps and 56.9 ps at SS (run 012) | runs 011, 012 |
 | output slew at the macro's pins | at most 320 ps (the top's limit) | 178 ps at SS (479 ps before run 011) | run 011, `make views-check` |
 | static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair | macro 1.31% VDD, 1.34% VSS; the pair 1.89% and 1.31% (listed) | runs 013, pair-004 |
-| power | estimated on the workload | about 315 mW at TT (239.5 mW of instance power and the SRAMs' stated 76 mW) | run 013 |
+| power | estimated on the workload | 315.5 mW at TT (140.2 mW of it the SRAMs' Liberty power and stated estimate) | run 013 |
 | Liberty models against flat timing | within 10 ps or 3% | worst 6.5 ps at SS, 4.4 ps at TT, 3.1 ps at FF over 3,340 arcs a corner, transitions and scan arcs included | run 011, `make views-check` |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +175.5 ps setup at SS and +155.9 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes | run pair-004, `make pair-flat` |
 | pair port budgets | the macro's, from its register arrival | +7.6 ps setup at SS, +22.6 ps hold at FF | run pair-004 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
-| whole sign-off of the macro | SIGNOFF PASS | no verdict: 26 checks pass and 3 are not applicable, the routing trace had not finished at the end of the session | run 013 |
+| whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS on the layout of run 011 (commit d6635c6), 28 checks | run 013 |
 | sign-off of the pair | SIGNOFF PASS | no whole run on this macro; every check but levels run: 25 pass, DRC and LVS among them; crossings failed on one missing entry, since given (9 of 9 in a run of its own); the drop is open (listed) | run pair-004 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the macro | run 013 |
 | mutants | 85% and 70% caught | passed at both levels; the pair's survivors are explained in the verification plan | runs 013, pair-004 |
