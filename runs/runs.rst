@@ -250,8 +250,8 @@ Step                                             Time         Run
 macro flow, synthesis to GDS (4 threads)         12 minutes   CI trial of run 012, per-stage times of the flow
 CI (``.ci/run``) from a clean clone              81 minutes   CI trial at commit 2327ef8 (44 minutes to the layout gates, which
                                                               stopped on an unlisted placement miss, then 37 minutes resumed)
-macro whole sign-off (8 jobs)                    3 hours 56 min    run 013
-pair sign-off, every check but levels (6 jobs)   85 minutes    run pair-004
+macro whole sign-off (8 jobs)                    236 minutes  run 013
+pair sign-off, every check but levels (6 jobs)   85 minutes   run pair-004
 ================================================ ============ ===============================================================
 
 CI ran beside the macro's whole sign-off run in both parts, and aims at 30 minutes on its own. ``make signoff`` adds to the CI
