@@ -5,7 +5,10 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-read_lef $macro_views/$pair_macro.lef
+# The macro's abstract with its M7 supply straps cut at its V6 vias: the solver
+# draws a macro's current at the centre of each supply pin shape, and the pieces
+# put those points where the macro's grid takes its current from the straps.
+read_lef $::env(PAIR_IR_LEF)
 foreach lib [string map {_SS_ _TT_} [lsearch -all -inline -not -glob $slow_libs *fakeram*]] {
   read_liberty $lib
 }

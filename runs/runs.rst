@@ -238,6 +238,17 @@ that of the pair's own cells without taps and fillers.
      - 0
      - 93.1
      - pair-004-checks-on-run-011.rst
+   * - pair-005
+     - layout of pair-004
+     - drop analysis, the macro's current at its V6 vias
+     - 1,250
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 93.1
+     - pair-005-drop-at-the-v6-vias.rst
 
 Durations
 ---------
