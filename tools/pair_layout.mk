@@ -83,9 +83,18 @@ $(PAIR_DIR)/6_final.gds: $(PAIR_DIR)/6_final.odb $(PAIR_MACRO_GDS) $(call conten
 		> $(PAIR_LOGS)/gds.log 2>&1 || { tail -20 $(PAIR_LOGS)/gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(PAIR_LOGS)/gds.log
 
+# The drop analysis reads a copy of the macro's abstract whose M7 supply straps are cut into pieces at the macro's V6 vias,
+# so that the solver, which draws a macro's current at the centre of each supply pin shape, draws it where the macro's
+# grid delivers it (flow/segment_supply_pins.py). The delivered abstract stays as it is.
+PAIR_IR_LEF ?= $(PAIR_DIR)/ir_views/mdet.lef
+$(PAIR_DIR)/ir_views/mdet.lef: $(PAIR_VIEWS)/mdet.lef $(LAYOUT_DIR)/6_final.def $(call content,flow/segment_supply_pins.py)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/segment_supply_pins.py --lef $< --def $(LAYOUT_DIR)/6_final.def --out $@
+
 # drop analysis in openroad, whose solver sign-off runs, from the DEF
-$(PAIR_REPORTS)/6_final_VDD.vsrc: $(PAIR_DIR)/6_final.odb $(PAIR_ARRIVALS) $(call content,flow/pair_report_ir.tcl)
-	mkdir -p $(PAIR_LOGS) && FLOW_HOME=$(FLOW_HOME) PAIR_MACRO_VIEWS=$(PAIR_VIEWS) LAYOUT_SDC=$(PAIR_LAYOUT_SDC) \
+$(PAIR_REPORTS)/6_final_VDD.vsrc: $(PAIR_DIR)/6_final.odb $(PAIR_ARRIVALS) $(PAIR_IR_LEF) $(call content,flow/pair_report_ir.tcl)
+	mkdir -p $(PAIR_LOGS) && FLOW_HOME=$(FLOW_HOME) PAIR_MACRO_VIEWS=$(PAIR_VIEWS) PAIR_IR_LEF=$(PAIR_IR_LEF) \
+	LAYOUT_SDC=$(PAIR_LAYOUT_SDC) \
 	LAYOUT_DEF=$(PAIR_DIR)/6_final.def /usr/bin/time -f "report_ir %e s %M kB" -a -o $(PAIR_LOGS)/runtime.txt \
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/pair_report_ir.tcl > $(PAIR_LOGS)/report_ir.log 2>&1 \
 	|| { tail -20 $(PAIR_LOGS)/report_ir.log; exit 1; }
