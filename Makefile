@@ -73,25 +73,42 @@ ci-gates: ci-flow equivalence-synth four-state
 	$(MAKE) equivalence-final
 
 # the whole sign-off of every level from the sources, then the project's own checks; its failures are the next work.
-# the macro runs first, since the pair's levels check reads the macro's run. every step runs, and the target fails at the
-# end if any did; build/signoff/duration.txt keeps each step's time
+# To fit one session the work runs in two lanes: the macro's whole run, and beside it the pair's run of every check but
+# levels, followed by the project's scripts. The pair's levels check reads the macro's run, so it runs once both lanes are
+# done, with a folder of its own. Every step runs, the target fails at the end if any did, build/signoff/LANE.log keeps each
+# lane's output and build/signoff/duration.txt each step's time.
 SIGNOFF_WHOLE_JOBS ?= 8
-SIGNOFF_STEPS := \
-	"$(SIGNOFF) run signoff/mdet.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-	"$(SIGNOFF) run signoff/mdet_pair.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+SIGNOFF_SIDE_JOBS ?= 4
+PAIR_CHECKS_BUT_LEVELS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,$\
+	grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,goals,$\
+	faults,record
+SIGNOFF_MACRO_STEPS := \
+	"$(SIGNOFF) run signoff/mdet.toml -j $(SIGNOFF_WHOLE_JOBS) --record"
+SIGNOFF_SIDE_STEPS := \
+	"$(SIGNOFF) run signoff/mdet_pair.toml --only $(PAIR_CHECKS_BUT_LEVELS) -j $(SIGNOFF_SIDE_JOBS) --record" \
 	"$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt --stage eco --pending signoff/pending" \
 	"$(MAKE) four-state" \
 	"$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb" \
 	"$(MAKE) shift-holds shift-holds-broken" \
 	"$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/3_place.odb" \
 	"$(MAKE) equivalence-final"
+SIGNOFF_LAST_STEPS := \
+	"$(SIGNOFF) run signoff/mdet_pair.toml --only levels --out build/signoff/mdet_pair_levels"
+
+# $(1) lane name, $(2) its steps: each step's verdict and time go to the duration file, and the lane's status to LANE.status
+signoff_lane = failed=0; for step in $(2); do \
+		start=$$(date +%s); echo "== $$step"; \
+		if $$step; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+		echo "$$verdict $$(( $$(date +%s) - start )) s $(1): $$step" >> build/signoff/duration.txt; \
+	done; echo $$failed > build/signoff/$(1).status
 
 .PHONY: signoff
 signoff: ci-flow gds
-	@mkdir -p build/signoff; : > build/signoff/duration.txt; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		start=$$(date +%s); echo "== $$step"; \
-		if $$step; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-		echo "$$verdict $$(( $$(date +%s) - start )) s $$step" | tee -a build/signoff/duration.txt; \
-	done; \
-	cat build/signoff/duration.txt; exit $$failed
+	@mkdir -p build/signoff; : > build/signoff/duration.txt; rm -f build/signoff/*.status; \
+	( $(call signoff_lane,macro,$(SIGNOFF_MACRO_STEPS)) ) > build/signoff/macro.log 2>&1 & \
+	( $(call signoff_lane,side,$(SIGNOFF_SIDE_STEPS)) ) > build/signoff/side.log 2>&1 & \
+	wait; \
+	( $(call signoff_lane,last,$(SIGNOFF_LAST_STEPS)) ) > build/signoff/last.log 2>&1; \
+	tail -n 3 build/signoff/macro.log build/signoff/side.log build/signoff/last.log; \
+	cat build/signoff/duration.txt; \
+	test "$$(cat build/signoff/macro.status build/signoff/side.status build/signoff/last.status)" = "$$(printf '0\n0\n0')"
