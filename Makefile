@@ -44,8 +44,15 @@ SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-gates
-ci: ci-model ci-function ci-flow ci-early ci-gates
-	@echo "ci: every check passed"
+# The function checks read only the RTL, the benches and the synthesized netlist, so they run beside the layout flow once
+# synthesis is done; their output goes to build/ci/function.log and is printed at the end.
+ci: ci-model
+	$(MAKE) synth
+	@mkdir -p $(CI_DIR); $(MAKE) ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-flow ci-early ci-gates; flow=$$?; \
+	wait $$function; checks=$$?; cat $(CI_DIR)/function.log; \
+	echo "ci: layout and gates exit $$flow, function checks exit $$checks"; \
+	test $$flow -eq 0 && test $$checks -eq 0 && echo "ci: every check passed"
 
 ci-model:
 	$(PYTHON) model/test_model.py
