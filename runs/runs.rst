@@ -162,6 +162,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 
      - 013-whole-signoff-run-011.rst
+   * - 014
+     - loop cut, layout of run 012, clean checkout of 461c3a0
+     - make signoff: SIGNOFF PASS; the pair open on ir (tool row)
+     - 130,416
+     - +12.3 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 
+     - 014-release-signoff.rst
 
 Pair runs
 ---------
