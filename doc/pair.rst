@@ -112,14 +112,14 @@ The flow's own check (``make pair-ir``) therefore reads the macro from a run-tim
 its net and overlapping its neighbours by 50 nm. The metal is the same; only the points where the solver draws the current
 move to where the macro's grid delivers it. Each piece draws an equal share, so the check assumes the macro's current spread
 evenly over its straps, and leaves out how it is spread over the macro's area. The delivered abstract keeps one shape a strap.
-On the grid above, with the same solver, resistances and feed points, the check reads 0.24% on VDD and 0.31% on VSS, against
-the pair's 1.0%; with the delivered abstract it reads 1.92% and fails (run pair-005).
+On the grid above, with the same solver, resistances and feed points, the check reads 0.24% on VDD and 0.31% on VSS against
+the pair's 1.0% (run 014). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
 
-The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check still reads 1.89% and 1.31%, and stays open
-with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, while the own check stands in for it. The
-macro's own sign-off (run 013) read 1.31% on VDD and 1.34% on VSS against its 2.0%, with every M7 strap held at its supply, so
-the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.55% on VDD and 1.65% on VSS, within
-the 3%, and the split of 2.0% and 1.0% holds.
+The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.89% on VDD and 1.31% on VSS (run
+014). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
+in for it. The macro's own sign-off read 1.30% on VDD and 1.70% on VSS against its 2.0% (run 014), with every M7 strap held at
+its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.54% on VDD and 2.01%
+on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Timing
 ------
@@ -226,9 +226,9 @@ Figure                              Value                             Run
 =================================== ================================= ==========
 clock at the macro pins, SS         167.3 and 173.3 ps                pair-003
 global route overflow               0                                 pair-003
-router violations                   0                                 pair-003
+router violations                   0                                 run 014
 ports with a buffer                 1,204 of 1,204                    pair-003
-cells besides taps and fillers      1,250 (93.1 um2)                  pair-003
-static drop in sign-off, VDD, VSS   1.89% and 1.31%                   pair-003
-static drop, straps cut at V6       0.24% and 0.31%                   pair-005
+cells besides taps and fillers      1,250 (93.1 um2)                  run 014
+static drop in sign-off, VDD, VSS   1.89% and 1.31%                   run 014
+static drop, straps cut at V6       0.24% and 0.31%                   run 014
 =================================== ================================= ==========
