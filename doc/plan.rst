@@ -162,7 +162,7 @@ entry, products and control, outside the banks                  9,735    1,859  
 =============================================================== ======== ======== ===========
 
 The large parts are fixed by the exact arithmetic: 128 branch metrics of about 400 cells each, 18,151 flops of slot context, and
-the 16-wide residual multiplexer and update. Scan, the clock tree, repair and the ECO take the layout to 174,774 cells (run 010).
+the 16-wide residual multiplexer and update. Scan, the clock tree, repair and the ECO take the layout to 181,842 cells (run 014).
 
 Before synthesis the size was an estimate of 90,000 cells, with a ceiling of 100,000 synthesized cells because scan, the clock
 tree and repair add to it and the layout had to fit one sign-off run. Three recorded attempts missed that ceiling:
@@ -175,8 +175,9 @@ tree and repair add to it and the layout had to fit one sign-off run. Three reco
   between synthesis runs, and were not taken (run 004)
 
 The ceiling is therefore replaced by the measured size, with nothing padded and no function cut. W stays 8, because W = 4 would
-carry 45 M tones a second, half the specification's goal of 90 M tones a second. The whole sign-off run at this size
-finished in 4 hours 3 minutes with a peak of 15 GB (run 009), so the macro fits one run on the machine.
+carry 45 M tones a second, half the specification's goal of 90 M tones a second. At this size the macro's whole sign-off run
+took 1 hour 57 minutes beside the pair's checks, and the whole ``make signoff`` 2 hours 11 minutes with a peak of 27.2 GB of
+resident memory (run 014), so the macro fits one run on the machine.
 
 RTL freeze
 ----------
@@ -255,10 +256,10 @@ after it.
 **Clock tree.** ``core_clk`` enters at the middle of the north edge. A trunk on M6 and M7 runs to the datapath with at most two levels
 of buffering below it, and the SRAM clock pins hang on the register tree rather than a separate macro tree. Insertion must stay at
 or under 380 ps and skew at or under 60 ps at every corner, so that the array balances. The tree is built by the tool's own builder
-with SLVT BUFx12f buffers and the clock wires estimated on M5. Every slot bank's registers spread over nearly the whole core, so
+with SLVT BUFx12f buffers, aimed at a 45 ps slew at the registers. Every slot bank's registers spread over nearly the whole core, so
 each clock gate is first moved to the middle of its registers and copied where the builder needs it. The SRAM clock pins stay on the
-register tree, where the builder clocks them inside the registers' window. Routed, the tree measures 333 ps of insertion and 56 ps of
-skew at SS (run 005). The farthest registers from the pin would be
+register tree, where the builder clocks them inside the registers' window. After the ECO the tree measures 328.6 ps of insertion
+and 56.9 ps of skew at SS, 47.1 ps at TT and 45.3 ps at FF (run 014). The farthest registers from the pin would be
 those in the south-west corner, about 375 um away, so the first read registers are kept east of the SRAM block.
 
 **Port budgets.** Inputs and outputs are timed from the mean clock arrival at the registers.
@@ -310,5 +311,5 @@ the 256-bit R bus fans out to eight banks, the sample bus to     input registers
 eight more
 the notch squeezes the LLR pins and unit into the L              the LLR unit west of the notch, its latency counted in the budget
 a cell count above about 110,000 does not fit one sign-off run   W = 8, rotating slot contexts, widths at what the model needs, and
-                                                                 the whole run at 130,416 cells finished (run 009)
+                                                                 the whole run at 130,416 cells passed (run 014)
 ================================================================ ===================================================================
