@@ -23,7 +23,7 @@ check `make pair-ir` reads 0.24% and 0.31%). `signoff run --release` gave FAIL a
 finished at hand-in. See `doc/release.rst`.
 
 **RTL freeze.** The RTL is frozen. The synthesized netlist has 130,416 cells (19,957 um2), the database after the ECO 181,842
-cells (run 012) beside 16 SRAMs of 33,580 um2 in total, and the outline at 62% planned utilization is 456.84 x 228.42 um with a
+cells (run 014) beside 16 SRAMs of 33,580 um2 in total, and the outline at 62% planned utilization is 456.84 x 228.42 um with a
 114.21 x 76.14 um notch (section RTL freeze of the plan). A later RTL change needs a reason from a report, a review finding or a
 failing test.
 
@@ -33,13 +33,13 @@ failing test.
 | --- | --- | --- | --- |
 | core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +12.3 ps at SS (pair ports +9.6 ps) | run 014, commit 461c3a0 |
 | hold | met at SS and FF | sign-off +22.3 ps at SS, +14.2 ps at TT, +5.1 ps at FF in both modes | run 014, commit 461c3a0 |
-| router violations | none | 0; the sign-off routing trace passes | runs 011, 012, 013 |
+| router violations | none | 0, and 0 DRC violations; the sign-off routing trace passes | run 014, commit 461c3a0 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
 | results | bit-exact to the reference model | every LLR word of 11 runs matches | sign-off bench |
-| cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized | 130,416 synthesized; 176,690 after the ECO (run 011), 181,842 (run 012) | runs 003, 011, 012 |
-| die area | at most 104,352 um2 (the frozen outline) | 104,351 um2, 456.84 x 228.42 um | run 013 |
+| cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized | 130,416 synthesized; 181,842 placed after the ECO (26,821 um2) | run 014, commit 461c3a0 |
+| die area | at most 104,352 um2 (the frozen outline) | 104,351 um2, 456.84 x 228.42 um | run 014, commit 461c3a0 |
 | SLVT share | at most 35% | 27.0% (run 011), 27.7% (run 012) of the routed cells | runs 011, 012 |
 | utilization | 62% at the floorplan | 61.9% | run 003 |
 | clock insertion and skew | at most 380 ps and 60 ps | 328.6 ps and 56.9 ps at SS, 47.1 ps at TT, 45.3 ps at FF | run 014, commit 461c3a0 |
