@@ -51,7 +51,7 @@ Pins
 ----
 
 Signal pins are 0.024 um wide and 0.084 um deep, centred on the tracks of the macro's own grid. No pin lies on the edges of the
-notch. The positions below are those of the run 011 abstract, which are the same as in run 010.
+notch. The positions below are those of the release abstract (release build), the same as in runs 010 and 011.
 
 ====== ====== ========================================================================== ========================
 Edge   Layer  Pins                                                                       Span (um)
@@ -82,24 +82,26 @@ To balance with its own registers, the top's tree must reach each instance's ``c
 delay, which the models give as their clock tree path arcs. The tree inside the macro has a limit of 380 ps of insertion and
 60 ps of skew at every corner.
 
-======= ====================== ====================== =====================
-Corner  core_clk tree path     ring_clk tree path     core_clk skew inside
-======= ====================== ====================== =====================
-SS      254.5 to 309.3 ps      74.2 to 79.0 ps        57.1 ps
-TT      200.3 to 250.4 ps      58.9 to 62.5 ps        51.4 ps
-FF      169.6 to 220.2 ps      51.0 to 53.9 ps        51.4 ps
-======= ====================== ====================== =====================
+======= ====================== ====================== ===================== ======================
+Corner  core_clk tree path     ring_clk tree path     core_clk insertion    core_clk skew inside
+======= ====================== ====================== ===================== ======================
+SS      259.8 to 314.4 ps      61.7 to 68.3 ps        328.6 ps              56.9 ps
+TT      202.3 to 248.1 ps      48.8 to 54.2 ps        257.4 ps              47.1 ps
+FF      171.3 to 215.7 ps      42.0 to 47.0 ps        222.3 ps              45.3 ps
+======= ====================== ====================== ===================== ======================
 
-The tree path arcs are those of the run 011 models for a rising edge at zero input transition, and the skew is the routed
-tree's after the ECO of run 011, read from the extraction with via resistance. All three are within the 60 ps limit, and the
-insertion after that ECO is 324.6 ps at SS. The mean clock arrival at the registers, from which the port budgets count, is
-281.1 ps at SS, 219.1 ps at TT and 187.1 ps at FF for ``core_clk`` and 76.6, 60.8 and 52.5 ps for ``ring_clk`` (run 011,
-midway between early and late). The ``core_clk`` registers lie between 263.5 and 301.0 ps at SS. The views carry these
-figures in ``mdet_clock.toml``, described in *Chamois-MDET hand-off views*, section Clock arrival.
+The tree path arcs are those of the release models for a rising edge at zero input transition (the release build, run 014's
+layout, rebuilt). Insertion and skew are the routed tree's after the ECO, read from the extraction with via resistance (run
+014), and all are within the limits. The mean clock arrival at the registers, from which the port budgets count, is 282.9 ps at
+SS, 221.3 ps at TT and 189.4 ps at FF for ``core_clk`` and 65.7, 52.3 and 45.3 ps for ``ring_clk``, midway between early and
+late. The ``core_clk`` registers lie between 269.0 and 307.0 ps at SS. These figures are measured without the outside driving
+cell on the clock port and are carried by the views in ``mdet_clock.toml`` (release build), described in *Chamois-MDET hand-off
+views*, section Clock arrival. Sign-off's own figure, the mean arrival at the port registers under the functional constraints,
+is 295.9, 230.0 and 195.6 ps (run 014).
 
 Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
-slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 167.7 and
-173.7 ps at SS, 6.0 ps apart, and 2.8 ps apart at FF (pair-004). The links then meet hold by 155.9 ps (strobe) and 197.7 ps
+slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 167.3 and
+173.3 ps at SS, 6.0 ps apart, and 2.8 ps apart at FF (release build). The links then meet hold by 161.3 ps (strobe) and 209.6 ps
 (ring) at FF.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
@@ -199,22 +201,23 @@ Chains         Flops                     Clock                  Output after the
                then 112                  ``ring_clk``
 ============== ========================= ====================== =================================
 
-The chains hold 31,097 flops (run 011). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
+The chains hold 31,097 flops (release build). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
 the complement of what was shifted in. Chain 14 ends on the ring's input register ``u_ring.in_data_q[0]``, which drives
 ``scan_out[14]``. The stitch step writes the order of every chain to ``scan_chains.txt`` beside the layout, and that list is not
-yet among the hand-off views. The scan shift simulation runs through every chain on the final database. Its result on the layout
-of run 011 is not recorded in a run.
+yet among the hand-off views. The scan shift simulation runs through every chain on the final database, and passed on the
+release layout (run 014).
 
-Inside the macro, shift mode of the layout of run 011 meets setup by 504.0 ps at SS and hold by 15.8 ps at SS and 5.1 ps at FF,
-as read by flat timing of the pair (pair-004), which gives the macro's own figures on its inner paths. Shift mode at TT has not
-been timed on this layout. Capture cycles are functional mode with ``scan_en`` low, and the flow makes no test patterns.
+Inside the macro, shift mode meets setup by 504.1 ps at SS (run 014, sign-off). Flat timing of the pair, which gives the
+macro's own figures on its inner paths, reads hold in shift mode met by 22.3 ps at SS and 5.1 ps at FF (release build). No
+shift-mode figure at TT is recorded. Capture cycles are functional mode with ``scan_en`` low, and the flow makes no test
+patterns.
 
 The models carry shift timing. ``scan_in`` has setup and hold arcs to ``core_clk``, ``scan_en`` to both clocks, and ``scan_out``
 has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[14]``). In shift mode the top applies the shift
 clock at both clock pins. A model cannot make these arcs depend on ``scan_en``, so in functional mode the top holds ``scan_en``
 at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is at
-most 138 ps at SS at a 5 fF load, where it was 479 ps in run 010. Every output of the models stays below the top's 320 ps at
-every corner, and the worst in flat timing is 178 ps at ``llr_data[82]`` at SS.
+most 137 ps at SS at a 5 fF load (release build), where it was 479 ps in run 010. Every output of the models stays below the
+top's 320 ps at every corner, and the worst in flat timing is 166.7 ps at ``llr_data[73]`` at SS (release build).
 
 Power
 -----
@@ -246,7 +249,7 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 Level    Share      VDD             VSS             Run                Note
 ======== ========== =============== =============== ================== ==================================================
 macro    2.0%       1.30%           1.70%           014, sign-off      every M7 strap held at its supply
-pair     1.0%       0.24%           0.31%           014, own check     312.9 mW an instance, fed at the bumps, each
+pair     1.0%       0.24% (1.71 mV) 0.31% (2.15 mV) 014, own check     312.9 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at the macro's V6 vias
 pair     1.0%       1.89% (13.2 mV) 1.31% (9.15 mV) 014, sign-off      312.9 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at its centre, open
@@ -259,7 +262,8 @@ M7 to the pair's vias, while in the layout the macro's V6 vias take it from the 
 the pair therefore stays open as a fault of the tool, and the own check (``make pair-ir``) stands in for it. That check runs
 the same solver with the same resistances and feed points on a copy of the abstract in which each strap is cut at the V6 vias,
 as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.54% on VDD and 2.01% on VSS,
-within the specification's 3%, and the split of 2.0% and 1.0% holds.
+within the specification's 3%, and the split of 2.0% and 1.0% holds. The own check's millivolts are read from the release
+build.
 
 Port budgets
 ------------
@@ -280,63 +284,64 @@ Ports                              Clock      Budget outside the macro     Delay
 ================================== ========== ============================ ============
 
 The macro was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and with 5% derates on cells and nets
-early and late. Inside these budgets run 009 met output setup by 105.6 ps at SS (``strobe_out``) and output hold by 34.1 ps at FF
-(``llr_data[1]``) on the layout of run 006. Run 013 judges the same budgets on the layout of run 011.
+early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the release layout
+(run 014).
 
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
-clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (281.1 ps
-for ``core_clk`` at SS in run 011). The pair does so, and its port and link figures on the views of run 011 are:
+clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (282.9 ps
+for ``core_clk`` at SS). The pair does so, and its port and link figures on the release views are:
 
 =================== ======= ====== ============ ===============================
 Path                Check   Corner Slack        Worst
 =================== ======= ====== ============ ===============================
-input ports         setup   SS     +7.8 ps      ``east_r_valid``
-input ports         hold    FF     +22.7 ps     ``east_r_data[107]``
-output ports        setup   SS     +54.5 ps     ``strobe_out``
-output ports        hold    FF     +29.6 ps     ``east_llr_data[1]``
-strobe link         setup   SS     +175.5 ps
-strobe link         hold    FF     +155.9 ps
-ring link           setup   SS     +9,198.0 ps
-ring link           hold    FF     +197.7 ps
+input ports         setup   SS     +9.7 ps      ``east_llr_ready``
+input ports         hold    FF     +33.7 ps     ``west_r_data[242]``
+output ports        setup   SS     +35.5 ps     ``strobe_out``
+output ports        hold    FF     +38.1 ps     ``east_llr_data[1]``
+strobe link         setup   SS     +155.3 ps
+strobe link         hold    FF     +161.3 ps
+ring link           setup   SS     +9,186.4 ps
+ring link           hold    FF     +209.6 ps
 =================== ======= ====== ============ ===============================
 
-These are the flow's figures on the layout of pair-004, from the models with the pair's extracted parasitics, where every
-link net has a wire. Sign-off's slack check passes on the same layout (pair-004). Flat timing of the pair, with both macros as
-their routed netlists, meets at every endpoint in functional and shift mode at SS and FF, and agrees with the models within
-1.0 ps on the strobe link.
+These are the flow's figures on the pair's release layout (release build), from the models with the pair's extracted
+parasitics, where every link net has a wire. Sign-off's slack check passes on the same layout with +9.6 ps of setup at SS and
++33.6 ps of hold at FF at the ports (run 014). Flat timing of the pair, with both macros as their routed netlists, meets at
+every endpoint in functional and shift mode at SS and FF, and agrees with the models within 0.8 ps on the strobe link (release
+build).
 
-Arcs of the run 011 models at zero input transition and 5 fF beyond the pin, without derates (ps):
+Arcs of the release models (release build) at zero input transition and 5 fF beyond the pin, without derates (ps):
 
 ===================== ================= ================== =========================================
 Port                  Setup at SS       Hold at FF         Clock
 ===================== ================= ================== =========================================
-``r_data``            -144.6 to -89.8   142.0 to 172.9     core_clk
-``r_valid``           -5.6 to -4.0      142.9 to 143.3     core_clk
-``smp_data``          -135.2 to -92.6   142.6 to 161.8     core_clk
-``smp_tone``          -65.5 to -13.7    141.3 to 169.1     core_clk
-``smp_valid``         -59.2 to -40.9    142.8              core_clk
-``llr_ready``         52.2 to 54.7      144.9 to 148.5     core_clk
-``strobe_in``         -126.2 to -112.8  146.2 to 152.0     core_clk
-``scan_in``           -156.3 to 279.3   -22.5 to 170.2     core_clk (shift)
-``scan_en``           2268.8 to 2296.9  163.3 to 175.7     core_clk (shift)
-``scan_en``           1308.6 to 1344.3  -360.2 to -348.6   ring_clk (shift)
-``ring_in_data``      24.1 to 74.8      -2.4 to 25.5       ring_clk
-``ring_in_frame``     153.7 to 159.6    0.8 to 13.2        ring_clk
+``r_data``            -135.1 to -78.8   138.1 to 163.2     core_clk
+``r_valid``           -19.5 to -15.6    146.7 to 147.9     core_clk
+``smp_data``          -129.8 to -76.6   137.8 to 159.1     core_clk
+``smp_tone``          -54.7 to -11.0    136.4 to 153.2     core_clk
+``smp_valid``         -44.3 to -37.1    134.7 to 141.5     core_clk
+``llr_ready``         93.2 to 94.6      140.0 to 144.8     core_clk
+``strobe_in``         -137.0 to -125.0  154.4 to 160.8     core_clk
+``scan_in``           -139.6 to 298.9   -35.4 to 166.7     core_clk (shift)
+``scan_en``           2376.0 to 2404.9  166.8 to 177.8     core_clk (shift)
+``scan_en``           1305.0 to 1330.5  -357.3 to -344.9   ring_clk (shift)
+``ring_in_data``      39.4 to 93.1      -12.9 to 15.8      ring_clk
+``ring_in_frame``     166.5 to 172.6    -9.1 to 3.9        ring_clk
 ===================== ================= ================== =========================================
 
 ===================== =========================== ============================ ==========
 Port                  Clock to output, late at SS Clock to output, early at FF Clock
 ===================== =========================== ============================ ==========
-``r_ready``           464.5 to 475.8              274.5 to 275.8               core_clk
-``smp_ready``         463.8 to 472.9              276.0 to 278.9               core_clk
-``llr_data``          411.8 to 519.7              235.6 to 282.5               core_clk
-``llr_valid``         523.9 to 544.5              301.4 to 303.4               core_clk
-``strobe_out``        540.8 to 548.3              331.7 to 336.7               core_clk
-``scan_out``          509.3 to 950.3              282.3 to 493.9               core_clk (shift)
-``scan_out[14]``      531.9 to 545.8              254.2 to 254.6               ring_clk (shift)
-``ring_out_data``     458.7 to 547.8              235.6 to 269.9               ring_clk
-``ring_out_frame``    519.2 to 528.1              260.4 to 261.3               ring_clk
+``r_ready``           468.2 to 480.0              275.1 to 276.4               core_clk
+``smp_ready``         473.7 to 480.8              277.5 to 280.4               core_clk
+``llr_data``          421.5 to 519.4              247.0 to 287.4               core_clk
+``llr_valid``         528.0 to 547.0              313.5 to 315.0               core_clk
+``strobe_out``        563.2 to 568.4              342.7 to 350.6               core_clk
+``scan_out``          514.1 to 957.3              290.6 to 503.2               core_clk (shift)
+``scan_out[14]``      541.3 to 553.3              257.1 to 258.1               ring_clk (shift)
+``ring_out_data``     453.4 to 496.8              228.0 to 245.2               ring_clk
+``ring_out_frame``    517.0 to 524.9              254.5 to 255.4               ring_clk
 ===================== =========================== ============================ ==========
 
 Models
@@ -347,7 +352,7 @@ The three models are written from the routed layout with its extracted parasitic
 * setup and hold arcs at every input against the clock of the registers behind it, ``scan_in`` and ``scan_en`` included
 * late and early clock-to-output arcs at every output, ``scan_out`` included (the early ones in the timing groups that carry an
   ``sdf_cond``)
-* clock tree path arcs, the minimum period (682.4 ps for ``core_clk`` at SS, 527.7 ps at TT and 476.1 ps at FF) and the
+* clock tree path arcs, the minimum period (681.7 ps for ``core_clk`` at SS, 497.9 ps at TT and 455.7 ps at FF) and the
   minimum pulse width at both clock pins
 * pin capacitances and the maximum transition at every pin
 * setup and hold arcs at the reset pins, which the top does not use
@@ -361,8 +366,9 @@ They leave out:
 * exceptions that name ``-to`` or ``-through`` points, which the model writer ignores
 * corner data for the SRAMs, whose typical view serves every corner, so arcs through them at SS and FF are estimates
 
-Compared with flat timing of the routed netlist, the run 011 models agree within 6.5 ps at SS, 4.4 ps at TT and 3.1 ps at FF over
-3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3%. The scan arcs also
-agree with a flat session of shift mode within 1.3 ps. The 4 reset hold arcs of each model without a flat path and the 4 reset
-setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract has 619 pins and 34 obstruction
-shapes, and leaves M8, M9 and the pad layer free (run 011).
+Compared with flat timing of the routed netlist, the release models agree within 7.1 ps at SS, 4.9 ps at TT and 3.4 ps at FF
+over 3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3% (run 014). The scan
+arcs also agree with a flat session of shift mode within 1.8 ps. The 4 reset hold arcs of each model without a flat path and the
+4 reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract has 619 pins and 34
+obstruction shapes, and leaves M8, M9 and the pad layer free. The minimum periods, the shift-mode comparison and the abstract's
+counts are read from the release build.
