@@ -3,8 +3,10 @@ Chamois-MDET hand-off views
 
 The top level places ``mdet`` as a hard macro and times it from its own models. ``make views`` writes these views from the final
 layout into ``build/mdet/views/``, ``make views-check`` compares the models with flat timing of the routed netlist, and
-``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The comparison figures below come
-from the layout of run 011, the arc ranges from that of run 010.
+``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below are those of the
+release views (run 014). The comparison's worst difference at each corner is run 014's. Everything else is read from the
+release build (run 014's layout, rebuilt), whose abstract, models, clock arrival file, netlist and constraints carry the
+checksums of release 1.0.
 
 Views
 -----
@@ -102,14 +104,15 @@ means nothing. The worst slacks are:
 ======= ================ =============== ==========================
 Corner  core_clk setup   core_clk hold   Hold of the scan inputs
 ======= ================ =============== ==========================
-SS      +3.0 ps          +7.6 ps         +7.7 ps
-TT      +113.7 ps        +4.9 ps         +0.4 ps
-FF      +155.6 ps        -3.9 ps         -7.5 ps
+SS      +12.3 ps         +22.3 ps        +15.7 ps
+TT      +115.9 ps        +14.2 ps        +0.7 ps
+FF      +159.4 ps        +4.3 ps         -10.3 ps
 ======= ================ =============== ==========================
 
-The functional FF misses are the ``smp_tone`` and ``r_data`` input registers, and the scan input misses are two chain heads
-(-7.5 and -1.1 ps). Each meets hold with the driving cell of its mode's constraints (the chain heads by +8.1 ps in shift mode).
-At the top these inputs are timed against the model's hold arcs and their real drivers.
+The one miss is hold at the scan inputs at FF, where the ports switch ideally. With a real driver the chain heads meet hold.
+Sign-off's slack check, with the driving cell of the specification, passes in both modes (run 014), and flat timing of the pair,
+through its port buffers, reads +33.6 ps of hold at its scan inputs at FF in shift mode (release build). At the top these inputs are timed against the model's hold arcs and
+their real drivers.
 
 The model writer ignores exceptions that name ``-to`` or ``-through`` points. Hold at ``core_rst_n`` and ``ring_rst_n``, which
 the macro's constraints remove, is therefore in the models but has no flat counterpart. Setup at the two reset pins is bounded by
@@ -137,13 +140,13 @@ Key                  Value
 Corner  core_clk  core_clk range    early to late   ring_clk  ring_clk range
         mean                                        mean
 ======= ========= ================= =============== ========= =================
-SS      295.1     278.2 to 318.0    253.1 to 341.5  64.1      62.6 to 64.7
-TT      230.1     215.5 to 251.6    197.5 to 269.9  50.8      49.6 to 51.2
-FF      196.3     182.1 to 218.6    167.7 to 234.2  43.7      42.7 to 44.3
+SS      282.9     269.0 to 307.0    247.7 to 330.1  65.7      63.0 to 66.4
+TT      221.3     207.0 to 243.0    192.2 to 260.5  52.3      49.7 to 52.9
+FF      189.4     174.6 to 210.5    162.7 to 225.2  45.3      42.7 to 46.0
 ======= ========= ================= =============== ========= =================
 
-There are 30,985 core_clk and 112 ring_clk registers. Without the outside driving cell on the clock port the arrival is 13.0 ps
-earlier at SS than under the functional constraints.
+There are 30,985 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's driving cell on the clock port
+too, reports a mean arrival of 295.9 ps at the port registers at SS (run 014).
 
 Comparison with flat timing
 ---------------------------
@@ -166,48 +169,49 @@ fails, as does the SS model given as the TT and FF ones.
 ======= ============================ ============================ ============================ ============================
 Corner  Functional ports (2,320)     Scan ports (136)             Transitions (884)            Shift mode (192)
 ======= ============================ ============================ ============================ ============================
-SS      3.8 ps, ``smp_valid`` setup  1.3 ps, ``scan_out[1]``      6.5 ps, ``llr_data[188]``    1.3 ps, ``scan_out[1]``
-                                     late                         late fall                    late
-TT      2.6 ps, ``smp_valid`` setup  0.9 ps, ``scan_out[1]``      4.4 ps, ``llr_data[188]``    0.9 ps, ``scan_out[1]``
-                                     late                         late fall                    late
-FF      2.4 ps, ``smp_valid`` setup  1.0 ps, ``scan_out[1]``      3.1 ps, ``llr_data[191]``    1.0 ps, ``scan_out[1]``
-                                     late                         late fall                    late
+SS      6.1 ps, ``smp_valid`` setup  1.3 ps, ``scan_out[1]``      7.1 ps, ``llr_data[186]``    1.8 ps, ``scan_out[1]``
+                                     late                         late fall                    transition, late fall
+TT      2.9 ps, ``smp_valid`` setup  1.0 ps, ``scan_out[1]``      4.9 ps, ``llr_data[186]``    1.2 ps, ``scan_out[1]``
+                                     late                         late fall                    transition, late fall
+FF      2.1 ps, ``smp_valid`` setup  0.5 ps, ``scan_out[1]``      3.4 ps, ``llr_data[186]``    1.0 ps, ``scan_out[1]``
+                                     late                         late fall                    transition, late fall
 ======= ============================ ============================ ============================ ============================
 
 Each entry is the worst difference of its group. At each corner the 4 reset hold arcs have no flat path and the 4 reset setup
 arcs are bounded by the maximum delay. None of these is compared. The flat arcs of the functional ports are the same as with
 ``scan_en`` held at 0.
 
-Arc ranges of the models of run 010, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a 5 fF load:
+Arc ranges of the release models, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
+5 fF load (release build). The reset pins are left out.
 
 ================================== ============= ============= =============
 Arc                                SS            TT            FF
 ================================== ============= ============= =============
-core_clk to output, late           417 to 579    309 to 437    251 to 359
-core_clk to output, early          388 to 556    290 to 420    237 to 346
-ring_clk to output, late           324 to 389    245 to 294    199 to 246
-setup to core_clk                  -155 to 33    -136 to -3    -127 to -22
-hold to core_clk                   198 to 249    167 to 200    150 to 178
-setup to ring_clk                  28 to 140     14 to 90      6 to 63
-hold to ring_clk                   -28 to 20     -13 to 19     -5 to 19
-output transition, late            54 to 419     39 to 386     30 to 370
-``scan_in`` setup to core_clk      -167 to 274   -143 to 180   -128 to 122
-``scan_in`` hold to core_clk       -128 to 256   -76 to 205    -38 to 182
-``scan_en`` setup to core_clk      2235 to 2255  1525 to 1530  1118 to 1126
-``scan_en`` hold to core_clk       186 to 194    156 to 164    143 to 153
-``scan_en`` setup to ring_clk      1335 to 1377  904 to 915    654 to 657
-``scan_en`` hold to ring_clk       -764 to -752  -516 to -508  -376 to -363
-core_clk to ``scan_out``, late     500 to 1066   374 to 761    305 to 588
-core_clk to ``scan_out``, early    480 to 1021   360 to 730    295 to 565
-ring_clk to ``scan_out[14]``, late 530           369           278
-``scan_out`` transition, late      41 to 479     28 to 453     21 to 439
-core_clk insertion, late           325           257           226
-core_clk minimum period            691.0         524.5         470.9
+core_clk to output, late           422 to 568    317 to 435    261 to 362
+core_clk to output, early          393 to 549    299 to 421    247 to 351
+ring_clk to output, late           453 to 525    315 to 358    236 to 264
+setup to core_clk                  -137 to 95    -120 to 38    -114 to 14
+hold to core_clk                   166 to 218    145 to 181    135 to 163
+setup to ring_clk                  39 to 173     22 to 109     11 to 74
+hold to ring_clk                   -46 to 10     -25 to 12     -13 to 16
+output transition, late            50 to 167     36 to 105     27 to 73
+``scan_in`` setup to core_clk      -140 to 299   -122 to 186   -113 to 117
+``scan_in`` hold to core_clk       -141 to 230   -77 to 186    -35 to 167
+``scan_en`` setup to core_clk      2376 to 2405  1617 to 1630  1179 to 1187
+``scan_en`` hold to core_clk       213 to 237    181 to 195    167 to 178
+``scan_en`` setup to ring_clk      1305 to 1331  878 to 890    634 to 640
+``scan_en`` hold to ring_clk       -728 to -719  -493 to -482  -357 to -345
+core_clk to ``scan_out``, late     514 to 957    379 to 682    305 to 525
+core_clk to ``scan_out``, early    486 to 915    360 to 653    291 to 503
+ring_clk to ``scan_out[14]``, late 541 to 553    374 to 377    277 to 279
+``scan_out`` transition, late      54 to 137     39 to 94      30 to 72
+core_clk tree path, late, rising   314           248           216
+core_clk minimum period            681.7         497.9         455.7
 ================================== ============= ============= =============
 
-The latest functional output at every corner is ``strobe_out``, the latest core_clk setup is at ``llr_ready`` and the largest
-hold at ``smp_tone[7]`` (``smp_tone[4]`` at FF). The latest scan output is ``scan_out[1]``, and ``scan_en`` reaches the SE pins
-through a buffer tree about 2.3 ns deep at SS, which the shift period of 5 ns allows.
+The latest functional output at every corner is ``strobe_out`` and the latest core_clk setup is at ``llr_ready``. The largest
+core_clk hold is at ``strobe_in`` at SS and at ``r_data[0]`` at TT and FF. The latest scan output is ``scan_out[1]``, and
+``scan_en`` reaches the SE pins through a buffer tree about 2.4 ns deep at SS, which the shift period of 5 ns allows.
 
 Transitions at the outputs
 --------------------------
@@ -215,14 +219,15 @@ Transitions at the outputs
 The models of run 010 gave a late transition above the pins' limit of 320 ps on 8 outputs at SS, 4 at TT and 2 at FF.
 ``scan_out[0]`` reached 479 ps at SS, because its last buffer stood at x = 121.6 um and the pin at x = 439.4 um, with 6.9 kOhm
 and 37 fF between them, and ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reached 322 to 419 ps. The macro's
-constraints now hold every output port to 320 ps, so the flow buffers such wires (run 011), and the slowest output transition
-of the run 011 models is 178 ps at SS (``llr_data[82]``). ``make views-check`` lists any transition over the limit without
-failing, because it belongs to the layout and the comparison with flat timing still holds.
+constraints now hold every output port to 320 ps, so the flow buffers such wires (run 011). The slowest output transition of
+the release models is 166.7 ps at SS (``llr_data[73]``), and none is over the limit (release build). ``make views-check`` lists
+any transition over the limit without failing, because it belongs to the layout and the comparison with flat timing still
+holds.
 
 Not checked here
 ----------------
 
-Sign-off's macro check, which compares the LEF with the layout and the
-Liberty pins with the LEF, runs only in a whole sign-off run. The netlist, SPEF, GDS and flat SDC files are copies or a rewrite of
+Sign-off's macro check, which compares the LEF with the layout and the Liberty pins with the LEF, runs only in a whole sign-off
+run. The netlist, SPEF, GDS and flat SDC files are copies or a rewrite of
 the final layout's files and are not compared with anything further. Figures that involve the SRAMs rest on their typical-only
 view and are estimates at SS and FF.
