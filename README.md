@@ -40,10 +40,10 @@ failing test.
 | results | bit-exact to the reference model | every LLR word of 11 runs matches | sign-off bench |
 | cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized | 130,416 synthesized; 181,842 placed after the ECO (26,821 um2) | run 014, commit 461c3a0 |
 | die area | at most 104,352 um2 (the frozen outline) | 104,351 um2, 456.84 x 228.42 um | run 014, commit 461c3a0 |
-| SLVT share | at most 35% | 27.0% (run 011), 27.7% (run 012) of the routed cells | runs 011, 012 |
+| SLVT share | at most 35% | 27.7% of the 181,842 cells after the ECO | release build (run 014's layout, rebuilt), ECO report |
 | utilization | 62% at the floorplan | 61.9% | run 003 |
 | clock insertion and skew | at most 380 ps and 60 ps | 328.6 ps and 56.9 ps at SS, 47.1 ps at TT, 45.3 ps at FF | run 014, commit 461c3a0 |
-| output slew at the macro's pins | at most 320 ps (the top's limit) | 178 ps at SS (479 ps before run 011) | run 011, `make views-check` |
+| output slew at the macro's pins | at most 320 ps (the top's limit) | 166.7 ps at SS at `llr_data[73]` (479 ps before run 011) | release build (run 014's layout, rebuilt), `make views-check` |
 | static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair | macro 1.30% VDD, 1.70% VSS; the pair 1.89% and 1.31% (open, tool row; own check 0.24% and 0.31%) | run 014, commit 461c3a0 |
 | power | estimated on the workload | 316.4 mW at TT (140.2 mW of it the SRAMs); the pair 625.9 mW | run 014, commit 461c3a0 |
 | Liberty models against flat timing | within 10 ps or 3% | worst 7.1 ps at SS, 4.9 ps at TT, 3.4 ps at FF over 3,340 arcs a corner, scan arcs included | run 014, `make views-check` |
@@ -52,7 +52,7 @@ failing test.
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
 | whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 014, commit 461c3a0 |
 | sign-off of the pair | SIGNOFF PASS | SIGNOFF PARTIAL: 25 checks and levels pass, ir open (tool row); `--release` FAIL on ir | run 014, commit 461c3a0 |
-| coverage | 90% of lines and branches | 100% of lines and branches at the macro | run 013 |
+| coverage | 90% of lines and branches | 100% of lines and branches at the macro; the coverage check passes | run 014; no point left uncovered in the release build |
 | mutants | 85% and 70% caught | passed at both levels; the pair's survivors are explained in the verification plan | runs 013, pair-004 |
 
 Runs are recorded in `runs/`, with a table in `runs/runs.rst`.
