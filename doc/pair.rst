@@ -142,10 +142,12 @@ models carry the scan arcs for the shift mode.
 ========== ===================== ===================== =========================
 Corner     Macro, ``core_clk``   Macro, ``ring_clk``   ``core_clk_west``
 ========== ===================== ===================== =========================
-SS         295.1 ps              64.1 ps               465.7 ps
-TT         230.1 ps              50.8 ps               not reported
-FF         196.3 ps              43.7 ps               288.8 ps
+SS         282.9 ps              65.7 ps               452.9 ps
+TT         221.3 ps              52.3 ps               not reported
+FF         189.4 ps              45.3 ps               281.7 ps
 ========== ===================== ===================== =========================
+
+These are the figures of the release build (run 014's layout, rebuilt).
 
 The port budgets are the macro's (50% of the period on R and samples, 35% on the LLRs, 40% on the ring, strobe and scan ports).
 Sign-off reads them against these clocks and cannot see behind the model whether their latency is right, so the measurement is the
@@ -155,19 +157,20 @@ balanced tree. The port buffers lie inside the timed paths and cost about 19 ps 
 =================== ======= ====== ============ =================================
 Path                Check   Corner Slack        Run
 =================== ======= ====== ============ =================================
-strobe link         setup   SS     +149.6 ps    pair-003; flat +146.4 ps
-strobe link         hold    SS     +294.2 ps    pair-003; flat +298.3 ps
-strobe link         hold    FF     +163.6 ps    pair-003; flat +166.5 ps
-ring link           setup   SS     +9,304.6 ps  pair-003 (flow); flat +9,304.6 ps
-ring link           hold    FF     +192.1 ps    pair-003 (flow); flat +192.5 ps
-input ports         setup   SS     +7.7 ps      pair-003, ``east_r_valid``
-output ports        setup   SS     +30.7 ps     pair-003, ``strobe_out``
-input ports         hold    FF     +24.8 ps     pair-003, ``east_r_data[10]``
-output ports        hold    FF     +21.3 ps     pair-003, ``east_llr_data[1]``
+strobe link         setup   SS     +155.3 ps    release build; flat +155.0 ps
+strobe link         hold    SS     +299.9 ps    release build; flat +300.7 ps
+strobe link         hold    FF     +161.3 ps    release build; flat +161.9 ps
+ring link           setup   SS     +9,186.4 ps  release build
+ring link           hold    FF     +209.6 ps    release build
+input ports         setup   SS     +9.7 ps      release build, ``east_llr_ready``
+output ports        setup   SS     +35.5 ps     release build, ``strobe_out``
+input ports         hold    FF     +33.7 ps     release build, ``west_r_data[242]``
+output ports        hold    FF     +38.1 ps     release build, ``east_llr_data[1]``
 =================== ======= ====== ============ =================================
 
-The flat timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.6 ps
-on every link.
+These are the flow's figures. Sign-off reads +9.6 ps of setup at SS and +33.6 ps of hold at FF at the ports (run 014). The flat
+timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.8 ps on the
+strobe link.
 
 Flat timing
 -----------
@@ -201,22 +204,24 @@ untimed, which is how a crossing that has lost its bound shows.
 ============== ====== ========== ========== ========== ==========
 Class          Check  func SS    shift SS   func FF    shift FF
 ============== ====== ========== ========== ========== ==========
-west and east  setup  +3.0 ps    +404.6 ps  +223.1 ps  +531.9 ps
-west and east  hold   +7.6 ps    +7.6 ps    +5.1 ps    +5.1 ps
-link           setup  +146.9 ps  +4,302 ps  +379.8 ps  +4,604 ps
-link           hold   +297.4 ps  +297.4 ps  +166.1 ps  +166.1 ps
-input          setup  -10.4 ps   +436.3 ps  +135.8 ps  +549.2 ps
-input          hold   +18.3 ps   +24.5 ps   -3.1 ps    -1.9 ps
-output         setup  +41.8 ps   +2,115 ps  +187.9 ps  +2,533 ps
-output         hold   +26.8 ps   +114.8 ps  -2.3 ps    +16.8 ps
+west and east  setup  +12.3 ps   +504.1 ps  +238.4 ps  +606.3 ps
+west and east  hold   +22.3 ps   +22.3 ps   +5.1 ps    +5.1 ps
+link           setup  +155.0 ps  +4,187 ps  +380.2 ps  +4,596 ps
+link           hold   +300.7 ps  +300.7 ps  +161.9 ps  +161.9 ps
+input          setup  +10.2 ps   +425.9 ps  +151.0 ps  +543.0 ps
+input          hold   +74.0 ps   +91.4 ps   +32.4 ps   +33.6 ps
+output         setup  +35.6 ps   +2,213 ps  +183.5 ps  +2,597 ps
+output         hold   +84.2 ps   +193.0 ps  +38.5 ps   +55.3 ps
 ============== ====== ========== ========== ========== ==========
 
-These are the figures of run pair-flat-001, on the macro of run 010. Inside each macro they equal the macro's own figures on the
-same paths, because both clock paths of an inner path share the pair's chains and the reconvergence credit takes their derates
-off again. The links agree with the models of the same layout within 0.7 ps. A port delay counts from the clock pin of one macro
+These are the figures of the release build (``make pair-flat``). Run 014 records the worst setup of +10.2 ps at SS (an input
+of ``u_east``), hold of +5.1 ps at FF and the strobe link's +161.9 ps of hold at FF. Inside each macro they equal the macro's
+own figures on the same paths (+12.3 ps setup at SS, +5.1 ps hold at FF in sign-off, run 014), because both clock paths of an
+inner path share the pair's chains and the reconvergence credit takes their derates off again. The links agree with the models
+of the same layout within 0.8 ps. A port delay counts from the clock pin of one macro
 register near the mean arrival of both macros, and earns no reconvergence credit on an input path and only that of the pair's
-root buffer on an output path. The ports therefore carry the derates of the pair's chains and read 10 to 21 ps below the same
-paths in the macro alone.
+root buffer on an output path. The ports therefore carry the derates of the pair's chains, and on the macro of run 010 they
+read 10 to 21 ps below the same paths in the macro alone (run pair-flat-001).
 
 Results
 -------
@@ -224,7 +229,7 @@ Results
 =================================== ================================= ==========
 Figure                              Value                             Run
 =================================== ================================= ==========
-clock at the macro pins, SS         167.3 and 173.3 ps                pair-003
+clock at the macro pins, SS         167.3 and 173.3 ps                release build
 global route overflow               0                                 pair-003
 router violations                   0                                 run 014
 ports with a buffer                 1,204 of 1,204                    pair-003
