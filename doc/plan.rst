@@ -183,16 +183,17 @@ RTL freeze
 ----------
 
 The RTL is frozen from the commit that adds this section. The figures below are from the synthesized netlist of run 003 and the
-database after the ECO of run 006, both of the frozen RTL.
+release database after the ECO (run 014, with the taps and the utilization after the ECO read from the release build, run
+014's layout rebuilt), both of the frozen RTL.
 
 =================================== ======================================================
 Figure                              Value
 =================================== ======================================================
 synthesized cells                   130,416 (19,957 um2), 31,097 flops
-cells after scan, tree, repair, ECO 174,199 (26,065 um2), with 304 um2 of taps
+cells after scan, tree, repair, ECO 181,842 (26,821 um2), with 304 um2 of taps
 SRAMs                               16 macros, 33,580 um2
 outline at 62% planned utilization  456.84 x 228.42 um, notch 114.21 x 76.14 um at the south-east corner
-notched core                        93,813 um2, 61.9% planned, 63.9% after the ECO
+notched core                        93,813 um2, 61.9% planned, 64.7% after the ECO
 line and branch coverage            100% (638 lines, 229 branches), sign-off ``coverage``, run in CI
 =================================== ======================================================
 
