@@ -12,7 +12,8 @@ adds a clock tree and repairs on the extraction's wire values to the output slew
 from a clean checkout, signed the macro off in a whole sign-off run, and laid out and checked the two-instance top ``mdet_pair``
 on its views. Figures that run 014's record does not hold are read from the release build (run 014's layout, rebuilt from the
 same commit by the same flow), and a figure that only an older run measured names that run. The SRAMs have a typical-only
-timing view and a stated power, so every figure that involves them (paths through an SRAM, power and IR drop) is an estimate.
+timing view, and their power is the Liberty view's with the specification's estimate added, so every figure that involves them
+(paths through an SRAM, power and IR drop) is an estimate.
 
 Placement in a row
 ------------------
@@ -241,7 +242,8 @@ power taken for the pair's drop analysis  312.9 mW an instance, the macro's figu
 ========================================= ====================================================================== =========
 
 The power is the average over the workload run, with activity from a simulation without cell delays, so glitch power is left
-out. It was measured by sign-off on the release layout (run 014). No dynamic drop has been analysed.
+out. It was measured by sign-off on the release layout (run 014). How the SRAM power is made up is given in *Chamois-MDET
+plan*, section Power. No dynamic drop has been analysed.
 
 The static drop limit of 3% a rail is shared between the levels: 2.0% inside the macro and 1.0% for the top's grid above it.
 

@@ -237,6 +237,16 @@ the chip's M8/M9 grid lands. SRAM supply pins on M4 are joined by M5 straps over
 counted at 6 mW and each fakeram_256x128 at 3.5 mW (estimates). The static drop limit of 3% a rail is shared between the levels:
 2.0% inside the macro and 1.0% in the pair's grid above it.
 
+Sign-off counts both the SRAMs' Liberty power and these estimates. The specification's limits give the estimates as SRAM power
+for sign-off, which adds them to every instance of each SRAM on top of the power that the SRAM's Liberty view gives on the
+workload. The macro's own configuration sets no SRAM power, and its SRAM entries name only the simulation models, so the Liberty
+views are the platform's ``fakeram7_256x256.lib`` and ``fakeram_256x128.lib``. Both carry the same power for either size:
+1.345 pJ on each clock edge, 0.013 pJ on each transition of the enable, write enable, address and write data pins, and 128.9 uW
+of leakage. The SRAM clocks are not gated, so on the workload each SRAM clock pin switches 2.88 x 10^9 times a second and draws
+3.88 mW. From the workload's activity the 16 SRAMs take about 65 mW of Liberty power, which with the estimates' 76 mW
+(8 x 6 mW and 8 x 3.5 mW) accounts for the 140.2 mW that sign-off reports for the SRAMs (run 014). The SRAMs' share of the
+macro's power and static drop therefore lies above the specification's estimates, and remains an estimate.
+
 Clocks and modes
 ----------------
 
