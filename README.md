@@ -47,8 +47,8 @@ failing test.
 | static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair | macro 1.30% VDD, 1.70% VSS; the pair 1.89% and 1.31% (open, tool row; own check 0.24% and 0.31%) | run 014, commit 461c3a0 |
 | power | estimated on the workload | 316.4 mW at TT (140.2 mW of it the SRAMs); the pair 625.9 mW | run 014, commit 461c3a0 |
 | Liberty models against flat timing | within 10 ps or 3% | worst 7.1 ps at SS, 4.9 ps at TT, 3.4 ps at FF over 3,340 arcs a corner, scan arcs included | run 014, `make views-check` |
-| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +175.5 ps setup at SS and +155.9 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes | run pair-004, `make pair-flat` |
-| pair port budgets | the macro's, from its register arrival | +7.6 ps setup at SS, +22.6 ps hold at FF | run pair-004 |
+| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +155.3 ps setup at SS and +161.3 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +161.9 ps hold at FF) | run 014, `make pair-flat`; setup from the models read in the release build |
+| pair port budgets | the macro's, from its register arrival | +9.6 ps setup at SS, +33.6 ps hold at FF in sign-off | run 014, commit 461c3a0 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
 | whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 014, commit 461c3a0 |
 | sign-off of the pair | SIGNOFF PASS | SIGNOFF PARTIAL: 25 checks and levels pass, ir open (tool row); `--release` FAIL on ir | run 014, commit 461c3a0 |
