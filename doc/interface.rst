@@ -135,6 +135,12 @@ tag differs from the half's tag was not written in this fill, and its LLR word i
 half, in tone order. A half is empty again once its last tone has been read, so the next half follows on the next 16-cycle slot
 with no gap. With ``llr_ready`` held high the macro delivers one LLR word every 16 cycles, 90.0 million words a second.
 
+**Issue slots.** Tones are issued on a fixed grid of 16 cycles that the core reset sets. Counting as edge 1 the first rising
+edge of ``core_clk`` at which the reset synchronizer takes ``core_rst_n`` high, ``llr_valid`` rises from low only at edges 16k + 14.
+A word that waits behind another for ``llr_ready`` leaves with the handshake, while ``llr_valid`` stays high. The grid makes the
+cycle of every word a fixed function of the input timing, so a top can predict when each instance's words arrive. Because
+``core_rst_n`` is asynchronous, a release close to an edge can move edge 1, and with it the grid, by one cycle.
+
 **Latency.** From the cycle in which a tone's first R word is read to the cycle in which its LLR word is presented on an idle output
 takes at most 128 cycles. From the handshake that closes a half to the first LLR word of that half, with the detector idle before,
 takes at most 150 cycles (up to 16 to reach the next issue slot, 4 of read and set-up, 112 in the loop, 10 in the LLR unit and 2

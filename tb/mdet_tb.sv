@@ -40,6 +40,10 @@ module mdet_tb;
   localparam int RESET_ACT_CYCLES = 3;
   localparam int RESET_FIRST_ACCESS_CYCLES = 2;
 
+  // llr_valid rises only at edge 16k + 14 counted from the first edge that takes core_rst_n high
+  localparam int ISSUE_GRID_CYCLES = 16;
+  localparam int LLR_RISE_PHASE = 14;
+
   localparam int R_IDLE = 0;
   localparam int R_LOADING = 1;
   localparam int R_COMPLETE = 2;
@@ -146,10 +150,12 @@ module mdet_tb;
   int paced_strobes = 0;
   int ring_reads_checked = 0;
   int status_reads_checked = 0;
+  int slot_checks = 0;
 
   task automatic finish_run();
-    $display("summary %s: %0d words checked, %0d dropped by resets, %0d latency checks (worst %0d cycles), %0d ring reads, %0d status reads",
-             test_name, words_checked, words_dropped, latency_checks, latency_worst, ring_reads_checked, status_reads_checked);
+    $display("summary %s: %0d words checked, %0d dropped by resets, %0d latency checks (worst %0d cycles), %0d ring reads, %0d status reads, %0d slot checks",
+             test_name, words_checked, words_dropped, latency_checks, latency_worst, ring_reads_checked, status_reads_checked,
+             slot_checks);
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0)
       $display("BENCH PASS");
@@ -394,6 +400,7 @@ module mdet_tb;
   bit strobe_live_history [2];
   bit llr_waiting = 1'b0;
   logic [191:0] llr_waiting_data = '0;
+  bit llr_valid_before = 1'b0;
   int status_floor_from = 0;
   int missing_read_floor = 0;
   int halves_read_floor = 0;
@@ -576,6 +583,15 @@ module mdet_tb;
     end
     llr_waiting = !ports_closed && llr_valid === 1'b1 && !llr_ready;
     llr_waiting_data = llr_data;
+
+    // issue slots
+    if (llr_valid === 1'b1 && !llr_valid_before && cycle > core_reset_to) begin
+      slot_checks++;
+      if ((cycle - core_reset_to) % ISSUE_GRID_CYCLES != LLR_RISE_PHASE)
+        fail($sformatf("llr_valid rose at edge %0d after core reset release, off the issue grid (%0d mod %0d)",
+                       cycle - core_reset_to, LLR_RISE_PHASE, ISSUE_GRID_CYCLES));
+    end
+    llr_valid_before = llr_valid === 1'b1;
 
     // strobe pass-through
     strobe_live = !(cycle > core_reset_from && cycle <= core_reset_to + 1);
