@@ -56,7 +56,9 @@
       "+test=strobe_window",
       "+test=ring",
       "+test=ring_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=restart",
+      "+test=tag_gap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,7 @@ module mdet_pair_tb;
   localparam logic [6:0] REG_MODULATION = 7'h01;
   localparam logic [6:0] REG_TONE_COUNT = 7'h02;
   localparam logic [6:0] REG_NOISE_WEIGHT = 7'h03;
+  localparam logic [6:0] REG_CONTROL = 7'h04;
   localparam logic [6:0] REG_MISSING_TONES = 7'h05;
   localparam logic [6:0] REG_HALVES_DONE = 7'h06;
   localparam logic [6:0] REG_STATUS = 7'h07;
@@ -44,6 +45,10 @@ module mdet_pair_tb;
 
   // the specification's bound for a configuration write to reach the core copy
   localparam real CORE_COPY_NS = 5.0;
+
+  // llr_valid rises only at edge 16k + 14 counted from the first edge that takes core_rst_n high
+  localparam int ISSUE_GRID_CYCLES = 16;
+  localparam int LLR_RISE_PHASE = 14;
 
   // end of a symbol, sent in one burst with the next symbol's start
   localparam int TAIL_SAMPLES = 6;
@@ -159,14 +164,16 @@ module mdet_pair_tb;
   int missing_total [2] = '{0, 0};
   int frames_checked = 0;
   int reads_checked = 0;
+  int slot_checks = 0;
+  int core_release_cycle = 1 << 30;
 
   task automatic finish_run();
     for (int lane = 0; lane < 2; lane++)
       $display("summary %s %s: %0d words checked, %0d halves closed, %0d by strobe, %0d tones missing",
                test_name, lane_name(lane), words_checked[lane], halves_closed[lane], strobe_closes[lane],
                missing_total[lane]);
-    $display("summary %s: %0d ring frames checked, %0d register reads checked", test_name, frames_checked,
-             reads_checked);
+    $display("summary %s: %0d ring frames checked, %0d register reads checked, %0d slot checks", test_name,
+             frames_checked, reads_checked, slot_checks);
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0)
       $display("BENCH PASS");
@@ -370,6 +377,7 @@ module mdet_pair_tb;
   int expected_count [2] = '{0, 0};
   int fed_symbol [2][SYMBOL_LIMIT];
   int fed_tones [2][SYMBOL_LIMIT];
+  int fed_skip [2][SYMBOL_LIMIT];
   int fed_head [2] = '{0, 0};
   int fed_count [2] = '{0, 0};
 
@@ -383,11 +391,12 @@ module mdet_pair_tb;
   int pending_tones [2] = '{980, 980};
   int open_samples [2] = '{0, 0};
   bit llr_waiting [2] = '{1'b0, 1'b0};
+  bit llr_valid_before [2] = '{1'b0, 1'b0};
   logic [191:0] llr_waiting_data [2];
   bit strobe_history [PAIR_STROBE_DELAY];
 
-  // a fill holds the first tones of a symbol, all of them unless the packet has fewer
-  task automatic feed_symbol(input int lane, input int symbol, input int tones);
+  // a fill holds the first tones of a symbol, all of them unless the packet has fewer, less the skipped tone (or -1)
+  task automatic feed_symbol(input int lane, input int symbol, input int tones, input int skip);
     int slot;
     if (fed_count[lane] == SYMBOL_LIMIT) begin
       fail($sformatf("%s: more than %0d symbols fed and not closed", lane_name(lane), SYMBOL_LIMIT));
@@ -396,7 +405,15 @@ module mdet_pair_tb;
     slot = (fed_head[lane] + fed_count[lane]) % SYMBOL_LIMIT;
     fed_symbol[lane][slot] = symbol;
     fed_tones[lane][slot] = tones;
+    fed_skip[lane][slot] = skip;
     fed_count[lane]++;
+  endtask
+
+  // the fill in progress, dropped by a restart
+  task automatic drop_fill(input int lane);
+    if (open_samples[lane] != 0 && fed_count[lane] != 0)
+      fed_count[lane]--;
+    open_samples[lane] = 0;
   endtask
 
   task automatic close_half(input int lane, input bit by_strobe);
@@ -404,6 +421,7 @@ module mdet_pair_tb;
     int slot;
     int tones;
     int fill_tones;
+    int skip;
     int counted;
 
     if (fed_count[lane] == 0) begin
@@ -413,11 +431,14 @@ module mdet_pair_tb;
     end
     symbol = fed_symbol[lane][fed_head[lane]];
     fill_tones = fed_tones[lane][fed_head[lane]];
+    skip = fed_skip[lane][fed_head[lane]];
     fed_head[lane] = (fed_head[lane] + 1) % SYMBOL_LIMIT;
     fed_count[lane]--;
 
     // a miscount here is the bench's own strobe placement going wrong
     counted = fill_tones < symbol_expect_count[lane][symbol] ? fill_tones : symbol_counted[lane][symbol];
+    if (skip >= 0)
+      counted--;
     if (open_samples[lane] != counted)
       fail($sformatf("%s: symbol %0d closed after %0d of its %0d counted samples", lane_name(lane), symbol,
                      open_samples[lane], counted));
@@ -438,7 +459,7 @@ module mdet_pair_tb;
         return;
       end
       slot = (expected_head[lane] + expected_count[lane]) % QUEUE_DEPTH;
-      expected_word[lane][slot] = expected_of(lane, symbol, t);
+      expected_word[lane][slot] = t == skip ? 192'd0 : expected_of(lane, symbol, t);
       expected_tag[lane][slot] = symbol * 1024 + t;
       expected_count[lane]++;
     end
@@ -533,6 +554,15 @@ module mdet_pair_tb;
     end
     if (llr_valid[lane] === 1'b1 && llr_ready[lane])
       check_llr_word(lane, cycle);
+
+    // issue slots
+    if (llr_valid[lane] === 1'b1 && !llr_valid_before[lane]) begin
+      slot_checks++;
+      if ((cycle - core_release_cycle) % ISSUE_GRID_CYCLES != LLR_RISE_PHASE)
+        fail($sformatf("%s: llr_valid rose at edge %0d after core reset release, off the issue grid (%0d mod %0d)",
+                       lane_name(lane), cycle - core_release_cycle, LLR_RISE_PHASE, ISSUE_GRID_CYCLES));
+    end
+    llr_valid_before[lane] = llr_valid[lane] === 1'b1;
     llr_waiting[lane] = llr_valid[lane] === 1'b1 && !llr_ready[lane];
     llr_waiting_data[lane] = llr_data[lane];
   endtask
@@ -849,14 +879,18 @@ module mdet_pair_tb;
       send_rword(lane, {8{next_random()}});
   endtask
 
-  task automatic present_sample(input int lane, input int symbol, input int index);
+  task automatic present_entry(input int lane, input int symbol, input int index);
     logic [271:0] entry;
     entry = sample_of(lane, symbol, index);
-    if (index == 0)
-      feed_symbol(lane, symbol, symbol_expect_count[lane][symbol]);
     smp_data[lane] = entry[95:0];
     smp_tone[lane] = entry[105:96];
     smp_valid[lane] = 1'b1;
+  endtask
+
+  task automatic present_sample(input int lane, input int symbol, input int index);
+    if (index == 0)
+      feed_symbol(lane, symbol, symbol_expect_count[lane][symbol], -1);
+    present_entry(lane, symbol, index);
   endtask
 
   // timed samples, one a cycle from a fixed slot
@@ -946,6 +980,7 @@ module mdet_pair_tb;
       @(negedge core_clk);
     $asserton;
     core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
     repeat (3)
       @(negedge core_clk);
     core_live = 1'b1;
@@ -1311,7 +1346,7 @@ module mdet_pair_tb;
         return;
       end
       entry = sample_of(lane, symbol, index);
-      feed_symbol(lane, symbol, 1);
+      feed_symbol(lane, symbol, 1, -1);
       smp_data[lane] = entry[95:0];
       smp_tone[lane] = 10'd0;
       smp_valid[lane] = 1'b1;
@@ -1345,6 +1380,116 @@ module mdet_pair_tb;
     configure(EAST, 0);
     ring_idle(4);
     play_row(0);
+    drain();
+    idle_core(1500);
+    for (int lane = 0; lane < 2; lane++)
+      check_status(lane);
+  endtask
+
+  localparam int RESTART_SAMPLES = 5;
+
+  // A complete symbol closes one half, which is being detected when the restart acts, and part of the next symbol
+  // fills the other half. The detected half must finish, the filling half is dropped, and r_ready must then rise for
+  // the next packet, which stays low as long as a half is left filling.
+  task automatic restart_lane(input int lane);
+    int symbol;
+    int start;
+
+    symbol = packet_symbol_first[lane][0];
+    start = core_cycle + 2;
+    send_paced(lane, symbol, start);
+    for (int i = 0; i < RESTART_SAMPLES; i++) begin
+      present_sample(lane, symbol + 1, i);
+      while (smp_ready[lane] !== 1'b1)
+        @(negedge core_clk);
+      @(negedge core_clk);
+    end
+    smp_valid[lane] = 1'b0;
+    if (expected_count[lane] == 0)
+      fail($sformatf("%s: the complete half has left before the restart", lane_name(lane)));
+
+    ring_write(lane, REG_CONTROL, 16'h0001);
+    drop_fill(lane);
+    r_state[lane] = R_IDLE;
+    r_words[lane] = 0;
+    $display("%s: restart with %0d words of the detected half still to leave", lane_name(lane), expected_count[lane]);
+    wait_detector_idle();
+    if (r_ready[lane] !== 1'b1)
+      fail($sformatf("%s: r_ready is low in R state IDLE with the detector idle after the restart", lane_name(lane)));
+    idle_core(1500);
+    check_status(lane);
+  endtask
+
+  task automatic run_restart();
+    load_case(WEST, "short");
+    load_case(EAST, "short");
+    for (int lane = 0; lane < 2; lane++) begin
+      configure(lane, 0);
+      ring_idle(4);
+      send_rwords(lane, 0);
+      wait_r_complete(lane);
+      restart_lane(lane);
+    end
+
+    // the next packet on both, 256-QAM tones whose far-side keys lie one apart in neighbouring states
+    load_case(WEST, "keys");
+    load_case(EAST, "keys");
+    configure(WEST, 0);
+    configure(EAST, 0);
+    ring_idle(4);
+    play_row(0);
+    drain();
+    idle_core(1500);
+    for (int lane = 0; lane < 2; lane++)
+      check_status(lane);
+  endtask
+
+  localparam int TAG_GAP_CYCLES = 65535;
+
+  // Fill tags count fills, not cycles. Tone 0 of a half is written, then left out of the fill of that half that starts
+  // 65,535 cycles later, when a tag taken from a free-running count would repeat. Its word must be zero.
+  task automatic run_tag_gap();
+    int first_slot;
+    int last_slot;
+
+    cycle_limit = TAG_GAP_CYCLES + 10000;
+    load_case(WEST, "short");
+    load_case(EAST, "short");
+    configure(WEST, 0);
+    configure(EAST, 0);
+    ring_idle(4);
+    fork
+      send_rwords(WEST, 0);
+      send_rwords(EAST, 0);
+    join
+    wait_r_complete(WEST);
+    wait_r_complete(EAST);
+
+    first_slot = core_cycle + 2;
+    fork
+      send_timed(WEST, packet_symbol_first[WEST][0], 0, symbol_sample_count[WEST][0], first_slot);
+      send_timed(EAST, packet_symbol_first[EAST][0], 0, symbol_sample_count[EAST][0], first_slot);
+    join
+    fork
+      send_paced(WEST, packet_symbol_first[WEST][0] + 1, core_cycle + 2);
+      send_paced(EAST, packet_symbol_first[EAST][0] + 1, core_cycle + 2);
+    join
+    wait_detector_idle();
+
+    for (int lane = 0; lane < 2; lane++)
+      feed_symbol(lane, packet_symbol_first[lane][0] + 2, symbol_expect_count[lane][packet_symbol_first[lane][0] + 2], 0);
+    last_slot = first_slot + TAG_GAP_CYCLES + symbol_sample_count[WEST][0] - 2;
+    for (int i = 1; i < symbol_sample_count[WEST][0]; i++) begin
+      wait_slot(first_slot + TAG_GAP_CYCLES + i - 1);
+      for (int lane = 0; lane < 2; lane++) begin
+        present_entry(lane, packet_symbol_first[lane][0] + 2, i);
+        if (smp_ready[lane] !== 1'b1)
+          fail($sformatf("%s: smp_ready is low where the first sample of the later fill is due", lane_name(lane)));
+      end
+    end
+    @(negedge core_clk);
+    smp_valid = '0;
+    pulse_strobe(last_slot + 1);
     drain();
     idle_core(1500);
     for (int lane = 0; lane < 2; lane++)
@@ -1392,6 +1537,8 @@ module mdet_pair_tb;
       "ring": random_state = 32'h7061_0002;
       "ring_reset": random_state = 32'h7061_0004;
       "fill_tags": random_state = 32'h7061_0005;
+      "restart": random_state = 32'h7061_0006;
+      "tag_gap": random_state = 32'h7061_0007;
       default: random_state = 32'h7061_0003;
     endcase
 
@@ -1401,6 +1548,8 @@ module mdet_pair_tb;
       "ring": run_ring();
       "ring_reset": run_ring_reset();
       "fill_tags": run_fill_tags();
+      "restart": run_restart();
+      "tag_gap": run_tag_gap();
       "workload": run_workload();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
