@@ -171,13 +171,13 @@ named below. Because addressing counts hops, every instance of a row is identica
 A frame is ``ring_in_frame`` high for four or more consecutive cycles. Its bytes are the hop count, the command, the data high byte
 and the data low byte. Further bytes pass unchanged. Frames are separated by at least one cycle with the frame marker low.
 
-=========== ====================================================================================
-Hop count   Action of the instance
-=========== ====================================================================================
-0           the frame is addressed here: the command is carried out and the hop count leaves as 0x80
-1 to 0x7F   the hop count leaves decremented by one
+============ ====================================================================================
+Hop count    Action of the instance
+============ ====================================================================================
+0            the frame is addressed here: the command is carried out and the hop count leaves as 0x80
+1 to 0x7F    the hop count leaves decremented by one
 0x80 to 0xFF the frame was already served and passes unchanged
-=========== ====================================================================================
+============ ====================================================================================
 
 Command bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 give the register address. A read replaces the two data bytes
 with the register's value. A write takes effect when the fourth byte arrives. A frame shorter than four bytes does nothing. At
@@ -249,7 +249,7 @@ TONE_COUNT written during a packet                  no effect on that packet; it
                                                     the N it sampled
 restart during the R load                           the load starts again from tone 0 and the halves that were filling or
                                                     waiting are emptied
-restart while a half is being detected             that half finishes all its tones; halves that were filling or waiting
+restart while a half is being detected              that half finishes all its tones; halves that were filling or waiting
                                                     are emptied
 =================================================== ==========================================================================
 
