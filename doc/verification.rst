@@ -55,8 +55,10 @@ short           a plain run of a small packet
 
 After a reset the bench checks that no port accepts a transfer, drops the expectations of the words lost in flight, and resends
 the packet from its first R word. Every half's first LLR word must come within 150 cycles of the handshake that closes the half
-(the worst seen was 146 cycles). The bench was seen to catch six deliberate faults at the ports (an LLR bit, ``strobe_out`` late,
-``r_ready`` open in reset, idle ring data, ``ring_out_frame`` late, ``smp_ready`` low after a strobe).
+(the worst seen was 146 cycles). In every run ``llr_valid`` may rise only on the issue grid that the interface specification
+gives in section Operation, counted from the last core reset release. The bench was seen to catch six deliberate faults at the
+ports (an LLR bit, ``strobe_out`` late, ``r_ready`` open in reset, idle ring data, ``ring_out_frame`` late, ``smp_ready`` low
+after a strobe).
 
 Assertions in the RTL check the loop latency of 112 cycles, the LLR unit's latency of 10, the read-to-injection timing, the
 credit range, that a tone enters only a free slot, and that no SRAM bank is written and read in one cycle.
@@ -110,77 +112,171 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 85% and 70% of
-them. The run of the first RTL caught enough of both draws. Three mutants survived, and each was read to see whether a test could
-reach it.
+them. The draw depends only on the RTL's text and the default seed, so the release sign-off (run 014) and the survivor runs below
+drew the same mutants at both levels. A survivor is answered by a run that catches it or by the reason why no port can see it
+in any cycle, since the command counts every output in every cycle, valid or not.
 
-=========================================================== ====================================================================
-Survivor                                                    Reason
-=========================================================== ====================================================================
-``mdet_seq``: bit 1 of ``phase + 1`` inverted               The tick still repeats every 16 cycles and the issue and bundle
-                                                            phases stay 4 cycles apart, so only the tick's phase after reset
-                                                            moves. The specification bounds the latency, not that phase.
-``mdet_ring``: the configuration write select stuck at 1    Every write then also recaptures the configuration, whose value
-                                                            has not changed, so no port can see it.
-``mdet_rbuf``: ``!core_reset`` stuck at 1 on the capture     The R read register then loads during reset, but nothing reads it
-                                                            until a tone is issued after reset.
-=========================================================== ====================================================================
+=============== ==================== ==================== ==================== ====================
+Level           All, before          Control, before      All, after           Control, after
+=============== ==================== ==================== ==================== ====================
+``mdet``        29 of 30 (96.7%)     19 of 20 (95.0%)     30 of 30 (100%)      19 of 20 (95.0%)
+``mdet_pair``   27 of 30 (90.0%)     15 of 20 (75.0%)     28 of 30 (93.3%)     17 of 20 (85.0%)
+=============== ==================== ==================== ==================== ====================
+
+The survivor runs were made with the commands below from the project's root, the first two on the RTL and benches of run 014
+(commit 93ff199) and the last two with the tests described here (commit 1d38954).
+
+.. code-block:: sh
+
+   signoff run signoff/mdet.toml --only mutants -j 3 --out build/signoff/mutants_mdet_before
+   signoff run signoff/mdet_pair.toml --only mutants -j 3 --out build/signoff/mutants_pair_before
+   signoff run signoff/mdet.toml --only mutants -j 3 --out build/signoff/mutants_mdet_after
+   signoff run signoff/mdet_pair.toml --only mutants -j 3 --out build/signoff/mutants_pair_after
+
+The function checks that CI runs (``--only lock,design,bench,coverage,mutants``, out folders ``build/signoff/function_mdet`` and
+``build/signoff/function_pair``) pass at both levels with these tests, with the same mutant figures as the later survivor runs.
+All runs of the bench take 4.0 s together for the macro and 10.8 s for the pair (``rtl_simulation_s``), against the 40 s that
+the command allows. The pair's runs ``restart`` and ``tag_gap`` take 0.3 s and 1.9 s of that.
+
+Macro
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor before
+     - Answer
+   * - 11 (all), ``mdet_seq``: bit 1 of ``phase + 1`` inverted
+     - Caught by the issue-slot check in every run (the draw names ``extremes``). The tick still repeats every 16 cycles and
+       the issue and bundle phases stay 4 cycles apart, so the whole grid moves 4 cycles earlier and ``llr_valid`` rises at
+       edges 16k + 10 after the core reset release. The specification bounded the latency but left the phase of the grid
+       unstated. The phase that the design has (edge 16k + 14) is now stated in the interface specification, section
+       Operation, because it fixes the cycle of every LLR word.
+   * - 98 (control), ``mdet_rbuf``: ``!core_reset`` stuck at 1 in ``capture_high``
+     - No port can see it. ``capture_high`` then also rises in the second cycle of a core reset when ``read_word1`` was high
+       in the first, and the upper record register loads a word read during the reset. Its only reader is the loop's entry
+       register, which loads with ``tone_valid``, and the first tone issued after the reset reloads the record register one
+       cycle before its ``tone_valid``. ``capture_high`` drives nothing else.
 
 Pair
 ~~~~
 
-The pair's draw (run pair-002) left ten survivors, four of the 30 over all modules and six of the 20 in control logic, so both
-bars were met with no mutant to spare. The three below, and a fourth, have been read against the pair's bench.
+The pair's bench drives both instances and checks every port of the pair. The runs are listed below. All of them check the
+issue grid on both instances.
 
-=========================================================== ====================================================================
-Survivor                                                    Answer
-=========================================================== ====================================================================
-``u_east`` LLR unit: clock inverted at ``u_best_gray_gate`` No port can see it while ``scan_en`` is low. The gate then loads
-                                                            ``best_gray_fields`` at the falling edge inside the cycle in which
-                                                            it is enabled (step 3 of a tone) instead of at the rising edge that
-                                                            ends it, and the value is the same. Its only reader is the select
-                                                            register, whose gate opens in steps 4 to 7 and never in step 3, so
-                                                            the early value is never sampled. With ``scan_en`` high every gate
-                                                            is open and the select register sees the value a cycle early, but
-                                                            the outputs in scan shift are not specified. Every run of the pair's
-                                                            bench passes with this mutant made by hand.
-``u_west`` ring unit: ``ring_running_q`` inverted           Caught by run ``ring_reset``. The configuration toggle then flips in
-                                                            every ``ring_clk`` cycle from the second one after a ring reset,
-                                                            instead of once in the first, so when it is low as the reset begins
-                                                            the core copy keeps the old configuration until about 11 ns after
-                                                            the first edge of working ring logic. The run offers each next
-                                                            packet's first R word 5 ns after that edge, and reads STATUS after
-                                                            24 R words and again after 1,960, which must find the load LOADING
-                                                            and then COMPLETE under the reset tone count of 980. The reset pin
-                                                            falls an even and an odd number of ``ring_clk`` cycles after the
-                                                            previous release, so one of the rounds finds the toggle low. With
-                                                            the mutant made by hand STATUS still reads 0 after 1,960 words in
-                                                            the second round.
-``u_west`` sample bank 2: bit 111 of the write data stuck   Caught only by run ``fill_tags``, which is not among the sign-off
-at 0                                                        runs. The bit is bit 15 of the stored fill tag, which differs from
-                                                            the half's tag only once 32,768 halves have been filled since the
-                                                            core reset. Every fill needs a detected tone, one every 16 cycles,
-                                                            so the run takes about 520,000 cycles with packets of one tone
-                                                            before it plays whole symbols in both halves, ten times the
-                                                            workload run and most of the 40 s that all runs together may take.
-                                                            With the mutant made by hand the run fails on the zero words of
-                                                            tones 2, 6 and 10 in the first half.
-=========================================================== ====================================================================
+=============== ===================================================================================================================
+Run             What it shows
+=============== ===================================================================================================================
+strobe_window   the row's strobe at the earliest and latest allowed cycle, with the east instance 0 or 2 cycles behind
+ring            reset values, frames for later instances, different configurations in the two instances, east taking words at
+                half rate
+ring_reset      ring reset alone during a packet, with a frame cut by it and a whole frame in it, and the next packets at the
+                specification's bound for the core copy
+workload        both instances at full rate, prints ``FIGURE mtones_per_s``, activity for power
+restart         a restart in each instance while one half is detected and the next fills, then the keys case in both
+tag_gap         tone 0 left out of a fill that starts 65,535 cycles after the fill of the same half that wrote it
+fill_tags       32,768 fills of one tone each, then whole symbols in both halves (started by hand, not a sign-off run)
+=============== ===================================================================================================================
 
-The bench takes the specification's 5 ns for a configuration write to reach the core copy also for the copy that follows a ring
+The keys case (``tests/cases/keys.hex``, written by ``tests/keys/gen_keys.py`` with the reference model) is a 256-QAM packet of
+32 tones with random records and samples. Its tones are chosen so that neighbouring states of the LLR unit's trees get keys one
+apart where one of them is the smallest on the far side of a bit. It exposes 975 of the 1,150 faults of a first-level compare
+(one key bit of either operand forced to 0 or 1) that 6,000 random tones reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor before
+     - Answer
+   * - 6 (all), ``u_east`` LLR unit: clock inverted at ``u_best_gray_gate``
+     - No port can see it while ``scan_en`` is low. The gate then loads ``best_gray_fields`` at the falling edge inside the
+       cycle in which it is enabled (step 3 of a tone) instead of at the rising edge that ends it. The value is the same,
+       because ``gray_fields`` and ``best_state`` change only at the rising edges that end the capture and step 2. Its only
+       reader is the select register, whose gate opens in steps 4 to 7 and never in step 3. With ``scan_en`` high every gate
+       is open, but the outputs in scan shift are not specified.
+   * - 11 (all), ``u_west`` sample bank 2: bit 111 of the write data stuck at 0
+     - Caught only by run ``fill_tags``, which is not a sign-off run. The bit is bit 15 of the stored fill tag, which differs
+       from the half's tag only once 32,768 halves have been filled since the core reset. Every fill needs a detected tone,
+       one every 16 cycles, so the run takes about 527,000 cycles and 28 s in the command's build, more than the 25 s of processor time that the
+       command gives each run and most of the 40 s that all runs together may take. With the mutant made by hand the run fails on the zero words of tones 2, 6 and 10 of the first half after the fills.
+   * - 18 (all), ``u_east`` LLR unit: bit 1 of key 14 stuck at 1 in its compare with key 15 (``next_tree_high``)
+     - Caught by run ``restart``. The compare of keys 14 and 15 of tree 1 then picks key 15 where it is one larger than key
+       14, which changes the LLR only when key 14 is the smallest on the far side of the bit. Two tones of the keys case (10
+       and 17) meet that, and with the mutant made by hand their LLRs 17, 9 and 25 come out one too large in magnitude.
+   * - 90 (control), ``u_east`` sequencer: ``!core_reset`` stuck at 1 in ``read_word1``
+     - No port can see it. ``read_word1`` is then also high in the second cycle of a core reset that takes effect in the
+       cycle after an issue. In that cycle the R bank of the tone is read again and the lower record register reloads, the
+       sample bank takes the tag clear, whose write wins, and every other reader of ``read_word1`` is held by the reset. The
+       next tone reads both banks and both record registers again before its ``tone_valid``.
+   * - 94 (control), ``u_west`` sample buffer: ``first_sample`` stuck at 1 as the condition that advances ``fill_tag``
+     - Caught by run ``tag_gap``. The fill tag then counts cycles instead of fills, so a fill that starts exactly 65,535
+       cycles after another fill of the same half takes the same tag, and a tone left out of the later fill reads the
+       earlier sample. With the mutant made by hand tone 0 of the later fill comes out with the earlier fill's word instead
+       of zeros.
+   * - 98 (control), ``u_west`` sample buffer: ``half_state[h] != DETECTING`` inverted in the restart
+     - Caught by run ``restart``. A restart then empties the half being detected and keeps the half that fills, so
+       ``r_ready`` never rises again. With the mutant made by hand the run finds ``r_ready`` low with the detector idle in R
+       state IDLE, and then stops at its watchdog.
+   * - 104 (control), ``u_east`` sequencer: ``!restart`` stuck at 1 where ``packet_mod`` is sampled
+     - No port can see it. ``packet_mod`` then also loads with a first R word accepted in the cycle in which a restart acts,
+       which the restart drops. ``r_ready`` is high for a first word only with both halves empty and no tone in flight. A
+       tone is issued only once the load is COMPLETE again, which needs a first word accepted without a restart, and that
+       word samples ``packet_mod`` anew. ``packet_mod`` reaches only the loop's entry register, together with a tone.
+   * - 106 (control), ``u_east`` ring unit: ``config_toggle_seen_q`` stuck at 0 in ``config_capture``
+     - Not caught. The core copy then reloads in every cycle while the synchronized toggle is high, instead of once per
+       toggle change. The ring registers change only together with the toggle, so the copy differs only in the two to three
+       ``core_clk`` cycles after the ``ring_clk`` edge at which a write turns the toggle from high to low, where it takes the
+       new value early. A first R word accepted in that window would take the new configuration instead of the old one. The
+       specification bounds the delay of a write to the core copy (5 ns) and gives no earliest time, and in silicon the
+       synchronizer moves the copy by a cycle. The outcome in the window is therefore left open, and no run tests it.
+
+The six survivors that this plan listed as not yet read (18, 90, 94, 98, 104 and 106) are six of the eight above.
+
+Two mutants of the pair's earlier draws are caught by run ``ring_reset`` (7 and 95 in the survivor runs). With
+``ring_running_q`` inverted in ``u_west`` the configuration toggle flips in every ``ring_clk`` cycle from the second one after a
+ring reset, instead of once in the first, so when it is low as the reset begins the core copy keeps the old configuration until
+about 11 ns after the first edge of working ring logic. The run offers each next packet's first R word 5 ns after that edge, and
+reads STATUS after 24 R words and again after 1,960, which must find the load LOADING and then COMPLETE under the reset tone count
+of 980. The reset pin falls an even and an odd number of ``ring_clk`` cycles after the previous release, so one of the rounds
+finds the toggle low. With ``first_accept && !restart`` stuck at 1 as the condition that samples ``packet_tones`` in ``u_west``,
+a change of the core copy reaches the packet in progress. The run changes the copy during the packet that it resets, by a
+TONE_COUNT write to both instances and, in half of its rounds, by the reset values that the copy takes as the reset begins. The
+bench takes the specification's 5 ns for a configuration write to reach the core copy also for the copy that follows a ring
 reset, counted from the first ``ring_clk`` edge at which the ring logic works again.
 
-A fourth, ``first_accept && !restart`` stuck at 1 as the condition that samples ``packet_tones`` in ``u_west``'s sequencer, lets
-a change of the core copy reach the packet in progress. Run ``ring_reset`` changes the copy during the packet that it resets,
-by a TONE_COUNT write to both instances and, in half of its rounds, by the reset values that the copy takes as the reset
-begins. With this mutant made by hand the packet's LLR words come out as zeros.
+Mutants made by hand
+~~~~~~~~~~~~~~~~~~~~
 
-The other six survivors have not yet been read against the pair's bench:
+Each new check was seen to fail on its survivor, made by hand in a scratch copy of the RTL that was not kept. In the pair the
+change was made only in the instance that the draw names. The bench's earlier runs all pass with each of these mutants.
 
-* ``u_east`` LLR unit: bit 1 of a counter-hypothesis key stuck at 1 in ``smaller`` (``next_tree_high``).
-* ``u_east`` sequencer: ``!core_reset`` stuck at 1 in ``read_word1``.
-* ``u_west`` sample buffer: ``first_sample`` stuck at 1 as the condition that advances ``fill_tag``.
-* ``u_west`` sample buffer: ``half_state[h] != DETECTING`` inverted in the restart of ``half_state_next``.
-* ``u_east`` sequencer: ``!restart`` stuck at 1 where ``packet_mod`` is sampled.
-* ``u_east`` ring unit: ``config_toggle_seen_q`` stuck at 0 in ``config_capture``.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
 
-Two of them (``half_state[h] != DETECTING`` and ``!restart``) act only on a restart, which the pair's bench never writes.
+   * - Check
+     - Mutant made by hand
+     - Result
+   * - issue-slot check, macro bench
+     - bit 1 of ``phase + 1`` inverted
+     - runs ``short``, ``workload`` and ``core_reset`` fail at their first word, whose ``llr_valid`` rises at edge 570 after
+       the release (10 mod 16)
+   * - issue-slot check, pair bench
+     - ``u_east``: bit 1 of ``phase + 1`` inverted
+     - every run fails at east's first word, whose ``llr_valid`` rises 4 cycles early
+   * - run ``restart``, keys case
+     - ``u_east``: bit 1 of key 14 forced in its compare with key 15 in tree 1
+     - tones 10 and 17 of the keys case differ in east
+   * - run ``restart``
+     - ``u_west``: the restart condition of the half state inverted
+     - ``r_ready`` stays low after the restart, then the watchdog ends the run
+   * - run ``tag_gap``
+     - ``u_west``: ``fill_tag`` advanced in every cycle
+     - tone 0 of the later fill is not zero in west
+
+The survivors answered by a reason were made by hand in the same way (98 of the macro, 90, 104 and 106 of the pair), and every
+run of the bench, the new ones included, passes with each of them. That supports the reasons but does not prove them. Mutant 11
+of the pair was made by hand as well, and run ``fill_tags`` fails on it as stated above.
+
