@@ -135,6 +135,12 @@ tag differs from the half's tag was not written in this fill, and its LLR word i
 half, in tone order. A half is empty again once its last tone has been read, so the next half follows on the next 16-cycle slot
 with no gap. With ``llr_ready`` held high the macro delivers one LLR word every 16 cycles, 90.0 million words a second.
 
+**Issue slots.** Tones are issued on a fixed grid of 16 cycles that the core reset sets. Counting as edge 1 the first rising
+edge of ``core_clk`` at which the reset synchronizer takes ``core_rst_n`` high, ``llr_valid`` rises from low only at edges 16k + 14.
+A word that waits behind another for ``llr_ready`` leaves with the handshake, while ``llr_valid`` stays high. The grid makes the
+cycle of every word a fixed function of the input timing, so a top can predict when each instance's words arrive. Because
+``core_rst_n`` is asynchronous, a release close to an edge can move edge 1, and with it the grid, by one cycle.
+
 **Latency.** From the cycle in which a tone's first R word is read to the cycle in which its LLR word is presented on an idle output
 takes at most 128 cycles. From the handshake that closes a half to the first LLR word of that half, with the detector idle before,
 takes at most 150 cycles (up to 16 to reach the next issue slot, 4 of read and set-up, 112 in the loop, 10 in the LLR unit and 2
@@ -165,13 +171,13 @@ named below. Because addressing counts hops, every instance of a row is identica
 A frame is ``ring_in_frame`` high for four or more consecutive cycles. Its bytes are the hop count, the command, the data high byte
 and the data low byte. Further bytes pass unchanged. Frames are separated by at least one cycle with the frame marker low.
 
-=========== ====================================================================================
-Hop count   Action of the instance
-=========== ====================================================================================
-0           the frame is addressed here: the command is carried out and the hop count leaves as 0x80
-1 to 0x7F   the hop count leaves decremented by one
+============ ====================================================================================
+Hop count    Action of the instance
+============ ====================================================================================
+0            the frame is addressed here: the command is carried out and the hop count leaves as 0x80
+1 to 0x7F    the hop count leaves decremented by one
 0x80 to 0xFF the frame was already served and passes unchanged
-=========== ====================================================================================
+============ ====================================================================================
 
 Command bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 give the register address. A read replaces the two data bytes
 with the register's value. A write takes effect when the fourth byte arrives. A frame shorter than four bytes does nothing. At
@@ -243,7 +249,7 @@ TONE_COUNT written during a packet                  no effect on that packet; it
                                                     the N it sampled
 restart during the R load                           the load starts again from tone 0 and the halves that were filling or
                                                     waiting are emptied
-restart while a half is being detected             that half finishes all its tones; halves that were filling or waiting
+restart while a half is being detected              that half finishes all its tones; halves that were filling or waiting
                                                     are emptied
 =================================================== ==========================================================================
 
