@@ -243,8 +243,9 @@ workload. The macro's own configuration sets no SRAM power, and its SRAM entries
 views are the platform's ``fakeram7_256x256.lib`` and ``fakeram_256x128.lib``. Both carry the same power for either size:
 1.345 pJ on each clock edge, 0.013 pJ on each transition of the enable, write enable, address and write data pins, and 128.9 uW
 of leakage. The SRAM clocks are not gated, so on the workload each SRAM clock pin switches 2.88 x 10^9 times a second and draws
-3.88 mW. From the workload's activity the 16 SRAMs take about 65 mW of Liberty power, which with the estimates' 76 mW
-(8 x 6 mW and 8 x 3.5 mW) accounts for the 140.2 mW that sign-off reports for the SRAMs (run 014). The SRAMs' share of the
+3.88 mW. Sign-off's list of instances (run 015) gives each SRAM 4.01 mW of Liberty power and the 16 SRAMs 64.2 mW, which
+with the estimates' 76 mW (8 x 6 mW and 8 x 3.5 mW) makes the 140.2 mW that sign-off reports for the SRAMs (runs 014 and 015).
+The rest of the macro draws 176.2 mW, for 316.4 mW in all. The SRAMs' share of the
 macro's power and static drop therefore lies above the specification's estimates, and remains an estimate.
 
 Clocks and modes
