@@ -80,19 +80,19 @@ ci-gates: ci-flow equivalence-synth four-state
 	$(MAKE) equivalence-final
 
 # the whole sign-off of every level from the sources, then the project's own checks; its failures are the next work.
-# To fit one session the work runs in two lanes: the macro's whole run, and beside it the pair's run of every check but
-# levels, followed by the project's scripts. The pair's levels check reads the macro's run, so it runs once both lanes are
-# done, with a folder of its own. Every step runs, the target fails at the end if any did, build/signoff/LANE.log keeps each
+# To fit one session the work runs in two lanes: the macro's whole run, and beside it the pair's run of the other checks,
+# followed by the project's scripts. The pair's levels, power and ir checks read the macro's run of the same GDS (each
+# instance draws the power that run reports), so they run once both lanes are done, with a folder of their own. Every step runs, the target fails at the end if any did, build/signoff/LANE.log keeps each
 # lane's output and build/signoff/duration.txt each step's time.
 SIGNOFF_WHOLE_JOBS ?= 8
 SIGNOFF_SIDE_JOBS ?= 4
-PAIR_CHECKS_BUT_LEVELS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,$\
-	grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,goals,$\
+PAIR_CHECKS_BESIDE := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,$\
+	grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,goals,$\
 	faults,record
 SIGNOFF_MACRO_STEPS := \
 	"$(SIGNOFF) run signoff/mdet.toml -j $(SIGNOFF_WHOLE_JOBS) --record"
 SIGNOFF_SIDE_STEPS := \
-	"$(SIGNOFF) run signoff/mdet_pair.toml --only $(PAIR_CHECKS_BUT_LEVELS) -j $(SIGNOFF_SIDE_JOBS) --record" \
+	"$(SIGNOFF) run signoff/mdet_pair.toml --only $(PAIR_CHECKS_BESIDE) -j $(SIGNOFF_SIDE_JOBS) --record" \
 	"$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt --stage eco --pending signoff/pending" \
 	"$(MAKE) four-state" \
 	"$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb" \
@@ -100,7 +100,7 @@ SIGNOFF_SIDE_STEPS := \
 	"$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/3_place.odb" \
 	"$(MAKE) equivalence-final"
 SIGNOFF_LAST_STEPS := \
-	"$(SIGNOFF) run signoff/mdet_pair.toml --only levels --out build/signoff/mdet_pair_levels"
+	"$(SIGNOFF) run signoff/mdet_pair.toml --only levels,power,ir -j $(SIGNOFF_SIDE_JOBS) --out build/signoff/mdet_pair_levels"
 
 # $(1) lane name, $(2) its steps: each step's verdict and time go to the duration file, and the lane's status to LANE.status
 signoff_lane = failed=0; for step in $(2); do \

@@ -68,7 +68,7 @@ synthesis, the macro's layout flow through placement, the clock tree, routing an
 placed and the final DEF, the hand-off views and their comparison with flat timing, the pair's layout flow to GDS with its drop
 analysis and flat timing of every endpoint of the pair, the early sign-off runs of both levels, the equivalence checks of the
 synthesized and the placed netlist against the RTL and of the final netlist against the placed one, the four-state reset check, the scan shift simulation on the final database and the proof of the
-shift mode's hold exceptions. It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels` and then the project's own checks, and last the pair's `levels` check against the macro's run; it keeps each step's time in
+shift mode's hold exceptions. It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels`, `power` and `ir` and then the project's own checks, and last those three pair checks, which read the macro's run of the same GDS (each instance draws the power that run reports); it keeps each step's time in
 `build/signoff/duration.txt`.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
