@@ -238,7 +238,7 @@ Figure                                    Value                                 
 supply at SS, TT, FF                      0.63 V, 0.70 V, 0.77 V
 power on the workload at TT               316.4 mW, of which 140.2 mW in the SRAMs (an estimate)                  014
 mean current at TT                        about 452 mA (316.4 mW at 0.70 V)                                      014
-power taken for the pair's drop analysis  312.9 mW an instance, the macro's figure of run 009                    014
+power taken for the pair's drop analysis  316.4 mW an instance, from the macro's run on the same GDS             pair-006
 ========================================= ====================================================================== =========
 
 The power is the average over the workload run, with activity from a simulation without cell delays, so glitch power is left
@@ -251,9 +251,9 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 Level    Share      VDD             VSS             Run                Note
 ======== ========== =============== =============== ================== ==================================================
 macro    2.0%       1.30%           1.70%           014, sign-off      every M7 strap held at its supply
-pair     1.0%       0.24% (1.71 mV) 0.31% (2.15 mV) 014, own check     312.9 mW an instance, fed at the bumps, each
+pair     1.0%       0.25% (1.72 mV) 0.31% (2.16 mV) pair-006 own check 316.4 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at the macro's V6 vias
-pair     1.0%       1.89% (13.2 mV) 1.31% (9.15 mV) 014, sign-off      312.9 mW an instance, fed at the bumps, each
+pair     1.0%       1.91% (13.4 mV) 1.32% (9.26 mV) pair-006, sign-off 316.4 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at its centre, open
 ======== ========== =============== =============== ================== ==================================================
 
@@ -263,7 +263,7 @@ M7 strap of the abstract is one shape, so it takes its whole share of the macro'
 M7 to the pair's vias, while in the layout the macro's V6 vias take it from the strap every 5.4 um. Sign-off's ``ir`` check of
 the pair therefore stays open as a fault of the tool, and the own check (``make pair-ir``) stands in for it. That check runs
 the same solver with the same resistances and feed points on a copy of the abstract in which each strap is cut at the V6 vias,
-as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.54% on VDD and 2.01% on VSS,
+as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.55% on VDD and 2.01% on VSS,
 within the specification's 3%, and the split of 2.0% and 1.0% holds. The own check's millivolts are read from the release
 build.
 

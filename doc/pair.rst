@@ -90,8 +90,10 @@ M1, M2     rails of the rows
 
 The chip's assumption for the pair is a bump grid of 30 um pitch with 16 um bumps, VDD and VSS in a checkerboard. Each bump feeds
 every M9 strap of its net that it overlaps, at five points spread along the strap under the bump, and the sign-off configuration
-takes the same points (``make pair-ir`` writes them). Each macro draws the 312.9 mW at TT of its own sign-off run 009, which the
-sign-off configuration names for each instance, because sign-off has no whole run of the macro on its present GDS to take it from.
+takes the same points (``make pair-ir`` writes them). Each macro draws the 316.4 mW at TT of the macro's whole sign-off run on
+the same GDS (runs 014 and 015), which sign-off takes from that run's report. ``make signoff`` therefore runs the pair's
+``power`` and ``ir`` checks after the macro's run. The flow's drop analysis sets the same figure in ``flow/pair_settings.tcl``,
+which must follow the macro's run.
 
 The flow's drop analysis runs in the same solver as sign-off, from the DEF, with sign-off's sheet resistances (1.268 to 0.380 ohm
 a square on M1 to M6, 0.401 on M7 to M9) and the platform's via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on
@@ -112,13 +114,13 @@ The flow's own check (``make pair-ir``) therefore reads the macro from a run-tim
 its net and overlapping its neighbours by 50 nm. The metal is the same; only the points where the solver draws the current
 move to where the macro's grid delivers it. Each piece draws an equal share, so the check assumes the macro's current spread
 evenly over its straps, and leaves out how it is spread over the macro's area. The delivered abstract keeps one shape a strap.
-On the grid above, with the same solver, resistances and feed points, the check reads 0.24% on VDD and 0.31% on VSS against
-the pair's 1.0% (run 014). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
+On the grid above, with the same solver, resistances and feed points, the check reads 0.25% on VDD and 0.31% on VSS against
+the pair's 1.0% (run pair-006). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
 
-The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.89% on VDD and 1.31% on VSS (run
-014). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
+The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.91% on VDD and 1.32% on VSS (run
+pair-006). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
 in for it. The macro's own sign-off read 1.30% on VDD and 1.70% on VSS against its 2.0% (run 014), with every M7 strap held at
-its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.54% on VDD and 2.01%
+its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.55% on VDD and 2.01%
 on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Timing
@@ -234,6 +236,6 @@ global route overflow               0                                 pair-003
 router violations                   0                                 run 014
 ports with a buffer                 1,204 of 1,204                    pair-003
 cells besides taps and fillers      1,250 (93.1 um2)                  run 014
-static drop in sign-off, VDD, VSS   1.89% and 1.31%                   run 014
-static drop, straps cut at V6       0.24% and 0.31%                   run 014
+static drop in sign-off, VDD, VSS   1.91% and 1.32%                   pair-006
+static drop, straps cut at V6       0.25% and 0.31%                   pair-006
 =================================== ================================= ==========
