@@ -112,7 +112,7 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 85% and 70% of
-them. The draw depends only on the RTL's text and the default seed, so the release sign-off (run 014) and the survivor runs below
+them. The draw depends only on the RTL's text and the default seed, so the release sign-off (run 014) and the survivor runs below (run 017)
 drew the same mutants at both levels. A survivor is answered by a run that catches it or by the reason why no port can see it
 in any cycle, since the command counts every output in every cycle, valid or not.
 
