@@ -8,8 +8,8 @@ with the DRC runs of other seeds (run 016), which made it slower than the macro'
 
 The rebuilt layout is run 014's: after the ECO +11.84 ps setup at SS and +5.13 ps hold at FF, 181,842 cells, and ``make
 handoff`` gives the LEF, the three Liberty models, the netlist, both SDC files, the pin order and the clock file with the
-SHA-256 that the release notes list. The GDS and the SPEF differ from the listed checksums, because each holds the date it was
-written. They were not compared with run 014's files, which are not on this machine.
+SHA-256 that the release notes list. The GDS and the SPEF differ from the listed checksums. Each holds the date it was written,
+and they were not compared with run 014's files otherwise, since those are not on this machine.
 
 Verdict
 -------

@@ -15,12 +15,13 @@ them, the loop datapath east of the SRAMs and the south-east notch left free for
 
 The routed macro of release 1.0 (the layout of run 012, rebuilt and signed off in run 014, drawn by `flow/picture.tcl`), with signal and clock wires on M2 to M7.
 
-**Release 1.0 status (run 014, `make signoff` on a clean checkout of commit 461c3a0, 2 h 11 min).** The macro is signed off:
-SIGNOFF PASS, 27 checks passed with DRC, LVS, crossings, slack, electrical, power, IR drop, the routing trace and the constraint
-audits among them. **The pair is not signed off**: 25 checks and `levels` pass, and the static drop is open (1.89% VDD, 1.31% VSS
-against 1.0%, a `tool:` row in `signoff/pending`: the sign-off solver draws each macro strap's current at its centre; the own
-check `make pair-ir` reads 0.24% and 0.31%). `signoff run --release` gave FAIL at the pair on that row; at the macro it had not
-finished at hand-in. See `doc/release.rst`.
+**Release 1.0 status.** The macro is signed off. `make signoff` on a clean checkout of commit 461c3a0 gave SIGNOFF PASS with
+27 checks (run 014, 2 h 11 min), DRC, LVS, crossings, slack, electrical, power, IR drop, the routing trace and the constraint
+audits among them, and `signoff run --release` on the same layout, rebuilt, gave SIGNOFF PASS with 29 checks (run 015).
+**The pair is not signed off**: its other checks and `levels` pass, and the static drop is open at 1.91% VDD and 1.32% VSS
+against 1.0% (run pair-006, at the 316.4 mW that the macro's run reports), a `tool:` row in `signoff/pending`. The sign-off
+solver draws each macro strap's current at its centre, and the own check `make pair-ir` reads 0.25% and 0.31%. The pair's
+`--release` run gave FAIL on that row. See `doc/release.rst`.
 
 **RTL freeze.** The RTL is frozen. The synthesized netlist has 130,416 cells (19,957 um2), the database after the ECO 181,842
 cells (run 014) beside 16 SRAMs of 33,580 um2 in total, and the outline at 62% planned utilization is 456.84 x 228.42 um with a
@@ -44,16 +45,16 @@ failing test.
 | utilization | 62% at the floorplan | 61.9% | run 003 |
 | clock insertion and skew | at most 380 ps and 60 ps | 328.6 ps and 56.9 ps at SS, 47.1 ps at TT, 45.3 ps at FF | run 014, commit 461c3a0 |
 | output slew at the macro's pins | at most 320 ps (the top's limit) | 166.7 ps at SS at `llr_data[73]` (479 ps before run 011) | release build (run 014's layout, rebuilt), `make views-check` |
-| static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair | macro 1.30% VDD, 1.70% VSS; the pair 1.89% and 1.31% (open, tool row; own check 0.24% and 0.31%) | run 014, commit 461c3a0 |
-| power | estimated on the workload | 316.4 mW at TT (140.2 mW of it the SRAMs); the pair 625.9 mW | run 014, commit 461c3a0 |
+| static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 1.30% VDD, 1.70% VSS; the pair 1.91% and 1.32% (open, tool row; own check 0.25% and 0.31%, so 1.55% and 2.01% in all) | runs 014 and 015; run pair-006 |
+| power | estimated on the workload | 316.4 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates); the pair 632.9 mW | runs 014 and 015; run pair-006 |
 | Liberty models against flat timing | within 10 ps or 3% | worst 7.1 ps at SS, 4.9 ps at TT, 3.4 ps at FF over 3,340 arcs a corner, scan arcs included | run 014, `make views-check` |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +155.3 ps setup at SS and +161.3 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +161.9 ps hold at FF) | run 014, `make pair-flat`; setup from the models read in the release build |
 | pair port budgets | the macro's, from its register arrival | +9.6 ps setup at SS, +33.6 ps hold at FF in sign-off | run 014, commit 461c3a0 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
-| whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 014, commit 461c3a0 |
+| whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 29 checks | run 014, commit 461c3a0; run 015 |
 | sign-off of the pair | SIGNOFF PASS | SIGNOFF PARTIAL: 25 checks and levels pass, ir open (tool row); `--release` FAIL on ir | run 014, commit 461c3a0 |
-| coverage | 90% of lines and branches | 100% of lines and branches at the macro; the coverage check passes | run 014; no point left uncovered in the release build |
-| mutants | 85% and 70% caught | passed at both levels; the pair's survivors are explained in the verification plan | runs 013, pair-004 |
+| coverage | 90% of lines and branches | 100% of lines and branches at the macro | runs 014 and 015 |
+| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 85.0% with the survivor tests (96.7%/95.0% and 90.0%/75.0% before); each survivor answered in the verification plan, one of the pair's open | run 017 |
 
 Runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
