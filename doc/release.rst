@@ -59,23 +59,37 @@ Closed
 
 - ``mdet``: SIGNOFF PASS in the whole run of run 014, 27 checks passed: +12.3 ps setup at SS and +5.1 ps hold at FF, 0 DRC and
   router violations, LVS traced, static drop 1.30% VDD and 1.70% VSS against 2%, skew 56.9 ps at SS against 60 ps.
+- ``mdet`` release bars: ``signoff run signoff/mdet.toml --release`` gave SIGNOFF PASS with 29 checks, ``lock`` and ``record``
+  among them, in 3 h 37 min on the release layout rebuilt from the sources (run 015), with the figures of run 014.
 - ``mdet_pair``: 25 checks passed in run 014 and ``levels`` passed against the macro's run; the pair's ports meet setup by
   +9.6 ps at SS and hold by +33.6 ps at FF; flat timing of every endpoint of the pair meets in both modes at SS and FF.
-- The project's scripts passed in the same run: four-state reset, scan shift on the final database, the shift mode's hold proof
-  and its broken case, equivalence of the placed and of the final netlist.
+- The pair's power reads the macro's own run: sign-off gives each instance the 316.4 mW of run 015, and the pair draws 632.9 mW
+  (run pair-006). ``make signoff`` runs the pair's ``power`` and ``ir`` checks after the macro's run for this.
+- The project's scripts passed in run 014: four-state reset, scan shift on the final database, the shift mode's hold proof and
+  its broken case, equivalence of the placed and of the final netlist.
+- DRC at the macro on four further seeds (run 016): every run passes with 0 violations. With the draw of run 015 the five runs
+  checked 499 different windows of the die's 1,058 that could be placed on its grid, and 5 that could not.
+- Mutants (run 017): every survivor of run 014's draws was read. The macro's draw is caught to 100% and 95.0%, the pair's to
+  93.3% and 85.0%, with an issue-slot check, the keys case and the pair's runs ``restart`` and ``tag_gap``. The phase of the
+  16-cycle issue grid after the core reset is stated in the interface specification, section Operation.
 
 Open
 ----
 
-- ``mdet_pair`` static drop, 1.89% VDD and 1.31% VSS against 1.0% (a ``tool:`` row in ``signoff/pending``): sign-off's solver
-  draws each supply pin shape's current at the shape's centre, so each macro strap carries its whole current to one point. The
-  own check (``make pair-ir``, the straps cut at the macro's V6 vias) reads 0.24% and 0.31% (run 014). The pair is therefore
-  SIGNOFF PARTIAL and not signed off.
-- ``signoff run --release``: at ``mdet_pair`` it gave SIGNOFF FAIL (27 passed, failed: ir), 54 min, on the build of run 014.
-  At ``mdet`` it was started after run 014 and had not finished when release 1.0 was handed in: 25 checks had passed and none had
-  failed. Its verdict is not known.
+- ``mdet_pair`` static drop, 1.91% VDD and 1.32% VSS against 1.0% (run pair-006, a ``tool:`` row in ``signoff/pending``, tried
+  again there): sign-off's solver draws each supply pin shape's current at the shape's centre, so each macro strap carries its
+  whole current to one point. The own check (``make pair-ir``, the straps cut at the macro's V6 vias) reads 0.25% and 0.31%,
+  and the levels add to 1.55% and 2.01% against the specification's 3%. The pair is therefore SIGNOFF PARTIAL and not signed
+  off, and its ``signoff run --release`` gave SIGNOFF FAIL (27 passed, failed: ir, 54 min, on the build of run 014).
+- DRC at the pair on further seeds: seeds 1, 2 and 3 pass with 0 violations, 905 different windows of the die's 2,208 (run 016). Seed 4 was not run.
+- Mutants: four survivors are answered by a reason why no port can see them, which the mutant made by hand agrees with but which
+  is not proved. The pair's fill-tag bit 15 is caught only by run ``fill_tags``, started by hand, because it takes longer than
+  sign-off gives a run. The pair's ``config_toggle_seen_q`` stuck at 0 is not caught although a port can see it, in the two to
+  three core cycles after a configuration write where the specification leaves the outcome open (run 017).
 - The project's stage checks at placement with ideal clocks read -2.0 ps setup and -3.8 ps hold (``signoff/pending``); the
   repairs after the clock tree meet both.
-- Paths through the SRAMs rest on typical-only timing views, so those figures are estimates; SRAM power is the Liberty figure and
-  the stated estimate.
-- Mutants: eight survivors of the pair's draw and two of the macro's in run 014 were not read further in this release.
+- Paths through the SRAMs rest on typical-only timing views, so those figures are estimates. SRAM power is the SRAMs' Liberty
+  power (64.2 mW in all) with the specification's estimates (76 mW) added, so power and drop are estimates too.
+- The GDS and the SPEF of the rebuilt layout in run 015 differ from the checksums above. Each holds the date it was written (the
+  GDS in its library and structure records, the SPEF in its ``*DATE`` line), and the other views match the checksums byte for
+  byte, but the two files were not compared with run 014's beyond that, since those are not on the machine any more.

@@ -173,6 +173,39 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 
      - 014-release-signoff.rst
+   * - 015
+     - layout of run 014, rebuilt at 93ff199
+     - signoff run --release: SIGNOFF PASS, 29 checks
+     - 130,416
+     - +12.3 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 
+     - 015-macro-release-run.rst
+   * - 016
+     - layout of run 015
+     - sign-off's DRC on four further seeds at each level
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 (macro, four seeds; pair, seeds 1, 2, 3)
+     - 
+     - 016-drc-seeds.rst
+   * - 017
+     - RTL of release 1.0
+     - mutant draws before and after the survivor tests
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 017-mutant-survivors.rst
 
 Pair runs
 ---------
@@ -260,24 +293,35 @@ that of the pair's own cells without taps and fillers.
      - 
      - 93.1
      - pair-005-drop-at-the-v6-vias.rst
+   * - pair-006
+     - pair synthesis, two macro instances, on the macro of run 015
+     - power, drop and levels at the macro's own run (632.9 mW; drop open, tool row)
+     - 1,250
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 93.1
+     - pair-006-drop-at-the-macro-power.rst
 
 Durations
 ---------
 
-Measured on this machine (15 cores, 48 GB) while other jobs ran beside each, so they are upper figures.
+Measured on this machine (15 cores, 47 GB). Most ran while other jobs ran beside them, so they are upper figures.
 
 ================================================ ============ ===============================================================
 Step                                             Time         Run
 ================================================ ============ ===============================================================
-macro flow, synthesis to GDS (4 threads)         12 minutes   CI trial of run 012, per-stage times of the flow
-CI (``.ci/run``) from a clean clone              81 minutes   CI trial at commit 2327ef8 (44 minutes to the layout gates, which
-                                                              stopped on an unlisted placement miss, then 37 minutes resumed)
-macro whole sign-off (8 jobs)                    236 minutes  run 013
-pair sign-off, every check but levels (6 jobs)   85 minutes   run pair-004
+macro flow, synthesis to GDS                     8 minutes    run 014
+``make ci-flow gds``, the views, their checks    30 minutes   the rebuild of run 015
+and the pair's layout included
+CI (``.ci/run``) from a clean clone              28 minutes   the landing of release 1.0, with an empty HOME
+``make signoff`` from a clean clone              131 minutes  run 014, peak 27.2 GB
+macro whole sign-off (8 jobs)                    117 minutes  run 014, beside the pair's checks
+macro ``--release`` run (8 jobs)                 217 minutes  run 015, beside DRC runs of other seeds, peak 25.5 GB
+pair sign-off, every check but levels (4 jobs)   52 minutes   run 014
+pair ``levels``, ``power`` and ``ir`` (4 jobs)   6 minutes    run pair-006
+sign-off's DRC alone, one seed                   84 to 125    run 016, the macro at 3 and 2 jobs (the pair 164 minutes at 2
+                                                 minutes      jobs)
 ================================================ ============ ===============================================================
-
-CI ran beside the macro's whole sign-off run in both parts, and aims at 30 minutes on its own. ``make signoff`` adds to the CI
-flow the macro's whole run, the pair's whole run and the project's scripts, so from the figures above it takes about 6 hours 20 minutes
-on this machine with other jobs beside it (45 minutes of flow, 3 hours 56 minutes for the macro, about 85 for the pair and 15
-for the scripts), just over a session of six hours. The macro's routing trace and audits run one session at a
-time, so more jobs do not shorten them.
