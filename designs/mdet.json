@@ -62,7 +62,8 @@
       "+test=backpressure",
       "+test=missing",
       "+test=extremes",
-      "+test=short"
+      "+test=short",
+      "+test=copy_window"
     ]
   },
   "spec": "doc/interface.rst",

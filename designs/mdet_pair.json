@@ -58,7 +58,8 @@
       "+test=ring_reset",
       "+test=workload",
       "+test=restart",
-      "+test=tag_gap"
+      "+test=tag_gap",
+      "+test=copy_window"
     ]
   },
   "spec": "doc/interface.rst",

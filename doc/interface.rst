@@ -180,8 +180,9 @@ Hop count    Action of the instance
 ============ ====================================================================================
 
 Command bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 give the register address. A read replaces the two data bytes
-with the register's value. A write takes effect when the fourth byte arrives. A frame shorter than four bytes does nothing. At
-the end of the row a hop count of 0x80 shows that an instance served the frame.
+with the register's value. A write takes effect at the ring_clk edge after the one that takes the fourth byte (edge W below).
+A frame shorter than four bytes does nothing. At the end of the row a hop count of 0x80 shows that an instance served the
+frame.
 
 =========== ================ ====== ========= ================================================================
 Address     Register         Access Reset     Content
@@ -199,7 +200,16 @@ other       none             RO     0         reads 0, writes are ignored
 
 Unused bits read 0. A read takes all 16 bits of the register at once, when the command byte passes. The status registers are
 snapshots of core counters and are answered at once from the ring side. Every value read is one that the counter held, at most
-0.5 us old. A configuration write reaches the core copy within 5 ns of the fourth byte's ring_clk edge.
+0.5 us old.
+
+**Configuration writes and the core.** The core takes a packet's configuration from a copy of the three configuration
+registers, which follows each write through a two-flop synchronizer. Edge W is the ring_clk rising edge at which a register
+takes a write: the one after the edge that samples the write's fourth byte on ``ring_in_data``. A packet whose first R word is
+accepted at one of the first three core_clk rising edges after W takes the register's previous value. One accepted at the
+fifth or a later edge takes the new value, and one accepted at the fourth takes either, as the synchronizer resolves. A
+core_clk edge at the same instant as W counts as before it. The fifth edge comes within 5 ns of W (3.5 ns at 1.44 GHz), so
+software that writes the next packet's configuration lets 5 ns pass after W before that packet's first R word, and a write
+whose edge W falls less than three core_clk cycles before a packet's first R word is accepted does not reach that packet.
 
 Resets
 ------
@@ -245,6 +255,8 @@ strobe to an empty half                             no effect
 strobe to a half with fewer than N samples          the half closes; each missing tone gives a zero LLR word and counts in
                                                     MISSING_TONES
 ring write of configuration during a packet         takes effect from the next packet's first R word
+configuration write just before a first R word      edges 1 to 3 after W: the previous value; edge 5 on: the new value; edge
+                                                    4: either (section Register ring)
 TONE_COUNT written during a packet                  no effect on that packet; its halves keep comparing their counts with
                                                     the N it sampled
 restart during the R load                           the load starts again from tone 0 and the halves that were filling or

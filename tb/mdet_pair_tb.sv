@@ -386,6 +386,7 @@ module mdet_pair_tb;
   int last_progress_cycle = 0;
 
   int r_state [2] = '{R_IDLE, R_IDLE};
+  int first_word_slot [2] = '{-1, -1};
   int r_words [2] = '{0, 0};
   int load_tones [2] = '{980, 980};
   int pending_tones [2] = '{980, 980};
@@ -521,6 +522,7 @@ module mdet_pair_tb;
       fail($sformatf("%s: r_ready is low while the R load is LOADING", lane_name(lane)));
     if (r_valid[lane] && r_ready[lane] === 1'b1) begin
       if (r_state[lane] != R_LOADING) begin
+        first_word_slot[lane] = cycle;
         if (open_samples[lane] != 0 || expected_count[lane] != 0)
           fail($sformatf("%s: a packet's first R word was accepted with the detector busy", lane_name(lane)));
         load_tones[lane] = pending_tones[lane];
@@ -1496,6 +1498,77 @@ module mdet_pair_tb;
       check_status(lane);
   endtask
 
+  // A configuration write and the next packet's first R word close together. Edge W is the ring_clk rising edge at
+  // which an instance's register takes a write. A first R word accepted at one of the first three core_clk rising edges
+  // after W keeps the previous configuration, and one accepted at the fifth or later takes the new one (interface
+  // specification, section Registers).
+  localparam int COPY_OLD_LAST_EDGE = 3;
+  localparam int COPY_NEW_FIRST_EDGE = 5;
+
+  // Writes NOISE_WEIGHT of one instance and plays the packet so that its first R word is accepted at the given core_clk
+  // rising edge after W (2 or later). ring_frame presents byte i at the i-th falling edge of ring_clk after its first one, so the
+  // fourth byte enters west's pin register at the rising edge after falling edge 3, and west's register takes the
+  // write one cycle later. East sees every byte two cycles after west.
+  task automatic write_then_packet(input int lane, input logic [7:0] weight, input int edge_after, input int packet);
+    int slot;
+    realtime w_time;
+
+    fork
+      ring_write(lane, REG_NOISE_WEIGHT, {8'd0, weight});
+      begin
+        repeat (4)
+          @(negedge ring_clk);
+        repeat (2 + 2 * lane)
+          @(posedge ring_clk);
+        w_time = $realtime;
+        // a core_clk edge at the same instant as W does not yet see the write, in the synchronizer as here
+        #0.001;
+        @(posedge core_clk);
+        repeat (edge_after - 1)
+          @(negedge core_clk);
+        slot = core_cycle;
+        if (r_ready[lane] !== 1'b1)
+          fail($sformatf("%s: r_ready is low in the slot before core_clk edge %0d after the write", lane_name(lane),
+                         edge_after));
+        play_lane(lane, packet);
+        if (first_word_slot[lane] != slot)
+          fail($sformatf("%s: the first R word was taken in slot %0d, not in slot %0d (core_clk edge %0d after the write)",
+                         lane_name(lane), first_word_slot[lane], slot, edge_after));
+      end
+    join
+    $display("%s: NOISE_WEIGHT %0d written at %0t ns, first R word at core_clk edge %0d after it", lane_name(lane), weight,
+             w_time, edge_after);
+  endtask
+
+  // Four rounds for each instance. Five writes a round turn the configuration toggle in the other direction in each
+  // round, and the rounds take the first R word at edges 2, 2, 3 and 3, so that both directions meet both edges. The
+  // case's expected words hold for its own noise weight only: the packet after the first write must keep it, and the
+  // packet after the second write must take it back.
+  task automatic run_copy_window();
+    int weight;
+    int other;
+
+    load_case(WEST, "short");
+    load_case(EAST, "short");
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        weight = packet_weight[lane][0];
+        other = weight > 32 ? weight / 2 : weight * 3;
+        configure(lane, 0);
+        ring_idle(4);
+        write_then_packet(lane, 8'(other), round < 2 ? COPY_OLD_LAST_EDGE - 1 : COPY_OLD_LAST_EDGE, 0);
+        drain();
+        write_then_packet(lane, 8'(weight), COPY_NEW_FIRST_EDGE, 0);
+        drain();
+      end
+    end
+    idle_core(1500);
+    for (int lane = 0; lane < 2; lane++) begin
+      check_status(lane);
+      ring_read_check(lane, REG_NOISE_WEIGHT);
+    end
+  endtask
+
   task automatic run_workload();
     real cycles_per_word;
     real rate;
@@ -1539,6 +1612,7 @@ module mdet_pair_tb;
       "fill_tags": random_state = 32'h7061_0005;
       "restart": random_state = 32'h7061_0006;
       "tag_gap": random_state = 32'h7061_0007;
+      "copy_window": random_state = 32'h7061_0008;
       default: random_state = 32'h7061_0003;
     endcase
 
@@ -1550,6 +1624,7 @@ module mdet_pair_tb;
       "fill_tags": run_fill_tags();
       "restart": run_restart();
       "tag_gap": run_tag_gap();
+      "copy_window": run_copy_window();
       "workload": run_workload();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

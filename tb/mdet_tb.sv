@@ -1742,6 +1742,68 @@ module mdet_tb;
     check_status_exact();
   endtask
 
+  // A configuration write and the next packet's first R word close together. Edge W is the ring_clk rising edge at
+  // which a register takes a write, one cycle after the edge that samples the fourth byte. A first R word accepted at one
+  // of the first three core_clk rising edges after W keeps the previous configuration, and one accepted at the fifth or
+  // later takes the new one (interface specification, section Register ring).
+  localparam int COPY_OLD_LAST_EDGE = 3;
+  localparam int COPY_NEW_FIRST_EDGE = 5;
+
+  // Writes NOISE_WEIGHT and plays packet 0 so that its first R word is accepted at the given core_clk rising edge after
+  // W (2 or later). ring_frame presents the fourth byte three ring_clk cycles after the first, at a falling edge.
+  task automatic write_then_packet(input logic [7:0] weight, input int edge_after);
+    int slot;
+    realtime w_time;
+
+    ring_frame_start_time = 0.0;
+    fork
+      ring_write(REG_NOISE_WEIGHT, {8'd0, weight});
+      begin
+        while (ring_frame_start_time == 0.0)
+          @(negedge ring_clk);
+        w_time = ring_frame_start_time + 4.5 * RING_PERIOD_NS;
+        while ($realtime < w_time - 0.001)
+          @(posedge ring_clk);
+        // a core_clk edge at the same instant as W does not yet see the write, in the synchronizer as here
+        #0.001;
+        @(posedge core_clk);
+        repeat (edge_after - 1)
+          @(negedge core_clk);
+        slot = core_cycle;
+        if (r_ready !== 1'b1)
+          fail($sformatf("r_ready is low in the slot before core_clk edge %0d after the write", edge_after));
+        play_packet(0, 0, packet_symbol_count[0], 1'b0);
+        if (r_first_cycle != slot)
+          fail($sformatf("the first R word was taken in slot %0d, not in slot %0d (core_clk edge %0d after the write)",
+                         r_first_cycle, slot, edge_after));
+      end
+    join
+    $display("NOISE_WEIGHT %0d written at %0t ns, first R word at core_clk edge %0d after it", weight, w_time, edge_after);
+  endtask
+
+  // Four rounds. Five writes a round turn the configuration toggle in the other direction in each round, and the rounds
+  // take the first R word at edges 2, 2, 3 and 3, so that both directions meet both edges. The case's expected words hold
+  // for its own noise weight only: the packet after the first write must keep it, and the packet after the second write
+  // must take it back.
+  task automatic run_copy_window();
+    int weight;
+    int other;
+
+    load_case("short");
+    strobe_placement = STROBE_PACED;
+    weight = packet_weight[0];
+    other = weight > 32 ? weight / 2 : weight * 3;
+    for (int round = 0; round < 4; round++) begin
+      configure_packet(0);
+      write_then_packet(8'(other), round < 2 ? COPY_OLD_LAST_EDGE - 1 : COPY_OLD_LAST_EDGE);
+      drain();
+      write_then_packet(8'(weight), COPY_NEW_FIRST_EDGE);
+      drain();
+    end
+    ring_read_check(REG_NOISE_WEIGHT);
+    check_status_exact();
+  endtask
+
   task automatic run_short();
     load_case("short");
     strobe_placement = STROBE_PACED;
@@ -1767,6 +1829,7 @@ module mdet_tb;
       "backpressure": random_state = 32'h6D64_0008;
       "missing": random_state = 32'h6D64_0009;
       "extremes": random_state = 32'h6D64_000A;
+      "copy_window": random_state = 32'h6D64_000C;
       default: random_state = 32'h6D64_000B;
     endcase
 
@@ -1783,6 +1846,7 @@ module mdet_tb;
       "missing": run_missing();
       "extremes": run_extremes();
       "short": run_short();
+      "copy_window": run_copy_window();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
