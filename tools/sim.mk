@@ -9,7 +9,7 @@ SIM_DESIGN := designs/mdet.json
 SIM_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
 SIM_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
 SIM_MODELS := $(wildcard tb/models/*.sv)
-BENCH_RUNS ?= workload modulations packet strobe ring_traffic core_reset ring_reset backpressure missing extremes short
+BENCH_RUNS ?= workload modulations packet strobe ring_traffic core_reset ring_reset backpressure missing extremes short copy_window
 BENCH_BINARY := $(SIM_DIR)/verilator/Vmdet_tb
 
 $(BENCH_BINARY): $(call content,$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH))
