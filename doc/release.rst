@@ -72,6 +72,10 @@ Closed
 - Mutants (run 017): every survivor of run 014's draws was read. The macro's draw is caught to 100% and 95.0%, the pair's to
   93.3% and 85.0%, with an issue-slot check, the keys case and the pair's runs ``restart`` and ``tag_gap``. The phase of the
   16-cycle issue grid after the core reset is stated in the interface specification, section Operation.
+- The configuration copy's window (run 018): the interface specification states when a configuration write reaches a packet
+  whose first R word comes just after it (section Register ring), and run ``copy_window`` of both benches tests it at core_clk
+  edges 2, 3 and 5. It catches the pair's survivor 106, so the pair's control draw is caught to 90.0%. Bench, coverage,
+  mutants and the gate-level runs pass at both levels with it.
 
 Open
 ----
@@ -84,8 +88,7 @@ Open
 - DRC at the pair on further seeds: seeds 1, 2 and 3 pass with 0 violations, 905 different windows of the die's 2,208 (run 016). Seed 4 was not run.
 - Mutants: four survivors are answered by a reason why no port can see them, which the mutant made by hand agrees with but which
   is not proved. The pair's fill-tag bit 15 is caught only by run ``fill_tags``, started by hand, because it takes longer than
-  sign-off gives a run. The pair's ``config_toggle_seen_q`` stuck at 0 is not caught although a port can see it, in the two to
-  three core cycles after a configuration write where the specification leaves the outcome open (run 017).
+  sign-off gives a run.
 - The project's stage checks at placement with ideal clocks read -2.0 ps setup and -3.8 ps hold (``signoff/pending``); the
   repairs after the clock tree meet both.
 - Paths through the SRAMs rest on typical-only timing views, so those figures are estimates. SRAM power is the SRAMs' Liberty

@@ -51,6 +51,9 @@ backpressure    random ``llr_ready`` and gaps on ``r_valid`` and ``smp_valid``
 missing         missing, repeated and out-of-range tones, exactly N words a half, MISSING_TONES           R3
 extremes        saturation of residuals and metrics, extreme weights, the latency bound on every half
 short           a plain run of a small packet
+copy_window     a configuration write with the next packet's first R word at core_clk edges 2 and 3 after
+                the register takes it (previous value) and at edge 5 (new value), in both directions of
+                the configuration toggle
 =============== ========================================================================================= =============
 
 After a reset the bench checks that no port accepts a transfer, drops the expectations of the words lost in flight, and resends
@@ -135,8 +138,13 @@ The survivor runs were made with the commands below from the project's root, the
 
 The function checks that CI runs (``--only lock,design,bench,coverage,mutants``, out folders ``build/signoff/function_mdet`` and
 ``build/signoff/function_pair``) pass at both levels with these tests, with the same mutant figures as the later survivor runs.
-All runs of the bench take 4.0 s together for the macro and 10.8 s for the pair (``rtl_simulation_s``), against the 40 s that
+All runs of the bench took 4.0 s together for the macro and 10.8 s for the pair (``rtl_simulation_s``), against the 40 s that
 the command allows. The pair's runs ``restart`` and ``tag_gap`` take 0.3 s and 1.9 s of that.
+
+Run 018 added run ``copy_window`` to both benches and ran ``--only lock,design,bench,coverage,mutants,gatesim`` at both levels
+(commit 8b45bd7). Every check passed. The draws were unchanged: the macro's bench catches 30 of 30 and 19 of 20 (95.0%), as
+before, and the pair's 28 of 30 (93.3%) and now 18 of 20 (90.0%) in control logic, with survivor 106 caught. The benches took
+6.3 s and 13.0 s of simulation there, beside other runs on the machine.
 
 Macro
 ~~~~~
@@ -176,6 +184,8 @@ ring_reset      ring reset alone during a packet, with a frame cut by it and a w
 workload        both instances at full rate, prints ``FIGURE mtones_per_s``, activity for power
 restart         a restart in each instance while one half is detected and the next fills, then the keys case in both
 tag_gap         tone 0 left out of a fill that starts 65,535 cycles after the fill of the same half that wrote it
+copy_window     in each instance, a configuration write with the next packet's first R word at core_clk edges 2 and 3 after the
+                register takes it (previous value) and at edge 5 (new value), in both directions of the configuration toggle
 fill_tags       32,768 fills of one tone each, then whole symbols in both halves (started by hand, not a sign-off run)
 =============== ===================================================================================================================
 
@@ -225,12 +235,15 @@ apart where one of them is the smallest on the far side of a bit. It exposes 975
        tone is issued only once the load is COMPLETE again, which needs a first word accepted without a restart, and that
        word samples ``packet_mod`` anew. ``packet_mod`` reaches only the loop's entry register, together with a tone.
    * - 106 (control), ``u_east`` ring unit: ``config_toggle_seen_q`` stuck at 0 in ``config_capture``
-     - Not caught. The core copy then reloads in every cycle while the synchronized toggle is high, instead of once per
-       toggle change. The ring registers change only together with the toggle, so the copy differs only in the two to three
-       ``core_clk`` cycles after the ``ring_clk`` edge at which a write turns the toggle from high to low, where it takes the
-       new value early. A first R word accepted in that window would take the new configuration instead of the old one. The
-       specification bounds the delay of a write to the core copy (5 ns) and gives no earliest time, and in silicon the
-       synchronizer moves the copy by a cycle. The outcome in the window is therefore left open, and no run tests it.
+     - Caught by run ``copy_window``. The core copy then reloads in every cycle while the synchronized toggle is high,
+       instead of once per toggle change. The ring registers change only together with the toggle, so the copy differs only
+       in the two to three ``core_clk`` cycles after the ``ring_clk`` edge at which a write turns the toggle from high to
+       low, where it takes the new value early. The specification bounded only the latest time of a write's arrival (5 ns),
+       so no run offered a first R word in that window. The interface specification now states the window (section Register
+       ring): a first R word accepted at core_clk edges 1 to 3 after the register takes the write gets the previous value,
+       one at edge 5 or later the new value. With the mutant made by hand in ``u_east`` the run fails in east's second round,
+       whose first R word comes at edge 2 after a write that turns the toggle low: every LLR word of the packet carries the
+       new noise weight.
 
 The six survivors that this plan listed as not yet read (18, 90, 94, 98, 104 and 106) are six of the eight above.
 
@@ -275,8 +288,17 @@ change was made only in the instance that the draw names. The bench's earlier ru
    * - run ``tag_gap``
      - ``u_west``: ``fill_tag`` advanced in every cycle
      - tone 0 of the later fill is not zero in west
+   * - run ``copy_window``, pair bench
+     - ``u_east``: ``config_toggle_seen_q`` stuck at 0 in ``config_capture``
+     - east's packet whose first R word comes at edge 2 in the second round carries the new noise weight
+   * - run ``copy_window``, macro bench
+     - ``config_toggle_seen_q`` stuck at 0 in ``config_capture``
+     - the packet whose first R word comes at edge 2 in the second round carries the new noise weight
+   * - run ``copy_window``, macro bench
+     - two more flops between the synchronizer and ``config_capture``, so the copy arrives two cycles late
+     - the packet whose first R word comes at edge 5 in the first round carries the previous noise weight
 
-The survivors answered by a reason were made by hand in the same way (98 of the macro, 90, 104 and 106 of the pair), and every
+The survivors answered by a reason were made by hand in the same way (98 of the macro, 90 and 104 of the pair), and every
 run of the bench, the new ones included, passes with each of them. That supports the reasons but does not prove them. Mutant 11
 of the pair was made by hand as well, and run ``fill_tags`` fails on it as stated above.
 

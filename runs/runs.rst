@@ -206,6 +206,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 
      - 
      - 017-mutant-survivors.rst
+   * - 018
+     - RTL of release 1.0, benches with run copy_window
+     - function checks at both levels (bench, coverage, mutants, gate-level runs): all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 018-config-copy-window.rst
 
 Pair runs
 ---------

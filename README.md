@@ -38,7 +38,7 @@ failing test.
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
-| results | bit-exact to the reference model | every LLR word of 11 runs matches | sign-off bench |
+| results | bit-exact to the reference model | every LLR word of the 12 runs of the macro bench and the 7 of the pair bench matches | sign-off bench, run 018 |
 | cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized | 130,416 synthesized; 181,842 placed after the ECO (26,821 um2) | run 014, commit 461c3a0 |
 | die area | at most 104,352 um2 (the frozen outline) | 104,351 um2, 456.84 x 228.42 um | run 014, commit 461c3a0 |
 | SLVT share | at most 35% | 27.7% of the 181,842 cells after the ECO | release build (run 014's layout, rebuilt), ECO report |
@@ -54,7 +54,7 @@ failing test.
 | whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 29 checks | run 014, commit 461c3a0; run 015 |
 | sign-off of the pair | SIGNOFF PASS | SIGNOFF PARTIAL: 25 checks and levels pass, ir open (tool row); `--release` FAIL on ir | run 014, commit 461c3a0 |
 | coverage | 90% of lines and branches | 100% of lines and branches at the macro | runs 014 and 015 |
-| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 85.0% with the survivor tests (96.7%/95.0% and 90.0%/75.0% before); each survivor answered in the verification plan, one of the pair's open | run 017 |
+| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 90.0% with the survivor tests and run `copy_window` (96.7%/95.0% and 90.0%/75.0% before); each survivor answered in the verification plan by a catching run or a written reason | runs 017 and 018 |
 
 Runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
