@@ -81,7 +81,7 @@ Open
 ----
 
 - ``mdet_pair`` static drop, 1.91% VDD and 1.32% VSS against 1.0% (run pair-006, a ``tool:`` row in ``signoff/pending``, tried
-  again there): sign-off's solver draws each supply pin shape's current at the shape's centre, so each macro strap carries its
+  again there and in run pair-007 with the same figures): sign-off's solver draws each supply pin shape's current at the shape's centre, so each macro strap carries its
   whole current to one point. The own check (``make pair-ir``, the straps cut at the macro's V6 vias) reads 0.25% and 0.31%,
   and the levels add to 1.55% and 2.01% against the specification's 3%. The pair is therefore SIGNOFF PARTIAL and not signed
   off, and its ``signoff run --release`` gave SIGNOFF FAIL (27 passed, failed: ir, 54 min, on the build of run 014).

@@ -315,6 +315,17 @@ that of the pair's own cells without taps and fillers.
      - 
      - 93.1
      - pair-006-drop-at-the-macro-power.rst
+   * - pair-007
+     - layout of pair-006
+     - power, drop and levels tried again: the same figures (1.91% / 1.32%, tool row)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pair-007-drop-tried-again.rst
 
 Durations
 ---------
