@@ -59,9 +59,9 @@ The runs shared the machine with run 015 and with each other, at 2 to 4 jobs eac
      - 6,180 s (4 jobs)
    * - ``mdet_pair``
      - 4
-     - 
-     - not run
-     - 
+     - 442
+     - pass, 0 violations
+     - 3,641 s (10 jobs; run in a later session on the same build, after commit 8b45bd7)
 
 Every run that finished found no marker outside the rules that the kit's own blocks break too (123,000 to 131,000 such markers
 at the macro and 337,000 to 350,000 at the pair, which sign-off does not judge), and every GDS wire, via and cell matched the database.
@@ -69,11 +69,13 @@ at the macro and 337,000 to 350,000 at the pair, which sign-off does not judge),
 ``scripts/drc_windows.py`` places each checked window (its clipped GDS, kept in the run's folder) on the die's grid and counts
 the windows of several runs together. Seeded draws overlap, so the macro's five runs checked 499 different windows of the die's 1,058, and 5 that could not be placed, where five draws
 without overlap would have given 1,060. A window that
-holds only a cell or two at its edge cannot be placed and is counted apart. The pair's runs of seeds 1 and 2 and 3 checked 905 different windows of the die's 2,208, and 91 that could not be placed. The script stops with an error when two windows of
+holds only a cell or two at its edge cannot be placed and is counted apart. The pair's runs of seeds 1, 2 and 3 checked 905 different windows of the die's 2,208, and 91 that could not be placed; with
+seed 4 the four runs checked 1,083 different windows and 127 that could not be placed. The script stops with an error when two windows of
 one run fall on one place, and it did so on a folder with one window copied under a second name.
 
 Not done
 --------
 
-At the pair seed 4 was not run, because one pair run takes 1 to 3 hours of the machine beside the others. The pair's default draw was checked in run 014 and in its release run, whose folders are not on this machine, so
-its windows are not counted here.
+The pair's default draw was checked in run 014 and in its release run, whose folders are not on this machine, so its windows
+are not counted here. Seed 4 of the pair, not run at first because one pair run took 1 to 3 hours beside the others, was run
+later on the same build and passed.

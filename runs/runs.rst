@@ -192,7 +192,7 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 
      - 
      - 
-     - 0 (macro, four seeds; pair, seeds 1, 2, 3)
+     - 0 (four seeds at each level)
      - 
      - 016-drc-seeds.rst
    * - 017
@@ -345,5 +345,5 @@ macro ``--release`` run (8 jobs)                 217 minutes  run 015, beside DR
 pair sign-off, every check but levels (4 jobs)   52 minutes   run 014
 pair ``levels``, ``power`` and ``ir`` (4 jobs)   6 minutes    run pair-006
 sign-off's DRC alone, one seed                   84 to 125    run 016, the macro at 3 and 2 jobs (the pair 164 minutes at 2
-                                                 minutes      jobs)
+                                                 minutes      jobs, 61 minutes at 10 jobs)
 ================================================ ============ ===============================================================

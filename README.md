@@ -34,7 +34,7 @@ failing test.
 | --- | --- | --- | --- |
 | core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +12.3 ps at SS (pair ports +9.6 ps) | run 014, commit 461c3a0 |
 | hold | met at SS and FF | sign-off +22.3 ps at SS, +14.2 ps at TT, +5.1 ps at FF in both modes | run 014, commit 461c3a0 |
-| router violations | none | 0, and 0 DRC violations, also in 499 of the 1,058 windows over five seeds; the sign-off routing trace passes | run 014, commit 461c3a0; run 016 |
+| router violations | none | 0, and 0 DRC violations, also in 499 of the 1,058 windows over five seeds (the pair: 1,083 of 2,208 over four); the sign-off routing trace passes | run 014, commit 461c3a0; run 016 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
