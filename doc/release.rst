@@ -65,6 +65,9 @@ Closed
   +9.6 ps at SS and hold by +33.6 ps at FF; flat timing of every endpoint of the pair meets in both modes at SS and FF.
 - The pair's power reads the macro's own run: sign-off gives each instance the 316.4 mW of run 015, and the pair draws 632.9 mW
   (run pair-006). ``make signoff`` runs the pair's ``power`` and ``ir`` checks after the macro's run for this.
+- ``make signoff`` as a whole with that order (run 019, on a clean clone of commit 7b21b70, 1 h 57 min after the CI run that
+  built the layout): ``mdet`` SIGNOFF PASS with 27 checks and the figures of run 014, the pair's 24 other checks, ``power`` at
+  632.9 mW and ``levels`` pass, and the pair's ``ir`` stays open on its row at 1.91% and 1.32%.
 - The project's scripts passed in run 014: four-state reset, scan shift on the final database, the shift mode's hold proof and
   its broken case, equivalence of the placed and of the final netlist.
 - DRC on four further seeds at each level (run 016): every run passes with 0 violations. At the macro, with the draw of run

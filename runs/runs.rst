@@ -217,6 +217,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 
      - 
      - 018-config-copy-window.rst
+   * - 019
+     - layout of run 014, rebuilt at 7b21b70
+     - make signoff with the pair's power and drop after the macro's lane: mdet SIGNOFF PASS, pair open on ir only
+     - 130,416
+     - +12.3 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 
+     - 019-whole-signoff-lane-order.rst
 
 Pair runs
 ---------

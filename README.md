@@ -17,7 +17,8 @@ The routed macro of release 1.0 (the layout of run 012, rebuilt and signed off i
 
 **Release 1.0 status.** The macro is signed off. `make signoff` on a clean checkout of commit 461c3a0 gave SIGNOFF PASS with
 27 checks (run 014, 2 h 11 min), DRC, LVS, crossings, slack, electrical, power, IR drop, the routing trace and the constraint
-audits among them, and `signoff run --release` on the same layout, rebuilt, gave SIGNOFF PASS with 29 checks (run 015).
+audits among them, and `signoff run --release` on the same layout, rebuilt, gave SIGNOFF PASS with 29 checks (run 015). `make signoff` on a clean checkout of
+commit 7b21b70, with the pair's drop read after the macro's lane, gave the same verdicts and figures (run 019, 1 h 57 min).
 **The pair is not signed off**: its other checks and `levels` pass, and the static drop is open at 1.91% VDD and 1.32% VSS
 against 1.0% (run pair-006, at the 316.4 mW that the macro's run reports), a `tool:` row in `signoff/pending`. The sign-off
 solver draws each macro strap's current at its centre, and the own check `make pair-ir` reads 0.25% and 0.31%. The pair's
@@ -69,7 +70,8 @@ synthesis, the macro's layout flow through placement, the clock tree, routing an
 placed and the final DEF, the hand-off views and their comparison with flat timing, the pair's layout flow to GDS with its drop
 analysis and flat timing of every endpoint of the pair, the early sign-off runs of both levels, the equivalence checks of the
 synthesized and the placed netlist against the RTL and of the final netlist against the placed one, the four-state reset check, the scan shift simulation on the final database and the proof of the
-shift mode's hold exceptions. It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels`, `power` and `ir` and then the project's own checks, and last those three pair checks, which read the macro's run of the same GDS (each instance draws the power that run reports); it keeps each step's time in
+shift mode's hold exceptions. On a clean clone of commit 7b21b70 on a machine of 15 cores and 47 GB, `.ci/run` passed in
+30 min 4 s with a peak resident memory of 5.2 GB (run 019). It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels`, `power` and `ir` and then the project's own checks, and last those three pair checks, which read the macro's run of the same GDS (each instance draws the power that run reports); it keeps each step's time in
 `build/signoff/duration.txt`.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
