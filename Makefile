@@ -65,7 +65,8 @@ ci-flow: place check-floorplan cts route route-report eco eco-report views views
 	$(PYTHON) scripts/stage_gate.py --stage place --log $(LAYOUT_LOGS)/report_place.log --figures setup_slack,hold_slack
 	$(PYTHON) scripts/stage_gate.py --stage route --log $(LAYOUT_LOGS)/report_route.log --figures setup_slack,hold_slack,router_violations
 	$(PYTHON) scripts/stage_gate.py --stage eco --log $(LAYOUT_LOGS)/report_eco.log --figures setup_slack,hold_slack,router_violations
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/6_eco.def
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/6_eco.def \
+		--spares-reference $(LAYOUT_DIR)/3_place.def
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/mdet.toml --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early

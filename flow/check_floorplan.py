@@ -72,11 +72,14 @@ class Def:
             x, y, count_x, count_y, step_x, step_y = (int(value) for value in found.groups())
             self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu, count_y, step_y))
         self.components = {}
+        self.status = {}
         for item in statements(section(text, "COMPONENTS")):
             words = item.split()
             placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
             location = (int(placed.group(2)) / self.dbu, int(placed.group(3)) / self.dbu, placed.group(4)) if placed else None
             self.components[words[1]] = (words[2], location)
+            if placed:
+                self.status[words[1]] = placed.group(1)
         self.pins = {}
         for item in statements(section(text, "PINS")):
             name = item.split()[1]
@@ -364,6 +367,77 @@ def check_placed(check, design, settings, sizes, macros, width, height, notch):
     check.figure("unplaced instances", str(len(unplaced)), not unplaced, "0")
 
 
+def read_spare_mix(path):
+    """The spare mix of settings.tcl, a braced list over several lines: cell kind and count."""
+    text = open(path).read()
+    found = re.search(r"^set spare_mix \{(.*?)\}", text, re.S | re.M)
+    if not found:
+        return {}
+    words = found.group(1).split()
+    return {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+
+
+def spare_groups(design):
+    groups = {}
+    for name, (master, location) in design.components.items():
+        found = re.match(r"spare_(\d+)_(\d+)_", name)
+        if found:
+            groups.setdefault(found.group(0)[:-1], []).append(name)
+    return groups
+
+
+def check_spares(check, design, settings, sizes, mix, reference=None):
+    groups = spare_groups(design)
+    cells = sum(len(members) for members in groups.values())
+    ties = int(settings["spare_ties_per_group"])
+    per_group = sum(mix.values()) + ties
+    check.figure("spare groups", "%d of %d cells" % (len(groups), per_group), bool(groups), "at least 1")
+    wrong = []
+    for tag, members in groups.items():
+        kinds = {}
+        for name in members:
+            kind = re.sub(r"_\d+$", "", name[len(tag) + 1:])
+            kinds[kind] = kinds.get(kind, 0) + 1
+        wanted = dict(mix)
+        wanted["tie"] = ties
+        if kinds != wanted:
+            wrong.append(tag)
+    check.figure("spare groups with the planned mix", "%d of %d" % (len(groups) - len(wrong), len(groups)),
+                 not wrong, "all")
+    logic = sum(1 for name, (master, location) in design.components.items()
+                if sizes.get(master, {}).get("class") == "CORE" and not name.startswith("spare_"))
+    share = cells / logic if logic else 0.0
+    check.figure("spare cells", "%d, %.2f %% of %d" % (cells, 100 * share, logic), 0.005 <= share <= 0.02,
+                 "about 1 %")
+    loose = [name for members in groups.values() for name in members if design.status.get(name) != "FIXED"]
+    check.figure("spare cells not fixed", str(len(loose)), not loose, "0")
+    centres = []
+    for members in groups.values():
+        boxes = [component_box(design, sizes, name) for name in members]
+        boxes = [box for box in boxes if box]
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    reach = settings["spare_reach"]
+    worst = 0.0
+    far = 0
+    registers = 0
+    for name, (master, location) in design.components.items():
+        if location is None or name.startswith("spare_") or not re.match(r"(DFF|SDF|DLL|DHL)", master):
+            continue
+        registers += 1
+        distance = min(((location[0] - x) ** 2 + (location[1] - y) ** 2) ** 0.5 for x, y in centres) if centres else 1e9
+        worst = max(worst, distance)
+        if distance > reach:
+            far += 1
+    check.figure("registers beyond reach of a spare group", "%d of %d, farthest %.1f um" % (far, registers, worst),
+                 registers > 0 and worst <= reach * 1.2 and far <= registers // 200,
+                 "about %.0f um" % reach)
+    if reference is not None:
+        changed = [name for members in spare_groups(reference).values() for name in members
+                   if design.components.get(name) != reference.components[name]]
+        check.figure("spare cells moved, resized or removed", str(len(changed)), not changed, "0")
+
+
 def check_layers(check, settings, designs):
     used = set()
     for key in ("routing_layers", "clock_routing_layers"):
@@ -380,6 +454,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan and scan swap")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl"))
+    parser.add_argument("--spares-reference", help="DEF whose spare cells the placed DEF must hold unchanged")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -407,6 +482,8 @@ def main():
             check_pins(check, placed, settings, sizes, *shape)
             macros = check_macros(check, placed, settings, sizes)
             check_placed(check, placed, settings, sizes, macros, *shape)
+            reference = Def(arguments.spares_reference) if arguments.spares_reference else None
+            check_spares(check, placed, settings, sizes, read_spare_mix(arguments.settings), reference)
     check_layers(check, settings, [design for design in designs if design])
 
     print("%d misses" % check.failures)

@@ -5,13 +5,20 @@ source [file dirname [info script]]/settings.tcl
 set corners {ss tt ff}
 # SLVT buffers, because the LVT tree reached 395 ps of insertion at the slow corner.
 set clock_buffer BUFx12f_ASAP7_75t_SL
+# the tree sizes its buffers by load from these, the root keeps the largest; at the placement density of 0.70 the sized
+# tree met setup by 14.7 and 16.3 ps after the ECO (run 020, trials O and R), where BUFx12f alone left the loop from bank 7
+# to bank 1 at -3.7 ps (trial T)
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate ICGx1_ASAP7_75t_R
 # skew aim of the tree builder, below the limit of 60 ps to leave room for routing
-set tree_skew 32
+set tree_skew 25
 # A slew aim of 45 ps at the registers gave the tree 22 ps of skew of its own, against 34 ps at 60 ps, for 42 more
 # buffers. Routing adds about 27 ps at SS, so the sharper edges are what keeps the routed tree under the limit.
 set tree_slew 45
-set hold_margin 10
+# hold margin: the ECO's 5 ps aim at the routed extraction, plus 3.9 ps, the 95th percentile of the amount by which
+# this stage's estimate read hold better than the routed extraction, over the ends that it put under 15 ps (run 020,
+# flow/hold_ends.py gap; doc/plan.rst, section Repair margins)
+set hold_margin 9
 set reports [file dirname $::env(LAYOUT_OUTPUT)]/reports
 file mkdir $reports
 
@@ -31,15 +38,19 @@ read_sdc $::env(LAYOUT_SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-# The tree builder may copy clock gates next to their register clusters, and it
-# takes its copies from the gate cell of the netlist only.
+# Repair may size the clock gates of the netlist. The tree builder copies none (no -clone_clock_gates): the gates are
+# copied by region ahead of the tree, and with both the builder added 1,579 copies of its own (run 020, trial B).
 unset_dont_use $clock_gate
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
+# clock gates copied by region (flow/gate_clone.tcl)
+source [file dirname [info script]]/gate_clone.tcl
+
 # clock gates to their registers
 # Every slot bank spreads its registers over most of the core, and the placer
-# leaves the gate beside its enable logic. The gate is moved to the middle of its
-# registers, so that the tree below it does not start from one edge.
+# leaves the gate beside its enable logic. Each gate of the netlist is moved to the
+# middle of the registers that it kept, so that the tree below it does not start
+# from one edge; the copies stand at the middle of their tiles' registers already.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate} {
@@ -60,6 +71,9 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   }
 }
+# the copies' enable nets span the region: they are buffered before the tree is timed
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # clock tree
@@ -69,9 +83,14 @@ detailed_placement
 # No wider rule on the trunk nets: the router builds them at the default width
 # (every segment TAPER in run 010), and estimates would count a width that is not
 # there.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none -clone_clock_gates
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
+  -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none
 report_cts
+# the tree before any repair, for the hold-end report (flow/report_hold_ends.tcl)
+write_db [file rootname $::env(LAYOUT_OUTPUT)]_tree.odb
+
+# clock-aware scan reorder: each chain's flops leaf by leaf (flow/scan_reorder.tcl)
+source [file dirname [info script]]/scan_reorder.tcl
 
 # port budgets follow the tree
 # The tree is built on the platform's wire values, on which it was judged. Repair
@@ -83,6 +102,15 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# port registers near the mean clock arrival (flow/port_clocks.tcl)
+set port_clock_early 25
+set port_clock_buffer BUFx4f_ASAP7_75t_SL
+set port_setup_guard 40
+set port_setup_target 15
+set port_clock_step 10
+source [file dirname [info script]]/port_clocks.tcl
+estimate_parasitics -placement
+
 # timing repair
 puts "before repair"
 report_worst_slack -max
@@ -92,7 +120,11 @@ foreach corner {ss ff} {
 }
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# hold repair may take the kit's delay cells, which give one end its delay in one cell where buffers took two or
+# three; they stay barred from every other repair
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

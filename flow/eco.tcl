@@ -107,9 +107,10 @@ if {$eco_mode eq "func"} {
   puts "port buffers: $port_buffers"
 
   # hold, then setup
-  # Setup repair aims 10 ps past zero, since the rerouted nets cost about 7 ps after extraction. Sizing and threshold
+  # Setup repair aims 15 ps past zero: the rerouted nets cost about 7 ps after extraction, and the release keeps release
+  # 1.0's 12.3 ps at sign-off. Sizing and threshold
   # swaps go first because they keep the wiring, and buffers follow only for what is left.
-  set eco_setup_margin 10
+  set eco_setup_margin 15
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
   repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap swap} -skip_cell_moves
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
@@ -127,16 +128,26 @@ if {$eco_mode eq "func"} {
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell of
 # its own ahead of the pin. The delay cells are barred from repair with the
 # other thin cells, so they are only placed here by name.
+# At SS the ends under release 1.0's hold margin there (22.3 ps, run 014) get one too, where the pin's setup slack
+# leaves room for the cell (about 30 ps at SS), so that the release keeps that margin.
 set delay_cell HB2xp67_ASAP7_75t_R
+set ss_hold_target 23
+set delay_setup_room 45
 set delay_count 0
-foreach corner {ff ss} {
-  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+set delayed [dict create]
+foreach {corner target} [list ff 0 ss $ss_hold_target] {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $target \
       -group_path_count 200 -endpoint_path_count 1] {
     set pin [get_property $path_end endpoint]
     set pin_name [get_full_name $pin]
     if {[string first / $pin_name] < 0} {
       continue
     }
+    if {[dict exists $delayed $pin_name]
+        || ([get_property $path_end slack] >= 0 && [get_property $pin slack_max] < $delay_setup_room)} {
+      continue
+    }
+    dict set delayed $pin_name 1
     insert_buffer -buffer_cell $delay_cell -load_pins $pin_name \
       -buffer_name eco_hold -net_name eco_hold_net
     incr delay_count

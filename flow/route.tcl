@@ -43,9 +43,15 @@ foreach corner {ss ff} {
 
 # timing repair on the global routes
 repair_design
-set grt_hold_margin 5
+# hold margin: the ECO's 5 ps aim plus 2.2 ps, the 95th percentile of the global-route estimate's optimism over the
+# ends that it put under 15 ps, rounded up (run 020; doc/plan.rst, section Repair margins)
+set grt_hold_margin 8
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $grt_hold_margin
+# hold repair may take the kit's delay cells, which give one end its delay in one cell where buffers took two or
+# three; they stay barred from every other repair
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
+set_dont_use $hold_delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt

@@ -269,13 +269,13 @@ set leaves 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set trunk [odb::dbInst_create $block $trunk_master scan_enable_trunk_$chain]
   [$trunk findITerm A] connect $enable_net
-  set trunk_net [odb::dbNet_create $block scan_enable_trunk_$chain]
+  set trunk_net [odb::dbNet_create $block scan_enable_trunk_net_$chain]
   [$trunk findITerm Y] connect $trunk_net
   set members [concat {*}[lindex $chains $chain]]
   for {set first 0} {$first < [llength $members]} {incr first $scan_enable_fanout} {
     set leaf [odb::dbInst_create $block $leaf_master scan_enable_leaf_${chain}_$first]
     [$leaf findITerm A] connect $trunk_net
-    set leaf_net [odb::dbNet_create $block scan_enable_leaf_${chain}_$first]
+    set leaf_net [odb::dbNet_create $block scan_enable_leaf_net_${chain}_$first]
     [$leaf findITerm Y] connect $leaf_net
     foreach inst [lrange $members $first [expr {$first + $scan_enable_fanout - 1}]] {
       [$inst findITerm SE] connect $leaf_net

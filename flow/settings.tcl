@@ -81,13 +81,54 @@ set scan_swap {
   DFFLQx4 SDFLx4
 }
 set scan_sync_pattern {*sync*stage1*}
+# band height of the restitch after the tree (flow/scan_reorder.tcl), about a leaf cluster's size
+set scan_reorder_band 10.0
+
+# spare cells (flow/spares.tcl): a group at each point of a grid of about spare_pitch, so that every register lies within
+# spare_reach of one; the mix is cell kind and count, each an RVT cell. The kit has no two-input multiplexer: AO22x1 with
+# an inverter of the group serves as one.
+set spare_pitch 35.0
+set spare_reach 25.0
+set spare_mix {
+  INVx2 3
+  BUFx2 2
+  NAND2x1 2
+  NOR2x1 2
+  AND2x2 2
+  OR2x2 2
+  XOR2x1 1
+  XNOR2x1 1
+  AOI21x1 1
+  OAI21x1 1
+  AOI22x1 1
+  OAI22x1 1
+  AO22x1 2
+  DFFHQNx1 2
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_ties_per_group 2
+# row widths of a group's footprint, widest first; the narrow ones fit the SRAM channels
+set spare_group_widths {5.4 2.7 2.16}
+# at most so many groups beyond the grid, for registers that the grid does not reach
+set spare_extra_groups 40
+
+# clock gates copied by region ahead of the tree (flow/gate_clone.tcl)
+set gate_clone_tile 25.0
+set gate_clone_least_loads 400
+set gate_clone_least_tile 16
+# the copies drive their tile's registers straight, without a buffer of the tree below them
+set gate_clone_master ICGx4_ASAP7_75t_R
 
 # placement
-set place_density 0.60
+# 0.70 in place of release 1.0's 0.60: with the placer's own buffering gone, denser placement gave shorter wires, 5,300
+# and 5,800 fewer cells after the ECO than 0.60, and no global-route overflow (run 020, trials M and T against J)
+set place_density 0.70
 set max_fanout 32
 # FAx1 is the only full adder, and its SN and CON outputs take 60 to 190 ps into a few fF, so repair rebuilds late adder cones without it
 set place_dont_use_cells {FAx1_ASAP7*}
 set setup_margin 0
+# delay cells that hold repair may use after the tree and on global routes
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slvt_cell_share 0.35
 set routing_layers M2-M7
 set clock_routing_layers M4-M7

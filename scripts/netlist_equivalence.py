@@ -390,7 +390,7 @@ class Netlist:
 
 # one netlist as logic between cut points: ports, register and latch states, and macro pins
 class Model:
-    def __init__(self, netlist, cells, removed):
+    def __init__(self, netlist, cells, removed, held=None, dropped=()):
         self.netlist = netlist
         self.inputs = []
         self.outputs = {}
@@ -401,6 +401,7 @@ class Model:
         self.counts = {}
         self.instance_pins = {}
         self.nets = {}
+        self.readers = {}
 
         for port in netlist.ports:
             direction = netlist.directions.get(port)
@@ -408,9 +409,12 @@ class Model:
                 raise Failure(f"{netlist.path}: port {port} is {direction or 'undeclared'}")
             for bit in netlist.bits_of(port):
                 if direction == "input":
-                    self.inputs.append(bit)
                     self.drive(bit, ("port", bit))
-                    self.logic.append((bit, ("var", bit)))
+                    if held and port in held:
+                        self.logic.append((bit, ("const", held[port])))
+                    else:
+                        self.inputs.append(bit)
+                        self.logic.append((bit, ("var", bit)))
 
         for target, source in netlist.assigns:
             self.drive(target, ("assign", source))
@@ -426,7 +430,7 @@ class Model:
             self.add_instance(cell, name, self.pin_bits(cell, name, pins))
 
         for port in netlist.ports:
-            if netlist.directions[port] == "output":
+            if netlist.directions[port] == "output" and port not in dropped:
                 for bit in netlist.bits_of(port):
                     self.outputs[bit] = self.signal(bit)
 
@@ -481,6 +485,9 @@ class Model:
         outputs = [pin for pin in bits if self.direction(cell, pin) == "output"]
         for pin in outputs:
             self.drive(bits[pin], (name, pin))
+        for pin in bits:
+            if self.direction(cell, pin) == "input":
+                self.readers.setdefault(bits[pin], []).append(pin)
 
         if kind == "logic":
             for pin in outputs:
@@ -529,6 +536,17 @@ class Model:
                     elif data.get("direction") == "input":
                         self.outputs[point] = pin_signal(bit)
 
+    def readers_of(self, name):
+        # the input pins on the nets that an instance drives, and 'port' for a net that is an output port
+        cell, bits = self.instance_pins[name]
+        found = []
+        for pin in bits:
+            if self.direction(cell, pin) == "output":
+                found += self.readers.get(bits[pin], [])
+                if bits[pin] in self.outputs:
+                    found.append("port")
+        return found
+
     def check_drivers(self):
         floating = sorted(net for net in self.nets if net not in self.drivers)
         if floating:
@@ -560,6 +578,9 @@ class Model:
                 if kind == "gate":
                     gates.add(instance)
                     root = trace(bits[gate_roles(cell)["clock"]], seen | {instance})
+                elif kind == "logic" and parse_function(cell.pins[pin]["function"])[0] == "const":
+                    # a tie cell: the register never clocks, as the spare flops' clock pins are tied low
+                    root = "constant " + cell.pins[pin]["function"].strip()
                 elif kind == "logic":
                     inputs = [name for name in bits if self.direction(cell, name) == "input"]
                     function = parse_function(cell.pins[pin]["function"])
@@ -654,7 +675,21 @@ def main():
     parser.add_argument("--remove-cells", nargs="*", default=[], metavar="PATTERN",
                         help="physical cells to drop from both, such as TAPCELL*")
     parser.add_argument("--budget", type=int, default=600, help="seconds for the proof")
+    parser.add_argument("--hold", nargs="*", default=[], metavar="PORT=VALUE",
+                        help="input ports held at 0 or 1 on both sides, such as scan_en=0 for functional mode")
+    parser.add_argument("--remove-port", nargs="*", default=[], metavar="PORT",
+                        help="output ports left out of the comparison on both sides, such as scan_out")
+    parser.add_argument("--scan-only", nargs="*", default=[], metavar="PATTERN",
+                        help="registers or latches that only scan reads, such as lockup latches: their inputs are "
+                             "not compared, and the proof fails if anything but a scan input reads them")
     arguments = parser.parse_args()
+    held = {}
+    for item in arguments.hold:
+        port, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            print(f"equivalence: FAIL, --hold {item} is not PORT=0 or PORT=1")
+            return 1
+        held[port] = value
 
     if shutil.which("yosys-abc") is None:
         print("equivalence: FAIL, yosys-abc is not installed")
@@ -666,7 +701,11 @@ def main():
         cells = read_liberty(arguments.liberty)
         models = {}
         for side, path in (("reference", arguments.reference), ("revised", arguments.revised)):
-            model = Model(Netlist(path, arguments.top), cells, arguments.remove_cells)
+            netlist = Netlist(path, arguments.top)
+            unknown = [port for port in list(held) + arguments.remove_port if port not in netlist.directions]
+            if unknown:
+                raise Failure(f"{path}: no port {unknown[0]} to hold or remove")
+            model = Model(netlist, cells, arguments.remove_cells, held, arguments.remove_port)
             model.check_drivers()
             roots, gates = model.clock_roots()
             models[side] = model
@@ -674,6 +713,17 @@ def main():
             print(f"{side}: {path}: {counts}; clock roots {' '.join(sorted(roots))}, {len(gates)} clock gates on clock paths")
 
         reference, revised = models["reference"], models["revised"]
+        for side, model in models.items():
+            for pattern in arguments.scan_only:
+                matched = [name for name in model.registers if fnmatch.fnmatchcase(name, pattern)]
+                if not matched:
+                    raise Failure(f"{side}: --scan-only {pattern} matches no register or latch")
+                for name in matched:
+                    readers = model.readers_of(name)
+                    if any(pin != "SI" for pin in readers):
+                        raise Failure(f"{side}: {name} is read by pins other than scan inputs: {sorted(set(readers))}")
+                    for point in [key for key in model.outputs if key.startswith(name + "/")]:
+                        del model.outputs[point]
         compare_sets("registers", reference.registers, revised.registers)
         kinds = [name for name in reference.registers
                  if reference.registers[name][1:] != revised.registers[name][1:]]
