@@ -62,13 +62,17 @@ equivalence-layout: | $(SYNTH_DIR)/mdet.v
 
 # eqcheck gave no answer on the netlist after the tree and the ECO, so that netlist is proved against the placed one
 # by scripts/netlist_equivalence.py in ABC instead. The placed database is written out just as equivalence-layout
-# writes it, and the proof drops its taps as the flow's final netlist does.
+# writes it, and the proof drops its taps as the flow's final netlist does. The chains are stitched again after the tree
+# (flow/scan_reorder.tcl), so the proof holds scan_en low, leaves scan_out out, as equivalence-layout does against the
+# RTL, and leaves out the input of the lockup latch, which only a scan input reads; the scan shift simulation on the final
+# database checks the chains themselves.
 FINAL_EQUIVALENCE_DIR := build/equivalence
 FINAL_EQUIVALENCE_BUDGET ?= 600
 PLACED_DATABASE ?= $(LAYOUT_DIR)/3_place.odb
 FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 prove_final = $(PYTHON) scripts/netlist_equivalence.py --top mdet --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
-	--remove-cells 'TAPCELL*' 'FILLER*' --budget $(FINAL_EQUIVALENCE_BUDGET) --reference $(1)/placed.v --revised $(2) --work $(1)
+	--remove-cells 'TAPCELL*' 'FILLER*' --hold scan_en=0 --remove-port scan_out --scan-only 'scan_lockup_*' \
+	--budget $(FINAL_EQUIVALENCE_BUDGET) --reference $(1)/placed.v --revised $(2) --work $(1)
 
 equivalence-final:
 	test -f $(PLACED_DATABASE) && test -f $(FINAL_NETLIST) || { echo "no $(PLACED_DATABASE) or $(FINAL_NETLIST)"; exit 1; }
@@ -78,13 +82,15 @@ equivalence-final:
 	grep '^wrote' $(FINAL_EQUIVALENCE_DIR)/final/write_verilog.log
 	$(call prove_final,$(FINAL_EQUIVALENCE_DIR)/final,$(FINAL_NETLIST))
 
-# the first AND2 of the final netlist made an OR2, which the proof must reject as not equivalent
+# the first AND2 of the final netlist made an OR2, which the proof must reject as not equivalent; the spare cells'
+# outputs are open, so the first AND2 outside them
 equivalence-final-broken:
 	test -f $(PLACED_DATABASE) && test -f $(FINAL_NETLIST) || { echo "no $(PLACED_DATABASE) or $(FINAL_NETLIST)"; exit 1; }
 	rm -rf $(FINAL_EQUIVALENCE_DIR)/broken
 	mkdir -p $(FINAL_EQUIVALENCE_DIR)/broken
 	$(call write_verilog,$(PLACED_DATABASE),$(FINAL_EQUIVALENCE_DIR)/broken/placed.v)
-	sed '0,/ AND2x2_ASAP7_75t_/s// OR2x2_ASAP7_75t_/' $(FINAL_NETLIST) > $(FINAL_EQUIVALENCE_DIR)/broken/final.v
+	perl -pe 'if (!$$done && /^\s*AND2x2_ASAP7_75t_\w+\s+(?!\\?spare_)/) { s/AND2x2_ASAP7_75t_/OR2x2_ASAP7_75t_/; $$done = 1 }' \
+		$(FINAL_NETLIST) > $(FINAL_EQUIVALENCE_DIR)/broken/final.v
 	! cmp -s $(FINAL_NETLIST) $(FINAL_EQUIVALENCE_DIR)/broken/final.v
 	! $(call prove_final,$(FINAL_EQUIVALENCE_DIR)/broken,$(FINAL_EQUIVALENCE_DIR)/broken/final.v) \
 		> $(FINAL_EQUIVALENCE_DIR)/broken/result.txt

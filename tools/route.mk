@@ -49,3 +49,17 @@ route-report: $(ROUTE_REPORTS)/5_route_setup.rpt
 	cat $(LAYOUT_LOGS)/runtime.txt
 
 DEFINED_STAGES += route
+
+# hold ends under the tree's repair margin before any repair, at FF, summed by kind of pin and class of register
+# (flow/report_hold_ends.tcl, flow/hold_ends.py)
+HOLD_ENDS_MARGIN ?= 10
+$(ROUTE_REPORTS)/4_cts_tree_hold_ff.tsv: $(LAYOUT_DIR)/4_cts.odb $(call content,flow/report_hold_ends.tcl)
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_INPUT=$(LAYOUT_DIR)/4_cts_tree.odb LAYOUT_SDC=$(LAYOUT_SDC) HOLD_CORNER=ff \
+	HOLD_MARGIN=$(HOLD_ENDS_MARGIN) HOLD_TABLE=$@.tmp \
+	$(LAYPNR) -threads $(THREADS) -exit flow/report_hold_ends.tcl > $(LAYOUT_LOGS)/hold_ends.log 2>&1 \
+	|| { tail -20 $(LAYOUT_LOGS)/hold_ends.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: hold-ends
+hold-ends: $(ROUTE_REPORTS)/4_cts_tree_hold_ff.tsv
+	$(PYTHON) flow/hold_ends.py summary $<

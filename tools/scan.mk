@@ -4,7 +4,8 @@ endif
 
 SCAN_DIR := build/scan
 SCAN_DATABASE ?= build/mdet/3_place.odb
-SCAN_ORDER ?= build/mdet/scan_chains.txt
+# the stitch's order for the placed database, the order after the tree's restitch (flow/scan_reorder.tcl) for later ones
+SCAN_ORDER ?= $(if $(filter %3_place.odb,$(SCAN_DATABASE)),build/mdet/scan_chains.txt,build/mdet/scan_chains_tree.txt)
 SCAN_KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODELS := $(wildcard tb/models/*.sv)
 SCAN_BENCH := tests/scan/mdet_scan_tb.sv
