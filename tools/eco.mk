@@ -33,10 +33,12 @@ eco-report: $(ECO_REPORTS)/6_eco_setup.rpt
 	$(PYTHON) flow/report_clock.py $(ECO_REPORTS)/6_eco_clock.rpt --stage eco --pending signoff/pending
 	cat $(LAYOUT_LOGS)/runtime.txt
 
-# the cells that each stage adds to the synthesized netlist, by kind (flow/cell_origin.py)
+# the cells that each stage adds to the synthesized netlist, by kind (flow/cell_origin.py), and the hold buffers by the
+# pins that they delay (flow/hold_causes.py)
 .PHONY: cell-report
 cell-report: $(LAYOUT_DIR)/6_eco.odb
 	$(PYTHON) flow/cell_origin.py --synth $(SYNTH_DIR)/mdet.v --stage place $(LAYOUT_DIR)/3_place.def \
 		--stage cts $(LAYOUT_DIR)/4_cts.def --stage groute $(LAYOUT_DIR)/5_1_grt.def \
 		--stage eco $(LAYOUT_DIR)/6_eco.def > $(ECO_REPORTS)/cell_origin.rst
 	cat $(ECO_REPORTS)/cell_origin.rst
+	$(PYTHON) flow/hold_causes.py $(LAYOUT_DIR)/6_eco.def | tee $(ECO_REPORTS)/hold_causes.txt
