@@ -204,8 +204,10 @@ Chains         Flops                     Clock                  Output after the
 
 The chains hold 31,097 flops (release build). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
 the complement of what was shifted in. Chain 14 ends on the ring's input register ``u_ring.in_data_q[0]``, which drives
-``scan_out[14]``. The stitch step writes the order of every chain to ``scan_chains.txt`` beside the layout, and that list is not
-yet among the hand-off views. The scan shift simulation runs through every chain on the final database, and passed on the
+``scan_out[14]``. The chains are stitched after the first placement and stitched again after the clock tree, leaf net by leaf net
+(release 1.1), with the same lengths, inputs, last flops and lockup latch. The final order of every chain is written to
+``scan_chains_tree.txt`` beside the layout (the stitch's first order to ``scan_chains.txt``), and that list is not yet among the
+hand-off views. The scan shift simulation runs through every chain on the final database, and passed on the
 release layout (run 014).
 
 Inside the macro, shift mode meets setup by 504.1 ps at SS (run 014, sign-off). Flat timing of the pair, which gives the
@@ -219,6 +221,24 @@ clock at both clock pins. A model cannot make these arcs depend on ``scan_en``, 
 at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is at
 most 137 ps at SS at a 5 fF load (release build), where it was 479 ps in run 010. Every output of the models stays below the
 top's 320 ps at every corner, and the worst in flat timing is 166.7 ps at ``llr_data[73]`` at SS (release build).
+
+Spare cells
+-----------
+
+From release 1.1 the macro carries spare gates for a later metal-only change. Each group holds 25 cells: three INVx2, two each
+of BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2 and AO22x1, one each of XOR2x1, XNOR2x1, AOI21x1, OAI21x1, AOI22x1 and OAI22x1, two
+DFFHQNx1 and two TIELOx1, all RVT. The kit has no two-input multiplexer, so an AO22x1 with one of the group's inverters stands
+in for one. The groups stand on a grid of 13 x 7 points over the core, 34.9 um apart in x and 32.2 um in y, each moved to the
+nearest free place where its point falls on an SRAM, its halo or the notch, and further groups stand where registers lay farther
+than 25 um from the grid's; the floorplan check reports how many registers are left farther than that. Every input is tied low
+through the group's two tie cells, every output is open, and the cells, the tie cells and their nets are dont_touch and fixed,
+so no repair, ECO or fill moved or resized them (the floorplan check compares them on the final database with the placed one).
+
+Instances are named ``spare_X_Y_KIND_N`` and ``spare_X_Y_tie_N``, with X and Y the group's column and row (rows from 7 up are
+the added groups), and the tie nets ``spare_X_Y_tie_net_N``; a query for ``spare_*`` finds all of them, and
+``build/mdet/spare_groups.txt`` lists each group's centre. A metal-only change takes a spare's inputs off its tie net and wires
+its output; the spare flip-flops' clock pins are tied low as well, and one that is used needs a clock wire from the nearest
+leaf of the tree and a new timing run. The spares are not counted in the macro's cell figures.
 
 Power
 -----

@@ -297,6 +297,104 @@ the hold check removed.
 chains are stitched by location after the first global placement. The ``ring_clk`` flops sit in their own part of a chain behind a
 lockup latch. Clock gates are used throughout, each with its test enable tied to ``scan_en``.
 
+Layout repairs
+--------------
+
+Release 1.1 keeps the RTL, the outline, the pins and the frequency of release 1.0 and lays the base again with fewer cells.
+Release 1.0's figures here are from its flow rebuilt on this checkout, which gives run 014's 181,842 cells, and from the
+hold-end report (``flow/report_hold_ends.tcl``, ``make hold-ends``) on its tree before any repair. The analysis and the
+trials of the new flow are recorded in run 020.
+
+**Where release 1.0's cells went.** ``flow/cell_origin.py`` (``make cell-report``) sorts every cell that a stage adds by the
+name that its step gives it. Of release 1.0's 51,426 added cells, 28,303 were hold buffers (23,230 after the tree, 5,054 on
+global routes, 16 in the ECO), 18,258 setup buffers and inverters (17,253 of them kept by the timing-driven global placement,
+which buffered and sized while the cells were still spreading), 14,273 cells of logic cones that repair rebuilt, 1,499 clock
+buffers, gate copies and their enable buffers, 90 copies of logic gates, 126 buffers of design repair and 132 tie cells, the
+lockup latch and a port buffer; the final database no longer held 11,255 of the synthesized cells. The stitch's scan enable
+tree was taken apart by the placement and counted among the setup buffers. On global routes 395 missing ends took 4,744
+buffers, since the repair padded every end that met its margin narrowly as well.
+
+**Hold at its cause.** On release 1.0's tree before repair, 22,882 ends read under the 10 ps margin at FF: 12,676 scan inputs
+(5,094 under 0 ps), 9,689 data inputs (2,507 under 0 ps) and 517 SRAM pins. Their median clock offset, late capture against
+early launch with the derates, was 30 ps, and 19,313 of them ran from one context bank's register to the next one's. A scan hop
+has 33 ps of clock-to-QN against 7.5 ps of SI hold time and 8 ps of uncertainty, so it needs no padding where its two flops
+share a leaf of the tree. The three causes and their remedies:
+
+* The chains were stitched in bands after the first placement, before the tree. ``flow/scan_reorder.tcl`` stitches them again
+  after the tree, leaf net by leaf net, the leaves in serpentine bands of 10 um over their centroids and the flops of a leaf
+  nearest first. The chains keep their lengths, inputs, last flops, lockup latch and ``ring_clk`` part. On release 1.0's own
+  tree this took the scan inputs under the margin from 12,676 to 519.
+* Each of the seven bank gates clocked 2,600 to 4,600 registers over the loop region with a tree of its own, so a bit passing
+  from one bank to the next crossed two trees that share only the root. ``flow/gate_clone.tcl`` copies every gate with more than
+  400 registers into tiles of 25 um before the tree (398 copies of 9 gates in run 021), each an ICGx4 that drives its tile's
+  registers itself; the copies of the seven banks in a tile stand together, so that the tree reaches them from one buffer.
+* Hold repair padded each end with buffers. It may now take the kit's delay cells, one cell an end, after the tree and on
+  global routes, and it pads only ends that miss its margin.
+
+On the tree of run 021 before repair, the hold-end report reads 4,222 ends under the 10 ps margin at FF: 2,511 scan
+inputs (166 under 0 ps), 1,000 data inputs (371 under 0 ps) and 711 SRAM pins (637 under 0 ps). Of the final database's
+2,296 hold buffers (``flow/hold_causes.py``, which follows each chain of them to the pin that it delays), 1,234 delay data
+inputs (677 of them between banks, 453 behind the ``r_data`` and ``smp_data`` inputs, whose budget counts from the mean clock
+arrival), 827 SRAM write-data pins, 207 scan inputs and 28 other pins; release 1.0's 28,303 delayed 14,206 scan inputs, 12,727
+data inputs (21,623 of both between banks), 898 SRAM pins and 472 other pins.
+
+**Repair margins.** The ECO repairs hold on the routed extraction and brings every end to 5 ps, which gave release 1.0 its
+5.1 ps at FF in sign-off. Each earlier stage's margin is that aim plus the 95th percentile of the amount by which its estimate
+read hold better than the routed extraction, over the ends that the estimate put under 15 ps, rounded up to whole picoseconds
+(``flow/hold_ends.py gap``, on the layout of run 020's trial O):
+
+=========================== ======================= =========================== ==========
+Stage                       Ends under 15 ps        Estimate minus routed,      Margin
+                            at the estimate         median / 95th percentile
+=========================== ======================= =========================== ==========
+after the tree (placement   1,959                   -0.1 / +3.9 ps              9 ps
+estimate)
+global route                2,231                   -0.6 / +2.2 ps              8 ps
+ECO (routed extraction)     --                      --                          5 ps
+=========================== ======================= =========================== ==========
+
+Release 1.0's flow read +3.2 and +4.1 ps for the same percentiles. Setup keeps no margin of the flow's own before routing, as the
+repair aims 1 to 1.5% of the period further on placements by itself, and the ECO aims 15 ps: the rerouted nets cost about
+7 ps after extraction (run 006), and the release keeps release 1.0's 12.3 ps.
+
+**Placement and setup repair.** Global placement keeps no buffering or sizing of its own (``-keep_resize_below_overflow 0``):
+design repair and setup repair run once the cells stand. The target density is 0.70 where it was 0.60, which with the shorter
+wires took 4,000 to 5,800 cells off in run 020's trials. The tree sizes its SLVT buffers by load from BUFx4f, BUFx6f and BUFx12f,
+which met the loop from bank 7 to bank 1 where BUFx12f alone left it at -3.7 ps. The registers at the end of input paths with
+under 40 ps of setup slack after the tree, which sign-off holds within 30 ps of the mean clock arrival, get one to three clock
+buffers that put them about 15 ps after the mean (``flow/port_clocks.tcl``; 5 registers and 9 buffers in run 021).
+
+**Spare cells.** ``flow/spares.tcl`` places a group of 23 spare gates and 2 tie cells at each point of a grid of 13 x 7 over the
+core (34.9 x 32.2 um) after global placement, a point on an SRAM, its halo or the notch taking the nearest free place within
+half a pitch, and adds groups where registers lie farther than 25 um from any group, by a greedy cover on 5 um bins (70 groups
+on the grid and 5 added, 1,875 cells, in run 021). A group holds three INVx2, two each of BUFx2, NAND2x1, NOR2x1, AND2x2,
+OR2x2 and AO22x1, one each of XOR2x1, XNOR2x1, AOI21x1, OAI21x1, AOI22x1 and OAI22x1, and two DFFHQNx1, all RVT; the kit has
+no two-input multiplexer, and an AO22x1 with an inverter of the group serves as one. Groups in the SRAM channels take a
+narrower footprint of 2.7 or 2.16 um. Every input is tied low through the group's two TIELOx1, every output is open, the cells
+and tie nets are dont_touch, and the cells are fixed once legal. Names are ``spare_X_Y_KIND_N`` and ``spare_X_Y_tie_N``, so that
+``spare_*`` finds them. The floorplan check counts the groups, their mix, their share, their fixed status and the registers out
+of their reach, and on the final database that no spare moved, changed or went.
+
+**Release 1.1 against release 1.0.** The flow's own figures on the layout of run 021 (the committed flow
+rebuilt on a clean clone, which gave trial R of run 020 again); sign-off has not yet run on this layout.
+
+================================================ ======================== ==================================================
+Figure                                           Release 1.0 (run 014)    Release 1.1 layout (run 021, flow figures)
+================================================ ======================== ==================================================
+cells after the ECO, no taps, fillers, SRAMs     181,842                  151,652 (target at most 150,000: missed by 1,652,
+or spare cells                                                            listed in ``signoff/pending``)
+hold buffers in the final database               28,303                   2,296: 1,467 after the tree, 782 on global routes,
+                                                                          47 in the ECO
+SLVT share                                       27.7%                    34.7% (limit 35%)
+setup at SS after the ECO                        +11.8 (sign-off 12.3) ps +16.3 ps
+hold at SS and FF after the ECO                  +22.3 / +5.1 ps sign-off +24.7 / +5.1 ps
+skew at SS, TT and FF; insertion at SS           56.9, 47.1, 45.3; 328.6  59.8, 47.8, 48.3; 315.8 ps
+power on the workload at TT (sign-off's check)   316.4 mW                 not measured on this layout; 303.6 mW on run
+                                                                          020's trial O, which differs in its hold margins
+spare cells                                      none                     75 groups, 1,875 cells
+models against flat timing (SS, TT, FF)          7.1, 4.9, 3.4 ps         5.2, 2.3, 1.8 ps
+================================================ ======================== ==================================================
+
 Levels
 ------
 

@@ -1,3 +1,25 @@
+Chamois-MDET release 1.1 (in progress)
+======================================
+
+Release 1.1 lays the base again at release 1.0's frequency, outline, pins and function, with fewer cells, hold repaired at its
+causes and spare cells for metal-only changes (Chamois-MDET plan, section Layout repairs). Release 1.0 stays buildable from
+commit 461c3a0.
+
+Done: the flow (commits 05ab64b to 3d5ba1e) and its layout on a clean clone (run 021), with the flow's figures 151,652 cells,
+2,296 hold buffers, +16.3 ps setup and +24.7 / +5.1 ps hold at SS / FF, 59.8 ps of skew at SS, SLVT 34.7% and 75 spare
+groups; the views within 5.2 ps of flat timing; the pair re-laid on them with flat timing met; the analysis and trials of
+run 020.
+
+Open:
+
+- No sign-off run on release 1.1's layout: ``make signoff --record`` (run 021) stopped when the disk filled, so power, drop,
+  DRC, LVS and sign-off slack of this layout are not measured; sign-off's power check read 303.6 mW on run 020's trial O.
+- The release runs (``signoff run --release`` at both levels), ``make handoff``'s checksums and ``runs/signoff.csv`` of
+  release 1.1.
+- The cell target (at most 150,000) is missed by 1,652 cells after three attempts (``signoff/pending``, row
+  ``release_cells``); skew at SS (59.8 ps of 60) and the SLVT share (34.7% of 35%) lie just under their limits.
+- The views and pair documents still give release 1.0's figures.
+
 Chamois-MDET release 1.0
 ========================
 

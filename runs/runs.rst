@@ -228,6 +228,28 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 
      - 019-whole-signoff-lane-order.rst
+   * - 020
+     - frozen RTL; release 1.0's flow read again, 23 trials of release 1.1's flow
+     - ECO, each trial
+     - 181,842 (release 1.0) to 147,800
+     - -10.97 to +16.30 after the ECO
+     - 
+     - +4.6 to +5.6 at FF
+     - 0
+     - 
+     - 
+     - 020-release-1-1-repairs.rst
+   * - 021
+     - frozen RTL, release 1.1's flow
+     - ECO, views, pair; sign-off cut short (disk full)
+     - 151,652
+     - +16.30
+     - 0
+     - +5.12 at FF
+     - 0
+     - 
+     - 
+     - 021-release-1-1-layout.rst
 
 Pair runs
 ---------

@@ -6,14 +6,23 @@ every state, and turns the 16 final candidates into 32 max-log LLRs of 6 bits, o
 matrices of a packet and a ping-pong of received vectors. Instances are abutted in a row (`mdet_pair` is the two-instance top),
 chained by a register ring and a symbol strobe.
 
-![Placed mdet, run 003](doc/images/mdet_placed.png)
+![Placed mdet, run 021](doc/images/mdet_placed.png)
 
-The picture is the placed macro of run 003 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
-them, the loop datapath east of the SRAMs and the south-east notch left free for the top level's deinterleaver SRAM.
+The picture is the placed macro of release 1.1's layout (run 021, `make doc-picture`): the R SRAM column pairs in the west, the
+sample pairs east of them, the loop datapath east of the SRAMs at a placement density of 0.70, and the south-east notch left free
+for the top level's deinterleaver SRAM. The small marks in the empty rows are the spare-cell groups.
 
-![Routed mdet, run 014](doc/images/mdet_routed.png)
+![Routed mdet, run 021](doc/images/mdet_routed.png)
 
-The routed macro of release 1.0 (the layout of run 012, rebuilt and signed off in run 014, drawn by `flow/picture.tcl`), with signal and clock wires on M2 to M7.
+The routed macro of release 1.1's layout after the ECO (run 021, drawn by `flow/picture.tcl`), with signal and clock wires on M2
+to M7.
+
+**Release 1.1 status (in progress).** The committed flow lays the base again at the same frequency, outline, pins and function
+(Chamois-MDET plan, section Layout repairs; runs 020 and 021). On a clean clone it gives 151,652 cells after the ECO (181,842 in
+release 1.0; the target of 150,000 is missed and listed in `signoff/pending`), 2,296 hold buffers (28,303), +16.3 ps setup and
++24.7 / +5.1 ps hold at SS / FF in the flow's own reports, 59.8 ps of skew at SS and 75 spare-cell groups. Sign-off has not yet
+run on this layout: the whole `make signoff` of run 021 was cut short when the machine's disk filled, and the release runs at
+both levels are still to come. The figures in the table below are release 1.0's until then.
 
 **Release 1.0 status.** The macro is signed off. `make signoff` on a clean checkout of commit 461c3a0 gave SIGNOFF PASS with
 27 checks (run 014, 2 h 11 min), DRC, LVS, crossings, slack, electrical, power, IR drop, the routing trace and the constraint
@@ -75,7 +84,9 @@ shift mode's hold exceptions. On a clean clone of commit 7b21b70 on a machine of
 `build/signoff/duration.txt`.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
-`make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`, `make views` (the LEF abstract,
+`make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`, `make hold-ends` (hold ends of the
+tree before repair, by cause), `make cell-report` (the cells each stage adds, and the hold buffers by the pins they delay),
+`make views` (the LEF abstract,
 Liberty models, netlist, SPEF, SDC and pin order for the top), `make views-check` (the models against flat timing), `make handoff` (the views, GDS, netlist, SPEF and SDC
 by mode for the chip's top, with a manifest of checksums), and for the pair `make pair-layout pair-flat`. Outputs go to `build/`.
 
