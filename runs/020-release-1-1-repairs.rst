@@ -282,7 +282,7 @@ other runs): trial F 316.65 mW, of which the clock tree's buffers 39.9 mW (2,761
 own); trial I 302.4 mW (1,497 clock buffers, 27.1 mW); trial O 303.6 mW (3,007 sized clock buffers, 28.2 mW; hold buffers
 0.2 mW, repair buffers 16.6 mW, flops 69.4 mW, SRAMs 64.2 mW of Liberty power and the 76 mW of estimates). On trial I the same
 run's ``structure`` and ``crossings`` passed with the spare cells in the netlist. On trial O the equivalence of the placed
-netlist with the RTL (eqcheck, 46 s), the scan shift through all 16 chains of the ECO database, the proof of the final netlist
+netlist with the RTL (the equivalence checker, 46 s), the scan shift through all 16 chains of the ECO database, the proof of the final netlist
 against the placed one with ``scan_en`` held low (53 s) and its broken case, and the shift-mode hold exceptions passed.
 
 Findings
