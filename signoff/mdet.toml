@@ -42,7 +42,7 @@ reason = "scan flops are swapped in and the 16 chains stitched by the layout flo
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the lockup latch that the scan stitch puts where chain 14 passes from the core_clk flops to the ring_clk flops"
+reason = "the lockup latch that the scan stitch puts where the chain that hosts the ring_clk flops passes from the core_clk flops to the ring_clk flops"
 
 [power]
 workload = "test=workload"
@@ -77,10 +77,10 @@ reason = "status snapshot, frozen while the request is high and sampled by ring_
 registers = ["u_llr.pair_index", "u_llr.half_index", "u_llr.best_state"]
 reason = "synthesis names the bits of these unpacked arrays otherwise than the RTL reader, so they do not pair by name; the equivalence check proves the netlist equal to the RTL"
 
-# chain 14 ends on a ring_clk flop, whose output is scan_out[14]
+# one chain (15 on release 1.1's placement) ends on a ring_clk flop, whose output is that chain's scan_out
 [[crossing]]
 scheme = "other"
 from = ["u_ring.in_data_q"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last flop of scan chain 14 drives scan_out[14], which carries nothing in functional mode and is timed in shift mode only"
+reason = "the last flop of the chain that hosts the ring_clk flops drives its scan_out, which carries nothing in functional mode and is timed in shift mode only"
