@@ -24,7 +24,7 @@ mdet_pair,exceptions,12
 mdet_pair,hold_slack_ns,0.021588
 mdet_pair,max_delays_ns,0.694
 mdet_pair,period_ns,0.694
-mdet_pair,power_mw,625.936
+mdet_pair,power_mw,608.204
 mdet_pair,setup_slack_ns,0.015516
 mdet_pair,synth_cells,0
 mdet_pair,timed_endpoints,1232
