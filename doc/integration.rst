@@ -7,13 +7,12 @@ pass the symbol strobe and the register ring from west to east. The chip places 
 Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 straps. The views and their checks are described in
 *Chamois-MDET hand-off views*, and the behaviour at the ports in *Chamois-MDET interface specification*.
 
-The figures below name the run that made them. The hand-off views of release 1.0 are made from the layout of run 012, which
-adds a clock tree and repairs on the extraction's wire values to the output slew limit of run 011. Run 014 rebuilt that layout
-from a clean checkout, signed the macro off in a whole sign-off run, and laid out and checked the two-instance top ``mdet_pair``
-on its views. Figures that run 014's record does not hold are read from the release build (run 014's layout, rebuilt from the
-same commit by the same flow), and a figure that only an older run measured names that run. The SRAMs have a typical-only
-timing view, and their power is the Liberty view's with the specification's estimate added, so every figure that involves them
-(paths through an SRAM, power and IR drop) is an estimate.
+The figures below name the run that made them. The hand-off views of release 1.1 are made from the layout of run 022, which
+built release 1.1's flow from a clean checkout through the views and their checks, the GDS, and the layout and flat timing of
+the two-instance top ``mdet_pair`` on those views, and signed it off. Its layout gives the flow's figures of run 021 again. A
+figure that only an older run measured names that run. The SRAMs have a typical-only timing view, and their power is the
+Liberty view's with the specification's estimate added, so every figure that involves them (paths through an SRAM, power and IR
+drop) is an estimate.
 
 Placement in a row
 ------------------
@@ -52,7 +51,7 @@ Pins
 ----
 
 Signal pins are 0.024 um wide and 0.084 um deep, centred on the tracks of the macro's own grid. No pin lies on the edges of the
-notch. The positions below are those of the release abstract (release build), the same as in runs 010 and 011.
+notch. The positions below are those of the abstract of run 022, unchanged since runs 010 and 011.
 
 ====== ====== ========================================================================== ========================
 Edge   Layer  Pins                                                                       Span (um)
@@ -86,23 +85,22 @@ delay, which the models give as their clock tree path arcs. The tree inside the 
 ======= ====================== ====================== ===================== ======================
 Corner  core_clk tree path     ring_clk tree path     core_clk insertion    core_clk skew inside
 ======= ====================== ====================== ===================== ======================
-SS      259.8 to 314.4 ps      61.7 to 68.3 ps        328.6 ps              56.9 ps
-TT      202.3 to 248.1 ps      48.8 to 54.2 ps        257.4 ps              47.1 ps
-FF      171.3 to 215.7 ps      42.0 to 47.0 ps        222.3 ps              45.3 ps
+SS      240.7 to 298.3 ps      39.7 to 44.1 ps        315.8 ps              59.8 ps
+TT      190.5 to 237.1 ps      31.6 to 34.8 ps        248.5 ps              47.8 ps
+FF      158.9 to 206.5 ps      27.2 to 29.7 ps        214.3 ps              48.3 ps
 ======= ====================== ====================== ===================== ======================
 
-The tree path arcs are those of the release models for a rising edge at zero input transition (the release build, run 014's
-layout, rebuilt). Insertion and skew are the routed tree's after the ECO, read from the extraction with via resistance (run
-014), and all are within the limits. The mean clock arrival at the registers, from which the port budgets count, is 282.9 ps at
-SS, 221.3 ps at TT and 189.4 ps at FF for ``core_clk`` and 65.7, 52.3 and 45.3 ps for ``ring_clk``, midway between early and
-late. The ``core_clk`` registers lie between 269.0 and 307.0 ps at SS. These figures are measured without the outside driving
-cell on the clock port and are carried by the views in ``mdet_clock.toml`` (release build), described in *Chamois-MDET hand-off
-views*, section Clock arrival. Sign-off's own figure, the mean arrival at the port registers under the functional constraints,
-is 295.9, 230.0 and 195.6 ps (run 014).
+The tree path arcs are those of the models of run 022 for a rising edge at zero input transition. Insertion and skew are the
+routed tree's after the ECO, read from the extraction with via resistance (run 022), and all are within the limits. The mean
+clock arrival at the registers, from which the port budgets count, is 266.4 ps at SS, 209.0 ps at TT and 178.6 ps at FF for
+``core_clk`` and 42.0, 33.3 and 28.5 ps for ``ring_clk``, midway between early and late. The ``core_clk`` registers lie between
+246.8 and 292.2 ps at SS. These figures are measured without the outside driving cell on the clock port and are carried by the
+views in ``mdet_clock.toml`` (run 022), described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own
+figure, the mean arrival at the port registers under the functional constraints, is 282.8, 219.8 and 186.0 ps (run 022).
 
 Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
-slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 167.3 and
-173.3 ps at SS, 6.0 ps apart, and 2.8 ps apart at FF (release build). The links then meet hold by 161.3 ps (strobe) and 209.6 ps
+slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 168.5 and
+174.5 ps at SS, 6.0 ps apart, and 2.8 ps apart at FF (run 022). The links then meet hold by 130.6 ps (strobe) and 161.1 ps
 (ring) at FF.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
@@ -197,30 +195,32 @@ BUFx4f leaf buffers of up to 32 flops each. The scan ports have a budget of 40% 
 Chains         Flops                     Clock                  Output after the chain
 ============== ========================= ====================== =================================
 0 to 8         1,944 each                ``core_clk``           the shifted value
-9 to 13, 15    1,943 each                ``core_clk``           its complement
-14             1,831, a lockup latch,    ``core_clk``, then     its complement
+9 to 14        1,943 each                ``core_clk``           its complement
+15             1,831, a lockup latch,    ``core_clk``, then     its complement
                then 112                  ``ring_clk``
 ============== ========================= ====================== =================================
 
-The chains hold 31,097 flops (release build). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
-the complement of what was shifted in. Chain 14 ends on the ring's input register ``u_ring.in_data_q[0]``, which drives
-``scan_out[14]``. The chains are stitched after the first placement and stitched again after the clock tree, leaf net by leaf net
-(release 1.1), with the same lengths, inputs, last flops and lockup latch. The final order of every chain is written to
-``scan_chains_tree.txt`` beside the layout (the stitch's first order to ``scan_chains.txt``), and that list is not yet among the
-hand-off views. The scan shift simulation runs through every chain on the final database, and passed on the
-release layout (run 014).
+The chains hold 31,097 flops (run 022). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
+the complement of what was shifted in. Chain 15 ends on the ring's input register ``u_ring.in_data_q[0]``, which drives
+``scan_out[15]``. The ``ring_clk`` flops are placed behind the lockup latch at the end of the chain that passes nearest to the
+first of them, so the chain that hosts them follows the placement. It was chain 14 in release 1.0 and is chain 15 in release
+1.1, and in the models only the host chain's ``scan_out`` has its arcs from ``ring_clk``. The chains are stitched after the
+first placement and stitched again after the clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last
+flops and lockup latch. The final order of every chain is written to ``scan_chains_tree.txt`` beside the layout (the stitch's
+first order to ``scan_chains.txt``), and that list is not yet among the hand-off views. The scan shift simulation runs through
+every chain on the ECO database, and passed on release 1.1's layout (run 022).
 
-Inside the macro, shift mode meets setup by 504.1 ps at SS (run 014, sign-off). Flat timing of the pair, which gives the
-macro's own figures on its inner paths, reads hold in shift mode met by 22.3 ps at SS and 5.1 ps at FF (release build). No
+Inside the macro, shift mode meets setup by 495.9 ps at SS (run 022, sign-off). Flat timing of the pair, which gives the
+macro's own figures on its inner paths, reads hold in shift mode met by 24.70 ps at SS and 5.25 ps at FF (run 022). No
 shift-mode figure at TT is recorded. Capture cycles are functional mode with ``scan_en`` low, and the flow makes no test
 patterns.
 
 The models carry shift timing. ``scan_in`` has setup and hold arcs to ``core_clk``, ``scan_en`` to both clocks, and ``scan_out``
-has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[14]``). In shift mode the top applies the shift
+has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[15]``). In shift mode the top applies the shift
 clock at both clock pins. A model cannot make these arcs depend on ``scan_en``, so in functional mode the top holds ``scan_en``
 at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is at
-most 137 ps at SS at a 5 fF load (release build), where it was 479 ps in run 010. Every output of the models stays below the
-top's 320 ps at every corner, and the worst in flat timing is 166.7 ps at ``llr_data[73]`` at SS (release build).
+most 133 ps at SS at a 5 fF load (run 022), where it was 479 ps in run 010. Every output of the models stays below the top's
+320 ps at every corner, and the worst in flat timing is 138.6 ps at ``smp_ready`` at SS (run 022).
 
 Spare cells
 -----------
@@ -256,13 +256,13 @@ from a bump grid of 30 um pitch with 16 um bumps (pair-004).
 Figure                                    Value                                                                  Run
 ========================================= ====================================================================== =========
 supply at SS, TT, FF                      0.63 V, 0.70 V, 0.77 V
-power on the workload at TT               316.4 mW, of which 140.2 mW in the SRAMs (an estimate)                  014
-mean current at TT                        about 452 mA (316.4 mW at 0.70 V)                                      014
-power taken for the pair's drop analysis  316.4 mW an instance, from the macro's run on the same GDS             pair-006
+power on the workload at TT               304.0 mW, of which 140.2 mW in the SRAMs (an estimate)                  022
+mean current at TT                        about 434 mA (304.0 mW at 0.70 V)                                      022
+power taken for the pair's drop analysis  304.0 mW an instance, from the macro's run on the same GDS             022
 ========================================= ====================================================================== =========
 
 The power is the average over the workload run, with activity from a simulation without cell delays, so glitch power is left
-out. It was measured by sign-off on the release layout (run 014). How the SRAM power is made up is given in *Chamois-MDET
+out. It was measured by sign-off on release 1.1's layout (run 022). How the SRAM power is made up is given in *Chamois-MDET
 plan*, section Power. No dynamic drop has been analysed.
 
 The static drop limit of 3% a rail is shared between the levels: 2.0% inside the macro and 1.0% for the top's grid above it.
@@ -270,10 +270,10 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 ======== ========== =============== =============== ================== ==================================================
 Level    Share      VDD             VSS             Run                Note
 ======== ========== =============== =============== ================== ==================================================
-macro    2.0%       1.30%           1.70%           014, sign-off      every M7 strap held at its supply
-pair     1.0%       0.25% (1.72 mV) 0.31% (2.16 mV) pair-006 own check 316.4 mW an instance, fed at the bumps, each
+macro    2.0%       0.83%           1.45%           022, sign-off      every M7 strap held at its supply
+pair     1.0%       0.26% (1.83 mV) 0.32% (2.23 mV) 022 own check      316.4 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at the macro's V6 vias
-pair     1.0%       1.91% (13.4 mV) 1.32% (9.26 mV) pair-006, sign-off 316.4 mW an instance, fed at the bumps, each
+pair     1.0%       1.84% (12.9 mV) 1.27% (8.9 mV)  022, sign-off      304.0 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at its centre, open
 ======== ========== =============== =============== ================== ==================================================
 
@@ -284,8 +284,8 @@ M7 to the pair's vias, while in the layout the macro's V6 vias take it from the 
 the pair therefore stays open as a fault of the tool, and the own check (``make pair-ir``) stands in for it. That check runs
 the same solver with the same resistances and feed points on a copy of the abstract in which each strap is cut at the V6 vias,
 as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.55% on VDD and 2.01% on VSS,
-within the specification's 3%, and the split of 2.0% and 1.0% holds. The own check's millivolts are read from the release
-build.
+within the specification's 3%, and the split of 2.0% and 1.0% holds. The own check of run 022 analyses release 1.1's pair
+layout, still at release 1.0's power of 316.4 mW an instance.
 
 Port budgets
 ------------
@@ -306,64 +306,63 @@ Ports                              Clock      Budget outside the macro     Delay
 ================================== ========== ============================ ============
 
 The macro was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and with 5% derates on cells and nets
-early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the release layout
-(run 014).
+early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on release 1.1's layout
+(run 022).
 
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
-clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (282.9 ps
-for ``core_clk`` at SS). The pair does so, and its port and link figures on the release views are:
+clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (266.4 ps
+for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 022 are:
 
 =================== ======= ====== ============ ===============================
 Path                Check   Corner Slack        Worst
 =================== ======= ====== ============ ===============================
-input ports         setup   SS     +9.7 ps      ``east_llr_ready``
-input ports         hold    FF     +33.7 ps     ``west_r_data[242]``
-output ports        setup   SS     +35.5 ps     ``strobe_out``
-output ports        hold    FF     +38.1 ps     ``east_llr_data[1]``
-strobe link         setup   SS     +155.3 ps
-strobe link         hold    FF     +161.3 ps
-ring link           setup   SS     +9,186.4 ps
-ring link           hold    FF     +209.6 ps
+input ports         setup   SS     +15.74 ps    ``east_smp_tone[3]``
+input ports         hold    FF     +21.77 ps    ``east_r_data[193]``
+output ports        setup   SS     +67.71 ps    ``east_r_ready``
+output ports        hold    FF     +22.85 ps    ``east_llr_data[87]``
+strobe link         setup   SS     +227.26 ps
+strobe link         hold    FF     +130.60 ps
+ring link           setup   SS     +9,160.47 ps
+ring link           hold    FF     +161.12 ps
 =================== ======= ====== ============ ===============================
 
-These are the flow's figures on the pair's release layout (release build), from the models with the pair's extracted
-parasitics, where every link net has a wire. Sign-off's slack check passes on the same layout with +9.6 ps of setup at SS and
-+33.6 ps of hold at FF at the ports (run 014). Flat timing of the pair, with both macros as their routed netlists, meets at
-every endpoint in functional and shift mode at SS and FF, and agrees with the models within 0.8 ps on the strobe link (release
-build).
+These are the flow's figures on the pair's layout of run 022, from the models with the pair's extracted parasitics, where every
+link net has a wire. Sign-off's slack check passes on the same layout with +15.5 ps of setup at SS and +21.6 ps of hold at FF at
+the ports (run 022). Flat timing of the pair, with both macros as their routed netlists, meets at every endpoint in functional
+and shift mode at SS and FF, and agrees with the models within 0.6 ps on the strobe link (run 022).
 
-Arcs of the release models (release build) at zero input transition and 5 fF beyond the pin, without derates (ps):
+Arcs of the models of run 022 at zero input transition and 5 fF beyond the pin, without derates (ps):
 
 ===================== ================= ================== =========================================
 Port                  Setup at SS       Hold at FF         Clock
 ===================== ================= ================== =========================================
-``r_data``            -135.1 to -78.8   138.1 to 163.2     core_clk
-``r_valid``           -19.5 to -15.6    146.7 to 147.9     core_clk
-``smp_data``          -129.8 to -76.6   137.8 to 159.1     core_clk
-``smp_tone``          -54.7 to -11.0    136.4 to 153.2     core_clk
-``smp_valid``         -44.3 to -37.1    134.7 to 141.5     core_clk
-``llr_ready``         93.2 to 94.6      140.0 to 144.8     core_clk
-``strobe_in``         -137.0 to -125.0  154.4 to 160.8     core_clk
-``scan_in``           -139.6 to 298.9   -35.4 to 166.7     core_clk (shift)
-``scan_en``           2376.0 to 2404.9  166.8 to 177.8     core_clk (shift)
-``scan_en``           1305.0 to 1330.5  -357.3 to -344.9   ring_clk (shift)
-``ring_in_data``      39.4 to 93.1      -12.9 to 15.8      ring_clk
-``ring_in_frame``     166.5 to 172.6    -9.1 to 3.9        ring_clk
+``r_data``            -151.1 to -84.9   142.0 to 165.9     core_clk
+``r_valid``           -22.0 to -2.3     138.6 to 143.6     core_clk
+``smp_data``          -143.0 to -107.1  139.5 to 153.8     core_clk
+``smp_tone``          -57.0 to 8.1      126.1 to 148.1     core_clk
+``smp_valid``         -31.2 to -23.8    139.8 to 143.6     core_clk
+``llr_ready``         57.3 to 74.8      144.4 to 147.5     core_clk
+``strobe_in``         -132.7 to -124.5  141.4 to 150.5     core_clk
+``scan_in``           -129.0 to 186.8   5.9 to 136.0       core_clk (shift)
+``scan_en``           1677.4 to 1733.6  55.4 to 63.4       core_clk (shift)
+``scan_en``           1329.4 to 1360.6  -513.0 to -510.8   ring_clk (shift)
+``ring_in_data``      51.1 to 184.3     -59.2 to -3.5      ring_clk
+``ring_in_frame``     229.7 to 234.3    -43.8 to -32.5     ring_clk
 ===================== ================= ================== =========================================
 
 ===================== =========================== ============================ ==========
 Port                  Clock to output, late at SS Clock to output, early at FF Clock
 ===================== =========================== ============================ ==========
-``r_ready``           468.2 to 480.0              275.1 to 276.4               core_clk
-``smp_ready``         473.7 to 480.8              277.5 to 280.4               core_clk
-``llr_data``          421.5 to 519.4              247.0 to 287.4               core_clk
-``llr_valid``         528.0 to 547.0              313.5 to 315.0               core_clk
-``strobe_out``        563.2 to 568.4              342.7 to 350.6               core_clk
-``scan_out``          514.1 to 957.3              290.6 to 503.2               core_clk (shift)
-``scan_out[14]``      541.3 to 553.3              257.1 to 258.1               ring_clk (shift)
-``ring_out_data``     453.4 to 496.8              228.0 to 245.2               ring_clk
-``ring_out_frame``    517.0 to 524.9              254.5 to 255.4               ring_clk
+``r_ready``           447.1 to 458.9              267.7 to 268.6               core_clk
+``smp_ready``         448.3 to 462.9              263.1 to 266.3               core_clk
+``llr_data``          387.6 to 430.0              219.5 to 235.0               core_clk
+``llr_valid``         478.8 to 488.8              270.3 to 271.4               core_clk
+``strobe_out``        503.6 to 508.6              300.5 to 301.0               core_clk
+``scan_out``          461.4 to 797.4              265.6 to 423.2               core_clk (shift)
+``scan_out[15]``      450.4 to 460.2              220.7 to 224.3               ring_clk (shift)
+``ring_out_data``     314.2 to 425.3              166.8 to 205.0               ring_clk
+``ring_out_frame``    513.7 to 532.5              242.9 to 244.9               ring_clk
 ===================== =========================== ============================ ==========
 
 Models
@@ -374,7 +373,7 @@ The three models are written from the routed layout with its extracted parasitic
 * setup and hold arcs at every input against the clock of the registers behind it, ``scan_in`` and ``scan_en`` included
 * late and early clock-to-output arcs at every output, ``scan_out`` included (the early ones in the timing groups that carry an
   ``sdf_cond``)
-* clock tree path arcs, the minimum period (681.7 ps for ``core_clk`` at SS, 497.9 ps at TT and 455.7 ps at FF) and the
+* clock tree path arcs, the minimum period (694.0 ps for ``core_clk`` at SS, 503.7 ps at TT and 463.9 ps at FF) and the
   minimum pulse width at both clock pins
 * pin capacitances and the maximum transition at every pin
 * setup and hold arcs at the reset pins, which the top does not use
@@ -388,9 +387,8 @@ They leave out:
 * exceptions that name ``-to`` or ``-through`` points, which the model writer ignores
 * corner data for the SRAMs, whose typical view serves every corner, so arcs through them at SS and FF are estimates
 
-Compared with flat timing of the routed netlist, the release models agree within 7.1 ps at SS, 4.9 ps at TT and 3.4 ps at FF
-over 3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3% (run 014). The scan
-arcs also agree with a flat session of shift mode within 1.8 ps. The 4 reset hold arcs of each model without a flat path and the
-4 reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract has 619 pins and 34
-obstruction shapes, and leaves M8, M9 and the pad layer free. The minimum periods, the shift-mode comparison and the abstract's
-counts are read from the release build.
+Compared with flat timing of the routed netlist, the models of run 022 agree within 5.2 ps at SS, 2.3 ps at TT and 1.8 ps at
+FF over 3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3%. The scan arcs
+also agree with a flat session of shift mode within 2.6 ps. The 4 reset hold arcs of each model without a flat path and the 4
+reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 022 has 619 pins and 34
+obstruction shapes, and leaves M8, M9 and the pad layer free.

@@ -90,8 +90,8 @@ M1, M2     rails of the rows
 
 The chip's assumption for the pair is a bump grid of 30 um pitch with 16 um bumps, VDD and VSS in a checkerboard. Each bump feeds
 every M9 strap of its net that it overlaps, at five points spread along the strap under the bump, and the sign-off configuration
-takes the same points (``make pair-ir`` writes them). Each macro draws the 316.4 mW at TT of the macro's whole sign-off run on
-the same GDS (runs 014 and 015), which sign-off takes from that run's report. ``make signoff`` therefore runs the pair's
+takes the same points (``make pair-ir`` writes them). Each macro draws the 304.0 mW at TT of the macro's whole sign-off run on
+the same GDS (run 022), which sign-off takes from that run's report. ``make signoff`` therefore runs the pair's
 ``power`` and ``ir`` checks after the macro's run. The flow's drop analysis sets the same figure in ``flow/pair_settings.tcl``,
 which must follow the macro's run.
 
@@ -117,9 +117,9 @@ evenly over its straps, and leaves out how it is spread over the macro's area. T
 On the grid above, with the same solver, resistances and feed points, the check reads 0.25% on VDD and 0.31% on VSS against
 the pair's 1.0% (run pair-006). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
 
-The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.91% on VDD and 1.32% on VSS (run
-pair-006). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
-in for it. The macro's own sign-off read 1.30% on VDD and 1.70% on VSS against its 2.0% (run 014), with every M7 strap held at
+The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.84% on VDD and 1.27% on VSS (run
+022, 1.91% and 1.32% on release 1.0's macro in run pair-006). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
+in for it. The macro's own sign-off read 0.83% on VDD and 1.45% on VSS against its 2.0% (run 022), with every M7 strap held at
 its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.55% on VDD and 2.01%
 on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
@@ -144,12 +144,12 @@ models carry the scan arcs for the shift mode.
 ========== ===================== ===================== =========================
 Corner     Macro, ``core_clk``   Macro, ``ring_clk``   ``core_clk_west``
 ========== ===================== ===================== =========================
-SS         282.9 ps              65.7 ps               452.9 ps
-TT         221.3 ps              52.3 ps               not reported
-FF         189.4 ps              45.3 ps               281.7 ps
+SS         266.4 ps              42.0 ps               437.6 ps
+TT         209.0 ps              33.3 ps               not reported
+FF         178.6 ps              28.5 ps               271.5 ps
 ========== ===================== ===================== =========================
 
-These are the figures of the release build (run 014's layout, rebuilt).
+These are the figures of run 022.
 
 The port budgets are the macro's (50% of the period on R and samples, 35% on the LLRs, 40% on the ring, strobe and scan ports).
 Sign-off reads them against these clocks and cannot see behind the model whether their latency is right, so the measurement is the
@@ -159,19 +159,19 @@ balanced tree. The port buffers lie inside the timed paths and cost about 19 ps 
 =================== ======= ====== ============ =================================
 Path                Check   Corner Slack        Run
 =================== ======= ====== ============ =================================
-strobe link         setup   SS     +155.3 ps    release build; flat +155.0 ps
-strobe link         hold    SS     +299.9 ps    release build; flat +300.7 ps
-strobe link         hold    FF     +161.3 ps    release build; flat +161.9 ps
-ring link           setup   SS     +9,186.4 ps  release build
-ring link           hold    FF     +209.6 ps    release build
-input ports         setup   SS     +9.7 ps      release build, ``east_llr_ready``
-output ports        setup   SS     +35.5 ps     release build, ``strobe_out``
-input ports         hold    FF     +33.7 ps     release build, ``west_r_data[242]``
-output ports        hold    FF     +38.1 ps     release build, ``east_llr_data[1]``
+strobe link         setup   SS     +227.3 ps    run 022; flat +227.2 ps
+strobe link         hold    SS     +244.6 ps    run 022; flat +245.2 ps
+strobe link         hold    FF     +130.6 ps    run 022; flat +131.1 ps
+ring link           setup   SS     +9,160.5 ps  run 022
+ring link           hold    FF     +161.1 ps    run 022
+input ports         setup   SS     +15.7 ps     run 022, ``east_smp_tone[3]``
+output ports        setup   SS     +67.7 ps     run 022, ``east_r_ready``
+input ports         hold    FF     +21.8 ps     run 022, ``east_r_data[193]``
+output ports        hold    FF     +22.9 ps     run 022, ``east_llr_data[87]``
 =================== ======= ====== ============ =================================
 
-These are the flow's figures. Sign-off reads +9.6 ps of setup at SS and +33.6 ps of hold at FF at the ports (run 014). The flat
-timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.8 ps on the
+These are the flow's figures. Sign-off reads +15.5 ps of setup at SS and +21.6 ps of hold at FF at the ports (run 022). The flat
+timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.6 ps on the
 strobe link.
 
 Flat timing
@@ -206,21 +206,21 @@ untimed, which is how a crossing that has lost its bound shows.
 ============== ====== ========== ========== ========== ==========
 Class          Check  func SS    shift SS   func FF    shift FF
 ============== ====== ========== ========== ========== ==========
-west and east  setup  +12.3 ps   +504.1 ps  +238.4 ps  +606.3 ps
-west and east  hold   +22.3 ps   +22.3 ps   +5.1 ps    +5.1 ps
-link           setup  +155.0 ps  +4,187 ps  +380.2 ps  +4,596 ps
-link           hold   +300.7 ps  +300.7 ps  +161.9 ps  +161.9 ps
-input          setup  +10.2 ps   +425.9 ps  +151.0 ps  +543.0 ps
-input          hold   +74.0 ps   +91.4 ps   +32.4 ps   +33.6 ps
-output         setup  +35.6 ps   +2,213 ps  +183.5 ps  +2,597 ps
-output         hold   +84.2 ps   +193.0 ps  +38.5 ps   +55.3 ps
+west and east  setup  +16.3 ps   +495.8 ps  +205.5 ps  +595.0 ps
+west and east  hold   +24.7 ps   +24.7 ps   +5.3 ps    +5.3 ps
+link           setup  +227.2 ps  +4,161 ps  +425.2 ps  +4,590 ps
+link           hold   +245.2 ps  +245.2 ps  +131.1 ps  +131.1 ps
+input          setup  +16.2 ps   +432.4 ps  +147.8 ps  +547.3 ps
+input          hold   +60.3 ps   +102.2 ps  +20.1 ps   +59.2 ps
+output         setup  +68.1 ps   +2,353 ps  +187.8 ps  +2,667 ps
+output         hold   +75.4 ps   +144.6 ps  +23.4 ps   +30.5 ps
 ============== ====== ========== ========== ========== ==========
 
-These are the figures of the release build (``make pair-flat``). Run 014 records the worst setup of +10.2 ps at SS (an input
-of ``u_east``), hold of +5.1 ps at FF and the strobe link's +161.9 ps of hold at FF. Inside each macro they equal the macro's
-own figures on the same paths (+12.3 ps setup at SS, +5.1 ps hold at FF in sign-off, run 014), because both clock paths of an
+These are the figures of run 022 (``make pair-flat``). The worst setup is +16.2 ps at SS (an input of ``u_east``), the worst
+hold +5.3 ps at FF, and the strobe link holds by +131.1 ps at FF. Inside each macro they agree within 0.3 ps with the macro's own
+figures on the same paths (+16.4 ps setup at SS, +5.1 ps hold at FF in sign-off, run 022), because both clock paths of an
 inner path share the pair's chains and the reconvergence credit takes their derates off again. The links agree with the models
-of the same layout within 0.8 ps. A port delay counts from the clock pin of one macro
+of the same layout within 0.6 ps. A port delay counts from the clock pin of one macro
 register near the mean arrival of both macros, and earns no reconvergence credit on an input path and only that of the pair's
 root buffer on an output path. The ports therefore carry the derates of the pair's chains, and on the macro of run 010 they
 read 10 to 21 ps below the same paths in the macro alone (run pair-flat-001).
@@ -231,11 +231,11 @@ Results
 =================================== ================================= ==========
 Figure                              Value                             Run
 =================================== ================================= ==========
-clock at the macro pins, SS         167.3 and 173.3 ps                release build
+clock at the macro pins, SS         168.5 and 174.5 ps                run 022
 global route overflow               0                                 pair-003
-router violations                   0                                 run 014
+router violations                   0                                 run 022
 ports with a buffer                 1,204 of 1,204                    pair-003
-cells besides taps and fillers      1,250 (93.1 um2)                  run 014
-static drop in sign-off, VDD, VSS   1.91% and 1.32%                   pair-006
+cells besides taps and fillers      1,250 (93.1 um2)                  run 022
+static drop in sign-off, VDD, VSS   1.84% and 1.27%                   run 022
 static drop, straps cut at V6       0.25% and 0.31%                   pair-006
 =================================== ================================= ==========

@@ -3,10 +3,8 @@ Chamois-MDET hand-off views
 
 The top level places ``mdet`` as a hard macro and times it from its own models. ``make views`` writes these views from the final
 layout into ``build/mdet/views/``, ``make views-check`` compares the models with flat timing of the routed netlist, and
-``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below are those of the
-release views (run 014). The comparison's worst difference at each corner is run 014's. Everything else is read from the
-release build (run 014's layout, rebuilt), whose abstract, models, clock arrival file, netlist and constraints carry the
-checksums of release 1.0.
+``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below are read from the
+views of release 1.1 and from their comparison with flat timing (run 022).
 
 Views
 -----
@@ -86,8 +84,9 @@ ports take budgets against core_clk. ``scan_en`` drives only SE pins and the clo
 are the same as without these lines (no arc differs). The port budgets are resolved against the extracted tree as at sign-off,
 but port delays do not enter the arcs, which are measured from each port at zero delay.
 
-Every signal port carries arcs to the clock of the registers behind it. The chain heads are all clocked by core_clk, and chain 14
-ends on a ring_clk register, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
+Every signal port carries arcs to the clock of the registers behind it. The chain heads are all clocked by core_clk. The ring_clk
+registers are stitched behind the lockup latch at the end of the chain that passes nearest to the first of them, which on release
+1.1's placement is chain 15, so ``scan_out[15]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
 and hold arcs to both clocks. In shift mode both clock ports carry the shift clock, and a timer at the top applies it to each arc
 through the port that the arc names. A model cannot make its scan arcs depend on ``scan_en``, so in functional mode the top must
 hold ``scan_en`` at 0 and take the paths into ``scan_in`` off timing, as the macro's own functional constraints do.
@@ -104,15 +103,16 @@ means nothing. The worst slacks are:
 ======= ================ =============== ==========================
 Corner  core_clk setup   core_clk hold   Hold of the scan inputs
 ======= ================ =============== ==========================
-SS      +12.3 ps         +22.3 ps        +15.7 ps
-TT      +115.9 ps        +14.2 ps        +0.7 ps
-FF      +159.4 ps        +4.3 ps         -10.3 ps
+SS      +16.3 ps         +14.5 ps        +24.3 ps
+TT      +110.4 ps        +0.9 ps         +23.9 ps
+FF      +153.6 ps        -8.4 ps         +21.5 ps
 ======= ================ =============== ==========================
 
-The one miss is hold at the scan inputs at FF, where the ports switch ideally. With a real driver the chain heads meet hold.
-Sign-off's slack check, with the driving cell of the specification, passes in both modes (run 014), and flat timing of the pair,
-through its port buffers, reads +33.6 ps of hold at its scan inputs at FF in shift mode (release build). At the top these inputs are timed against the model's hold arcs and
-their real drivers.
+The one miss is core_clk hold at FF, on the functional inputs, where the ports switch ideally. With the outside driving cell in
+place, the flow's hold report after the ECO reads +5.1 ps at FF (``r_data[246]``). Sign-off's slack check, with the driving cell
+of the specification, passes in both modes (run 022). Flat timing of the pair, through its port buffers, reads +20.1 ps of hold
+at its inputs at FF in functional mode and +59.2 ps at its scan inputs in shift mode (run 022). At the top these inputs are timed
+against the model's hold arcs and their real drivers.
 
 The model writer ignores exceptions that name ``-to`` or ``-through`` points. Hold at ``core_rst_n`` and ``ring_rst_n``, which
 the macro's constraints remove, is therefore in the models but has no flat counterpart. Setup at the two reset pins is bounded by
@@ -140,13 +140,13 @@ Key                  Value
 Corner  core_clk  core_clk range    early to late   ring_clk  ring_clk range
         mean                                        mean
 ======= ========= ================= =============== ========= =================
-SS      282.9     269.0 to 307.0    247.7 to 330.1  65.7      63.0 to 66.4
-TT      221.3     207.0 to 243.0    192.2 to 260.5  52.3      49.7 to 52.9
-FF      189.4     174.6 to 210.5    162.7 to 225.2  45.3      42.7 to 46.0
+SS      266.4     246.8 to 292.2    228.7 to 313.2  42.0      41.2 to 42.5
+TT      209.0     194.9 to 233.6    181.0 to 249.0  33.3      32.7 to 33.6
+FF      178.6     161.9 to 204.0    150.9 to 216.8  28.5      28.0 to 28.9
 ======= ========= ================= =============== ========= =================
 
 There are 30,985 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's driving cell on the clock port
-too, reports a mean arrival of 295.9 ps at the port registers at SS (run 014).
+too, reports a mean arrival of 282.8 ps at the port registers at SS (run 022).
 
 Comparison with flat timing
 ---------------------------
@@ -169,11 +169,11 @@ fails, as does the SS model given as the TT and FF ones.
 ======= ============================ ============================ ============================ ============================
 Corner  Functional ports (2,320)     Scan ports (136)             Transitions (884)            Shift mode (192)
 ======= ============================ ============================ ============================ ============================
-SS      6.1 ps, ``smp_valid`` setup  1.3 ps, ``scan_out[1]``      7.1 ps, ``llr_data[186]``    1.8 ps, ``scan_out[1]``
+SS      5.2 ps, ``smp_valid`` setup  1.2 ps, ``scan_out[3]``      2.6 ps, ``scan_out[11]``     2.6 ps, ``scan_out[11]``
                                      late                         late fall                    transition, late fall
-TT      2.9 ps, ``smp_valid`` setup  1.0 ps, ``scan_out[1]``      4.9 ps, ``llr_data[186]``    1.2 ps, ``scan_out[1]``
+TT      2.3 ps, ``r_valid`` setup    0.9 ps, ``scan_out[3]``      1.7 ps, ``scan_out[11]``     1.7 ps, ``scan_out[11]``
                                      late                         late fall                    transition, late fall
-FF      2.1 ps, ``smp_valid`` setup  0.5 ps, ``scan_out[1]``      3.4 ps, ``llr_data[186]``    1.0 ps, ``scan_out[1]``
+FF      1.8 ps, ``smp_valid`` setup  0.6 ps, ``scan_out[0]``      1.5 ps, ``scan_out[11]``     1.5 ps, ``scan_out[11]``
                                      late                         late fall                    transition, late fall
 ======= ============================ ============================ ============================ ============================
 
@@ -181,37 +181,41 @@ Each entry is the worst difference of its group. At each corner the 4 reset hold
 arcs are bounded by the maximum delay. None of these is compared. The flat arcs of the functional ports are the same as with
 ``scan_en`` held at 0.
 
-Arc ranges of the release models, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
-5 fF load (release build). The reset pins are left out.
+Arc ranges of the models of run 022, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
+5 fF load. The reset pins are left out.
 
 ================================== ============= ============= =============
 Arc                                SS            TT            FF
 ================================== ============= ============= =============
-core_clk to output, late           422 to 568    317 to 435    261 to 362
-core_clk to output, early          393 to 549    299 to 421    247 to 351
-ring_clk to output, late           453 to 525    315 to 358    236 to 264
-setup to core_clk                  -137 to 95    -120 to 38    -114 to 14
-hold to core_clk                   166 to 218    145 to 181    135 to 163
-setup to ring_clk                  39 to 173     22 to 109     11 to 74
-hold to ring_clk                   -46 to 10     -25 to 12     -13 to 16
-output transition, late            50 to 167     36 to 105     27 to 73
-``scan_in`` setup to core_clk      -140 to 299   -122 to 186   -113 to 117
-``scan_in`` hold to core_clk       -141 to 230   -77 to 186    -35 to 167
-``scan_en`` setup to core_clk      2376 to 2405  1617 to 1630  1179 to 1187
-``scan_en`` hold to core_clk       213 to 237    181 to 195    167 to 178
-``scan_en`` setup to ring_clk      1305 to 1331  878 to 890    634 to 640
-``scan_en`` hold to ring_clk       -728 to -719  -493 to -482  -357 to -345
-core_clk to ``scan_out``, late     514 to 957    379 to 682    305 to 525
-core_clk to ``scan_out``, early    486 to 915    360 to 653    291 to 503
-ring_clk to ``scan_out[14]``, late 541 to 553    374 to 377    277 to 279
-``scan_out`` transition, late      54 to 137     39 to 94      30 to 72
-core_clk tree path, late, rising   314           248           216
-core_clk minimum period            681.7         497.9         455.7
+core_clk to output, late           388 to 509    286 to 381    230 to 311
+core_clk to output, early          367 to 489    272 to 367    220 to 301
+ring_clk to output, late           314 to 533    227 to 354    174 to 253
+setup to core_clk                  -151 to 75    -132 to 37    -121 to 15
+hold to core_clk                   170 to 223    143 to 185    126 to 166
+setup to ring_clk                  51 to 234     37 to 157     26 to 110
+hold to ring_clk                   -133 to -7    -85 to -7     -59 to -4
+output transition, late            42 to 139     36 to 94      29 to 81
+``scan_in`` setup to core_clk      -129 to 187   -98 to 103    -87 to 58
+``scan_in`` hold to core_clk       -60 to 214    -20 to 162    6 to 136
+``scan_en`` setup to core_clk      1677 to 1734  1157 to 1165  831 to 859
+``scan_en`` hold to core_clk       30 to 47      43 to 54      55 to 63
+``scan_en`` setup to ring_clk      1329 to 1361  930 to 938    686 to 708
+``scan_en`` hold to ring_clk       -1005 to -960 -688 to -679  -513 to -511
+core_clk to ``scan_out``, late     461 to 797    344 to 567    280 to 439
+core_clk to ``scan_out``, early    436 to 767    326 to 546    266 to 423
+ring_clk to ``scan_out[15]``, late 450 to 460    312 to 316    231 to 235
+``scan_out`` transition, late      41 to 133     28 to 104     21 to 91
+core_clk tree path, late, rising   298           237           206
+core_clk minimum period            694.0         503.7         463.9
 ================================== ============= ============= =============
 
 The latest functional output at every corner is ``strobe_out`` and the latest core_clk setup is at ``llr_ready``. The largest
-core_clk hold is at ``strobe_in`` at SS and at ``r_data[0]`` at TT and FF. The latest scan output is ``scan_out[1]``, and
-``scan_en`` reaches the SE pins through a buffer tree about 2.4 ns deep at SS, which the shift period of 5 ns allows.
+core_clk hold is at ``r_data[250]`` at SS and at ``r_data[2]`` at TT and FF. The latest scan output is ``scan_out[0]``.
+``scan_en`` reaches the SE pins through a buffer tree, and its setup of up to 1.73 ns at SS fits in the shift period of 5 ns.
+
+The minimum period arcs are the model writer's own figure. In release 1.0's models it equalled the period less the worst
+core_clk setup slack (694 - 12.3 = 681.7 ps at SS). In run 022's SS model it reads 694.0 ps, although the model session's worst
+core_clk setup slack is +16.3 ps, which would give 677.7 ps. The path behind the arc was not traced.
 
 Transitions at the outputs
 --------------------------
@@ -220,7 +224,7 @@ The models of run 010 gave a late transition above the pins' limit of 320 ps on 
 ``scan_out[0]`` reached 479 ps at SS, because its last buffer stood at x = 121.6 um and the pin at x = 439.4 um, with 6.9 kOhm
 and 37 fF between them, and ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reached 322 to 419 ps. The macro's
 constraints now hold every output port to 320 ps, so the flow buffers such wires (run 011). The slowest output transition of
-the release models is 166.7 ps at SS (``llr_data[73]``), and none is over the limit (release build). ``make views-check`` lists
+the models of run 022 is 138.6 ps at SS (``smp_ready``), and none is over the limit. ``make views-check`` lists
 any transition over the limit without failing, because it belongs to the layout and the comparison with flat timing still
 holds.
 

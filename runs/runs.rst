@@ -250,6 +250,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 
      - 
      - 021-release-1-1-layout.rst
+   * - 022
+     - frozen RTL, release 1.1's flow
+     - whole sign-off, SIGNOFF PASS
+     - 151,652
+     - +16.4 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 24,786
+     - 022-release-1-1-signoff.rst
 
 Pair runs
 ---------
