@@ -7,9 +7,9 @@
 # margin at FF. Here the core_clk flops of all chains are ordered again, leaf net by leaf net: the leaves follow each
 # other in serpentine bands over their centroids, and the flops of a leaf follow each other nearest first. The order is
 # cut into the chains' old lengths. Each chain keeps its scan input, its last flop (which the stitch chose so that no
-# chain ends on a synchroniser's first stage), and chain 14 its lockup latch and ring_clk part. The enable nets are not
-# touched. The order is written to scan_chains_tree.txt beside the database, in the format of the stitch's
-# scan_chains.txt.
+# chain ends on a synchroniser's first stage), and the chain that hosts the ring_clk flops keeps its lockup latch and
+# that part. The enable nets are not touched. The order is written to scan_chains_tree.txt beside the database, in the
+# format of the stitch's scan_chains.txt.
 
 set reorder_block [ord::get_db_block]
 set reorder_folder [file dirname $::env(LAYOUT_OUTPUT)]
