@@ -271,7 +271,7 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 Level    Share      VDD             VSS             Run                Note
 ======== ========== =============== =============== ================== ==================================================
 macro    2.0%       0.83%           1.45%           022, sign-off      every M7 strap held at its supply
-pair     1.0%       0.26% (1.83 mV) 0.32% (2.23 mV) 022 own check      316.4 mW an instance, fed at the bumps, each
+pair     1.0%       0.26% (1.81 mV) 0.31% (2.20 mV) 023 own check      304.0 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at the macro's V6 vias
 pair     1.0%       1.84% (12.9 mV) 1.27% (8.9 mV)  022, sign-off      304.0 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at its centre, open
@@ -283,9 +283,8 @@ M7 strap of the abstract is one shape, so it takes its whole share of the macro'
 M7 to the pair's vias, while in the layout the macro's V6 vias take it from the strap every 5.4 um. Sign-off's ``ir`` check of
 the pair therefore stays open as a fault of the tool, and the own check (``make pair-ir``) stands in for it. That check runs
 the same solver with the same resistances and feed points on a copy of the abstract in which each strap is cut at the V6 vias,
-as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.55% on VDD and 2.01% on VSS,
-within the specification's 3%, and the split of 2.0% and 1.0% holds. The own check of run 022 analyses release 1.1's pair
-layout, still at release 1.0's power of 316.4 mW an instance.
+as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.09% on VDD and 1.76% on VSS,
+within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Port budgets
 ------------

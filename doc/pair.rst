@@ -114,13 +114,13 @@ The flow's own check (``make pair-ir``) therefore reads the macro from a run-tim
 its net and overlapping its neighbours by 50 nm. The metal is the same; only the points where the solver draws the current
 move to where the macro's grid delivers it. Each piece draws an equal share, so the check assumes the macro's current spread
 evenly over its straps, and leaves out how it is spread over the macro's area. The delivered abstract keeps one shape a strap.
-On the grid above, with the same solver, resistances and feed points, the check reads 0.25% on VDD and 0.31% on VSS against
-the pair's 1.0% (run pair-006). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
+On the grid above, with the same solver, resistances and feed points, the check reads 0.26% on VDD and 0.31% on VSS against
+the pair's 1.0% with 304.0 mW a macro (run 023, 0.25% and 0.31% on release 1.0's macro in run pair-006). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
 
 The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.84% on VDD and 1.27% on VSS (run
 022, 1.91% and 1.32% on release 1.0's macro in run pair-006). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
 in for it. The macro's own sign-off read 0.83% on VDD and 1.45% on VSS against its 2.0% (run 022), with every M7 strap held at
-its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.55% on VDD and 2.01%
+its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.09% on VDD and 1.76%
 on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Timing
@@ -237,5 +237,5 @@ router violations                   0                                 run 022
 ports with a buffer                 1,204 of 1,204                    pair-003
 cells besides taps and fillers      1,250 (93.1 um2)                  run 022
 static drop in sign-off, VDD, VSS   1.84% and 1.27%                   run 022
-static drop, straps cut at V6       0.25% and 0.31%                   pair-006
+static drop, straps cut at V6       0.26% and 0.31%                   run 023
 =================================== ================================= ==========

@@ -215,7 +215,9 @@ core_clk hold is at ``r_data[250]`` at SS and at ``r_data[2]`` at TT and FF. The
 
 The minimum period arcs are the model writer's own figure. In release 1.0's models it equalled the period less the worst
 core_clk setup slack (694 - 12.3 = 681.7 ps at SS). In run 022's SS model it reads 694.0 ps, although the model session's worst
-core_clk setup slack is +16.3 ps, which would give 677.7 ps. The path behind the arc was not traced.
+core_clk setup slack is +16.3 ps. The timer's own minimum period of the registers, on the same database, parasitics and
+constraints at SS, is 677.7 ps (``report_clock_min_period``), so the arc does not come from a register-to-register path, and
+its source was not found.
 
 Transitions at the outputs
 --------------------------

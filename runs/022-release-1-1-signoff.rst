@@ -91,6 +91,8 @@ Not met or not checked
 * The cell target is missed by 1,652 cells (``signoff/pending``, row ``release_cells``).
 * The falling-edge skew of core_clk reads 64.0 ps at SS and 59.5 ps at TT (``u_seq.pointer_tone[4]``, a port register behind
   the port-clock buffers). Every register samples on the rising edge, whose skew the flow's clock report judges.
-* The SS model's minimum period arc reads 694.0 ps, where the period less the worst setup slack gives 677.7 ps. Its path was
-  not traced (Chamois-MDET hand-off views, section Comparison with flat timing).
-* The pair's own drop check (``make pair-ir``, 0.26% and 0.32%) still takes release 1.0's 316.4 mW a macro.
+* The SS model's minimum period arc reads 694.0 ps, where the timer's minimum period of the registers on the same database,
+  parasitics and constraints is 677.7 ps (``report_clock_min_period``, the period less the +16.3 ps of setup slack). Its source
+  was not found (Chamois-MDET hand-off views, section Comparison with flat timing).
+* The pair's own drop check (``make pair-ir``, 0.26% and 0.32%) still took release 1.0's 316.4 mW a macro. With 304.0 mW it
+  reads 0.26% and 0.31% (run 023).
