@@ -1,24 +1,108 @@
-Chamois-MDET release 1.1 (in progress)
-======================================
+Chamois-MDET release 1.1
+========================
 
 Release 1.1 lays the base again at release 1.0's frequency, outline, pins and function, with fewer cells, hold repaired at its
-causes and spare cells for metal-only changes (Chamois-MDET plan, section Layout repairs). Release 1.0 stays buildable from
-commit 461c3a0.
+causes and spare cells for metal-only changes (Chamois-MDET plan, section Layout repairs). It is built from commit b72a19d.
+Its layout is that of run 022, built on a clean clone of commit 437e299. The commits between the two change the pair's crossing
+entry for the scan chain that hosts the ring_clk flops, the sign-off record and documents, and none of them is an input of the
+layout flow. Commit b05bb16 then gives the pair's drop analysis release 1.1's macro power, which changes only the pair's own
+drop check. Release 1.0 stays buildable from commit 461c3a0.
 
-Done: the flow (commits 05ab64b to 3d5ba1e) and its layout on a clean clone (run 021), with the flow's figures 151,652 cells,
-2,296 hold buffers, +16.3 ps setup and +24.7 / +5.1 ps hold at SS / FF, 59.8 ps of skew at SS, SLVT 34.7% and 75 spare
-groups; the views within 5.2 ps of flat timing; the pair re-laid on them with flat timing met; the analysis and trials of
-run 020.
+Targets
+-------
 
-Open:
+============================================== ============================= ==========================================
+Figure                                         Release 1.0 (run 014)         Release 1.1 (run 022)
+============================================== ============================= ==========================================
+cells after the ECO, no taps, fillers, SRAMs,  181,842                       151,652 (target at most 150,000, missed)
+spares
+power at TT on the workload (sign-off)         316.4 mW, 140.2 mW SRAMs      304.0 mW, 140.2 mW SRAMs (target 305)
+hold buffers in the final database             28,303                        2,296: 1,234 D, 827 SRAM pins, 207 SI, 28
+                                                                             other
+SLVT share                                     27.7%                         34.7% (limit 35%)
+setup at SS (sign-off)                         +12.3 ps                      +16.4 ps
+hold at SS / TT / FF (sign-off, both modes)    +22.3 / +14.2 / +5.1 ps       +24.7 / +14.9 / +5.1 ps
+skew at SS / TT / FF, rising edge (flow)       56.9 / 47.1 / 45.3 ps         59.8 / 47.8 / 48.3 ps
+insertion at SS (flow)                         328.6 ps                      315.8 ps
+static drop VDD / VSS (sign-off)               1.30% / 1.70%                 0.83% / 1.45%
+models against flat timing, SS / TT / FF       7.1 / 4.9 / 3.4 ps            5.2 / 2.3 / 1.8 ps
+spare cells                                    none                          1,875 in 75 groups
+============================================== ============================= ==========================================
 
-- No sign-off run on release 1.1's layout: ``make signoff --record`` (run 021) stopped when the disk filled, so power, drop,
-  DRC, LVS and sign-off slack of this layout are not measured; sign-off's power check read 303.6 mW on run 020's trial O.
-- The release runs (``signoff run --release`` at both levels), ``make handoff``'s checksums and ``runs/signoff.csv`` of
-  release 1.1.
-- The cell target (at most 150,000) is missed by 1,652 cells after three attempts (``signoff/pending``, row
-  ``release_cells``); skew at SS (59.8 ps of 60) and the SLVT share (34.7% of 35%) lie just under their limits.
-- The views and pair documents still give release 1.0's figures.
+The hold buffers are counted by the pin that they delay (``make cell-report``). Of the 1,234 on data inputs, 677 delay the
+residual banks' held registers and 453 the input registers behind ``r_data`` and ``smp_data``.
+
+Views delivered
+---------------
+
+``make handoff`` on the build of run 022 at commit b72a19d wrote the manifest with ``uncommitted_changes = false``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``mdet.gds``
+     - ``a4c19e7f541bb8ffd2b1f9a8f706b47550566e16cff76b70f5b31b5864d2095a``
+   * - ``mdet.lef``
+     - ``a30ff2b9165f457c3167ba126de1e37a274d15d73865a305e82eb67ad830e3f6``
+   * - ``mdet_ss.lib``
+     - ``7eb69fd7053209547feaf1050c7dcf672fdd1bf536f79c9b2e21a0eab453db73``
+   * - ``mdet_tt.lib``
+     - ``30297c03cd69d84ce87ac0496ad51bfb08964f5f953cdf4cdc4d6ff952b98f1e``
+   * - ``mdet_ff.lib``
+     - ``362c8ef9f4f99c76d5febc88f14ff18c70eb888b3f566e66fc039ceec53074ac``
+   * - ``mdet_pin_order.txt``
+     - ``2a12afd7a052ff665750365b4be4805ab04c1d1a7d91e386dfc34cfef45ce8a4``
+   * - ``mdet_clock.toml``
+     - ``7b01c66ee86a07f3b0e10f183d958a013b7ed77f8cdd74dc2ac1e1810d902c3e``
+   * - ``mdet.v``
+     - ``35ce5231dc4b1607f910eba53ad6bf010ace749c0056f463f3b13a78c163e527``
+   * - ``mdet.spef``
+     - ``e6a837acf6424d2e6cfb05edcd915b7ee37c02f2962698ed79bdc89a45b98f79``
+   * - ``mdet_func.sdc``
+     - ``153061f8aebddcc512b087a41bc728292259b940bedfc6787a59b0359ebe5dee``
+   * - ``mdet_shift.sdc``
+     - ``6abc85d736820c6d0903df3a8e131f1788ae467de3eb5eab282964da76b7aea2``
+
+The abstract and the pin order are byte for byte those of release 1.0, so the outline, the pins and the supply straps are
+unchanged. The GDS and the SPEF hold the date they were written, so a rebuild gives other checksums for those two.
+
+Closed
+------
+
+- ``mdet``: SIGNOFF PASS in ``make signoff`` (run 022), 27 checks passed, with the figures above, 0 DRC and router violations
+  and LVS traced.
+- ``mdet`` release bars: ``signoff run signoff/mdet.toml --release`` gave SIGNOFF PASS with 29 checks, ``lock`` and ``record``
+  among them, in 2 h 3 min on the layout of run 022 (run 023).
+- ``mdet_pair``: 23 checks passed in run 022, ``crossings`` failed on the entry for the scan chain that hosts the ring_clk flops
+  (chain 14 on release 1.0's placement, chain 15 on release 1.1's) and passed once the entry named chain 15. ``levels`` and
+  ``power`` pass against the macro's run, 608.2 mW for the pair. The pair's ports meet setup by +15.5 ps at SS and hold by
+  +21.6 ps at FF, and flat timing of every endpoint of the pair meets in both modes at SS and FF.
+- ``mdet_pair`` release bars: 28 checks pass, ``lock``, ``crossings``, ``levels`` and ``record`` among them, and ``ir``
+  fails on its open row, so the run gives SIGNOFF FAIL (run 023), as at release 1.0.
+- The project's scripts passed in run 022: four-state reset, scan shift through the 16 chains on the ECO database, the shift
+  mode's hold proof and its broken case, equivalence of the placed netlist with the RTL and of the final netlist with the placed
+  one (scan_en held at 0, the lockup latch taken as scan-only).
+- The spare cells: 75 groups of 25 cells, every register within 24.3 um of a group, all fixed, none moved, resized or removed
+  by the ECO (the floorplan check on the placed and on the ECO's DEF).
+- ``.ci/run`` on a clean clone of commit b05bb16 passed in 29 min 15 s (run 023).
+
+Open
+----
+
+- The cell target of at most 150,000 is missed by 1,652 cells after three attempts (``signoff/pending``, row
+  ``release_cells``). Skew at SS (59.8 ps of 60) and the SLVT share (34.7% of 35%) lie just under their limits.
+- The falling-edge skew of core_clk reads 64.0 ps at SS. Every register samples on the rising edge, which the flow's clock
+  report judges.
+- The SS model's minimum period arc reads 694.0 ps, where the registers' minimum period in flat timing is 677.7 ps, and its
+  source was not found (Chamois-MDET hand-off views, section Comparison with flat timing).
+- ``mdet_pair`` static drop, 1.84% VDD and 1.27% VSS against 1.0% (run 022, the ``tool:`` row in ``signoff/pending``), for the
+  cause given at release 1.0 below. The own check reads 0.26% and 0.31% at
+  304.0 mW a macro (run 023), so the levels add to 1.09% and 1.76% against the specification's 3%.
+- The routed hold before the ECO (-3.37 ps at FF) is left to the ECO by release 1.1's margins (``signoff/pending``, row
+  ``route_hold_slack``).
+- Mutants, SRAM timing and power estimates as at release 1.0 below.
 
 Chamois-MDET release 1.0
 ========================

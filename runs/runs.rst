@@ -261,6 +261,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 24,786
      - 022-release-1-1-signoff.rst
+   * - 023
+     - frozen RTL, release 1.1's flow
+     - release runs on run 022's layout: macro SIGNOFF PASS, pair FAIL on its drop row
+     - 151,652
+     - +16.4 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 24,786
+     - 023-release-1-1-release-runs.rst
 
 Pair runs
 ---------
