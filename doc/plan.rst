@@ -376,7 +376,7 @@ and tie nets are dont_touch, and the cells are fixed once legal. Names are ``spa
 of their reach, and on the final database that no spare moved, changed or went.
 
 **Release 1.1 against release 1.0.** The flow's own figures on the layout of run 021 (the committed flow
-rebuilt on a clean clone, which gave trial R of run 020 again); sign-off has not yet run on this layout.
+rebuilt on a clean clone, which gave trial R of run 020 again), and sign-off's on the same layout rebuilt in run 022.
 
 ================================================ ======================== ==================================================
 Figure                                           Release 1.0 (run 014)    Release 1.1 layout (run 021, flow figures)
@@ -389,8 +389,9 @@ SLVT share                                       27.7%                    34.7% 
 setup at SS after the ECO                        +11.8 (sign-off 12.3) ps +16.3 ps
 hold at SS and FF after the ECO                  +22.3 / +5.1 ps sign-off +24.7 / +5.1 ps
 skew at SS, TT and FF; insertion at SS           56.9, 47.1, 45.3; 328.6  59.8, 47.8, 48.3; 315.8 ps
-power on the workload at TT (sign-off's check)   316.4 mW                 not measured on this layout; 303.6 mW on run
-                                                                          020's trial O, which differs in its hold margins
+power on the workload at TT (sign-off's check)   316.4 mW                 304.0 mW (run 022; 303.6 mW on run 020's trial
+                                                                          O, which differs in its hold margins)
+setup and hold at FF in sign-off                 +12.3 / +5.1 ps          +16.4 / +5.1 ps (run 022)
 spare cells                                      none                     75 groups, 1,875 cells
 models against flat timing (SS, TT, FF)          7.1, 4.9, 3.4 ps         5.2, 2.3, 1.8 ps
 ================================================ ======================== ==================================================
