@@ -391,7 +391,7 @@ hold at SS and FF after the ECO                  +22.3 / +5.1 ps sign-off +24.7 
 skew at SS, TT and FF; insertion at SS           56.9, 47.1, 45.3; 328.6  59.8, 47.8, 48.3; 315.8 ps
 power on the workload at TT (sign-off's check)   316.4 mW                 304.0 mW (run 022; 303.6 mW on run 020's trial
                                                                           O, which differs in its hold margins)
-setup at SS, hold at FF in sign-off             +12.3 / +5.1 ps          +16.4 / +5.1 ps (run 022)
+setup at SS, hold at FF in sign-off              +12.3 / +5.1 ps          +16.4 / +5.1 ps (run 022)
 spare cells                                      none                     75 groups, 1,875 cells
 models against flat timing (SS, TT, FF)          7.1, 4.9, 3.4 ps         5.2, 2.3, 1.8 ps
 ================================================ ======================== ==================================================
