@@ -6,7 +6,7 @@ flow repeated run 021 figure for figure (151,652 cells, 2,296 hold buffers, +16.
 
 The macro's lane had been given ``--release`` beside ``--record``, which sign-off refuses ("CI and releases compare figures
 with the record; write it in a run of your own"), so that step failed at once. The macro's whole run was then started by hand
-in the same clone with the lane's own command at ``-j 10``, while the side lane went on. The last lane (the pair's
+in the same clone with the lane's command at ``-j 10``, while the side lane went on. The last lane (the pair's
 ``levels``, ``power`` and ``ir``) ran before the macro's run had finished and failed ``levels`` ("no run of its own has judged
 this GDS"). It was run again after the macro's run, and once more with ``--record`` so that the pair's power in
 ``runs/signoff.csv`` is that of this layout.

@@ -1,8 +1,9 @@
 Run 023: release 1.1's release runs
 ===================================
 
-``signoff run --release`` ran at both levels on the build of run 022, in a clone of commit b72a19d beside the locked copy, with
-``build/`` linked to run 022's build folder. The commits after 437e299 change the pair's crossing entry, the sign-off record
+``signoff run --release`` ran at both levels on the build of run 022, in a clone beside the locked copy, with ``build/``
+linked to run 022's build folder. The macro's run started at commit 229f22b, and the clone moved to b72a19d while it ran, which
+changes only the pair's power row in ``runs/signoff.csv``. The pair's run and ``make handoff`` ran at b72a19d. The commits after 437e299 change the pair's crossing entry, the sign-off record
 and documents, so the layout is run 022's. Each run had a folder of its own, so that run 022's macro run, which the pair's
 ``levels`` and ``power`` read, stayed in place. ``make handoff`` in the same clone wrote the views with the checksums that the
 release notes list.
