@@ -125,6 +125,23 @@ $(VIEWS_CHECK)/compare.txt: $(VIEWS_LIBS) $(foreach corner,$(VIEWS_CORNERS),$(VI
 	|| { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# probe of the model writer's minimum period arc on core_clk against the timer's minimum period of the registers, with the
+# clock redefined at each period of the list; figures for the views' document, not a check
+VIEWS_PROBE_PERIODS ?= 650 694 720 740 800 1000
+
+$(VIEWS_CHECK)/min_period_%.txt: $(LAYOUT_DIR)/6_final.odb $(VIEWS_SPEF) \
+		$(call content,flow/probe_min_period.tcl flow/settings.tcl $(VIEWS_SDC_SOURCES))
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_INPUT=$< VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF) \
+	VIEWS_PERIODS="$(VIEWS_PROBE_PERIODS)" VIEWS_PROBE=$(VIEWS_LOGS)/min_period_$* \
+	$(LAYPNR) -threads $(THREADS) -exit flow/probe_min_period.tcl > $(VIEWS_LOGS)/min_period_$*.log 2>&1 \
+	|| { tail -20 $(VIEWS_LOGS)/min_period_$*.log; exit 1; }
+	grep '^min_period:' $(VIEWS_LOGS)/min_period_$*.log > $@
+
+.PHONY: views-min-period
+views-min-period: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/min_period_$(corner).txt)
+	cat $^
+
 views-check: $(VIEWS_CHECK)/compare.txt $(VIEWS_DIR)/mdet.lef
 	cat $<
 	# the abstract check must refuse the writer's own LEF, whose obstructions cover the notch
