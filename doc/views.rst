@@ -216,8 +216,26 @@ core_clk hold is at ``r_data[250]`` at SS and at ``r_data[2]`` at TT and FF. The
 The minimum period arcs are the model writer's own figure. In release 1.0's models it equalled the period less the worst
 core_clk setup slack (694 - 12.3 = 681.7 ps at SS). In run 022's SS model it reads 694.0 ps, although the model session's worst
 core_clk setup slack is +16.3 ps. The timer's own minimum period of the registers, on the same database, parasitics and
-constraints at SS, is 677.7 ps (``report_clock_min_period``), so the arc does not come from a register-to-register path, and
-its source was not found.
+constraints at SS, is 677.7 ps (``report_clock_min_period``), so the arc does not come from a register-to-register path.
+
+``make views-min-period`` (``flow/probe_min_period.tcl``) sets up each corner's model session, redefines core_clk at periods
+from 650 to 1,000 ps, and prints the writer's arc beside the timer's minimum period at each. On the layout of run 024 (the same
+layout as run 022):
+
+====================== ====== ====== ====== ====== ====== ======
+core_clk period, ps    650    694    720    740    800    1000
+arc at SS, ps          677.7  694.0  720.0  738.2  738.2  738.2
+arc at TT, ps          503.7  503.7  503.7  503.7  503.7  503.7
+arc at FF, ps          463.9  463.9  463.9  463.9  463.9  463.9
+====================== ====== ====== ====== ====== ====== ======
+
+At TT and FF the arc equals the timer's figure at every period. At SS it follows the constrained period between 677.7 and
+738.2 ps and stays at 738.2 ps above it, as a path that borrows time below a period of 738.2 ps would. One-off probe sessions
+on the same build, not kept as scripts, left the SS arc at 694.0 ps with the lockup latch disconnected, with the crossings'
+maximum delays raised to 800 ps, with both clocks asynchronous, with every port delay set to 0, with the functional constraints
+in place of the model's, and with hold checks switched off. The path that sets it was not found. At the constrained period the
+arc (694.0 ps) is not below the timer's figure (677.7 ps), so a top that reads it is not allowed a shorter period than the
+registers need, and it meets the top's period of 694 ps with no margin to spare.
 
 Transitions at the outputs
 --------------------------
