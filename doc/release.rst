@@ -95,11 +95,13 @@ Open
   ``release_cells``). Skew at SS (59.8 ps of 60) and the SLVT share (34.7% of 35%) lie just under their limits.
 - The falling-edge skew of core_clk reads 64.0 ps at SS. Every register samples on the rising edge, which the flow's clock
   report judges.
-- The SS model's minimum period arc reads 694.0 ps, where the registers' minimum period in flat timing is 677.7 ps, and its
-  source was not found (Chamois-MDET hand-off views, section Comparison with flat timing).
-- ``mdet_pair`` static drop, 1.84% VDD and 1.27% VSS against 1.0% (run 022, the ``tool:`` row in ``signoff/pending``), for the
-  cause given at release 1.0 below. The own check reads 0.26% and 0.31% at
-  304.0 mW a macro (run 023), so the levels add to 1.09% and 1.76% against the specification's 3%.
+- The SS model's minimum period arc reads 694.0 ps, where the registers' minimum period in flat timing is 677.7 ps. A probe
+  (``make views-min-period``, run 024) shows the SS arc following the constrained period between 677.7 and 738.2 ps, and the
+  TT and FF arcs equal to the timer's figure; the path that sets the SS arc was not found (Chamois-MDET hand-off views,
+  section Comparison with flat timing).
+- ``mdet_pair`` static drop, 1.84% VDD and 1.27% VSS against 1.0% (run 022, again in run 024 on a new machine, the ``tool:``
+  row in ``signoff/pending``), for the cause given at release 1.0 below. The own check reads 0.26% and 0.31% at 304.0 mW a
+  macro (run 023), so the levels add to 1.09% and 1.76% against the specification's 3%.
 - The routed hold before the ECO (-3.37 ps at FF) is left to the ECO by release 1.1's margins (``signoff/pending``, row
   ``route_hold_slack``).
 - Mutants, SRAM timing and power estimates as at release 1.0 below.

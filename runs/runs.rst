@@ -272,6 +272,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 24,786
      - 023-release-1-1-release-runs.rst
+   * - 024
+     - frozen RTL, release 1.1's flow
+     - rebuild on a new machine: whole sign-off, SIGNOFF PASS; the pair's drop tried again (tool row)
+     - 151,652
+     - +16.4 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 24,786
+     - 024-rebuild-on-a-new-machine.rst
 
 Pair runs
 ---------
@@ -394,6 +405,7 @@ macro flow, synthesis to GDS                     8 minutes    run 014
 ``make ci-flow gds``, the views, their checks    30 minutes   the rebuild of run 015
 and the pair's layout included
 CI (``.ci/run``) from a clean clone              28 minutes   the landing of release 1.0, with an empty HOME
+CI (``.ci/run``) from a clean clone              33 minutes   run 024, with an empty HOME, ``make signoff`` beside it
 ``make signoff`` from a clean clone              131 minutes  run 014, peak 27.2 GB
 macro whole sign-off (8 jobs)                    117 minutes  run 014, beside the pair's checks
 macro ``--release`` run (8 jobs)                 217 minutes  run 015, beside DRC runs of other seeds, peak 25.5 GB

@@ -19,7 +19,7 @@ to M7.
 
 **Release 1.1 status.** The macro is signed off again on a new base at the same frequency, outline, pins and function (Chamois-MDET
 plan, section Layout repairs; `doc/release.rst`). `make signoff` on a clean clone of commit 437e299 gave SIGNOFF PASS with 27
-checks (run 022), and `signoff run --release` on that layout gave SIGNOFF PASS with 29 checks (run 023). The layout has 151,652 cells after
+checks (run 022), and `signoff run --release` on that layout gave SIGNOFF PASS with 29 checks (run 023). On a new machine, `make signoff` on a clean clone of commit 9a2263a gave the same figures and SIGNOFF PASS again (run 024). The layout has 151,652 cells after
 the ECO against release 1.0's 181,842 (the target of 150,000 is missed by 1,652 and listed in `signoff/pending`), 2,296 hold
 buffers against 28,303, 304.0 mW on the workload at TT against 316.4 mW, and 75 spare-cell groups for metal-only changes.
 **The pair is not signed off**: its 28 other checks pass at the release bars, and the static drop stays open at 1.84% VDD and
