@@ -72,4 +72,11 @@ the pair's ``levels``, ``power`` and ``ir``                             187 s
 ``.ci/run`` from a clean clone, empty HOME                              32 min 52 s
 ======================================================================= ===================
 
-Not run here: ``signoff run --release`` at either level (run 023 holds them for this layout) and ``make handoff``.
+The hand-off
+------------
+
+``make handoff`` on the same build (3 s, the views being built by the flow) wrote a manifest at commit 9a2263a whose checksums
+equal those of release 1.1's notes for the LEF, the three Liberty models, the pin order, the clock arrival file, the netlist
+and both SDC files. The GDS and the SPEF hold the date they were written and differ, as the notes say.
+
+Not run here: ``signoff run --release`` at either level (run 023 holds them for this layout).
