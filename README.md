@@ -85,7 +85,7 @@ Other targets: `make synth`, `make place`, `make bench` (the testbench on the RT
 `make scan-shift`, `make equivalence-synth`, `make check-floorplan`, `make cts route eco gds`, `make hold-ends` (hold ends of the
 tree before repair, by cause), `make cell-report` (the cells each stage adds, and the hold buffers by the pins they delay),
 `make views` (the LEF abstract,
-Liberty models, netlist, SPEF, SDC and pin order for the top), `make views-check` (the models against flat timing), `make handoff` (the views, GDS, netlist, SPEF and SDC
+Liberty models, netlist, SPEF, SDC and pin order for the top), `make views-check` (the models against flat timing), `make views-min-period` (the models' minimum period arc against the timer's, at periods from 650 to 1,000 ps), `make handoff` (the views, GDS, netlist, SPEF and SDC
 by mode for the chip's top, with a manifest of checksums), and for the pair `make pair-layout pair-flat`. Outputs go to `build/`.
 
 ## Tools
