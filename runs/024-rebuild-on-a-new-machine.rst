@@ -79,4 +79,7 @@ The hand-off
 equal those of release 1.1's notes for the LEF, the three Liberty models, the pin order, the clock arrival file, the netlist
 and both SDC files. The GDS and the SPEF hold the date they were written and differ, as the notes say.
 
+``.ci/run`` on a clean clone of commit a9c7420 (this record's first commit and the probe included), run alone with an empty
+HOME, passed in 27 min 8 s ("ci: every check passed").
+
 Not run here: ``signoff run --release`` at either level (run 023 holds them for this layout).

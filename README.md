@@ -78,7 +78,7 @@ placed and the final DEF, the hand-off views and their comparison with flat timi
 analysis and flat timing of every endpoint of the pair, the early sign-off runs of both levels, the equivalence checks of the
 synthesized and the placed netlist against the RTL and of the final netlist against the placed one, the four-state reset check, the scan shift simulation on the final database and the proof of the
 shift mode's hold exceptions. On a clean clone of commit b05bb16 on a machine of 15 cores and 47 GB, `.ci/run` passed in
-29 min 15 s with a peak resident memory of 5.0 GB (run 023). It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels`, `power` and `ir` and then the project's own checks, and last those three pair checks, which read the macro's run of the same GDS (each instance draws the power that run reports); it keeps each step's time in
+29 min 15 s with a peak resident memory of 5.0 GB (run 023). On a new machine, a clean clone of commit a9c7420 passed in 27 min 8 s with an empty HOME (run 024). It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels`, `power` and `ir` and then the project's own checks, and last those three pair checks, which read the macro's run of the same GDS (each instance draws the power that run reports); it keeps each step's time in
 `build/signoff/duration.txt`.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
