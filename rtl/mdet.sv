@@ -59,6 +59,7 @@ module mdet #(
   logic [15:0] status_missing;
   logic [15:0] status_halves;
   logic        status_r_complete;
+  logic        first_accept;
 
   mdet_ring u_ring (
     .core_clk         (core_clk),
@@ -76,7 +77,8 @@ module mdet #(
     .restart          (restart),
     .status_missing   (status_missing),
     .status_halves    (status_halves),
-    .status_r_complete(status_r_complete)
+    .status_r_complete(status_r_complete),
+    .config_taken     (first_accept)
   );
 
   // sequencer
@@ -85,7 +87,6 @@ module mdet #(
   logic       r_write_word;
   logic       r_write_pending;
   logic       r_open_next;
-  logic       first_accept;
   logic [9:0] packet_tones;
   logic       samples_idle_next;
   logic       half_waiting;

@@ -459,9 +459,10 @@ module mdet_llr (
   logic [191:0]            read_data;
   logic                    read_clock;
   logic                    output_clock;
+  logic                    valid_q;
 
   assign accept = llr_valid & llr_ready;
-  assign output_load = read_valid & (~llr_valid | llr_ready);
+  assign output_load = read_valid & (~valid_q | llr_ready);
   assign fetch = (pending != 4'd0) & (~read_valid | output_load);
 
   always_ff @(posedge clock) begin
@@ -470,7 +471,7 @@ module mdet_llr (
       fetch_pointer <= '0;
       pending <= '0;
       read_valid <= 1'b0;
-      llr_valid <= 1'b0;
+      valid_q <= 1'b0;
       llr_written <= 1'b0;
       llr_credit <= 1'b0;
     end else begin
@@ -480,11 +481,14 @@ module mdet_llr (
         fetch_pointer <= fetch_pointer + 3'd1;
       pending <= pending + 4'(write_done) - 4'(fetch);
       read_valid <= fetch | (read_valid & ~output_load);
-      llr_valid <= output_load | (llr_valid & ~llr_ready);
+      valid_q <= output_load | (valid_q & ~llr_ready);
       llr_written <= write_done;
       llr_credit <= accept;
     end
   end
+
+  // the register falls one edge after the logic has taken the reset, so the reset withdraws a waiting word itself
+  assign llr_valid = valid_q & ~reset;
 
   mdet_icg u_read_gate (
     .clock      (clock),
@@ -521,7 +525,7 @@ module mdet_llr (
       arrival_history <= {arrival_history[8:0], final_valid};
   end
 
-  assign held_words = pending + 4'(read_valid) + 4'(llr_valid);
+  assign held_words = pending + 4'(read_valid) + 4'(valid_q);
 
   latency_check : assert property (@(posedge clock) disable iff (reset !== 1'b0) llr_written == arrival_history[9]);
 

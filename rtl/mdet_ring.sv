@@ -14,7 +14,8 @@ module mdet_ring (
   output logic        restart,
   input  logic [15:0] status_missing,
   input  logic [15:0] status_halves,
-  input  logic        status_r_complete
+  input  logic        status_r_complete,
+  input  logic        config_taken
 );
 
   localparam logic [6:0] ADDRESS_ID = 7'h00;
@@ -285,7 +286,8 @@ module mdet_ring (
   end
 
   assign ring_out_data = out_data_q;
-  assign ring_out_frame = out_frame_q;
+  // the register falls one edge after the ring has taken its reset, so the reset closes the frame itself
+  assign ring_out_frame = out_frame_q & ~ring_reset;
 
   // core copy of the configuration
 
@@ -303,13 +305,23 @@ module mdet_ring (
     .data_out (config_toggle_synced)
   );
 
-  // The synchronizer and this flop run through core reset, so a write that lands near the end of reset still leaves an event
-  // after it and the capture made in reset is repeated with settled data.
+  // the synchronizer and this flop run through core reset, so a write in reset is copied like any other
   always_ff @(posedge core_clk) begin
     config_toggle_seen_q <= config_toggle_synced;
   end
 
-  assign config_capture = core_reset | (config_toggle_synced ^ config_toggle_seen_q);
+  // In core reset the copy also follows the registers while the ring is held in reset, so that a core released first
+  // starts with the reset values. The registers move only at a write, which flips the toggle, and at the first edge of
+  // a ring reset, which the synchronizer is two core_clk edges behind, so neither copy can meet a change.
+  logic ring_running_synced;
+
+  mdet_sync u_ring_running_sync (
+    .clock    (core_clk),
+    .data_in  (ring_running_q),
+    .data_out (ring_running_synced)
+  );
+
+  assign config_capture = (core_reset & ~ring_running_synced) | (config_toggle_synced ^ config_toggle_seen_q);
 
   mdet_icg u_config_gate (
     .clock        (core_clk),
@@ -327,6 +339,23 @@ module mdet_ring (
   assign cfg_mod = cfg_mod_q;
   assign cfg_tones = cfg_tones_q;
   assign cfg_weight = cfg_weight_q;
+
+  // copy checks
+  // A copy taken within a core_clk cycle of a change of its source may be torn, and no packet may start from one.
+  logic [19:0] source_before_q;
+  logic        copy_torn_q;
+
+  always_ff @(posedge core_clk) begin
+    source_before_q <= {modulation_q, tone_count_q, noise_weight_q};
+    if (config_capture)
+      copy_torn_q <= {modulation_q, tone_count_q, noise_weight_q} != source_before_q;
+  end
+
+  copy_settled: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    config_taken |-> !copy_torn_q);
+
+  copy_held: assert property (@(posedge core_clk)
+    $past(config_capture) |-> $stable({modulation_q, tone_count_q, noise_weight_q}));
 
   // core restart pulse
 

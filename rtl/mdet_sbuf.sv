@@ -54,11 +54,16 @@ module mdet_sbuf (
   logic strobe_held;
   logic strobe_close;
 
+  logic strobe_out_q;
+
   always_ff @(posedge clock) begin
     strobe_held <= !core_reset && strobe_in;
-    strobe_out <= !core_reset && strobe_held;
+    strobe_out_q <= !core_reset && strobe_held;
     strobe_close <= !core_reset && strobe_held;
   end
+
+  // the register falls one edge after the logic has taken the reset, so the reset closes the port itself
+  assign strobe_out = strobe_out_q && !core_reset;
 
   // input registers at the pins
   logic        smp_accept;
@@ -224,9 +229,13 @@ module mdet_sbuf (
                        && ((pin_counted && pin_fills) || (strobe_held && (pin_counted || fill_count_next != 11'd0)));
   assign ready_free = close_ahead ? half_state_next[!filling_next] == EMPTY : target_free;
 
+  logic ready_q;
+
   always_ff @(posedge clock) begin
-    smp_ready <= !clearing_next && r_open_next && ready_free;
+    ready_q <= !clearing_next && r_open_next && ready_free;
   end
+
+  assign smp_ready = ready_q && !core_reset;
 
   assign samples_idle_next = half_state_next[0] == EMPTY && half_state_next[1] == EMPTY && !pin_counted;
 

@@ -141,9 +141,14 @@ module mdet_seq (
   end
 
   // outside a load, ready waits for an idle detector
+  logic ready_q;
+
   always_ff @(posedge clock) begin
-    r_ready <= !core_reset && (r_state_next == LOADING || (samples_idle_next && in_flight_next == 4'd0));
+    ready_q <= !core_reset && (r_state_next == LOADING || (samples_idle_next && in_flight_next == 4'd0));
   end
+
+  // The register falls one edge after the logic has taken the reset, so the port is also closed by the reset itself.
+  assign r_ready = ready_q && !core_reset;
 
   // half hand-over and issue
   logic       detect_active;
@@ -195,8 +200,10 @@ module mdet_seq (
   read_outside_loading: assert property (@(posedge clock) disable iff (core_reset !== 1'b0)
     read_word0 |-> r_state != LOADING);
 
+  // a reset in the three cycles since the read has dropped the tone and restarted the phase
   read_to_injection: assert property (@(posedge clock) disable iff (core_reset !== 1'b0)
-    $past(read_word0, 3) |-> tone_valid && phase == BUNDLE_PHASE);
+    $past(read_word0, 3) && !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3)
+      |-> tone_valid && phase == BUNDLE_PHASE);
 
   // a credit taken below zero wraps to 15 and fails the range check
   credit_range: assert property (@(posedge clock) disable iff (core_reset !== 1'b0)

@@ -56,15 +56,15 @@ reason = "asynchronous reset pins, each passing a two-flop synchroniser in its o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.config_toggle_q", "u_ring.restart_request_q", "u_ring.status_acknowledge_q", "u_ring.status_request_q", "u_core_reset_sync.stage2_q"]
+from = ["u_ring.config_toggle_q", "u_ring.restart_request_q", "u_ring.status_acknowledge_q", "u_ring.ring_running_q", "u_ring.status_request_q", "u_core_reset_sync.stage2_q"]
 modes = ["func"]
-reason = "configuration toggle, restart request and status acknowledge into core_clk; status request and the core reset into ring_clk"
+reason = "configuration toggle, restart request, status acknowledge and the ring's running flag into core_clk; status request and the core reset into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.modulation_q", "u_ring.tone_count_q", "u_ring.noise_weight_q"]
 modes = ["func"]
-reason = "held configuration, copied by core_clk only after the configuration toggle has passed its synchroniser"
+reason = "held configuration, copied by core_clk after the configuration toggle has passed its synchroniser, or in core reset while the synchronised running flag shows the ring held in reset, when the registers keep their reset values"
 
 [[crossing]]
 scheme = "qualified"
