@@ -151,7 +151,10 @@ Second review
        later event repairs.
      - moderate
      - The toggle synchronizer and its history flop are not reset, so a write near reset release always gives a later event.
-     - bench run ``core_reset`` (write at reset release)
+       The copy in core reset is taken only while the ring is held at its reset values, so a first R word at the fourth
+       edge after the reset never takes a copy made while a register moved.
+     - bench runs ``core_reset`` (write at reset release) and ``copy_window`` (write in the last cycle of a core reset);
+       assertions ``copy_settled`` and ``copy_held``
      - open
 
 Architecture changes after the plan

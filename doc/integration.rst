@@ -111,33 +111,33 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own domain, after
-which it acts synchronously. The clock of a domain must therefore run while its reset is low. The domain enters reset two to three
-of its cycles after the pin falls and leaves it two cycles after the pin rises. For the core reset, the testbench offers transfers
-from the fourth rising edge after the pin falls and makes its first access on the third rising edge after the pin rises.
+which it acts synchronously. The clock of a domain must therefore run while its reset is low. A pin that is low at one rising edge
+is a full reset. The domain's logic takes the reset at the third or fourth of its rising edges after the pin falls, and its control
+outputs are low from that edge. After the pin rises the logic takes the reset for the last time at the second edge, so no transfer
+may be offered before the third edge, and ``r_ready`` is first high at the fourth.
 
 =============== ========================================================== ==========================================================
 Reset alone     While in reset                                             After it ends
 =============== ========================================================== ==========================================================
-``core_rst_n``  ``r_ready``, ``smp_ready``, ``llr_valid`` and              Every core port works in the first cycle. ``smp_ready``
-                ``strobe_out`` are low, and no transfer is taken. Every    stays low for 256 cycles while the fill tags are cleared.
-                half is emptied, the R load returns to IDLE and every tone The next packet takes the configuration that the ring
-                in flight is dropped. The ring keeps running, and the      reads back.
+``core_rst_n``  ``r_ready``, ``smp_ready``, ``llr_valid`` and              ``r_ready`` is first high at the fourth edge after the pin
+                ``strobe_out`` are low, and no transfer is taken. Every    rises. ``smp_ready`` stays low for 256 cycles while the
+                half is emptied, the R load returns to IDLE and every tone fill tags are cleared. The next packet takes the
+                in flight is dropped. The ring keeps running, and the      configuration that the ring reads back.
                 status registers read 0.
 ``ring_rst_n``  ``ring_out_frame`` is low. The ring registers return to    Every ring port works in the first cycle. The core takes
-                their reset values, and a frame in progress is dropped,    the reset values once, for the next packet. A packet in
-                as is the rest of a frame that began during the reset.     progress keeps the configuration it sampled.
-                The core keeps detecting.
+                their reset values, and the rest of a cut frame leaves     the reset values once, for the next packet. A packet in
+                with ``ring_out_frame`` low. The core keeps detecting.     progress keeps the configuration it sampled.
 =============== ========================================================== ==========================================================
 
 The full effects are given in the interface specification, section Resets.
 
 **Power-up.** Both resets are held low from power-up, with both clocks running. The order that the testbenches exercise with
-traffic releases ``ring_rst_n`` first, after four ``ring_clk`` cycles, and ``core_rst_n`` 20 ``core_clk`` cycles later. The core
-copies the ring registers in every cycle of its own reset, so the first packet then starts with the ring's reset values. If
-``core_rst_n`` is released before the ring's reset has acted (three ``ring_clk`` edges after ``ring_rst_n`` falls), the core's
-copy of the configuration is undefined until the ring's reset ends and its configuration event crosses into ``core_clk``, so no
-R word should be offered before then. The four-state simulation releases ``core_rst_n`` first and finds all six control outputs
-known after reset.
+traffic releases ``ring_rst_n`` first, after four ``ring_clk`` cycles, and ``core_rst_n`` 20 ``core_clk`` cycles later. In its
+own reset the core copies the ring registers while the ring is held in reset, so the first packet then starts with the ring's
+reset values. If ``core_rst_n`` is released before the ring's reset has acted (three ``ring_clk`` edges after ``ring_rst_n``
+falls), the core's copy of the configuration is undefined until the ring's reset ends and its configuration event crosses into
+``core_clk``, so no R word should be offered before then. The four-state simulation releases ``core_rst_n`` first and finds all
+six control outputs known after reset.
 
 At the top the reset pins are timed as asynchronous inputs, as in the pair's constraints. The wire from the top's reset source to
 each macro pin is bounded by one ``core_clk`` period (694 ps), without a hold check. The setup and hold arcs that the models carry

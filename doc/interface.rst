@@ -10,7 +10,8 @@ arithmetic is defined by the reference model (``model/mdet_model.py``) and summa
 Ports
 -----
 
-Every port except the clocks is sampled or launched by a register next to its pin.
+Every port except the clocks is sampled or launched by a register next to its pin. The control outputs ``r_ready``,
+``smp_ready``, ``llr_valid``, ``strobe_out`` and ``ring_out_frame`` are that register gated by their domain's synchronized reset.
 
 =================== ===== ====== ========== ======================================================
 Port                Dir   Width  Clock      Function
@@ -108,26 +109,33 @@ LOADING     words of the current packet are arriving      high
 COMPLETE    all 2N words stored                           high only when the detector is idle
 =========== ============================================= ==================================================
 
+Outside LOADING, ``r_ready`` is high by the third cycle after the last LLR word of the packet is presented, when no half holds a
+sample.
+
 A word accepted in IDLE or COMPLETE is the first word of a new packet: the configuration is sampled and the state becomes LOADING.
 When word 1 of tone N-1 is accepted the state becomes COMPLETE and the write pointer returns to tone 0. The detector is idle when
 no half of the sample memory holds a sample, waits or is being detected, and no tone is in the read pipeline, the loop or the LLR
 unit. A next packet's R can therefore never overwrite words that the current packet still needs, and a new configuration never
 reaches an old packet's tones. The current packet's own load is never stalled.
 
-**Restart.** Writing 1 to CONTROL bit 0 restarts the R load at once. The write pointer returns to tone 0 word 0, a half-received
+**Restart.** Writing 1 to CONTROL bit 0 restarts the R load. The restart acts at the fourth or fifth ``core_clk`` rising edge after
+W (edge W as in section Register ring). The write pointer returns to tone 0 word 0, a half-received
 pair is dropped, the state becomes IDLE, and every half that is filling or waiting is emptied. An R word or a sample accepted in
 the cycle in which the restart acts is dropped. A half that is already being detected finishes all N of its tones with the R that
-it reads, and ``r_ready`` stays low until it has. The QR block then sends the packet again from its first word.
+it reads, and ``r_ready`` stays low until it has. The QR block resends the R load from its first word and goes on with new
+symbols. The samples of emptied halves are lost, and each half that finishes gives its N words. A restart that acts at edge E+2
+or earlier, where E is the edge of a strobe as in section Strobe, empties the half before the strobe closes it, so its missing
+tones are not counted.
 
 **Samples.** A sample is accepted into the half being filled, at tone ``smp_tone``. ``smp_ready`` is low in reset, in R state IDLE
 (a packet's first R word must come before its first sample), and while the half to be filled is not yet empty. A sample with
 ``smp_tone`` of N or more is accepted and dropped. Every other accepted sample is counted in its half, and two samples for one tone
-both count, the later one standing. Each half takes a fill tag from a 16-bit counter when its first sample is accepted, and stores
+both count, the later one standing. Each half takes a fill tag from one 16-bit counter, shared by both halves, when its first sample is accepted, and stores
 it with every sample. A sample accepted in the same cycle as a packet's first R word belongs to the new packet.
 
-A half closes when its count reaches N, or when a strobe arrives while it holds at least one sample. A strobe to an empty half does
-nothing. The tones missing from a half closed by a strobe (N minus its count) are added to MISSING_TONES. After a half closes the
-other half is filled next.
+A half closes when its count reaches N, or when a strobe arrives while it holds at least one sample. A strobe has no effect when no
+sample is accepted into the filling half by edge E+1 (section Strobe). The tones missing from a half closed by a strobe (N minus
+its count) are added to MISSING_TONES. After a half closes the other half is filled next.
 
 **Detection.** A closed half is handed to the detector when the R load is COMPLETE and the previous half has been read, halves in
 the order they were filled. The detector reads the half's tones 0 to N-1 in order, one every 16 cycles. A tone whose stored fill
@@ -143,8 +151,9 @@ cycle of every word a fixed function of the input timing, so a top can predict w
 
 **Latency.** From the cycle in which a tone's first R word is read to the cycle in which its LLR word is presented on an idle output
 takes at most 128 cycles. From the handshake that closes a half to the first LLR word of that half, with the detector idle before,
-takes at most 150 cycles (up to 16 to reach the next issue slot, 4 of read and set-up, 112 in the loop, 10 in the LLR unit and 2
-output registers, plus 6 cycles of hand-over).
+takes at most 150 cycles. For a half closed by a strobe the bound counts from edge E+1, and for a half that waits for R from the
+handshake of the last R word. The cycles are up to 16 to reach the next issue slot, 4 of read and set-up, 112 in the loop, 10 in the LLR unit and 2
+output registers, plus 6 cycles of hand-over.
 
 **Back-pressure.** The output buffer holds 10 words. A tone is issued only when a buffer entry is reserved for it, so a low
 ``llr_ready`` stops the issue of tones and never the loop. The samples of the next symbol keep arriving until both halves are full.
@@ -159,7 +168,7 @@ If ``strobe_in`` is high in the cycle before rising edge E, samples accepted at 
 samples accepted at edge E+2 or later belong to the next one. In a row, instance k (k = 0 at the row input) sees the strobe 2k
 cycles after the row input does. The QR block must therefore raise the row's strobe no earlier than one cycle before instance k's last
 sample of the old symbol is accepted, and at least 2k + 2 cycles before instance k's first sample of the new symbol, for every k of
-the row. A strobe that comes while the filling half is empty, as it does when every sample arrived, has no effect.
+the row. A strobe has no effect when no sample is accepted into the filling half by edge E+1, as when every sample arrived.
 
 Register ring
 -------------
@@ -181,7 +190,7 @@ Hop count    Action of the instance
 
 Command bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 give the register address. A read replaces the two data bytes
 with the register's value. A write takes effect at the ring_clk edge after the one that takes the fourth byte (edge W below).
-A frame shorter than four bytes does nothing. At the end of the row a hop count of 0x80 shows that an instance served the
+A frame shorter than four bytes writes no register. Its hop count and a read's data bytes are still replaced. At the end of the row a hop count of 0x80 shows that an instance served the
 frame.
 
 =========== ================ ====== ========= ================================================================
@@ -214,27 +223,33 @@ whose edge W falls less than three core_clk cycles before a packet's first R wor
 Resets
 ------
 
-Each reset is synchronized in its own domain and acts synchronously. While a domain is in reset its ports accept nothing:
-``r_ready``, ``smp_ready``, ``llr_valid`` and ``strobe_out`` are low during core reset, and ``ring_out_frame`` is low during ring
-reset.
+Each reset is synchronized in its own domain and acts synchronously. A pin that is low at one rising edge of its clock is a full
+reset. While a domain is in reset its ports accept nothing: ``r_ready``, ``smp_ready``, ``llr_valid`` and ``strobe_out`` are low
+from the edge at which the core logic takes the reset, and ``ring_out_frame`` from the edge at which the ring logic takes it. A word
+waiting on ``llr_valid`` is withdrawn at that edge.
 
 =============== ==============================================================================================================
 Reset           Effect
 =============== ==============================================================================================================
 core alone      Every half is emptied, the R load returns to IDLE, tones in the loop, the LLR unit and the output buffer are
-                dropped, and the core's counters (MISSING_TONES, HALVES_DONE) return to 0. The ring registers keep their values,
-                and the core copies them in every cycle of its reset, so the configuration of the next packet equals what
-                the ring reads back, even for a first R word in the first cycle after the reset. The status registers read 0
-                while the core is in reset. After the reset the fill tags of all 1,024 sample entries are cleared, which takes 256
-                cycles, and ``smp_ready`` stays low until then. Fill tags start again at 1, so no entry written before the
-                reset can match a new tag.
-ring alone      The ring registers return to their reset values and a frame in progress is dropped, and so is the rest of a
-                frame that began during the reset. The core copy follows once after the reset ends, so the next packet uses
-                the reset values. A packet in progress keeps the configuration
+                dropped, and the core's counters (MISSING_TONES, HALVES_DONE) return to 0. The ring registers and the core's
+                copy of the configuration keep their values, so the next packet takes what the ring reads back. A write whose
+                edge W falls in or near the reset reaches it by the rule of section Register ring. The status registers read 0
+                from at most 0.5 us after the core enters reset, for as long as it stays in reset. After the reset the fill tags
+                of all 1,024 sample entries are cleared, which takes 256 cycles, and ``smp_ready`` is low up to edge 258. Fill
+                tags start again at 1, so no entry written before the reset can match a new tag.
+ring alone      The ring registers return to their reset values and a frame in progress is cut. The rest of a cut frame leaves
+                with ``ring_out_frame`` low, and so does a frame that began during the reset. The core copy follows once after
+                the reset ends, so the next packet uses the reset values. A packet in progress keeps the configuration
                 it sampled. The core keeps detecting.
+both            While the core is in reset and the ring is held in reset, the core copies the ring's reset values, so a core
+                released after the ring's reset has acted starts its first packet with them.
 =============== ==============================================================================================================
 
-In the first cycle after either reset ends, every port of that domain works normally.
+Edges are counted as in section Issue slots. After a core reset ``r_ready`` is first high at edge 4, so an R word offered from the
+end of the reset is taken at edge 4. After the pin rises, no transfer may be offered before the third rising edge: after a pin
+that was low at one edge the ports are still open at edge 1, and the logic takes the reset at edge 2, so a transfer taken at edge
+1 is lost. The ring ports work in the first cycle after a ring reset ends.
 
 Cases where requests meet
 -------------------------
@@ -265,5 +280,5 @@ restart while a half is being detected              that half finishes all its t
                                                     are emptied
 =================================================== ==========================================================================
 
-Note that a fill tag of 16 bits repeats after 65,535 fills of a half. A tone missing from a fill is taken as present only if the
-same tone was last written exactly that many fills earlier with no core reset in between.
+Note that one 16-bit counter, skipping 0, serves both halves. A tone missing from a fill is taken as present only if that half
+last wrote it in a fill with the same tag, a multiple of 65,535 fills earlier counting both halves, with no core reset between.

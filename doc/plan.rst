@@ -288,8 +288,10 @@ Ports                         Budget outside the macro                       Del
 ============================= ============================================== ==========
 
 **Resets and crossings.** ASAP7 scan flops have no asynchronous reset, so every reset is synchronous, and each reset pin passes a
-two-flop synchronizer in its own domain. The synchronized reset is ORed into every clock-gate enable that feeds a reset flop.
-Configuration crosses from ``ring_clk`` to ``core_clk`` as held data qualified by a toggle through a two-flop synchronizer, and status
+two-flop synchronizer in its own domain. The synchronized reset is ORed into every clock-gate enable that feeds a reset flop, and
+it gates the five control outputs, whose registers fall one edge after the logic has taken the reset.
+Configuration crosses from ``ring_clk`` to ``core_clk`` as held data qualified by a toggle through a two-flop synchronizer, and in
+core reset also while the ring's running flag, through a synchronizer of its own, shows the ring held at its reset values. Status
 crosses back by request and acknowledge into shadow registers. Every crossing is bounded by a maximum delay of one core period with
 the hold check removed.
 
