@@ -180,12 +180,11 @@ def check_floorplan(check, design, settings, sizes):
             sram_area += area
         elif size["class"] == "CORE":
             cell_area += area
-    planned = (cell_area * (1 + settings["cell_growth"]) + sram_area) / core_area
+    starting = (cell_area + sram_area) / core_area
     target = settings["core_utilization"]
-    check.figure("utilization with growth margin", "%.1f %%" % (100 * planned), abs(planned - target) <= 0.01,
+    check.figure("starting utilization", "%.1f %% (cells %.0f um2, srams %.0f um2, notched core %.0f um2)" % (
+                 100 * starting, cell_area, sram_area, core_area), abs(starting - target) <= 0.01,
                  "%.1f +- 1.0 %%" % (100 * target))
-    print("%-46s %.1f %% (cells %.0f um2, srams %.0f um2, core %.0f um2)" % (
-        "utilization without the margin", 100 * (cell_area + sram_area) / core_area, cell_area, sram_area, core_area))
     return width, height, notch
 
 
@@ -358,11 +357,13 @@ def check_placed(check, design, settings, sizes, macros, width, height, notch):
     density = used / area
     check.figure("loop region density", "%.1f %% of %.0f x %.0f um" % (100 * density, region[2] - region[0], region[3] - region[1]),
                  density <= settings["loop_region_density"], "at most %.0f %%" % (100 * settings["loop_region_density"]))
-    masters = [master for master, location in design.components.values() if sizes.get(master, {}).get("class") == "CORE"]
+    # the design's cells: spares, taps, fillers and SRAMs are left out
+    masters = [master for name, (master, location) in design.components.items()
+               if sizes.get(master, {}).get("class") == "CORE" and not name.startswith("spare_")]
     slvt = sum(1 for master in masters if master.endswith("_SL"))
     share = slvt / len(masters) if masters else 0.0
-    check.figure("SLVT cells", "%.1f %% of %d" % (100 * share, len(masters)), share <= settings["slvt_cell_share"],
-                 "at most %.0f %%" % (100 * settings["slvt_cell_share"]))
+    check.figure("SLVT share of the design's cells", "%.2f %% (%d of %d)" % (100 * share, slvt, len(masters)),
+                 bool(masters) and share <= settings["slvt_cell_share"], "at most %.0f %%" % (100 * settings["slvt_cell_share"]))
     unplaced = [name for name, (master, location) in design.components.items() if location is None]
     check.figure("unplaced instances", str(len(unplaced)), not unplaced, "0")
 

@@ -119,6 +119,60 @@ if {$eco_mode eq "func"} {
   # Hold buffers placed after routing can drive more wire than their size allows, so the electrical limits are repaired
   # before the last hold round.
   repair_design
+
+  # threshold share
+  # Setup repair swaps to SLVT wherever that gains time, and nothing else holds the design to the limit, so the SLVT cells
+  # with the most setup slack go back to LVT. A swap keeps the footprint and makes hold slower, never faster. Cells
+  # without a timed output (the clock tree, ties) keep their threshold.
+  proc output_slack {name} {
+    set slack ""
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+      set pin_slack [get_property $pin slack_max]
+      if {[string is double -strict $pin_slack] && $pin_slack < 1e29 && ($slack eq "" || $pin_slack < $slack)} {
+        set slack $pin_slack
+      }
+    }
+    return $slack
+  }
+  set design_cells 0
+  set slvt_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr design_cells
+    if {[string match *_SL [$master getName]]} {
+      lappend slvt_cells $inst
+    }
+  }
+  set excess [expr {[llength $slvt_cells] - int(floor($slvt_eco_share * $design_cells))}]
+  set candidates {}
+  if {$excess > 0} {
+    foreach inst $slvt_cells {
+      set lvt_master [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
+      set slack [output_slack [$inst getName]]
+      if {$lvt_master ne "NULL" && $slack ne "" && $slack >= $slvt_return_slack} {
+        lappend candidates [list $slack [$inst getName] [$lvt_master getName]]
+      }
+    }
+  }
+  set returned 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$returned >= $excess} {
+      break
+    }
+    lassign $candidate first_slack name lvt_name
+    # slack is read again, since earlier swaps on the same paths have spent some of it
+    if {[output_slack $name] < $slvt_return_slack} {
+      continue
+    }
+    replace_cell $name $lvt_name
+    incr returned
+  }
+  puts [format "threshold share: %d of %d design cells SLVT, %d returned to LVT, %d candidates, limit %.1f%%" \
+    [expr {[llength $slvt_cells] - $returned}] $design_cells $returned [llength $candidates] [expr {100.0 * $slvt_eco_share}]]
+
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 } else {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves

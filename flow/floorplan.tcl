@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     incr flop_count
   }
 }
-set planned_area [expr {($cell_area + $scan_area) * (1.0 + $cell_growth) + $sram_area}]
+set planned_area [expr {$cell_area + $scan_area + $sram_area}]
 puts [format "floorplan: cells %.1f um2, scan swap %.1f um2 on %d flops, srams %.1f um2, planned %.1f um2" \
   $cell_area $scan_area $flop_count $sram_area $planned_area]
 

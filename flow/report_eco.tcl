@@ -53,7 +53,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr cells
@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-puts [format "cells %d, slvt %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
+puts [format "design cells %d without spares, taps and srams, slvt %d, %.2f%%" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
 # router violations
 set markers 0

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[string match TAPCELL* [$master getName]]} {
+  if {[string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr cells
@@ -51,7 +51,7 @@ foreach point $die_points next [concat [lrange $die_points 1 end] [lrange $die_p
 }
 set notch_area [expr {[[$block getDieArea] area] - abs($die_area) / 2}]
 set core_area [expr {([[$block getCoreArea] area] - $notch_area) / $dbu / $dbu}]
-puts [format "cells %d, slvt %.1f%%, cell area %.1f um2, utilization %.1f%%" \
+puts [format "design cells %d without spares and taps, slvt %.1f%%, cell area %.1f um2, utilization %.1f%%" \
   $cells [expr {100.0 * $slvt / $cells}] $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # slack by register group

@@ -23,10 +23,8 @@ lappend slow_libs $platform_dir/lib/NLDM/$sram_r_master.lib $platform_dir/lib/NL
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # floorplan
+# the synthesized cells with the scan swap and the SRAMs over the notched core
 set core_utilization 0.62
-# Cell area is raised by a tenth for the clock tree and repair. The scan swap is
-# counted exactly from the flops of the netlist, so it is not part of this share.
-set cell_growth 0.10
 set die_aspect 2.0
 set notch_width_share 0.25
 set notch_height_share [expr {1.0 / 3.0}]
@@ -129,7 +127,11 @@ set place_dont_use_cells {FAx1_ASAP7*}
 set setup_margin 0
 # delay cells that hold repair may use after the tree and on global routes
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# the limit counts the design's cells, without spares, taps, fillers and SRAMs; the ECO returns SLVT cells to LVT down to
+# slvt_eco_share, which leaves room for the rounding of the reported figure, and only where setup keeps slvt_return_slack
 set slvt_cell_share 0.35
+set slvt_eco_share 0.345
+set slvt_return_slack 40
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 
