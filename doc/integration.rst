@@ -289,7 +289,8 @@ within the specification's 3%, and the split of 2.0% and 1.0% holds.
 Port budgets
 ------------
 
-Every port except the clocks is sampled or launched by a register next to its pin. The budgets below are the share of the period
+Every port except the clocks is sampled or launched by a register next to its pin, and the five control outputs are that
+register gated by the domain's synchronized reset. The budgets below are the share of the period
 left to the logic and wires outside the macro. They count from the mean clock arrival at the macro's registers, given under
 Clocks.
 
