@@ -495,11 +495,13 @@ module mdet_tb;
     int cycle;
     bit ports_closed;
     bit transition;
+    bit reset_edge;
     bit strobe_live;
 
     cycle = core_cycle;
     ports_closed = cycle >= core_reset_from + RESET_ACT_CYCLES && cycle <= core_reset_to + RESET_FIRST_ACCESS_CYCLES;
     transition = cycle >= core_reset_from && cycle < core_reset_from + RESET_ACT_CYCLES;
+    reset_edge = core_reset_from > 0 && cycle == core_reset_from + RESET_ACT_CYCLES - 1;
 
     if (cycle >= RESET_ACT_CYCLES) begin
       if ($isunknown({r_ready, smp_ready, llr_valid, strobe_out}))
@@ -508,6 +510,11 @@ module mdet_tb;
       if (llr_valid === 1'b1 && $isunknown(llr_data))
         fail($sformatf("llr_data has unknown bits while llr_valid is high: %h", llr_data));
     end
+
+    // the logic takes the reset at the third edge after the pin falls, and no port may take a transfer at that edge
+    if (reset_edge && (r_ready !== 1'b0 || smp_ready !== 1'b0 || llr_valid !== 1'b0 || strobe_out !== 1'b0))
+      fail($sformatf("core port open at the reset edge: r_ready %b smp_ready %b llr_valid %b strobe_out %b", r_ready,
+                     smp_ready, llr_valid, strobe_out));
 
     if (ports_closed) begin
       if (r_ready !== 1'b0 || smp_ready !== 1'b0 || llr_valid !== 1'b0 || strobe_out !== 1'b0)
@@ -520,7 +527,8 @@ module mdet_tb;
     end
 
     // R words
-    if (!ports_closed && r_state == R_LOADING && !restart_in_flight && cycle > r_first_cycle && r_ready !== 1'b1)
+    if (!ports_closed && !reset_edge && r_state == R_LOADING && !restart_in_flight && cycle > r_first_cycle
+        && r_ready !== 1'b1)
       fail("r_ready is low while the R load is LOADING");
     if (!ports_closed && r_valid && r_ready === 1'b1) begin
       if (r_state != R_LOADING) begin
@@ -699,6 +707,10 @@ module mdet_tb;
       else if (ring_out_frame && $isunknown(ring_out_data))
         fail($sformatf("ring_out_data has unknown bits inside a frame: %h", ring_out_data));
     end
+
+    // the ring logic takes the reset at the third edge after the pin falls, and a frame must not leave at that edge
+    if (ring_reset_from > 0 && cycle == ring_reset_from + RESET_ACT_CYCLES - 1 && ring_out_frame !== 1'b0)
+      fail($sformatf("ring_out_frame is %b at the edge where the ring logic takes the reset", ring_out_frame));
 
     if (unchecked) begin
       frame_in_bytes.delete();
@@ -1265,6 +1277,23 @@ module mdet_tb;
     join_none
   endtask
 
+  // Every core input offers a transfer from the cycle in which the pin falls, through the edge at which the logic
+  // takes the reset. The offers are written nonblocking, so that a driver that stops in the same time step cannot
+  // withdraw them.
+  task automatic core_reset_offered(input int hold_cycles, input bit strobe_held, input bit llr_taken);
+    core_reset_assert();
+    llr_hold_low = !llr_taken;
+    llr_force_high = llr_taken;
+    for (int i = 0; i < RESET_ACT_CYCLES + hold_cycles; i++) begin
+      r_valid <= 1'b1;
+      smp_valid <= 1'b1;
+      strobe_in <= strobe_held;
+      @(negedge core_clk);
+    end
+    core_reset_release(1'b1);
+    llr_hold_low = 1'b0;
+  endtask
+
   task automatic ring_reset_assert();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
@@ -1628,6 +1657,50 @@ module mdet_tb;
     end
     ring_read_check(REG_NOISE_WEIGHT);
     check_status_exact();
+
+    reset_entry_cases();
+    check_status_exact();
+  endtask
+
+  // The edge at which the logic takes the reset meets an offer on every core input. First an R load in LOADING with a
+  // half filling, then LLR words waiting in the output buffer, with llr_ready kept low or raised as the pin falls.
+  task automatic reset_entry_cases();
+    int symbols;
+
+    load_case("short");
+    configure_packet(0);
+    symbols = packet_symbol_count[0];
+
+    for (int round = 0; round < 3; round++) begin
+      r_gap_cycles = 5;
+      fork
+        play_packet(0, 0, symbols, 1'b0);
+        begin
+          wait_load(load_number + 1);
+          while (!abort_traffic && !(r_state == R_LOADING && open_samples >= 2 + 3 * round))
+            @(negedge core_clk);
+          core_reset_offered(12, 1'b0, 1'b1);
+        end
+      join
+      r_gap_cycles = 0;
+      play_packet(0, 0, 2, 1'b0);
+      drain();
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      fork
+        play_packet(0, 0, symbols, 1'b0);
+        begin
+          wait_load(load_number + 1);
+          wait_words(2 + round);
+          llr_hold_low = 1'b1;
+          idle_core(120 + 30 * round);
+          core_reset_offered(12, 1'b1, round % 2 == 1);
+        end
+      join
+      play_packet(0, 0, 2, 1'b0);
+      drain();
+    end
   endtask
 
   task automatic run_ring_reset();
@@ -1690,6 +1763,32 @@ module mdet_tb;
     join
     drain();
     check_status_exact();
+
+    // a frame for a later instance, with the pin falling at its fifth byte, so that the frame is still leaving at the
+    // edge where the ring logic takes the reset
+    ring_write(REG_NOISE_WEIGHT, 16'd200);
+    ring_acquire();
+    @(negedge ring_clk);
+    for (int i = 0; i < 4; i++) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = i == 0 ? 8'h03 : 8'(next_random());
+      if (i < 3)
+        @(negedge ring_clk);
+    end
+    ring_reset_assert();
+    for (int i = 4; i < 7; i++) begin
+      ring_in_data = 8'(next_random());
+      @(negedge ring_clk);
+    end
+    ring_in_frame = 1'b0;
+    repeat (4)
+      @(negedge ring_clk);
+    ring_reset_release();
+    repeat (RESET_FIRST_ACCESS_CYCLES - 1)
+      @(negedge ring_clk);
+    ring_release();
+    ring_read_check(REG_NOISE_WEIGHT);
+    ring_read_check(REG_MODULATION);
 
     // the core copy took the defaults once, so only TONE_COUNT and NOISE_WEIGHT are written for 256-QAM
     load_case("extremes");
