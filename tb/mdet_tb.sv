@@ -1597,6 +1597,7 @@ module mdet_tb;
     real offsets [6] = '{-12.0, -4.0, 0.0, 3.0, 8.0, 15.0};
     realtime release_time;
 
+    cycle_limit = 120000;
     load_case("short");
     symbols = packet_symbol_count[0];
 
@@ -1659,6 +1660,7 @@ module mdet_tb;
     check_status_exact();
 
     reset_entry_cases();
+    pulse_sweep();
     check_status_exact();
   endtask
 
@@ -1701,6 +1703,55 @@ module mdet_tb;
       play_packet(0, 0, 2, 1'b0);
       drain();
     end
+  endtask
+
+  // At full rate one word leaves every grid period, so after the first word of a half each one follows the one before
+  // by exactly 16 cycles.
+  task automatic wait_words_at_rate(input int count);
+    int target;
+    int seen;
+    int previous;
+
+    target = words_checked + count;
+    seen = words_checked;
+    previous = -1;
+    while (words_checked < target && !abort_traffic) begin
+      @(negedge core_clk);
+      if (words_checked != seen) begin
+        if (previous >= 0 && last_llr_cycle - previous != ISSUE_GRID_CYCLES)
+          fail($sformatf("LLR word %0d cycles after the one before at full rate, not %0d", last_llr_cycle - previous,
+                         ISSUE_GRID_CYCLES));
+        previous = last_llr_cycle;
+        seen = words_checked;
+      end
+    end
+  endtask
+
+  // Core reset pulses of 1 to 6 edges at each of the 16 phases of the issue grid, each while a 256-QAM packet is
+  // detected at full rate. A pulse low at a single rising edge is a full reset. The next packet's first R word is
+  // offered from the release, and its words are checked up to the next pulse.
+  task automatic pulse_sweep();
+    load_case("keys");
+    configure_packet(0);
+    for (int width = 1; width <= 6; width++) begin
+      $display("core reset pulses of %0d edges at the %0d phases of the issue grid", width, ISSUE_GRID_CYCLES);
+      for (int phase = 0; phase < ISSUE_GRID_CYCLES; phase++) begin
+        play_packet(0, 0, 1, 1'b0);
+        wait_words_at_rate(1 + (width + phase) % 4);
+
+        // the pin falls in the cycle whose count from the last release is the phase
+        align_core();
+        while ((core_cycle + 1 - core_reset_to) % ISSUE_GRID_CYCLES != phase)
+          @(negedge core_clk);
+        core_reset_assert();
+        repeat (width)
+          @(negedge core_clk);
+        core_reset_release(1'b1);
+      end
+    end
+    play_packet(0, 0, 1, 1'b0);
+    wait_words_at_rate(packet_tones[0]);
+    drain();
   endtask
 
   task automatic run_ring_reset();
