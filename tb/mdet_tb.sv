@@ -1952,6 +1952,84 @@ module mdet_tb;
     end
     ring_read_check(REG_NOISE_WEIGHT);
     check_status_exact();
+
+    reset_copy_window();
+  endtask
+
+  // The short case (12 tones) and packet 1 of the modulations case (24 tones) share 16-QAM and a noise weight of 90,
+  // so either tone count can be the previous value and the other the new one.
+  int short_tones = 0;
+  int long_tones = 0;
+
+  // TONE_COUNT is written while the core is in reset, with W near the release, and the next packet's first R word is
+  // offered from the release, to be accepted at the fourth core_clk edge after the pin rises (edge 1 being the first
+  // that takes it high). With W between edges j and j + 1, that is edge 4 - j after W, so the window rule gives the
+  // tone count of the packet.
+  task automatic write_in_reset_then_packet(input int edge_before_w, input int previous, input int written);
+    int edge_after;
+    int tones;
+    realtime w_time;
+
+    ring_write(REG_TONE_COUNT, 16'(previous));
+    ring_idle(4);
+    edge_after = RESET_FIRST_ACCESS_CYCLES + 2 - edge_before_w;
+    tones = edge_after <= COPY_OLD_LAST_EDGE ? previous : written;
+    load_case(tones == short_tones ? "short" : "modulations");
+
+    core_reset_assert();
+    ring_frame_start_time = 0.0;
+    fork
+      ring_write(REG_TONE_COUNT, 16'(written));
+      begin
+        while (ring_frame_start_time == 0.0)
+          @(negedge ring_clk);
+        w_time = ring_frame_start_time + 4.5 * RING_PERIOD_NS;
+
+        // release at the falling edge half a cycle before edge 1, with edge j + 1 after W and edge j at or before it
+        align_core();
+        while ($realtime + (real'(edge_before_w) + 0.5) * core_period_ns <= w_time + 0.0005)
+          @(negedge core_clk);
+        if ($realtime + (real'(edge_before_w) - 0.5) * core_period_ns > w_time + 0.0005)
+          fail($sformatf("the release for W between edges %0d and %0d came too late", edge_before_w,
+                         edge_before_w + 1));
+        core_reset_release(1'b1);
+        play_packet(tones == short_tones ? 0 : 1, 0, 1, 1'b0);
+        if (r_first_cycle != core_reset_to + RESET_FIRST_ACCESS_CYCLES + 1)
+          fail($sformatf("the first R word was taken at edge %0d after the release, not at edge %0d",
+                         r_first_cycle - core_reset_to + 1, RESET_FIRST_ACCESS_CYCLES + 2));
+      end
+    join
+    $display("TONE_COUNT %0d written in core reset, W at %.3f ns between edges %0d and %0d after the release", written,
+             w_time, edge_before_w, edge_before_w + 1);
+    $display("  first R word at edge %0d after W, packet of %0d tones", edge_after, tones);
+    drain();
+  endtask
+
+  // Both directions with W in the last cycle of the reset, W in the middle of the reset and in the cycle before the pin
+  // rises (new value), and W in the two cycles after the reset (previous value).
+  task automatic reset_copy_window();
+    int modulation;
+    int weight;
+
+    load_case("modulations");
+    long_tones = packet_tones[1];
+    modulation = packet_mod[1];
+    weight = packet_weight[1];
+    load_case("short");
+    short_tones = packet_tones[0];
+    if (packet_mod[0] != modulation || packet_weight[0] != weight || short_tones == long_tones)
+      fail("the short case and packet 1 of the modulations case no longer differ in the tone count alone");
+    strobe_placement = STROBE_PACED;
+    configure_packet(0);
+
+    write_in_reset_then_packet(1, long_tones, short_tones);
+    write_in_reset_then_packet(1, short_tones, long_tones);
+    write_in_reset_then_packet(-8, short_tones, long_tones);
+    write_in_reset_then_packet(-1, long_tones, short_tones);
+    write_in_reset_then_packet(2, long_tones, short_tones);
+    write_in_reset_then_packet(3, short_tones, long_tones);
+    ring_read_check(REG_TONE_COUNT);
+    check_status_exact();
   endtask
 
   task automatic run_short();
