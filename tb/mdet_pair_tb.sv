@@ -678,10 +678,11 @@ module mdet_pair_tb;
   endtask
 
   // A byte is lost when one of the four edges that carry it through the pair falls in the reset, which holds the
-  // ring logic from the third edge after the pin falls to the second after it rises. A frame whose first byte is lost
+  // ring logic from the third edge after the pin falls to the second after it rises. The byte that would leave at that
+  // third edge is lost too, since no frame may leave where the logic takes the reset. A frame whose first byte is lost
   // is dropped whole. Both are judged as the byte leaves, since a reset can fall on bytes already inside.
   function automatic bit byte_live(input int cycle);
-    return !(cycle >= ring_reset_from - 1 && cycle <= ring_reset_to + 1);
+    return !(cycle >= ring_reset_from - 2 && cycle <= ring_reset_to + 1);
   endfunction
 
   task automatic ring_monitor_step();
