@@ -59,7 +59,8 @@
       "+test=workload",
       "+test=restart",
       "+test=tag_gap",
-      "+test=copy_window"
+      "+test=copy_window",
+      "+test=core_pulse"
     ]
   },
   "spec": "doc/interface.rst",

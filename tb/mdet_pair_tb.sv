@@ -166,8 +166,14 @@ module mdet_pair_tb;
   int reads_checked = 0;
   int slot_checks = 0;
   int core_release_cycle = 1 << 30;
+  int core_reset_from = -1;
+  int core_reset_to = 1 << 30;
+  int release_before_reset = 1 << 30;
+  int words_dropped = 0;
 
   task automatic finish_run();
+    if (words_dropped != 0)
+      $display("summary %s: %0d words dropped by core resets", test_name, words_dropped);
     for (int lane = 0; lane < 2; lane++)
       $display("summary %s %s: %0d words checked, %0d halves closed, %0d by strobe, %0d tones missing",
                test_name, lane_name(lane), words_checked[lane], halves_closed[lane], strobe_closes[lane],
@@ -510,7 +516,26 @@ module mdet_pair_tb;
     end
   end
 
+  // a core reset empties the instance and drops every word it still owed
+  task automatic flush_lane(input int lane);
+    if (expected_count[lane] != 0 || fed_count[lane] != 0)
+      $display("%s: core reset at cycle %0d drops %0d expected words and %0d fed symbols", lane_name(lane),
+               core_reset_from, expected_count[lane], fed_count[lane]);
+    words_dropped += expected_count[lane];
+    expected_count[lane] = 0;
+    fed_count[lane] = 0;
+    r_state[lane] = R_IDLE;
+    r_words[lane] = 0;
+    open_samples[lane] = 0;
+    halves_closed[lane] = 0;
+    missing_total[lane] = 0;
+    llr_waiting[lane] = 1'b0;
+    llr_valid_before[lane] = 1'b0;
+  endtask
+
   task automatic core_monitor_lane(input int lane, input int cycle);
+    int grid_start;
+
     if ($isunknown({r_ready[lane], smp_ready[lane], llr_valid[lane]}))
       fail($sformatf("%s: unknown control output: r_ready %b smp_ready %b llr_valid %b", lane_name(lane),
                      r_ready[lane], smp_ready[lane], llr_valid[lane]));
@@ -557,17 +582,32 @@ module mdet_pair_tb;
     if (llr_valid[lane] === 1'b1 && llr_ready[lane])
       check_llr_word(lane, cycle);
 
-    // issue slots
+    // issue slots, on the grid of the previous release for words that leave before a reset acts
+    grid_start = cycle < core_reset_from + RESET_ACT_CYCLES - 1 ? release_before_reset : core_release_cycle;
     if (llr_valid[lane] === 1'b1 && !llr_valid_before[lane]) begin
       slot_checks++;
-      if ((cycle - core_release_cycle) % ISSUE_GRID_CYCLES != LLR_RISE_PHASE)
+      if ((cycle - grid_start) % ISSUE_GRID_CYCLES != LLR_RISE_PHASE)
         fail($sformatf("%s: llr_valid rose at edge %0d after core reset release, off the issue grid (%0d mod %0d)",
-                       lane_name(lane), cycle - core_release_cycle, LLR_RISE_PHASE, ISSUE_GRID_CYCLES));
+                       lane_name(lane), cycle - grid_start, LLR_RISE_PHASE, ISSUE_GRID_CYCLES));
     end
     llr_valid_before[lane] = llr_valid[lane] === 1'b1;
     llr_waiting[lane] = llr_valid[lane] === 1'b1 && !llr_ready[lane];
     llr_waiting_data[lane] = llr_data[lane];
   endtask
+
+  // the logic is in core reset in the cycles before the edges at which it takes the reset
+  function automatic bit core_in_reset(input int cycle);
+    return core_reset_from >= 0 && cycle >= core_reset_from + RESET_ACT_CYCLES - 1
+           && cycle <= core_reset_to + RESET_FIRST_ACCESS_CYCLES - 1;
+  endfunction
+
+  // a strobe leaves the pair only if no stage of either instance was in reset on its way
+  function automatic bit strobe_passed(input int cycle);
+    for (int i = 0; i <= PAIR_STROBE_DELAY; i++)
+      if (core_in_reset(cycle - i))
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   task automatic core_monitor_step();
     int cycle;
@@ -575,12 +615,24 @@ module mdet_pair_tb;
     if (!core_live)
       return;
 
-    core_monitor_lane(WEST, cycle);
-    core_monitor_lane(EAST, cycle);
+    // From the third edge after the pin falls, where the logic takes the reset, to the second after it rises, where
+    // it takes it for the last time, no port may take a transfer.
+    if (core_reset_from >= 0 && cycle >= core_reset_from + RESET_ACT_CYCLES - 1
+        && cycle <= core_reset_to + RESET_FIRST_ACCESS_CYCLES) begin
+      if (r_ready !== 2'b00 || smp_ready !== 2'b00 || llr_valid !== 2'b00)
+        fail($sformatf("core port open during core reset, east and west: r_ready %b smp_ready %b llr_valid %b", r_ready,
+                       smp_ready, llr_valid));
+      flush_lane(WEST);
+      flush_lane(EAST);
+    end
+    else begin
+      core_monitor_lane(WEST, cycle);
+      core_monitor_lane(EAST, cycle);
+    end
 
     if ($isunknown(strobe_out))
       fail("strobe_out is unknown");
-    else if (strobe_out !== strobe_history[PAIR_STROBE_DELAY - 1])
+    else if (strobe_out !== (strobe_history[PAIR_STROBE_DELAY - 1] && strobe_passed(cycle)))
       fail($sformatf("strobe_out is %b, strobe_in %0d cycles earlier was %b", strobe_out, PAIR_STROBE_DELAY,
                      strobe_history[PAIR_STROBE_DELAY - 1]));
     for (int i = PAIR_STROBE_DELAY - 1; i > 0; i--)
@@ -970,6 +1022,25 @@ module mdet_pair_tb;
     ring_reset_to = ring_cycle;
     ring_release_time = $realtime;
     ring_release_cycle = ring_cycle;
+  endtask
+
+  // the pin falls at a falling edge of core_clk and stays low at the given number of rising edges
+  task automatic core_reset_pulse(input int width);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_from = core_cycle;
+    release_before_reset = core_release_cycle;
+    core_reset_to = 1 << 30;
+    repeat (width)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_reset_to = core_cycle;
+    core_release_cycle = core_cycle;
+
+    // after a pulse of one edge the monitor empties the instances only in the next cycle, and a driver started now must
+    // not take the dropped packet's state for the next one
+    for (int lane = 0; lane < 2; lane++)
+      r_state[lane] = R_IDLE;
   endtask
 
   task automatic start_up();
@@ -1570,6 +1641,48 @@ module mdet_pair_tb;
     end
   endtask
 
+  // Core reset pulses while both instances detect at full rate, of 1 to 3 edges at each of the 16 phases of the issue
+  // grid, and of 4 to 6 edges at every fourth phase. Each next packet is offered its first R words from the release.
+  task automatic check_prompt_load();
+    for (int lane = 0; lane < 2; lane++)
+      if (first_word_slot[lane] != core_reset_to + RESET_FIRST_ACCESS_CYCLES + 1)
+        fail($sformatf("%s: the first R word was taken at edge %0d after the release, not at edge %0d",
+                       lane_name(lane), first_word_slot[lane] - core_reset_to + 1, RESET_FIRST_ACCESS_CYCLES + 2));
+  endtask
+
+  task automatic run_core_pulse();
+    int words;
+
+    load_case(WEST, "keys");
+    load_case(EAST, "keys");
+    configure(WEST, 0);
+    configure(EAST, 0);
+    ring_idle(4);
+    for (int width = 1; width <= 6; width++) begin
+      $display("core reset pulses of %0d edges", width);
+      for (int phase = 0; phase < ISSUE_GRID_CYCLES; phase += width <= 3 ? 1 : 4) begin
+        play_row(0);
+        if (core_reset_from >= 0)
+          check_prompt_load();
+        words = words_checked[EAST];
+        while (words_checked[EAST] < words + 1 + (width + phase) % 3)
+          @(negedge core_clk);
+
+        // the pin falls in the cycle whose count from the last release is the phase
+        align_core();
+        while ((core_cycle + 1 - core_release_cycle) % ISSUE_GRID_CYCLES != phase)
+          @(negedge core_clk);
+        core_reset_pulse(width);
+      end
+    end
+    play_row(0);
+    check_prompt_load();
+    drain();
+    idle_core(1500);
+    for (int lane = 0; lane < 2; lane++)
+      check_status(lane);
+  endtask
+
   task automatic run_workload();
     real cycles_per_word;
     real rate;
@@ -1614,6 +1727,7 @@ module mdet_pair_tb;
       "restart": random_state = 32'h7061_0006;
       "tag_gap": random_state = 32'h7061_0007;
       "copy_window": random_state = 32'h7061_0008;
+      "core_pulse": random_state = 32'h7061_0009;
       default: random_state = 32'h7061_0003;
     endcase
 
@@ -1626,6 +1740,7 @@ module mdet_pair_tb;
       "restart": run_restart();
       "tag_gap": run_tag_gap();
       "copy_window": run_copy_window();
+      "core_pulse": run_core_pulse();
       "workload": run_workload();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
