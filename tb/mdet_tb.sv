@@ -495,11 +495,13 @@ module mdet_tb;
     int cycle;
     bit ports_closed;
     bit transition;
+    bit reset_edge;
     bit strobe_live;
 
     cycle = core_cycle;
     ports_closed = cycle >= core_reset_from + RESET_ACT_CYCLES && cycle <= core_reset_to + RESET_FIRST_ACCESS_CYCLES;
     transition = cycle >= core_reset_from && cycle < core_reset_from + RESET_ACT_CYCLES;
+    reset_edge = core_reset_from > 0 && cycle == core_reset_from + RESET_ACT_CYCLES - 1;
 
     if (cycle >= RESET_ACT_CYCLES) begin
       if ($isunknown({r_ready, smp_ready, llr_valid, strobe_out}))
@@ -508,6 +510,11 @@ module mdet_tb;
       if (llr_valid === 1'b1 && $isunknown(llr_data))
         fail($sformatf("llr_data has unknown bits while llr_valid is high: %h", llr_data));
     end
+
+    // the logic takes the reset at the third edge after the pin falls, and no port may take a transfer at that edge
+    if (reset_edge && (r_ready !== 1'b0 || smp_ready !== 1'b0 || llr_valid !== 1'b0 || strobe_out !== 1'b0))
+      fail($sformatf("core port open at the reset edge: r_ready %b smp_ready %b llr_valid %b strobe_out %b", r_ready,
+                     smp_ready, llr_valid, strobe_out));
 
     if (ports_closed) begin
       if (r_ready !== 1'b0 || smp_ready !== 1'b0 || llr_valid !== 1'b0 || strobe_out !== 1'b0)
@@ -520,7 +527,8 @@ module mdet_tb;
     end
 
     // R words
-    if (!ports_closed && r_state == R_LOADING && !restart_in_flight && cycle > r_first_cycle && r_ready !== 1'b1)
+    if (!ports_closed && !reset_edge && r_state == R_LOADING && !restart_in_flight && cycle > r_first_cycle
+        && r_ready !== 1'b1)
       fail("r_ready is low while the R load is LOADING");
     if (!ports_closed && r_valid && r_ready === 1'b1) begin
       if (r_state != R_LOADING) begin
@@ -699,6 +707,10 @@ module mdet_tb;
       else if (ring_out_frame && $isunknown(ring_out_data))
         fail($sformatf("ring_out_data has unknown bits inside a frame: %h", ring_out_data));
     end
+
+    // the ring logic takes the reset at the third edge after the pin falls, and a frame must not leave at that edge
+    if (ring_reset_from > 0 && cycle == ring_reset_from + RESET_ACT_CYCLES - 1 && ring_out_frame !== 1'b0)
+      fail($sformatf("ring_out_frame is %b at the edge where the ring logic takes the reset", ring_out_frame));
 
     if (unchecked) begin
       frame_in_bytes.delete();
@@ -1265,6 +1277,23 @@ module mdet_tb;
     join_none
   endtask
 
+  // Every core input offers a transfer from the cycle in which the pin falls, through the edge at which the logic
+  // takes the reset. The offers are written nonblocking, so that a driver that stops in the same time step cannot
+  // withdraw them.
+  task automatic core_reset_offered(input int hold_cycles, input bit strobe_held, input bit llr_taken);
+    core_reset_assert();
+    llr_hold_low = !llr_taken;
+    llr_force_high = llr_taken;
+    for (int i = 0; i < RESET_ACT_CYCLES + hold_cycles; i++) begin
+      r_valid <= 1'b1;
+      smp_valid <= 1'b1;
+      strobe_in <= strobe_held;
+      @(negedge core_clk);
+    end
+    core_reset_release(1'b1);
+    llr_hold_low = 1'b0;
+  endtask
+
   task automatic ring_reset_assert();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
@@ -1568,6 +1597,7 @@ module mdet_tb;
     real offsets [6] = '{-12.0, -4.0, 0.0, 3.0, 8.0, 15.0};
     realtime release_time;
 
+    cycle_limit = 120000;
     load_case("short");
     symbols = packet_symbol_count[0];
 
@@ -1628,6 +1658,100 @@ module mdet_tb;
     end
     ring_read_check(REG_NOISE_WEIGHT);
     check_status_exact();
+
+    reset_entry_cases();
+    pulse_sweep();
+    check_status_exact();
+  endtask
+
+  // The edge at which the logic takes the reset meets an offer on every core input. First an R load in LOADING with a
+  // half filling, then LLR words waiting in the output buffer, with llr_ready kept low or raised as the pin falls.
+  task automatic reset_entry_cases();
+    int symbols;
+
+    load_case("short");
+    configure_packet(0);
+    symbols = packet_symbol_count[0];
+
+    for (int round = 0; round < 3; round++) begin
+      r_gap_cycles = 5;
+      fork
+        play_packet(0, 0, symbols, 1'b0);
+        begin
+          wait_load(load_number + 1);
+          while (!abort_traffic && !(r_state == R_LOADING && open_samples >= 2 + 3 * round))
+            @(negedge core_clk);
+          core_reset_offered(12, 1'b0, 1'b1);
+        end
+      join
+      r_gap_cycles = 0;
+      play_packet(0, 0, 2, 1'b0);
+      drain();
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      fork
+        play_packet(0, 0, symbols, 1'b0);
+        begin
+          wait_load(load_number + 1);
+          wait_words(2 + round);
+          llr_hold_low = 1'b1;
+          idle_core(120 + 30 * round);
+          core_reset_offered(12, 1'b1, round % 2 == 1);
+        end
+      join
+      play_packet(0, 0, 2, 1'b0);
+      drain();
+    end
+  endtask
+
+  // At full rate one word leaves every grid period, so after the first word of a half each one follows the one before
+  // by exactly 16 cycles.
+  task automatic wait_words_at_rate(input int count);
+    int target;
+    int seen;
+    int previous;
+
+    target = words_checked + count;
+    seen = words_checked;
+    previous = -1;
+    while (words_checked < target && !abort_traffic) begin
+      @(negedge core_clk);
+      if (words_checked != seen) begin
+        if (previous >= 0 && last_llr_cycle - previous != ISSUE_GRID_CYCLES)
+          fail($sformatf("LLR word %0d cycles after the one before at full rate, not %0d", last_llr_cycle - previous,
+                         ISSUE_GRID_CYCLES));
+        previous = last_llr_cycle;
+        seen = words_checked;
+      end
+    end
+  endtask
+
+  // Core reset pulses of 1 to 6 edges at each of the 16 phases of the issue grid, each while a 256-QAM packet is
+  // detected at full rate. A pulse low at a single rising edge is a full reset. The next packet's first R word is
+  // offered from the release, and its words are checked up to the next pulse.
+  task automatic pulse_sweep();
+    load_case("keys");
+    configure_packet(0);
+    for (int width = 1; width <= 6; width++) begin
+      $display("core reset pulses of %0d edges at the %0d phases of the issue grid", width, ISSUE_GRID_CYCLES);
+      for (int phase = 0; phase < ISSUE_GRID_CYCLES; phase++) begin
+        play_packet(0, 0, 1, 1'b0);
+        wait_words_at_rate(1 + (width + phase) % 4);
+
+        // the pin falls in the cycle whose count from the last release is the phase
+        align_core();
+        while ((core_cycle + 1 - core_reset_to) % ISSUE_GRID_CYCLES != phase)
+          @(negedge core_clk);
+        core_reset_assert();
+        repeat (width)
+          @(negedge core_clk);
+        core_reset_release(1'b1);
+      end
+    end
+    play_packet(0, 0, 1, 1'b0);
+    wait_words_at_rate(packet_tones[0]);
+    drain();
   endtask
 
   task automatic run_ring_reset();
@@ -1690,6 +1814,32 @@ module mdet_tb;
     join
     drain();
     check_status_exact();
+
+    // a frame for a later instance, with the pin falling at its fifth byte, so that the frame is still leaving at the
+    // edge where the ring logic takes the reset
+    ring_write(REG_NOISE_WEIGHT, 16'd200);
+    ring_acquire();
+    @(negedge ring_clk);
+    for (int i = 0; i < 4; i++) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = i == 0 ? 8'h03 : 8'(next_random());
+      if (i < 3)
+        @(negedge ring_clk);
+    end
+    ring_reset_assert();
+    for (int i = 4; i < 7; i++) begin
+      ring_in_data = 8'(next_random());
+      @(negedge ring_clk);
+    end
+    ring_in_frame = 1'b0;
+    repeat (4)
+      @(negedge ring_clk);
+    ring_reset_release();
+    repeat (RESET_FIRST_ACCESS_CYCLES - 1)
+      @(negedge ring_clk);
+    ring_release();
+    ring_read_check(REG_NOISE_WEIGHT);
+    ring_read_check(REG_MODULATION);
 
     // the core copy took the defaults once, so only TONE_COUNT and NOISE_WEIGHT are written for 256-QAM
     load_case("extremes");
@@ -1801,6 +1951,84 @@ module mdet_tb;
       drain();
     end
     ring_read_check(REG_NOISE_WEIGHT);
+    check_status_exact();
+
+    reset_copy_window();
+  endtask
+
+  // The short case (12 tones) and packet 1 of the modulations case (24 tones) share 16-QAM and a noise weight of 90,
+  // so either tone count can be the previous value and the other the new one.
+  int short_tones = 0;
+  int long_tones = 0;
+
+  // TONE_COUNT is written while the core is in reset, with W near the release, and the next packet's first R word is
+  // offered from the release, to be accepted at the fourth core_clk edge after the pin rises (edge 1 being the first
+  // that takes it high). With W between edges j and j + 1, that is edge 4 - j after W, so the window rule gives the
+  // tone count of the packet.
+  task automatic write_in_reset_then_packet(input int edge_before_w, input int previous, input int written);
+    int edge_after;
+    int tones;
+    realtime w_time;
+
+    ring_write(REG_TONE_COUNT, 16'(previous));
+    ring_idle(4);
+    edge_after = RESET_FIRST_ACCESS_CYCLES + 2 - edge_before_w;
+    tones = edge_after <= COPY_OLD_LAST_EDGE ? previous : written;
+    load_case(tones == short_tones ? "short" : "modulations");
+
+    core_reset_assert();
+    ring_frame_start_time = 0.0;
+    fork
+      ring_write(REG_TONE_COUNT, 16'(written));
+      begin
+        while (ring_frame_start_time == 0.0)
+          @(negedge ring_clk);
+        w_time = ring_frame_start_time + 4.5 * RING_PERIOD_NS;
+
+        // release at the falling edge half a cycle before edge 1, with edge j + 1 after W and edge j at or before it
+        align_core();
+        while ($realtime + (real'(edge_before_w) + 0.5) * core_period_ns <= w_time + 0.0005)
+          @(negedge core_clk);
+        if ($realtime + (real'(edge_before_w) - 0.5) * core_period_ns > w_time + 0.0005)
+          fail($sformatf("the release for W between edges %0d and %0d came too late", edge_before_w,
+                         edge_before_w + 1));
+        core_reset_release(1'b1);
+        play_packet(tones == short_tones ? 0 : 1, 0, 1, 1'b0);
+        if (r_first_cycle != core_reset_to + RESET_FIRST_ACCESS_CYCLES + 1)
+          fail($sformatf("the first R word was taken at edge %0d after the release, not at edge %0d",
+                         r_first_cycle - core_reset_to + 1, RESET_FIRST_ACCESS_CYCLES + 2));
+      end
+    join
+    $display("TONE_COUNT %0d written in core reset, W at %.3f ns between edges %0d and %0d after the release", written,
+             w_time, edge_before_w, edge_before_w + 1);
+    $display("  first R word at edge %0d after W, packet of %0d tones", edge_after, tones);
+    drain();
+  endtask
+
+  // Both directions with W in the last cycle of the reset, W in the middle of the reset and in the cycle before the pin
+  // rises (new value), and W in the two cycles after the reset (previous value).
+  task automatic reset_copy_window();
+    int modulation;
+    int weight;
+
+    load_case("modulations");
+    long_tones = packet_tones[1];
+    modulation = packet_mod[1];
+    weight = packet_weight[1];
+    load_case("short");
+    short_tones = packet_tones[0];
+    if (packet_mod[0] != modulation || packet_weight[0] != weight || short_tones == long_tones)
+      fail("the short case and packet 1 of the modulations case no longer differ in the tone count alone");
+    strobe_placement = STROBE_PACED;
+    configure_packet(0);
+
+    write_in_reset_then_packet(1, long_tones, short_tones);
+    write_in_reset_then_packet(1, short_tones, long_tones);
+    write_in_reset_then_packet(-8, short_tones, long_tones);
+    write_in_reset_then_packet(-1, long_tones, short_tones);
+    write_in_reset_then_packet(2, long_tones, short_tones);
+    write_in_reset_then_packet(3, short_tones, long_tones);
+    ring_read_check(REG_TONE_COUNT);
     check_status_exact();
   endtask
 
