@@ -155,7 +155,7 @@ Second review
        edge after the reset never takes a copy made while a register moved.
      - bench runs ``core_reset`` (write at reset release) and ``copy_window`` (write in the last cycle of a core reset);
        assertions ``copy_settled`` and ``copy_held``
-     - open
+     - passed
 
 Architecture changes after the plan
 -----------------------------------
@@ -210,3 +210,29 @@ Findings after RTL freeze
        release. The RTL is unchanged, because the design's own behaviour after reset is not at fault.
      - pair sign-off ``gatesim``, every seed
      - passed: 7 of 7 items in a gatesim run of its own on the layout of run 010
+   * - F2
+     - At the edge where the core logic takes its reset (the third after ``core_rst_n`` falls) ``r_ready``, ``smp_ready``,
+       ``llr_valid`` and ``strobe_out`` were still high, because each register was loaded from the synchronized reset that
+       the logic sees and fell one edge later. An R word, a sample or an LLR word was handshaken there and lost with the
+       reset. ``ring_out_frame`` did the same at a ring reset.
+     - moderate
+     - Each of the five outputs is its register ANDed with the domain's synchronized reset.
+     - bench runs ``core_reset`` (the four ports with traffic held at them) and ``ring_reset`` at both levels
+     - passed
+   * - F3
+     - A core reset of one to three cycles between a tone's first R read and its injection into the loop failed the assertion
+       ``read_to_injection``, which looked back three cycles across the reset.
+     - minor
+     - The assertion's antecedent requires no reset in those three cycles. The other assertions that look back cannot reach
+       across a reset.
+     - bench run ``core_reset`` (pulses of 1 to 6 edges at all 16 grid phases), pair run ``core_pulse``
+     - passed
+   * - F4
+     - The core copied the configuration unqualified in every cycle of its reset. A ring write landing in the last cycle of the
+       reset could leave a torn copy, which a first R word at the fourth edge after the reset took before the write's toggle
+       repeated the copy.
+     - moderate
+     - In core reset the copy is taken only while the ring is held at its reset values, shown by the ring's running flag
+       through a synchronizer of its own. Every other copy follows the toggle.
+     - bench run ``copy_window`` (write in the last cycle of a core reset); assertions ``copy_settled`` and ``copy_held``
+     - passed

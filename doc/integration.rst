@@ -1,7 +1,7 @@
 Chamois-MDET integration notes
 ==============================
 
-``mdet`` is a hard ASAP7 macro of 456.84 x 228.42 um with a notch of 114.21 x 76.14 um at its south-east corner. It runs on one
+``mdet`` is a hard ASAP7 macro of 448.20 x 224.10 um with a notch of 112.05 x 74.79 um at its south-east corner. It runs on one
 supply (VDD, VSS), on ``core_clk`` at 1.44 GHz and on ``ring_clk`` at 100 MHz, and is arrayed in a row of abutted instances that
 pass the symbol strobe and the register ring from west to east. The chip places it from its LEF abstract, times it from its
 Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 straps. The views and their checks are described in
@@ -23,9 +23,9 @@ abut along their west and east edges, so the row pitch is the macro width.
 ================================== ==========================================================================================
 Item                               Value
 ================================== ==========================================================================================
-outline (LEF ``SIZE``)             456.84 x 228.42 um, ``CLASS BLOCK``
-notch                              x 342.63 to 456.84 um, y 0 to 76.14 um from the macro's origin
-row pitch                          456.84 um (instance k at k x 456.84 um from the first)
+outline (LEF ``SIZE``)             448.20 x 224.10 um, ``CLASS BLOCK``
+notch                              x 336.15 to 448.20 um, y 0 to 74.79 um from the macro's origin
+row pitch                          448.20 um (instance k at k x 448.20 um from the first)
 origin in y                        the same for every instance, on a 2.16 um grid (rows and M4 tracks) in the pair
 width on the M5 tracks             9,517.5 pitches of 0.048 um
 ================================== ==========================================================================================

@@ -30,24 +30,24 @@ rows:
   narrow ones.
 * Each side margin of 1.728 um holds 76 rows of 28 sites beside the ring and strobe pins, 1.08 um beyond the outermost, each with a
   tap at its outer end and a gap of 0.216 um to the macro. A side port's buffer stands in the row under its pin.
-* The macro is 9,517.5 M5 pitches wide, so a single M5 track pattern would put every north and south pin of ``u_east`` half a
+* The macro is 9,337.5 M5 pitches wide, so a single M5 track pattern would put every north and south pin of ``u_east`` half a
   pitch off the tracks. Each macro has an M5 pattern of its own, the west one ending a pitch short of the abutment.
 
 The die must be a rectangle, because each macro's bounding box includes its notch and has to lie inside the die. Both notches
-(114.21 x 76.14 um, with the south margin below them) hold no rows, cells, pins, wires or supply straps, and routing blockages on
+(112.05 x 74.79 um, with the south margin below them) hold no rows, cells, pins, wires or supply straps, and routing blockages on
 M1 to M9 keep them free for the top level's deinterleaver SRAMs.
 
 =================== ================================ =========================================
 Item                Size                             Note
 =================== ================================ =========================================
-die                 917.136 x 234.900 um             two macros of 456.84 x 228.42 um
+die                 899.856 x 230.580 um             two macros of 448.20 x 224.10 um
 ``u_west``          at (1.728, 4.320) um, R0
-``u_east``          at (458.568, 4.320) um, R0       abuts ``u_west``
-north strip         4 rows, 0 to 917.136 um          233.280 to 234.360 um high
+``u_east``          at (449.928, 4.320) um, R0       abuts ``u_west``
+north strip         4 rows, 0 to 899.856 um          228.960 to 230.040 um high
 south strips        4 rows, 171.234 to 332.208 and   0.540 to 1.620 um high
-                    628.074 to 789.048 um
-side rows           76 rows of 1.512 um each side    206.820 to 227.340 um high
-notches             at x 344.358 and 801.198 um      free, blocked on M1 to M9
+                    619.434 to 780.408 um
+side rows           76 rows of 1.512 um each side    203.580 to 224.100 um high
+notches             at x 337.878 and 786.078 um      free, blocked on M1 to M9
 =================== ================================ =========================================
 
 Compared with run pair-002 the die is 1.728 um wider and 2.160 um taller: the side margins grew from 0.864 um to 1.728 um for the

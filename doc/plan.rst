@@ -182,18 +182,18 @@ resident memory (run 014), so the macro fits one run on the machine.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that adds this section. The figures below are from the synthesized netlist of run 003 and the
-release database after the ECO (run 014, with the taps and the utilization after the ECO read from the release build, run
-014's layout rebuilt), both of the frozen RTL.
+The RTL is frozen from the commit that adds this section. It has changed once since, for the three reset faults F2 to F4 of
+*Chamois-MDET design review*, which added five gates, a synchronizer and the checks of the configuration copy. The figures below
+are from the synthesized netlist and the database after the ECO of run 025, on that RTL.
 
 =================================== ======================================================
 Figure                              Value
 =================================== ======================================================
-synthesized cells                   130,416 (19,957 um2), 31,097 flops
-cells after scan, tree, repair, ECO 181,842 (26,821 um2), with 304 um2 of taps
+synthesized cells                   130,477 (19,995 um2), 31,099 flops
+cells after scan, tree, repair, ECO 150,837 without taps, fillers, SRAMs and the 1,825 spare cells
 SRAMs                               16 macros, 33,580 um2
-outline at 62% planned utilization  456.84 x 228.42 um, notch 114.21 x 76.14 um at the south-east corner
-notched core                        93,813 um2, 61.9% planned, 64.7% after the ECO
+outline at 62% utilization          448.20 x 224.10 um, notch 112.05 x 74.79 um at the south-east corner
+notched core                        90,253 um2, 61.9% at the floorplan, 64.9% after the ECO
 line and branch coverage            100% (638 lines, 229 branches), sign-off ``coverage``, run in CI
 =================================== ======================================================
 
@@ -209,11 +209,11 @@ top level places its deinterleaver SRAM. Utilization is the area of standard cel
 ``H = sqrt((A + 33,580) / 0.62 * 6 / 11)`` and the width 2H. With the estimate of 20,200 um2 of cells this gives 435 x 218 um and a
 109 x 73 um notch.
 
-The floorplan script sizes the outline from the synthesized cell area, the exact area of the scan flops that replace the plain
-ones, and 10% more for the clock tree and repair. With the netlist of run 003 (19,957 um2 of cells, 2,267 um2 added by the scan
-swap on 31,097 flops, 33,580 um2 of SRAM) the die is 456.84 x 228.42 um with a 114.21 x 76.14 um notch, and the notched core of
-93,813 um2 is at 61.9%. The SRAM block is 242.5 um wide, the bands above and below it are 28.9 um, and the loop region is
-211.7 x 149.6 um. (Run 002, on the first full RTL, had a die of 461.7 x 230.85 um.)
+The floorplan script sizes the outline from the synthesized cell area and the exact area of the scan flops that replace the plain
+ones, with no allowance for the clock tree and repair, which fill the core from 62% at the floorplan to about 65% after the ECO.
+With the netlist of run 025 (19,995 um2 of cells, 2,267 um2 added by the scan swap on 31,099 flops, 33,580 um2 of SRAM) the die is
+448.20 x 224.10 um with a 112.05 x 74.79 um notch, and the notched core of 90,253 um2 is at 61.9% after the rows are rounded. The
+SRAM block is 242.5 um wide, the bands above and below it are 26.7 um, and the loop region is 203.0 x 146.6 um.
 
 * The 16 SRAMs stand in four column pairs on the west side, two macros high (168 um), with a band of about 25 um above and below. In
   each pair one column is mirrored so that both columns' pin edges face a shared channel of about 10 um (R) or 8 um (samples). The

@@ -53,8 +53,8 @@ It depends on a passing ``make views-check``, so models that disagree with flat 
 Abstract
 --------
 
-The abstract is 456.84 x 228.42 um, the final layout's outline, with the south-east notch of 114.21 x 76.14 um (x from 342.63 um,
-y up to 76.14 um) that holds the top's deinterleaver SRAM. The router's abstract writer blocks every layer in use over the whole
+The abstract is 448.20 x 224.10 um, the final layout's outline, with the south-east notch of 112.05 x 74.79 um (x from 336.15 um,
+y up to 74.79 um) that holds the top's deinterleaver SRAM. The router's abstract writer blocks every layer in use over the whole
 bounding box, so ``flow/mend_abstract.py`` rewrites each obstruction as two rectangles that leave the notch free, from the implants
 and wells up to M7. The writer also blocks M8, M9 and the pad layer, on which the macro has no shapes. Those obstructions are
 removed, because the top's supply grid runs on M8 and M9 over the macro and lands on its M7 straps. The script takes the notch
