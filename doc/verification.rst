@@ -44,16 +44,21 @@ packet          samples faster than R, ``llr_ready`` low across a packet boundar
                 first R word offered while a half is partly filled
 strobe          the strobe at the earliest and latest cycle of its window                                 D1
 ring_traffic    ring reads and writes at random phases during detection, status read back             D4, D10
-core_reset      core reset alone in mid-traffic after odd and even configuration writes, a ring write at  D3, R5
-                reset release, an access in the first cycle after reset
-ring_reset      ring reset alone in mid-traffic, a frame cut by the reset, an access right after it       D3
+core_reset      core reset alone in mid-traffic after odd and even configuration writes, a ring write at  D3, R5, F2,
+                reset release, an access in the first cycle after reset; the four core ports closed at    F3
+                the edge where the logic takes the reset, with an R word and a sample held at them or
+                LLR words waiting and ``strobe_in`` high; pulses of 1 to 6 edges at all 16 issue-grid
+                phases during 256-QAM detection at full rate, each followed by a packet offered at once
+ring_reset      ring reset alone in mid-traffic, a frame cut by the reset, an access right after it;      D3, F2
+                ``ring_out_frame`` low at the edge where the ring logic takes the reset
 backpressure    random ``llr_ready`` and gaps on ``r_valid`` and ``smp_valid``
 missing         missing, repeated and out-of-range tones, exactly N words a half, MISSING_TONES           R3
 extremes        saturation of residuals and metrics, extreme weights, the latency bound on every half
 short           a plain run of a small packet
-copy_window     a configuration write with the next packet's first R word at core_clk edges 2 and 3 after
+copy_window     a configuration write with the next packet's first R word at core_clk edges 2 and 3 after  F4
                 the register takes it (previous value) and at edge 5 (new value), in both directions of
-                the configuration toggle
+                the configuration toggle; TONE_COUNT written in core reset with edge W from eight cycles
+                before its end to two after it, and the next packet's first R word at edge 4
 =============== ========================================================================================= =============
 
 After a reset the bench checks that no port accepts a transfer, drops the expectations of the words lost in flight, and resends
@@ -64,7 +69,16 @@ ports (an LLR bit, ``strobe_out`` late, ``r_ready`` open in reset, idle ring dat
 after a strobe).
 
 Assertions in the RTL check the loop latency of 112 cycles, the LLR unit's latency of 10, the read-to-injection timing, the
-credit range, that a tone enters only a free slot, and that no SRAM bank is written and read in one cycle.
+credit range, that a tone enters only a free slot, that no SRAM bank is written and read in one cycle, and that no copy of the
+configuration is taken within a core cycle of a change of its source or used by a packet when it was (``copy_held``,
+``copy_settled``).
+
+The reset runs were seen to fail on the RTL before the repairs F2 to F4 of the design review: ``core_reset`` with a port open at
+the reset edge and with ``read_to_injection`` failed after a pulse of 1 to 3 edges at grid phases 11 to 13, ``ring_reset`` with
+``ring_out_frame`` high at the ring's reset edge, and ``copy_window`` with the wrong LLR words of a packet that took the tone
+count written in the last cycle of the reset. Three existing checks changed with the repairs: the check that ``r_ready`` is
+high while the R load is LOADING leaves out the edge where the logic takes the reset, the pair's model of the frame cut by a ring
+reset drops one byte more, and the watchdog of run ``core_reset`` allows 120,000 cycles for its longer traffic.
 
 Project checks
 --------------
@@ -186,6 +200,8 @@ restart         a restart in each instance while one half is detected and the ne
 tag_gap         tone 0 left out of a fill that starts 65,535 cycles after the fill of the same half that wrote it
 copy_window     in each instance, a configuration write with the next packet's first R word at core_clk edges 2 and 3 after the
                 register takes it (previous value) and at edge 5 (new value), in both directions of the configuration toggle
+core_pulse      core reset pulses of 1 to 3 edges at all 16 issue-grid phases and of 4 to 6 edges at every fourth, on both instances
+                during 256-QAM detection at full rate
 fill_tags       32,768 fills of one tone each, then whole symbols in both halves (started by hand, not a sign-off run)
 =============== ===================================================================================================================
 
