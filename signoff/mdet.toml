@@ -77,7 +77,7 @@ reason = "status snapshot, frozen while the request is high and sampled by ring_
 registers = ["u_llr.pair_index", "u_llr.half_index", "u_llr.best_state"]
 reason = "synthesis names the bits of these unpacked arrays otherwise than the RTL reader, so they do not pair by name; the equivalence check proves the netlist equal to the RTL"
 
-# one chain (15 on release 1.1's placement) ends on a ring_clk flop, whose output is that chain's scan_out
+# one chain (14 on the placement of run 025) ends on a ring_clk flop, whose output is that chain's scan_out
 [[crossing]]
 scheme = "other"
 from = ["u_ring.in_data_q"]
