@@ -7,10 +7,9 @@ pass the symbol strobe and the register ring from west to east. The chip places 
 Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 straps. The views and their checks are described in
 *Chamois-MDET hand-off views*, and the behaviour at the ports in *Chamois-MDET interface specification*.
 
-The figures below name the run that made them. The hand-off views of release 1.1 are made from the layout of run 022, which
-built release 1.1's flow from a clean checkout through the views and their checks, the GDS, and the layout and flat timing of
-the two-instance top ``mdet_pair`` on those views, and signed it off. Its layout gives the flow's figures of run 021 again. A
-figure that only an older run measured names that run. The SRAMs have a typical-only timing view, and their power is the
+The figures below name the run that made them. The hand-off views are made from the layout of run 025, which built the flow
+from a clean checkout through the views and their checks, the GDS, and the layout and flat timing of the two-instance top
+``mdet_pair`` on those views, and signed it off. A figure that only an older run measured names that run. The SRAMs have a typical-only timing view, and their power is the
 Liberty view's with the specification's estimate added, so every figure that involves them (paths through an SRAM, power and IR
 drop) is an estimate.
 
@@ -27,7 +26,7 @@ outline (LEF ``SIZE``)             448.20 x 224.10 um, ``CLASS BLOCK``
 notch                              x 336.15 to 448.20 um, y 0 to 74.79 um from the macro's origin
 row pitch                          448.20 um (instance k at k x 448.20 um from the first)
 origin in y                        the same for every instance, on a 2.16 um grid (rows and M4 tracks) in the pair
-width on the M5 tracks             9,517.5 pitches of 0.048 um
+width on the M5 tracks             9,337.5 pitches of 0.048 um
 ================================== ==========================================================================================
 
 Because the width is an odd number of half M5 pitches, the north and south pins of every second instance lie half a pitch off
@@ -51,18 +50,18 @@ Pins
 ----
 
 Signal pins are 0.024 um wide and 0.084 um deep, centred on the tracks of the macro's own grid. No pin lies on the edges of the
-notch. The positions below are those of the abstract of run 022, unchanged since runs 010 and 011.
+notch. The positions below are those of the abstract of run 025.
 
 ====== ====== ========================================================================== ========================
 Edge   Layer  Pins                                                                       Span (um)
 ====== ====== ========================================================================== ========================
 north  M5     ``r_data[0]`` to ``r_data[255]``, ``r_ready``, ``r_valid``                 x 1.644 to 156.252
 north  M5     ``smp_data``, ``smp_ready``, ``smp_tone``, ``smp_valid``                   x 159.036 to 243.420
-north  M5     ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``                 x 225.420 to 231.420
-north  M5     ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``       x 422.364 to 454.332
+north  M5     ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``                 x 221.100 to 227.100
+north  M5     ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``       x 413.724 to 445.692
 south  M5     ``llr_data[0]`` to ``llr_data[191]``, ``llr_ready``, ``llr_valid``         x 180.348 to 319.644
-west   M4     ``strobe_in``, ``ring_in_frame``, ``ring_in_data[7]`` to ``[0]``           y 203.772 to 221.772
-east   M4     ``strobe_out``, ``ring_out_frame``, ``ring_out_data[7]`` to ``[0]``        y 203.772 to 221.772
+west   M4     ``strobe_in``, ``ring_in_frame``, ``ring_in_data[7]`` to ``[0]``           y 200.556 to 218.556
+east   M4     ``strobe_out``, ``ring_out_frame``, ``ring_out_data[7]`` to ``[0]``        y 200.556 to 218.556
 ====== ====== ========================================================================== ========================
 
 The R pins stand above the R SRAM pairs and the sample pins above the sample pairs, with the clock and reset pins at the middle
@@ -85,22 +84,22 @@ delay, which the models give as their clock tree path arcs. The tree inside the 
 ======= ====================== ====================== ===================== ======================
 Corner  core_clk tree path     ring_clk tree path     core_clk insertion    core_clk skew inside
 ======= ====================== ====================== ===================== ======================
-SS      240.7 to 298.3 ps      39.7 to 44.1 ps        315.8 ps              59.8 ps
-TT      190.5 to 237.1 ps      31.6 to 34.8 ps        248.5 ps              47.8 ps
-FF      158.9 to 206.5 ps      27.2 to 29.7 ps        214.3 ps              48.3 ps
+SS      235.6 to 284.4 ps      49.6 to 56.0 ps        298.5 ps              51.1 ps
+TT      185.1 to 223.7 ps      38.7 to 44.2 ps        233.1 ps              39.9 ps
+FF      156.7 to 194.2 ps      32.7 to 38.0 ps        200.8 ps              38.3 ps
 ======= ====================== ====================== ===================== ======================
 
-The tree path arcs are those of the models of run 022 for a rising edge at zero input transition. Insertion and skew are the
-routed tree's after the ECO, read from the extraction with via resistance (run 022), and all are within the limits. The mean
-clock arrival at the registers, from which the port budgets count, is 266.4 ps at SS, 209.0 ps at TT and 178.6 ps at FF for
-``core_clk`` and 42.0, 33.3 and 28.5 ps for ``ring_clk``, midway between early and late. The ``core_clk`` registers lie between
-246.8 and 292.2 ps at SS. These figures are measured without the outside driving cell on the clock port and are carried by the
-views in ``mdet_clock.toml`` (run 022), described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own
+The tree path arcs are those of the models of run 025 for a rising edge at zero input transition. Insertion and skew are the
+routed tree's after the ECO, read from the extraction with via resistance (run 025), and all are within the limits. The mean
+clock arrival at the registers, from which the port budgets count, is 256.2 ps at SS, 200.4 ps at TT and 171.2 ps at FF for
+``core_clk`` and 53.6, 42.4 and 36.5 ps for ``ring_clk``, midway between early and late. The ``core_clk`` registers lie between
+243.3 and 277.2 ps at SS. These figures are measured without the outside driving cell on the clock port and are carried by the
+views in ``mdet_clock.toml`` (run 025), described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own
 figure, the mean arrival at the port registers under the functional constraints, is 282.8, 219.8 and 186.0 ps (run 022).
 
 Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
-slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 168.5 and
-174.5 ps at SS, 6.0 ps apart, and 2.8 ps apart at FF (run 022). The links then meet hold by 130.6 ps (strobe) and 161.1 ps
+slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 169.1 and
+175.1 ps at SS, 6.0 ps apart, and 2.4 ps apart at FF (run 025). The links then meet hold by 166.2 ps (strobe) and 167.0 ps
 (ring) at FF.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
@@ -200,27 +199,28 @@ Chains         Flops                     Clock                  Output after the
                then 112                  ``ring_clk``
 ============== ========================= ====================== =================================
 
-The chains hold 31,097 flops (run 022). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
-the complement of what was shifted in. Chain 15 ends on the ring's input register ``u_ring.in_data_q[0]``, which drives
-``scan_out[15]``. The ``ring_clk`` flops are placed behind the lockup latch at the end of the chain that passes nearest to the
-first of them, so the chain that hosts them follows the placement. It was chain 14 in release 1.0 and is chain 15 in release
-1.1, and in the models only the host chain's ``scan_out`` has its arcs from ``ring_clk``. The chains are stitched after the
+The chains hold 31,099 flops (run 025). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
+the complement of what was shifted in. The ``ring_clk`` flops are placed behind the lockup latch at the end of the chain that
+passes nearest to the first of them, so the chain that hosts them follows the placement. It is chain 14 on the layout of run 025
+(chain 15 in release 1.1), which ends on a ring register and drives ``scan_out[14]``, and in the models only the host chain's
+``scan_out`` has its arcs from ``ring_clk``. The chains are stitched after the
 first placement and stitched again after the clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last
 flops and lockup latch. The final order of every chain is written to ``scan_chains_tree.txt`` beside the layout (the stitch's
 first order to ``scan_chains.txt``), and that list is not yet among the hand-off views. The scan shift simulation runs through
-every chain on the ECO database, and passed on release 1.1's layout (run 022).
+every chain on the ECO database, and passed on the layout of run 025.
 
-Inside the macro, shift mode meets setup by 495.9 ps at SS (run 022, sign-off). Flat timing of the pair, which gives the
-macro's own figures on its inner paths, reads hold in shift mode met by 24.70 ps at SS and 5.25 ps at FF (run 022). No
+Inside the macro, shift mode meets setup by 474.6 ps at SS (run 025, flat timing of the pair). Flat timing of the pair, which gives the
+macro's own figures on its inner paths, reads hold in shift mode met by 24.39 ps at SS and 5.13 ps at FF (run 025). No
 shift-mode figure at TT is recorded. Capture cycles are functional mode with ``scan_en`` low, and the flow makes no test
 patterns.
 
 The models carry shift timing. ``scan_in`` has setup and hold arcs to ``core_clk``, ``scan_en`` to both clocks, and ``scan_out``
-has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[15]``). In shift mode the top applies the shift
+has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[14]``). In shift mode the top applies the shift
 clock at both clock pins. A model cannot make these arcs depend on ``scan_en``, so in functional mode the top holds ``scan_en``
 at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is at
-most 133 ps at SS at a 5 fF load (run 022), where it was 479 ps in run 010. Every output of the models stays below the top's
-320 ps at every corner, and the worst in flat timing is 138.6 ps at ``smp_ready`` at SS (run 022).
+most 139 ps at SS at a 5 fF load (run 025), where it was 479 ps in run 010. Every output of the models stays below the top's
+320 ps at every corner, and the worst in flat timing is 139.1 ps at ``scan_out[15]`` and 124.8 ps at ``smp_ready`` among the
+functional outputs at SS (run 025).
 
 Spare cells
 -----------
@@ -306,63 +306,61 @@ Ports                              Clock      Budget outside the macro     Delay
 ================================== ========== ============================ ============
 
 The macro was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and with 5% derates on cells and nets
-early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on release 1.1's layout
-(run 022).
+early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the layout of run 025.
 
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
-clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (266.4 ps
-for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 022 are:
+clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (256.2 ps
+for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 025 are:
 
 =================== ======= ====== ============ ===============================
 Path                Check   Corner Slack        Worst
 =================== ======= ====== ============ ===============================
-input ports         setup   SS     +15.74 ps    ``east_smp_tone[3]``
-input ports         hold    FF     +21.77 ps    ``east_r_data[193]``
-output ports        setup   SS     +67.71 ps    ``east_r_ready``
-output ports        hold    FF     +22.85 ps    ``east_llr_data[87]``
-strobe link         setup   SS     +227.26 ps
-strobe link         hold    FF     +130.60 ps
-ring link           setup   SS     +9,160.47 ps
-ring link           hold    FF     +161.12 ps
+input ports         setup   SS     +12.69 ps    ``west_smp_tone[5]``
+input ports         hold    FF     +22.31 ps    ``west_r_data[245]``
+output ports        setup   SS     +21.14 ps    ``strobe_out``
+output ports        hold    FF     +28.88 ps    ``west_llr_data[151]``
+strobe link         setup   SS     +154.6 ps
+strobe link         hold    FF     +166.2 ps
+ring link           setup   SS     +9,224.7 ps
+ring link           hold    FF     +167.0 ps
 =================== ======= ====== ============ ===============================
 
-These are the flow's figures on the pair's layout of run 022, from the models with the pair's extracted parasitics, where every
-link net has a wire. Sign-off's slack check passes on the same layout with +15.5 ps of setup at SS and +21.6 ps of hold at FF at
-the ports (run 022). Flat timing of the pair, with both macros as their routed netlists, meets at every endpoint in functional
-and shift mode at SS and FF, and agrees with the models within 0.6 ps on the strobe link (run 022).
+These are the flow's figures on the pair's layout of run 025, from the models with the pair's extracted parasitics, where every
+link net has a wire. Sign-off's slack check of the pair passes on the same layout (run 025). Flat timing of the pair, with both macros as their routed netlists, meets at every endpoint in functional
+and shift mode at SS and FF, and agrees with the models within 0.2 ps on the strobe link (run 025).
 
-Arcs of the models of run 022 at zero input transition and 5 fF beyond the pin, without derates (ps):
+Arcs of the models of run 025 at zero input transition and 5 fF beyond the pin, without derates (ps):
 
 ===================== ================= ================== =========================================
 Port                  Setup at SS       Hold at FF         Clock
 ===================== ================= ================== =========================================
-``r_data``            -151.1 to -84.9   142.0 to 165.9     core_clk
-``r_valid``           -22.0 to -2.3     138.6 to 143.6     core_clk
-``smp_data``          -143.0 to -107.1  139.5 to 153.8     core_clk
-``smp_tone``          -57.0 to 8.1      126.1 to 148.1     core_clk
-``smp_valid``         -31.2 to -23.8    139.8 to 143.6     core_clk
-``llr_ready``         57.3 to 74.8      144.4 to 147.5     core_clk
-``strobe_in``         -132.7 to -124.5  141.4 to 150.5     core_clk
-``scan_in``           -129.0 to 186.8   5.9 to 136.0       core_clk (shift)
-``scan_en``           1677.4 to 1733.6  55.4 to 63.4       core_clk (shift)
-``scan_en``           1329.4 to 1360.6  -513.0 to -510.8   ring_clk (shift)
-``ring_in_data``      51.1 to 184.3     -59.2 to -3.5      ring_clk
-``ring_in_frame``     229.7 to 234.3    -43.8 to -32.5     ring_clk
+``r_data``            -136.6 to -95.9   132.5 to 152.4     core_clk
+``r_valid``           -26.2 to -11.9    139.0 to 144.3     core_clk
+``smp_data``          -119.0 to -71.3   127.2 to 141.5     core_clk
+``smp_tone``          -48.2 to 14.3     125.1 to 148.1     core_clk
+``smp_valid``         -38.0 to -26.8    133.8 to 138.6     core_clk
+``llr_ready``         65.9 to 88.5      133.8 to 139.8     core_clk
+``strobe_in``         -115.2 to -101.2  125.8 to 132.2     core_clk
+``scan_in``           -139.6 to 396.9   -91.8 to 150.9     core_clk (shift)
+``scan_en``           1411.4 to 1480.5  59.5 to 67.3       core_clk (shift)
+``scan_en``           911.9 to 928.6    -337.2 to -327.8   ring_clk (shift)
+``ring_in_data``      36.0 to 166.1     -46.4 to 8.7       ring_clk
+``ring_in_frame``     114.4 to 115.2    -10.7 to 2.5       ring_clk
 ===================== ================= ================== =========================================
 
 ===================== =========================== ============================ ==========
 Port                  Clock to output, late at SS Clock to output, early at FF Clock
 ===================== =========================== ============================ ==========
-``r_ready``           447.1 to 458.9              267.7 to 268.6               core_clk
-``smp_ready``         448.3 to 462.9              263.1 to 266.3               core_clk
-``llr_data``          387.6 to 430.0              219.5 to 235.0               core_clk
-``llr_valid``         478.8 to 488.8              270.3 to 271.4               core_clk
-``strobe_out``        503.6 to 508.6              300.5 to 301.0               core_clk
-``scan_out``          461.4 to 797.4              265.6 to 423.2               core_clk (shift)
-``scan_out[15]``      450.4 to 460.2              220.7 to 224.3               ring_clk (shift)
-``ring_out_data``     314.2 to 425.3              166.8 to 205.0               ring_clk
-``ring_out_frame``    513.7 to 532.5              242.9 to 244.9               ring_clk
+``r_ready``           475.6 to 475.7              257.3 to 259.7               core_clk
+``smp_ready``         456.6 to 458.6              263.2 to 267.0               core_clk
+``llr_data``          378.7 to 425.5              218.2 to 234.8               core_clk
+``llr_valid``         546.1 to 546.5              267.0 to 270.6               core_clk
+``strobe_out``        547.7 to 556.4              316.9 to 321.9               core_clk
+``scan_out``          440.5 to 809.5              254.5 to 476.5               core_clk (shift)
+``scan_out[14]``      427.0 to 434.1              211.0 to 213.7               ring_clk (shift)
+``ring_out_data``     347.9 to 422.7              180.5 to 212.2               ring_clk
+``ring_out_frame``    546.6 to 564.4              185.7 to 192.3               ring_clk
 ===================== =========================== ============================ ==========
 
 Models
@@ -387,8 +385,8 @@ They leave out:
 * exceptions that name ``-to`` or ``-through`` points, which the model writer ignores
 * corner data for the SRAMs, whose typical view serves every corner, so arcs through them at SS and FF are estimates
 
-Compared with flat timing of the routed netlist, the models of run 022 agree within 5.2 ps at SS, 2.3 ps at TT and 1.8 ps at
+Compared with flat timing of the routed netlist, the models of run 025 agree within 3.5 ps at SS, 1.9 ps at TT and 1.6 ps at
 FF over 3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3%. The scan arcs
-also agree with a flat session of shift mode within 2.6 ps. The 4 reset hold arcs of each model without a flat path and the 4
-reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 022 has 619 pins and 34
+also agree with a flat session of shift mode within 3.0 ps. The 4 reset hold arcs of each model without a flat path and the 4
+reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 025 has 619 pins and 34
 obstruction shapes, and leaves M8, M9 and the pad layer free.

@@ -137,19 +137,19 @@ both taken midway between early and late. The macro's figure is measured on its 
 constraints from which its models are written (``make pair-layout`` writes ``build/mdet_pair/mdet_arrival_CORNER.txt``).
 
 Scan shift has one clock at both clock pins, and its scan ports count from ``shift_clk_west`` and ``shift_clk_east`` in the same
-way, with the macro's ``core_clk`` mean standing for all its registers (112 of 31,097 are on ``ring_clk``, which moves the mean by
+way, with the macro's ``core_clk`` mean standing for all its registers (112 of 31,099 are on ``ring_clk``, which moves the mean by
 under 1 ps). In functional mode ``scan_in`` and ``scan_out`` are false paths: no flop shifts while ``scan_en`` is low, and the
 models carry the scan arcs for the shift mode.
 
 ========== ===================== ===================== =========================
 Corner     Macro, ``core_clk``   Macro, ``ring_clk``   ``core_clk_west``
 ========== ===================== ===================== =========================
-SS         266.4 ps              42.0 ps               437.6 ps
-TT         209.0 ps              33.3 ps               not reported
-FF         178.6 ps              28.5 ps               271.5 ps
+SS         256.2 ps              53.6 ps               428.0 ps
+TT         200.4 ps              42.4 ps               not reported
+FF         171.2 ps              36.5 ps               264.4 ps
 ========== ===================== ===================== =========================
 
-These are the figures of run 022.
+These are the figures of run 025.
 
 The port budgets are the macro's (50% of the period on R and samples, 35% on the LLRs, 40% on the ring, strobe and scan ports).
 Sign-off reads them against these clocks and cannot see behind the model whether their latency is right, so the measurement is the
@@ -159,20 +159,20 @@ balanced tree. The port buffers lie inside the timed paths and cost about 19 ps 
 =================== ======= ====== ============ =================================
 Path                Check   Corner Slack        Run
 =================== ======= ====== ============ =================================
-strobe link         setup   SS     +227.3 ps    run 022; flat +227.2 ps
-strobe link         hold    SS     +244.6 ps    run 022; flat +245.2 ps
-strobe link         hold    FF     +130.6 ps    run 022; flat +131.1 ps
-ring link           setup   SS     +9,160.5 ps  run 022
-ring link           hold    FF     +161.1 ps    run 022
-input ports         setup   SS     +15.7 ps     run 022, ``east_smp_tone[3]``
-output ports        setup   SS     +67.7 ps     run 022, ``east_r_ready``
-input ports         hold    FF     +21.8 ps     run 022, ``east_r_data[193]``
-output ports        hold    FF     +22.9 ps     run 022, ``east_llr_data[87]``
+strobe link         setup   SS     +154.6 ps    run 025; flat +154.8 ps
+strobe link         hold    SS     +297.7 ps    run 025; flat +297.8 ps
+strobe link         hold    FF     +166.2 ps    run 025; flat +166.6 ps
+ring link           setup   SS     +9,224.7 ps  run 025
+ring link           hold    FF     +167.0 ps    run 025
+input ports         setup   SS     +12.7 ps     run 025, ``west_smp_tone[5]``
+output ports        setup   SS     +21.1 ps     run 025, ``strobe_out``
+input ports         hold    FF     +22.3 ps     run 025, ``west_r_data[245]``
+output ports        hold    FF     +28.9 ps     run 025, ``west_llr_data[151]``
 =================== ======= ====== ============ =================================
 
-These are the flow's figures. Sign-off reads +15.5 ps of setup at SS and +21.6 ps of hold at FF at the ports (run 022). The flat
-timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.6 ps on the
-strobe link.
+These are the flow's figures. Sign-off's slack check of the pair passes on the same layout (run 025). The
+flat timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.5 ps on
+the strobe link.
 
 Flat timing
 -----------
@@ -206,21 +206,21 @@ untimed, which is how a crossing that has lost its bound shows.
 ============== ====== ========== ========== ========== ==========
 Class          Check  func SS    shift SS   func FF    shift FF
 ============== ====== ========== ========== ========== ==========
-west and east  setup  +16.3 ps   +495.8 ps  +205.5 ps  +595.0 ps
-west and east  hold   +24.7 ps   +24.7 ps   +5.3 ps    +5.3 ps
-link           setup  +227.2 ps  +4,161 ps  +425.2 ps  +4,590 ps
-link           hold   +245.2 ps  +245.2 ps  +131.1 ps  +131.1 ps
-input          setup  +16.2 ps   +432.4 ps  +147.8 ps  +547.3 ps
-input          hold   +60.3 ps   +102.2 ps  +20.1 ps   +59.2 ps
-output         setup  +68.1 ps   +2,353 ps  +187.8 ps  +2,667 ps
-output         hold   +75.4 ps   +144.6 ps  +23.4 ps   +30.5 ps
+west and east  setup  +15.0 ps   +474.6 ps  +220.4 ps  +570.1 ps
+west and east  hold   +24.4 ps   +24.4 ps   +5.1 ps    +5.1 ps
+link           setup  +154.8 ps  +4,224 ps  +375.4 ps  +4,578 ps
+link           hold   +297.8 ps  +297.8 ps  +166.6 ps  +166.6 ps
+input          setup  +13.0 ps   +452.1 ps  +144.0 ps  +559.3 ps
+input          hold   +54.9 ps   +67.6 ps   +21.2 ps   +28.3 ps
+output         setup  +21.6 ps   +2,337 ps  +156.8 ps  +2,609 ps
+output         hold   +78.1 ps   +128.7 ps  +29.3 ps   +27.1 ps
 ============== ====== ========== ========== ========== ==========
 
-These are the figures of run 022 (``make pair-flat``). The worst setup is +16.2 ps at SS (an input of ``u_east``), the worst
-hold +5.3 ps at FF, and the strobe link holds by +131.1 ps at FF. Inside each macro they agree within 0.3 ps with the macro's own
-figures on the same paths (+16.4 ps setup at SS, +5.1 ps hold at FF in sign-off, run 022), because both clock paths of an
-inner path share the pair's chains and the reconvergence credit takes their derates off again. The links agree with the models
-of the same layout within 0.6 ps. A port delay counts from the clock pin of one macro
+These are the figures of run 025 (``make pair-flat``). The worst setup is +13.0 ps at SS (an input), the worst hold +5.1 ps at
+FF, and the strobe link holds by +166.6 ps at FF. Inside each macro they equal the macro's own figures on the same paths (+15.01
+ps setup at SS and +5.13 ps hold at FF in the flow's ECO report), because both clock paths of an inner path share the pair's
+chains and the reconvergence credit takes their derates off again. The links agree with the models of the same layout within
+0.5 ps. A port delay counts from the clock pin of one macro
 register near the mean arrival of both macros, and earns no reconvergence credit on an input path and only that of the pair's
 root buffer on an output path. The ports therefore carry the derates of the pair's chains, and on the macro of run 010 they
 read 10 to 21 ps below the same paths in the macro alone (run pair-flat-001).
@@ -231,11 +231,11 @@ Results
 =================================== ================================= ==========
 Figure                              Value                             Run
 =================================== ================================= ==========
-clock at the macro pins, SS         168.5 and 174.5 ps                run 022
+clock at the macro pins, SS         169.1 and 175.1 ps                run 025
 global route overflow               0                                 pair-003
-router violations                   0                                 run 022
+router violations                   0                                 run 025
 ports with a buffer                 1,204 of 1,204                    pair-003
-cells besides taps and fillers      1,250 (93.1 um2)                  run 022
+cells besides taps and fillers      1,249                             run 025
 static drop in sign-off, VDD, VSS   1.84% and 1.27%                   run 022
 static drop, straps cut at V6       0.26% and 0.31%                   run 023
 =================================== ================================= ==========

@@ -4,7 +4,7 @@ Chamois-MDET hand-off views
 The top level places ``mdet`` as a hard macro and times it from its own models. ``make views`` writes these views from the final
 layout into ``build/mdet/views/``, ``make views-check`` compares the models with flat timing of the routed netlist, and
 ``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below are read from the
-views of release 1.1 and from their comparison with flat timing (run 022).
+views of the layout of run 025 and from their comparison with flat timing.
 
 Views
 -----
@@ -85,8 +85,8 @@ are the same as without these lines (no arc differs). The port budgets are resol
 but port delays do not enter the arcs, which are measured from each port at zero delay.
 
 Every signal port carries arcs to the clock of the registers behind it. The chain heads are all clocked by core_clk. The ring_clk
-registers are stitched behind the lockup latch at the end of the chain that passes nearest to the first of them, which on release
-1.1's placement is chain 15, so ``scan_out[15]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
+registers are stitched behind the lockup latch at the end of the chain that passes nearest to the first of them, which on the
+placement of run 025 is chain 14, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
 and hold arcs to both clocks. In shift mode both clock ports carry the shift clock, and a timer at the top applies it to each arc
 through the port that the arc names. A model cannot make its scan arcs depend on ``scan_en``, so in functional mode the top must
 hold ``scan_en`` at 0 and take the paths into ``scan_in`` off timing, as the macro's own functional constraints do.
@@ -103,15 +103,15 @@ means nothing. The worst slacks are:
 ======= ================ =============== ==========================
 Corner  core_clk setup   core_clk hold   Hold of the scan inputs
 ======= ================ =============== ==========================
-SS      +16.3 ps         +14.5 ps        +24.3 ps
-TT      +110.4 ps        +0.9 ps         +23.9 ps
-FF      +153.6 ps        -8.4 ps         +21.5 ps
+SS      +15.0 ps         +14.5 ps        +8.2 ps
+TT      +111.4 ps        +5.3 ps         +7.0 ps
+FF      +153.3 ps        -2.1 ps         -0.6 ps
 ======= ================ =============== ==========================
 
-The one miss is core_clk hold at FF, on the functional inputs, where the ports switch ideally. With the outside driving cell in
-place, the flow's hold report after the ECO reads +5.1 ps at FF (``r_data[246]``). Sign-off's slack check, with the driving cell
-of the specification, passes in both modes (run 022). Flat timing of the pair, through its port buffers, reads +20.1 ps of hold
-at its inputs at FF in functional mode and +59.2 ps at its scan inputs in shift mode (run 022). At the top these inputs are timed
+The two misses are hold at FF, on the functional and the scan inputs, where the ports switch ideally. With the outside driving
+cell in place, the flow's hold report after the ECO reads +5.13 ps at FF. Sign-off's slack check, with the driving cell of the
+specification, passes in both modes (run 025). Flat timing of the pair, through its port buffers, reads +21.2 ps of hold at its
+inputs at FF in functional mode and +28.3 ps at its scan inputs in shift mode (run 025). At the top these inputs are timed
 against the model's hold arcs and their real drivers.
 
 The model writer ignores exceptions that name ``-to`` or ``-through`` points. Hold at ``core_rst_n`` and ``ring_rst_n``, which
@@ -140,13 +140,13 @@ Key                  Value
 Corner  core_clk  core_clk range    early to late   ring_clk  ring_clk range
         mean                                        mean
 ======= ========= ================= =============== ========= =================
-SS      266.4     246.8 to 292.2    228.7 to 313.2  42.0      41.2 to 42.5
-TT      209.0     194.9 to 233.6    181.0 to 249.0  33.3      32.7 to 33.6
-FF      178.6     161.9 to 204.0    150.9 to 216.8  28.5      28.0 to 28.9
+SS      256.2     243.3 to 277.2    223.8 to 298.6  53.6      50.7 to 54.2
+TT      200.4     190.0 to 218.8    175.9 to 234.9  42.4      39.4 to 43.0
+FF      171.2     160.1 to 190.4    148.9 to 204.0  36.5      33.3 to 37.1
 ======= ========= ================= =============== ========= =================
 
-There are 30,985 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's driving cell on the clock port
-too, reports a mean arrival of 282.8 ps at the port registers at SS (run 022).
+There are 30,987 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's driving cell on the clock port
+too, was not read for its mean arrival on run 025.
 
 Comparison with flat timing
 ---------------------------
@@ -169,11 +169,11 @@ fails, as does the SS model given as the TT and FF ones.
 ======= ============================ ============================ ============================ ============================
 Corner  Functional ports (2,320)     Scan ports (136)             Transitions (884)            Shift mode (192)
 ======= ============================ ============================ ============================ ============================
-SS      5.2 ps, ``smp_valid`` setup  1.2 ps, ``scan_out[3]``      2.6 ps, ``scan_out[11]``     2.6 ps, ``scan_out[11]``
+SS      3.5 ps, ``smp_valid`` setup  1.3 ps, ``scan_out[4]``      3.0 ps, ``scan_out[4]``      3.0 ps, ``scan_out[4]``
                                      late                         late fall                    transition, late fall
-TT      2.3 ps, ``r_valid`` setup    0.9 ps, ``scan_out[3]``      1.7 ps, ``scan_out[11]``     1.7 ps, ``scan_out[11]``
+TT      1.8 ps, ``smp_valid`` setup  0.7 ps, ``scan_out[0]``      1.9 ps, ``scan_out[4]``      1.9 ps, ``scan_out[4]``
                                      late                         late fall                    transition, late fall
-FF      1.8 ps, ``smp_valid`` setup  0.6 ps, ``scan_out[0]``      1.5 ps, ``scan_out[11]``     1.5 ps, ``scan_out[11]``
+FF      1.5 ps, ``smp_valid`` setup  0.5 ps, ``scan_out[7]``      1.6 ps, ``scan_out[4]``      1.6 ps, ``scan_out[4]``
                                      late                         late fall                    transition, late fall
 ======= ============================ ============================ ============================ ============================
 
@@ -181,61 +181,50 @@ Each entry is the worst difference of its group. At each corner the 4 reset hold
 arcs are bounded by the maximum delay. None of these is compared. The flat arcs of the functional ports are the same as with
 ``scan_en`` held at 0.
 
-Arc ranges of the models of run 022, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
+Arc ranges of the models of run 025, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
 5 fF load. The reset pins are left out.
 
 ================================== ============= ============= =============
 Arc                                SS            TT            FF
 ================================== ============= ============= =============
-core_clk to output, late           388 to 509    286 to 381    230 to 311
-core_clk to output, early          367 to 489    272 to 367    220 to 301
-ring_clk to output, late           314 to 533    227 to 354    174 to 253
-setup to core_clk                  -151 to 75    -132 to 37    -121 to 15
-hold to core_clk                   170 to 223    143 to 185    126 to 166
-setup to ring_clk                  51 to 234     37 to 157     26 to 110
-hold to ring_clk                   -133 to -7    -85 to -7     -59 to -4
-output transition, late            42 to 139     36 to 94      29 to 81
-``scan_in`` setup to core_clk      -129 to 187   -98 to 103    -87 to 58
-``scan_in`` hold to core_clk       -60 to 214    -20 to 162    6 to 136
-``scan_en`` setup to core_clk      1677 to 1734  1157 to 1165  831 to 859
-``scan_en`` hold to core_clk       30 to 47      43 to 54      55 to 63
-``scan_en`` setup to ring_clk      1329 to 1361  930 to 938    686 to 708
-``scan_en`` hold to ring_clk       -1005 to -960 -688 to -679  -513 to -511
-core_clk to ``scan_out``, late     461 to 797    344 to 567    280 to 439
-core_clk to ``scan_out``, early    436 to 767    326 to 546    266 to 423
-ring_clk to ``scan_out[15]``, late 450 to 460    312 to 316    231 to 235
-``scan_out`` transition, late      41 to 133     28 to 104     21 to 91
-core_clk tree path, late, rising   298           237           206
-core_clk minimum period            694.0         503.7         463.9
+core_clk to output, late           379 to 556    281 to 420    228 to 348
+core_clk to output, early          359 to 527    268 to 392    218 to 322
+ring_clk to output, late           348 to 564    246 to 397    186 to 301
+setup to core_clk                  -137 to 89    -119 to 44    -107 to 15
+hold to core_clk                   156 to 214    136 to 172    125 to 152
+setup to ring_clk                  36 to 166     26 to 103     18 to 71
+hold to ring_clk                   -115 to 9     -71 to 6      -46 to 9
+output transition, late            47 to 124     40 to 85      29 to 65
+``scan_in`` setup to core_clk      -140 to 397   -114 to 250   -104 to 170
+``scan_in`` hold to core_clk       -272 to 220   -159 to 170   -92 to 151
+``scan_en`` setup to core_clk      1411 to 1481  976 to 976    693 to 714
+``scan_en`` hold to core_clk       26 to 42      46 to 55      60 to 67
+``scan_en`` setup to ring_clk      912 to 929    618 to 619    439 to 446
+``scan_en`` hold to ring_clk       -723 to -677  -477 to -459  -337 to -328
+core_clk to ``scan_out``, late     440 to 810    329 to 605    268 to 490
+core_clk to ``scan_out``, early    416 to 785    311 to 588    254 to 476
+ring_clk to ``scan_out[14]``, late 427 to 434    293 to 294    214 to 217
+``scan_out`` transition, late      36 to 139     24 to 89      18 to 64
+core_clk tree path, late, rising   284           224           194
+core_clk minimum period            679.0         502.5         455.1
 ================================== ============= ============= =============
 
 The latest functional output at every corner is ``strobe_out`` and the latest core_clk setup is at ``llr_ready``. The largest
-core_clk hold is at ``r_data[250]`` at SS and at ``r_data[2]`` at TT and FF. The latest scan output is ``scan_out[0]``.
-``scan_en`` reaches the SE pins through a buffer tree, and its setup of up to 1.73 ns at SS fits in the shift period of 5 ns.
+core_clk hold is at ``smp_tone[0]`` at SS and TT and at ``r_data[251]`` at FF. The latest scan output is ``scan_out[1]`` at SS
+and ``scan_out[0]`` at TT and FF. ``scan_en`` reaches the SE pins through a buffer tree, and its setup of up to 1.48 ns at SS fits
+in the shift period of 5 ns.
 
-The minimum period arcs are the model writer's own figure. In release 1.0's models it equalled the period less the worst
-core_clk setup slack (694 - 12.3 = 681.7 ps at SS). In run 022's SS model it reads 694.0 ps, although the model session's worst
-core_clk setup slack is +16.3 ps. The timer's own minimum period of the registers, on the same database, parasitics and
-constraints at SS, is 677.7 ps (``report_clock_min_period``), so the arc does not come from a register-to-register path.
+The minimum period arcs are the model writer's own figure. ``make views-min-period`` (``flow/probe_min_period.tcl``) sets up
+each corner's model session, redefines core_clk at periods from 650 to 1,000 ps, and prints the writer's arc beside the timer's
+minimum period of the registers (``report_clock_min_period``) at each. On the layout of run 025 the two are equal at every
+period and corner: 679.0 ps at SS (the period less the worst core_clk setup slack of +15.0 ps), 502.5 ps at TT and 455.1 ps at
+FF.
 
-``make views-min-period`` (``flow/probe_min_period.tcl``) sets up each corner's model session, redefines core_clk at periods
-from 650 to 1,000 ps, and prints the writer's arc beside the timer's minimum period at each. On the layout of run 024 (the same
-layout as run 022):
-
-====================== ====== ====== ====== ====== ====== ======
-core_clk period, ps    650    694    720    740    800    1000
-arc at SS, ps          677.7  694.0  720.0  738.2  738.2  738.2
-arc at TT, ps          503.7  503.7  503.7  503.7  503.7  503.7
-arc at FF, ps          463.9  463.9  463.9  463.9  463.9  463.9
-====================== ====== ====== ====== ====== ====== ======
-
-At TT and FF the arc equals the timer's figure at every period. At SS it follows the constrained period between 677.7 and
-738.2 ps and stays at 738.2 ps above it, as a path that borrows time below a period of 738.2 ps would. One-off probe sessions
-on the same build, not kept as scripts, left the SS arc at 694.0 ps with the lockup latch disconnected, with the crossings'
-maximum delays raised to 800 ps, with both clocks asynchronous, with every port delay set to 0, with the functional constraints
-in place of the model's, and with hold checks switched off. The path that sets it was not found. At the constrained period the
-arc (694.0 ps) is not below the timer's figure (677.7 ps), so a top that reads it is not allowed a shorter period than the
-registers need, and it meets the top's period of 694 ps with no margin to spare.
+On release 1.1's layout (runs 022 and 024) the SS arc did not: it followed the constrained period between 677.7 and 738.2 ps
+and stayed at 738.2 ps above it, and read 694.0 ps at the constrained period against the timer's 677.7 ps, while TT and FF
+agreed. One-off probe sessions on that build, not kept as scripts, ruled out the lockup latch, the crossings' maximum delays,
+the clock relation, the port delays, the model's constraints and the hold checks, and the path that set it was not found. It
+does not appear on the layout of run 025, and the cause stays unknown.
 
 Transitions at the outputs
 --------------------------
@@ -244,7 +233,7 @@ The models of run 010 gave a late transition above the pins' limit of 320 ps on 
 ``scan_out[0]`` reached 479 ps at SS, because its last buffer stood at x = 121.6 um and the pin at x = 439.4 um, with 6.9 kOhm
 and 37 fF between them, and ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reached 322 to 419 ps. The macro's
 constraints now hold every output port to 320 ps, so the flow buffers such wires (run 011). The slowest output transition of
-the models of run 022 is 138.6 ps at SS (``smp_ready``), and none is over the limit. ``make views-check`` lists
+the models of run 025 is 139.1 ps at SS (``scan_out[15]``), and none is over the limit. ``make views-check`` lists
 any transition over the limit without failing, because it belongs to the layout and the comparison with flat timing still
 holds.
 

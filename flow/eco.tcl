@@ -104,6 +104,26 @@ if {$eco_mode eq "func"} {
       incr port_buffers
     }
   }
+  # An output that a gate drives, or whose net also feeds a gate inside, gets a buffer of its own in front of the pin. The
+  # control outputs are a register gated by the synchronized reset, so their last cell is a gate.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set meets_logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set meets_logic 1
+      }
+    }
+    if {$meets_logic} {
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer \
+        -net_name port_buffer_net
+      incr port_buffers
+    }
+  }
   puts "port buffers: $port_buffers"
 
   # hold, then setup

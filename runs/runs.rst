@@ -283,6 +283,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 24,786
      - 024-rebuild-on-a-new-machine.rst
+   * - 025
+     - reset repairs (F2 to F4)
+     - outline at a true 62%, whole sign-off: SIGNOFF FAIL (crossings entries, smp_ready unbuffered), both mended; run 026 buffers smp_ready
+     - 150,837
+     - +15.0 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 24,979
+     - 025-reset-repairs-and-true-utilization.rst
 
 Pair runs
 ---------

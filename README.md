@@ -6,33 +6,31 @@ every state, and turns the 16 final candidates into 32 max-log LLRs of 6 bits, o
 matrices of a packet and a ping-pong of received vectors. Instances are abutted in a row (`mdet_pair` is the two-instance top),
 chained by a register ring and a symbol strobe.
 
-![Placed mdet, run 021](doc/images/mdet_placed.png)
+![Placed mdet, run 025](doc/images/mdet_placed.png)
 
-The picture is the placed macro of release 1.1's layout (run 021, `make doc-picture`): the R SRAM column pairs in the west, the
-sample pairs east of them, the loop datapath east of the SRAMs at a placement density of 0.70, and the south-east notch left free
-for the top level's deinterleaver SRAM. The small marks in the empty rows are the spare-cell groups.
+The picture is the placed macro of run 025 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
+them, the loop datapath east of the SRAMs at a placement density of 0.70, and the south-east notch left free for the top level's
+deinterleaver SRAM. The small marks in the empty rows are the spare-cell groups.
 
-![Routed mdet, run 021](doc/images/mdet_routed.png)
+![Routed mdet, run 025](doc/images/mdet_routed.png)
 
-The routed macro of release 1.1's layout after the ECO (run 021, drawn by `flow/picture.tcl`), with signal and clock wires on M2
-to M7.
+The routed macro of run 025 after the ECO (`make doc-picture-routed`), with signal and clock wires on M2 to M7.
 
-**Release 1.1 status.** The macro is signed off again on a new base at the same frequency, outline, pins and function (Chamois-MDET
-plan, section Layout repairs; `doc/release.rst`). `make signoff` on a clean clone of commit 437e299 gave SIGNOFF PASS with 27
-checks (run 022), and `signoff run --release` on that layout gave SIGNOFF PASS with 29 checks (run 023). On a new machine, `make signoff` on a clean clone of commit 9a2263a gave the same figures and SIGNOFF PASS again (run 024). The layout has 151,652 cells after
-the ECO against release 1.0's 181,842 (the target of 150,000 is missed by 1,652 and listed in `signoff/pending`), 2,296 hold
-buffers against 28,303, 304.0 mW on the workload at TT against 316.4 mW, and 75 spare-cell groups for metal-only changes.
-**The pair is not signed off**: its 28 other checks pass at the release bars, and the static drop stays open at 1.84% VDD and
-1.27% VSS against 1.0% (run 022), a `tool:` row in `signoff/pending`. The sign-off solver draws each macro strap's current at
-its centre, and the own check `make pair-ir` reads 0.26% and 0.31% (run 023).
+**Status.** The layout of run 025 carries the repairs of three faults at core reset (rows F2 to F4 of the design review) and an
+outline sized at a true 62% starting utilization, 448.20 x 224.10 um with a 112.05 x 74.79 um notch. It is a new run of the
+whole flow, not an ECO on release 1.1's database, so no ECO or metal-change script of release 1.1 is kept. `make signoff` on a
+clean clone of commit 49aed95 gave SIGNOFF FAIL with 25 checks passed and two failed (run 025): crossings, whose scan_out entries still named release 1.1's chain ends and which passed alone on the same build once they were corrected, and electrical, where a gate drove `smp_ready` with no buffer. The ECO now buffers such outputs (run 026, the layout that main builds), and sign-off's electrical, slack, parasitics, corners, clocks and routing checks pass alone on it. A whole sign-off run of run 026's layout has not been made yet, so the macro is not signed off on it. Run 025's sign-off: +15.0 ps setup at SS, +5.1 ps hold, 302.5 mW at TT, static drop 1.12% VDD and 1.47% VSS. The cells after the ECO are 150,837 against the target of
+150,000, which stays missed and listed in `signoff/pending`. **The pair is not signed off**: on run 025 its checks but levels, power and ir passed apart from crossings (corrected as above and passed alone); its levels, power and ir were not read, and its drop stays on its `tool:` row.
 
-**Release 1.0 status.** Release 1.0 stays buildable from commit 461c3a0. Its `make signoff` gave SIGNOFF PASS with 27 checks
-(run 014) and its `--release` run SIGNOFF PASS with 29 (run 015), with 181,842 cells and 316.4 mW.
+**Release 1.1** (`doc/release.rst`) stays buildable from commit 9a2263a, with its outline of 456.84 x 228.42 um and the RTL
+before the reset repairs. Its `make signoff` gave SIGNOFF PASS with 27 checks (runs 022 and 024) and its `--release` run SIGNOFF
+PASS with 29 (run 023). **Release 1.0** stays buildable from commit 461c3a0 (runs 014 and 015).
 
-**RTL freeze.** The RTL is frozen. The synthesized netlist has 130,416 cells (19,957 um2), the database after the ECO 151,652
-cells (run 022) beside 16 SRAMs of 33,580 um2 in total, and the outline at 62% planned utilization is 456.84 x 228.42 um with a
-114.21 x 76.14 um notch (section RTL freeze of the plan). A later RTL change needs a reason from a report, a review finding or a
-failing test.
+**RTL freeze.** The RTL was frozen at release 1.0 and has changed once since, for the reset faults F2 to F4, each shown by a
+testbench case that failed before the change. The synthesized netlist has 130,477 cells (19,995 um2) beside 16 SRAMs of
+33,580 um2 in total, and the outline at 62% starting utilization (the synthesized cells with the scan swap and the SRAMs over the
+notched core) is 448.20 x 224.10 um with a 112.05 x 74.79 um notch (section RTL freeze of the plan). A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -45,18 +43,18 @@ failing test.
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
 | results | bit-exact to the reference model | every LLR word of the 12 runs of the macro bench and the 7 of the pair bench matches | sign-off bench, run 018 |
-| cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized; release 1.1 at most 150,000 after the ECO | 130,416 synthesized; 151,652 after the ECO without taps, fillers, SRAMs and 1,875 spare cells (24,786 um2), missed by 1,652 (release 1.0: 181,842) | run 022, `make cell-report` |
-| hold buffers | stated by cause | 2,296 in the final database: 1,234 on data inputs, 827 on SRAM pins, 207 on scan inputs, 28 other (release 1.0: 28,303) | run 022, `make cell-report` |
-| spare cells | about 1% of the cells, every register within about 25 um of a group | 1,875 in 75 groups of 25, every register within 24.3 um, all fixed and unchanged by the ECO | run 022, floorplan check |
-| die area | at most 104,352 um2 (the frozen outline) | 104,351 um2, 456.84 x 228.42 um | run 022, commit 437e299 |
-| SLVT share | at most 35% | 34.7% of the 153,527 cells after the ECO (27.7% in release 1.0) | run 022, ECO report |
-| utilization | 62% at the floorplan | 61.9% | run 003 |
-| clock insertion and skew | at most 380 ps and 60 ps | 315.8 ps and 59.8 ps at SS, 47.8 ps at TT, 48.3 ps at FF (rising edge) | run 022, clock report after the ECO |
-| output slew at the macro's pins | at most 320 ps (the top's limit) | 138.6 ps at SS at `smp_ready` (479 ps before run 011) | run 022, `make views-check` |
+| cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized; release 1.1 at most 150,000 after the ECO | 130,477 synthesized; 150,837 after the ECO without taps, fillers, SRAMs and 1,825 spare cells, missed by 837 (release 1.1: 151,652; release 1.0: 181,842) | run 025, `make cell-report` |
+| hold buffers | stated by cause | 2,746 in the final database: 1,296 on data inputs, 1,041 on SRAM pins, 277 on scan inputs, 132 other (release 1.1: 2,296; release 1.0: 28,303) | run 025, `make cell-report` |
+| spare cells | about 1% of the cells, every register within about 25 um of a group | 1,825 in 73 groups of 25 (1.2%), every register within 23.1 um, all fixed and unchanged by the ECO | run 025, floorplan check |
+| die area | at most 104,352 um2 (release 1.0's frozen outline) | 100,442 um2, 448.20 x 224.10 um (release 1.1: 104,351 um2) | run 025 |
+| SLVT share | at most 35% of cells | 30.8% of the 150,837 design cells after the ECO (46,479; spares, taps, fillers and SRAMs left out). Release 1.1 reported 34.7% with the 1,875 spare cells in the count, which is 35.1% of its design cells, a miss | run 025, ECO report and floorplan check |
+| starting utilization | 62% sets the outline | 61.9%: the synthesized cells with the scan swap (22,262 um2) and the SRAMs (33,580 um2) over the notched core of 90,253 um2; 64.9% after the ECO. Release 1.1 was at 59.5%, met only with a growth allowance of 10% on the cells | run 025, floorplan check |
+| clock insertion and skew | at most 380 ps and 60 ps | 298.5 ps and 51.1 ps at SS, 39.9 ps at TT, 38.3 ps at FF (rising edge) | run 025, clock report after the ECO |
+| output slew at the macro's pins | at most 320 ps (the top's limit) | 139.1 ps at SS at `scan_out[15]`, 123.8 ps at `smp_ready` among the functional outputs (479 ps before run 011) | run 025, the SS model at a 5 fF load |
 | static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 0.83% VDD, 1.45% VSS; the pair 1.84% and 1.27% (open, tool row; own check 0.26% and 0.31%, so 1.09% and 1.76% in all) | run 022; run 023 |
 | power | estimated on the workload; release 1.1 at most 305 mW | 304.0 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; release 1.0: 316.4 mW); the pair 608.2 mW | run 022 |
-| Liberty models against flat timing | within 10 ps or 3% | worst 5.2 ps at SS, 2.3 ps at TT, 1.8 ps at FF over 3,340 arcs a corner, scan arcs included | run 022, `make views-check` |
-| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +227.3 ps setup at SS and +130.6 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +131.1 ps hold at FF) | run 022, `make pair-flat` |
+| Liberty models against flat timing | within 10 ps or 3% | worst 3.5 ps at SS, 1.9 ps at TT, 1.6 ps at FF over 3,340 arcs a corner, scan arcs included | run 025, `make views-check` |
+| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +154.6 ps setup at SS and +166.2 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +166.6 ps hold at FF) | run 025, `make pair-flat` |
 | pair port budgets | the macro's, from its register arrival | +15.5 ps setup at SS, +21.6 ps hold at FF in sign-off | run 022 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
 | whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 29 checks | run 022, commit 437e299; run 023 |
