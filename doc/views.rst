@@ -4,7 +4,8 @@ Chamois-MDET hand-off views
 The top level places ``mdet`` as a hard macro and times it from its own models. ``make views`` writes these views from the final
 layout into ``build/mdet/views/``, ``make views-check`` compares the models with flat timing of the routed netlist, and
 ``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below are read from the
-views of the layout of run 025 and from their comparison with flat timing.
+views of the layout of run 026 and from their comparison with flat timing. Run 026 is the layout of run 025 with one buffer
+more, which the ECO puts on the ``smp_ready`` output.
 
 Views
 -----
@@ -86,7 +87,7 @@ but port delays do not enter the arcs, which are measured from each port at zero
 
 Every signal port carries arcs to the clock of the registers behind it. The chain heads are all clocked by core_clk. The ring_clk
 registers are stitched behind the lockup latch at the end of the chain that passes nearest to the first of them, which on the
-placement of run 025 is chain 14, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
+placement of run 026 is chain 14, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
 and hold arcs to both clocks. In shift mode both clock ports carry the shift clock, and a timer at the top applies it to each arc
 through the port that the arc names. A model cannot make its scan arcs depend on ``scan_en``, so in functional mode the top must
 hold ``scan_en`` at 0 and take the paths into ``scan_in`` off timing, as the macro's own functional constraints do.
@@ -98,20 +99,20 @@ The early times of each output stand in the timing group that carries an ``sdf_c
 
 Without the driving cell the ports switch ideally, which takes some delay off the input paths. The models' own sessions report
 the scan ports in path groups of their own, because they are timed at the functional period there, where their setup slack
-means nothing. The worst slacks are:
+means nothing. The worst slacks of run 026 are:
 
 ======= ================ =============== ==========================
 Corner  core_clk setup   core_clk hold   Hold of the scan inputs
 ======= ================ =============== ==========================
-SS      +15.0 ps         +14.5 ps        +8.2 ps
-TT      +111.4 ps        +5.3 ps         +7.0 ps
+SS      +15.0 ps         +14.0 ps        +7.7 ps
+TT      +111.3 ps        +5.2 ps         +6.9 ps
 FF      +153.3 ps        -2.1 ps         -0.6 ps
 ======= ================ =============== ==========================
 
 The two misses are hold at FF, on the functional and the scan inputs, where the ports switch ideally. With the outside driving
 cell in place, the flow's hold report after the ECO reads +5.13 ps at FF. Sign-off's slack check, with the driving cell of the
 specification, passes in both modes (run 025). Flat timing of the pair, through its port buffers, reads +21.2 ps of hold at its
-inputs at FF in functional mode and +28.3 ps at its scan inputs in shift mode (run 025). At the top these inputs are timed
+inputs at FF in functional mode and +28.3 ps at its scan inputs in shift mode (run 026). At the top these inputs are timed
 against the model's hold arcs and their real drivers.
 
 The model writer ignores exceptions that name ``-to`` or ``-through`` points. Hold at ``core_rst_n`` and ``ring_rst_n``, which
@@ -145,8 +146,8 @@ TT      200.4     190.0 to 218.8    175.9 to 234.9  42.4      39.4 to 43.0
 FF      171.2     160.1 to 190.4    148.9 to 204.0  36.5      33.3 to 37.1
 ======= ========= ================= =============== ========= =================
 
-There are 30,987 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's driving cell on the clock port
-too, was not read for its mean arrival on run 025.
+These are the figures of run 026, with 30,987 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's
+driving cell on the clock port too, was not read for its mean arrival on run 025 or run 026.
 
 Comparison with flat timing
 ---------------------------
@@ -169,19 +170,20 @@ fails, as does the SS model given as the TT and FF ones.
 ======= ============================ ============================ ============================ ============================
 Corner  Functional ports (2,320)     Scan ports (136)             Transitions (884)            Shift mode (192)
 ======= ============================ ============================ ============================ ============================
-SS      3.5 ps, ``smp_valid`` setup  1.3 ps, ``scan_out[4]``      3.0 ps, ``scan_out[4]``      3.0 ps, ``scan_out[4]``
-                                     late                         late fall                    transition, late fall
-TT      1.8 ps, ``smp_valid`` setup  0.7 ps, ``scan_out[0]``      1.9 ps, ``scan_out[4]``      1.9 ps, ``scan_out[4]``
-                                     late                         late fall                    transition, late fall
-FF      1.5 ps, ``smp_valid`` setup  0.5 ps, ``scan_out[7]``      1.6 ps, ``scan_out[4]``      1.6 ps, ``scan_out[4]``
-                                     late                         late fall                    transition, late fall
+SS      0.7 ps, ``ring_out_data[7]`` 1.3 ps, ``scan_out[4]``      3.0 ps, ``scan_out[4]``      3.0 ps, ``scan_out[4]``
+        early rise                   late                         late fall                    transition, late fall
+TT      0.5 ps, ``llr_valid`` late   0.7 ps, ``scan_out[0]``      1.9 ps, ``scan_out[4]``      1.9 ps, ``scan_out[4]``
+        rise                         late                         late fall                    transition, late fall
+FF      0.3 ps, ``smp_ready`` late   0.5 ps, ``scan_out[7]``      1.6 ps, ``scan_out[4]``      1.6 ps, ``scan_out[4]``
+        rise                         late                         late fall                    transition, late fall
 ======= ============================ ============================ ============================ ============================
 
-Each entry is the worst difference of its group. At each corner the 4 reset hold arcs have no flat path and the 4 reset setup
-arcs are bounded by the maximum delay. None of these is compared. The flat arcs of the functional ports are the same as with
-``scan_en`` held at 0.
+Each entry is the worst difference of its group on run 026. On run 025 the functional ports differed most at the setup of
+``smp_valid`` (3.5 ps at SS), where the model and flat timing of run 026 agree within 0.01 ps. At each corner the 4 reset hold
+arcs have no flat path and the 4 reset setup arcs are bounded by the maximum delay. None of these is compared. The flat arcs of
+the functional ports are the same as with ``scan_en`` held at 0.
 
-Arc ranges of the models of run 025, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
+Arc ranges of the models of run 026, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
 5 fF load. The reset pins are left out.
 
 ================================== ============= ============= =============
@@ -194,7 +196,7 @@ setup to core_clk                  -137 to 89    -119 to 44    -107 to 15
 hold to core_clk                   156 to 214    136 to 172    125 to 152
 setup to ring_clk                  36 to 166     26 to 103     18 to 71
 hold to ring_clk                   -115 to 9     -71 to 6      -46 to 9
-output transition, late            47 to 124     40 to 85      29 to 65
+output transition, late            36 to 123     24 to 77      18 to 53
 ``scan_in`` setup to core_clk      -140 to 397   -114 to 250   -104 to 170
 ``scan_in`` hold to core_clk       -272 to 220   -159 to 170   -92 to 151
 ``scan_en`` setup to core_clk      1411 to 1481  976 to 976    693 to 714
@@ -218,7 +220,7 @@ The minimum period arcs are the model writer's own figure. ``make views-min-peri
 each corner's model session, redefines core_clk at periods from 650 to 1,000 ps, and prints the writer's arc beside the timer's
 minimum period of the registers (``report_clock_min_period``) at each. On the layout of run 025 the two are equal at every
 period and corner: 679.0 ps at SS (the period less the worst core_clk setup slack of +15.0 ps), 502.5 ps at TT and 455.1 ps at
-FF.
+FF. The models of run 026 carry the same three arcs, and the probe was not run on that layout.
 
 On release 1.1's layout (runs 022 and 024) the SS arc did not: it followed the constrained period between 677.7 and 738.2 ps
 and stayed at 738.2 ps above it, and read 694.0 ps at the constrained period against the timer's 677.7 ps, while TT and FF
@@ -233,7 +235,7 @@ The models of run 010 gave a late transition above the pins' limit of 320 ps on 
 ``scan_out[0]`` reached 479 ps at SS, because its last buffer stood at x = 121.6 um and the pin at x = 439.4 um, with 6.9 kOhm
 and 37 fF between them, and ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reached 322 to 419 ps. The macro's
 constraints now hold every output port to 320 ps, so the flow buffers such wires (run 011). The slowest output transition of
-the models of run 025 is 139.1 ps at SS (``scan_out[15]``), and none is over the limit. ``make views-check`` lists
+the models of run 026 is 139.1 ps at SS (``scan_out[15]``), and none is over the limit. ``make views-check`` lists
 any transition over the limit without failing, because it belongs to the layout and the comparison with flat timing still
 holds.
 
