@@ -7,9 +7,11 @@ pass the symbol strobe and the register ring from west to east. The chip places 
 Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 straps. The views and their checks are described in
 *Chamois-MDET hand-off views*, and the behaviour at the ports in *Chamois-MDET interface specification*.
 
-The figures below name the run that made them. The hand-off views are made from the layout of run 025, which built the flow
-from a clean checkout through the views and their checks, the GDS, and the layout and flat timing of the two-instance top
-``mdet_pair`` on those views, and signed it off. A figure that only an older run measured names that run. The SRAMs have a typical-only timing view, and their power is the
+The figures below name the run that made them. The hand-off views are made from the layout of run 026, which is the layout of run
+025 with one buffer more, on the ``smp_ready`` output. Run 026 built the flow from a clean checkout through the views and their
+checks, the GDS, and the layout and flat timing of the two-instance top ``mdet_pair`` on those views. Its whole sign-off was still
+running when these figures were read. The pair's slack check had passed, and the macro's sign-off figures name run 025 or an older
+run. A figure that only an older run measured names that run. The SRAMs have a typical-only timing view, and their power is the
 Liberty view's with the specification's estimate added, so every figure that involves them (paths through an SRAM, power and IR
 drop) is an estimate.
 
@@ -50,7 +52,7 @@ Pins
 ----
 
 Signal pins are 0.024 um wide and 0.084 um deep, centred on the tracks of the macro's own grid. No pin lies on the edges of the
-notch. The positions below are those of the abstract of run 025.
+notch. The positions below are those of the abstract of run 026.
 
 ====== ====== ========================================================================== ========================
 Edge   Layer  Pins                                                                       Span (um)
@@ -89,17 +91,17 @@ TT      185.1 to 223.7 ps      38.7 to 44.2 ps        233.1 ps              39.9
 FF      156.7 to 194.2 ps      32.7 to 38.0 ps        200.8 ps              38.3 ps
 ======= ====================== ====================== ===================== ======================
 
-The tree path arcs are those of the models of run 025 for a rising edge at zero input transition. Insertion and skew are the
-routed tree's after the ECO, read from the extraction with via resistance (run 025), and all are within the limits. The mean
+The tree path arcs are those of the models of run 026 for a rising edge at zero input transition. Insertion and skew are the
+routed tree's after the ECO, read from the extraction with via resistance (run 026), and all are within the limits. The mean
 clock arrival at the registers, from which the port budgets count, is 256.2 ps at SS, 200.4 ps at TT and 171.2 ps at FF for
 ``core_clk`` and 53.6, 42.4 and 36.5 ps for ``ring_clk``, midway between early and late. The ``core_clk`` registers lie between
 243.3 and 277.2 ps at SS. These figures are measured without the outside driving cell on the clock port and are carried by the
-views in ``mdet_clock.toml`` (run 025), described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own
+views in ``mdet_clock.toml`` (run 026), described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own
 figure, the mean arrival at the port registers under the functional constraints, is 282.8, 219.8 and 186.0 ps (run 022).
 
 Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
 slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 169.1 and
-175.1 ps at SS, 6.0 ps apart, and 2.4 ps apart at FF (run 025). The links then meet hold by 166.2 ps (strobe) and 167.0 ps
+175.1 ps at SS, 6.0 ps apart, and 2.4 ps apart at FF (run 026). The links then meet hold by 166.2 ps (strobe) and 167.0 ps
 (ring) at FF.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
@@ -311,7 +313,7 @@ early and late. Sign-off's slack check judges these budgets in both modes at eve
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
 clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (256.2 ps
-for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 025 are:
+for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 026 are:
 
 =================== ======= ====== ============ ===============================
 Path                Check   Corner Slack        Worst
@@ -326,11 +328,12 @@ ring link           setup   SS     +9,224.7 ps
 ring link           hold    FF     +167.0 ps
 =================== ======= ====== ============ ===============================
 
-These are the flow's figures on the pair's layout of run 025, from the models with the pair's extracted parasitics, where every
-link net has a wire. Sign-off's slack check of the pair passes on the same layout (run 025). Flat timing of the pair, with both macros as their routed netlists, meets at every endpoint in functional
-and shift mode at SS and FF, and agrees with the models within 0.2 ps on the strobe link (run 025).
+These are the flow's figures on the pair's layout of run 026, from the models with the pair's extracted parasitics, where every
+link net has a wire. Sign-off's slack check of the pair passes on the same layout (run 026). Flat timing of the pair, with both
+macros as their routed netlists, meets at every endpoint in functional and shift mode at SS and FF, and agrees with the models
+within 0.5 ps on the strobe link (run 026, +0.4 ps on hold at FF).
 
-Arcs of the models of run 025 at zero input transition and 5 fF beyond the pin, without derates (ps):
+Arcs of the models of run 026 at zero input transition and 5 fF beyond the pin, without derates (ps):
 
 ===================== ================= ================== =========================================
 Port                  Setup at SS       Hold at FF         Clock
@@ -339,7 +342,7 @@ Port                  Setup at SS       Hold at FF         Clock
 ``r_valid``           -26.2 to -11.9    139.0 to 144.3     core_clk
 ``smp_data``          -119.0 to -71.3   127.2 to 141.5     core_clk
 ``smp_tone``          -48.2 to 14.3     125.1 to 148.1     core_clk
-``smp_valid``         -38.0 to -26.8    133.8 to 138.6     core_clk
+``smp_valid``         -41.9 to -30.0    133.8 to 138.6     core_clk
 ``llr_ready``         65.9 to 88.5      133.8 to 139.8     core_clk
 ``strobe_in``         -115.2 to -101.2  125.8 to 132.2     core_clk
 ``scan_in``           -139.6 to 396.9   -91.8 to 150.9     core_clk (shift)
@@ -353,7 +356,7 @@ Port                  Setup at SS       Hold at FF         Clock
 Port                  Clock to output, late at SS Clock to output, early at FF Clock
 ===================== =========================== ============================ ==========
 ``r_ready``           475.6 to 475.7              257.3 to 259.7               core_clk
-``smp_ready``         456.6 to 458.6              263.2 to 267.0               core_clk
+``smp_ready``         496.9 to 501.5              278.0 to 283.3               core_clk
 ``llr_data``          378.7 to 425.5              218.2 to 234.8               core_clk
 ``llr_valid``         546.1 to 546.5              267.0 to 270.6               core_clk
 ``strobe_out``        547.7 to 556.4              316.9 to 321.9               core_clk
@@ -371,8 +374,8 @@ The three models are written from the routed layout with its extracted parasitic
 * setup and hold arcs at every input against the clock of the registers behind it, ``scan_in`` and ``scan_en`` included
 * late and early clock-to-output arcs at every output, ``scan_out`` included (the early ones in the timing groups that carry an
   ``sdf_cond``)
-* clock tree path arcs, the minimum period (694.0 ps for ``core_clk`` at SS, 503.7 ps at TT and 463.9 ps at FF) and the
-  minimum pulse width at both clock pins
+* clock tree path arcs, the minimum period (679.0 ps for ``core_clk`` at SS, 502.5 ps at TT and 455.1 ps at FF on run 026)
+  and the minimum pulse width at both clock pins
 * pin capacitances and the maximum transition at every pin
 * setup and hold arcs at the reset pins, which the top does not use
 
@@ -385,8 +388,8 @@ They leave out:
 * exceptions that name ``-to`` or ``-through`` points, which the model writer ignores
 * corner data for the SRAMs, whose typical view serves every corner, so arcs through them at SS and FF are estimates
 
-Compared with flat timing of the routed netlist, the models of run 025 agree within 3.5 ps at SS, 1.9 ps at TT and 1.6 ps at
+Compared with flat timing of the routed netlist, the models of run 026 agree within 3.0 ps at SS, 1.9 ps at TT and 1.6 ps at
 FF over 3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3%. The scan arcs
 also agree with a flat session of shift mode within 3.0 ps. The 4 reset hold arcs of each model without a flat path and the 4
-reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 025 has 619 pins and 34
+reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 026 has 619 pins and 34
 obstruction shapes, and leaves M8, M9 and the pad layer free.
