@@ -195,15 +195,15 @@ BUFx4f leaf buffers of up to 32 flops each. The scan ports have a budget of 40% 
 ============== ========================= ====================== =================================
 Chains         Flops                     Clock                  Output after the chain
 ============== ========================= ====================== =================================
-0 to 8         1,944 each                ``core_clk``           the shifted value
-9 to 14        1,943 each                ``core_clk``           its complement
-15             1,831, a lockup latch,    ``core_clk``, then     its complement
+0 to 10        1,944 each                ``core_clk``           the shifted value
+11 to 13, 15   1,943 each                ``core_clk``           its complement
+14             1,831, a lockup latch,    ``core_clk``, then     its complement
                then 112                  ``ring_clk``
 ============== ========================= ====================== =================================
 
-The chains hold 31,099 flops (run 025). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
+The chains hold 31,099 flops (run 026). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
 the complement of what was shifted in. The ``ring_clk`` flops are placed behind the lockup latch at the end of the chain that
-passes nearest to the first of them, so the chain that hosts them follows the placement. It is chain 14 on the layout of run 025
+passes nearest to the first of them, so the chain that hosts them follows the placement. It is chain 14 on the layout of run 026
 (chain 15 in release 1.1), which ends on a ring register and drives ``scan_out[14]``, and in the models only the host chain's
 ``scan_out`` has its arcs from ``ring_clk``. The chains are stitched after the
 first placement and stitched again after the clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last
@@ -211,8 +211,8 @@ flops and lockup latch. The final order of every chain is written to ``scan_chai
 first order to ``scan_chains.txt``), and that list is not yet among the hand-off views. The scan shift simulation runs through
 every chain on the ECO database, and passed on the layout of run 025.
 
-Inside the macro, shift mode meets setup by 474.6 ps at SS (run 025, flat timing of the pair). Flat timing of the pair, which gives the
-macro's own figures on its inner paths, reads hold in shift mode met by 24.39 ps at SS and 5.13 ps at FF (run 025). No
+Inside the macro, shift mode meets setup by 474.6 ps at SS (run 026, flat timing of the pair). Flat timing of the pair, which
+gives the macro's own figures on its inner paths, reads hold in shift mode met by 24.39 ps at SS and 5.13 ps at FF (run 026). No
 shift-mode figure at TT is recorded. Capture cycles are functional mode with ``scan_en`` low, and the flow makes no test
 patterns.
 
@@ -220,9 +220,9 @@ The models carry shift timing. ``scan_in`` has setup and hold arcs to ``core_clk
 has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[14]``). In shift mode the top applies the shift
 clock at both clock pins. A model cannot make these arcs depend on ``scan_en``, so in functional mode the top holds ``scan_en``
 at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is at
-most 139 ps at SS at a 5 fF load (run 025), where it was 479 ps in run 010. Every output of the models stays below the top's
-320 ps at every corner, and the worst in flat timing is 139.1 ps at ``scan_out[15]`` and 124.8 ps at ``smp_ready`` among the
-functional outputs at SS (run 025).
+most 139 ps at SS at a 5 fF load (run 026), where it was 479 ps in run 010. Every output of the models stays below the top's
+320 ps at every corner, and the worst in flat timing is 139.1 ps at ``scan_out[15]`` and 123.0 ps at ``llr_data[119]`` among
+the functional outputs at SS (run 026). The ECO's buffer on ``smp_ready`` takes its transition from 124.8 ps (run 025) to 45.2 ps.
 
 Spare cells
 -----------
