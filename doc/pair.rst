@@ -68,8 +68,8 @@ Shared inputs
 Each shared input drives a root buffer in the north strip, and the root drives one chain of BUFx4f_ASAP7_75t_L buffers to each
 macro pin, spaced evenly and at most 60 um apart, the last one above its pin. The clocks are rooted halfway between their two macro
 pins, so that both chains are mirror images and the macros are clocked together. The resets and ``scan_en`` are rooted at their
-ports, since they only need their slew kept. The clock chains route on M4 to M7. With the port buffers the pair has 1,250 cells
-besides taps and fillers, against the specification's 2,600 planned.
+ports, since they only need their slew kept. The clock chains route on M4 to M7. With the port buffers the pair has 1,249 cells
+besides taps and fillers (run 026), against the specification's 2,600 planned.
 
 Power grid
 ----------
@@ -149,7 +149,7 @@ TT         200.4 ps              42.4 ps               not reported
 FF         171.2 ps              36.5 ps               264.4 ps
 ========== ===================== ===================== =========================
 
-These are the figures of run 025.
+These are the figures of run 026.
 
 The port budgets are the macro's (50% of the period on R and samples, 35% on the LLRs, 40% on the ring, strobe and scan ports).
 Sign-off reads them against these clocks and cannot see behind the model whether their latency is right, so the measurement is the
@@ -159,18 +159,18 @@ balanced tree. The port buffers lie inside the timed paths and cost about 19 ps 
 =================== ======= ====== ============ =================================
 Path                Check   Corner Slack        Run
 =================== ======= ====== ============ =================================
-strobe link         setup   SS     +154.6 ps    run 025; flat +154.8 ps
-strobe link         hold    SS     +297.7 ps    run 025; flat +297.8 ps
-strobe link         hold    FF     +166.2 ps    run 025; flat +166.6 ps
-ring link           setup   SS     +9,224.7 ps  run 025
-ring link           hold    FF     +167.0 ps    run 025
-input ports         setup   SS     +12.7 ps     run 025, ``west_smp_tone[5]``
-output ports        setup   SS     +21.1 ps     run 025, ``strobe_out``
-input ports         hold    FF     +22.3 ps     run 025, ``west_r_data[245]``
-output ports        hold    FF     +28.9 ps     run 025, ``west_llr_data[151]``
+strobe link         setup   SS     +154.6 ps    run 026; flat +154.8 ps
+strobe link         hold    SS     +297.7 ps    run 026; flat +297.8 ps
+strobe link         hold    FF     +166.2 ps    run 026; flat +166.6 ps
+ring link           setup   SS     +9,224.7 ps  run 026
+ring link           hold    FF     +167.0 ps    run 026
+input ports         setup   SS     +12.7 ps     run 026, ``west_smp_tone[5]``
+output ports        setup   SS     +21.1 ps     run 026, ``strobe_out``
+input ports         hold    FF     +22.3 ps     run 026, ``west_r_data[245]``
+output ports        hold    FF     +28.9 ps     run 026, ``west_llr_data[151]``
 =================== ======= ====== ============ =================================
 
-These are the flow's figures. Sign-off's slack check of the pair passes on the same layout (run 025). The
+These are the flow's figures. Sign-off's slack check of the pair passes on the same layout (run 026). The
 flat timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.5 ps on
 the strobe link.
 
@@ -212,11 +212,11 @@ link           setup  +154.8 ps  +4,224 ps  +375.4 ps  +4,578 ps
 link           hold   +297.8 ps  +297.8 ps  +166.6 ps  +166.6 ps
 input          setup  +13.0 ps   +452.1 ps  +144.0 ps  +559.3 ps
 input          hold   +54.9 ps   +67.6 ps   +21.2 ps   +28.3 ps
-output         setup  +21.6 ps   +2,337 ps  +156.8 ps  +2,609 ps
+output         setup  +21.6 ps   +2,337 ps  +156.6 ps  +2,609 ps
 output         hold   +78.1 ps   +128.7 ps  +29.3 ps   +27.1 ps
 ============== ====== ========== ========== ========== ==========
 
-These are the figures of run 025 (``make pair-flat``). The worst setup is +13.0 ps at SS (an input), the worst hold +5.1 ps at
+These are the figures of run 026 (``make pair-flat``). The worst setup is +13.0 ps at SS (an input), the worst hold +5.1 ps at
 FF, and the strobe link holds by +166.6 ps at FF. Inside each macro they equal the macro's own figures on the same paths (+15.01
 ps setup at SS and +5.13 ps hold at FF in the flow's ECO report), because both clock paths of an inner path share the pair's
 chains and the reconvergence credit takes their derates off again. The links agree with the models of the same layout within
@@ -231,11 +231,11 @@ Results
 =================================== ================================= ==========
 Figure                              Value                             Run
 =================================== ================================= ==========
-clock at the macro pins, SS         169.1 and 175.1 ps                run 025
-global route overflow               0                                 pair-003
-router violations                   0                                 run 025
-ports with a buffer                 1,204 of 1,204                    pair-003
-cells besides taps and fillers      1,249                             run 025
+clock at the macro pins, SS         169.1 and 175.1 ps                run 026
+global route overflow               0                                 run 026
+router violations                   0                                 run 026
+ports with a buffer                 1,204 of 1,204                    run 026
+cells besides taps and fillers      1,249                             run 026
 static drop in sign-off, VDD, VSS   1.84% and 1.27%                   run 022
 static drop, straps cut at V6       0.26% and 0.31%                   run 023
 =================================== ================================= ==========
