@@ -230,9 +230,11 @@ Spare cells
 From release 1.1 the macro carries spare gates for a later metal-only change. Each group holds 25 cells: three INVx2, two each
 of BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2 and AO22x1, one each of XOR2x1, XNOR2x1, AOI21x1, OAI21x1, AOI22x1 and OAI22x1, two
 DFFHQNx1 and two TIELOx1, all RVT. The kit has no two-input multiplexer, so an AO22x1 with one of the group's inverters stands
-in for one. The groups stand on a grid of 13 x 7 points over the core, 34.9 um apart in x and 32.2 um in y, each moved to the
+in for one. The groups stand on a grid of 13 x 7 points over the core, 34.3 um apart in x and 31.6 um in y, each moved to the
 nearest free place where its point falls on an SRAM, its halo or the notch, and further groups stand where registers lay farther
-than 25 um from the grid's; the floorplan check reports how many registers are left farther than that. Every input is tied low
+than 25 um from the grid's; the floorplan check reports how many registers are left farther than that. The layout of run 026
+has 70 groups on the grid and 3 added ones (1,825 cells), and no register lies farther than 25 um from a group (the farthest is
+at 23.1 um). Every input is tied low
 through the group's two tie cells, every output is open, and the cells, the tie cells and their nets are dont_touch and fixed,
 so no repair, ECO or fill moved or resized them (the floorplan check compares them on the final database with the placed one).
 
