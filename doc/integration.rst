@@ -249,8 +249,8 @@ Power
 
 The macro's supply pins are its M7 straps, and the chip's M8/M9 grid lands on them with V7 vias. There are 42 VDD and 42 VSS
 straps, 0.544 um wide and running north to south, in pairs every 10.8 um. The VSS strap of pair n starts at x = 2.078 + 10.8n um
-and its VDD strap at x = 3.166 + 10.8n um. The 32 pairs west of the notch span y 1.341 to 227.079 um, and the 10 pairs above the
-notch start at y 76.212 um. The pin-order file lists every strap.
+and its VDD strap at x = 3.166 + 10.8n um. The 31 pairs west of the notch span y 1.341 to 222.759 um, and the 11 pairs above the
+notch start at y 74.862 um (run 026). The pin-order file lists every strap.
 
 The macro's drop was analysed with every M7 strap held at its supply, so the top must connect every strap. The pair does so with
 1.6 um M8 straps every 5.4 um over the macros and V7 vias at a 78 nm pitch. Its M9 straps are 3.2 um wide every 8.64 um, fed

@@ -100,7 +100,7 @@ a square on M1 to M6, 0.401 on M7 to M9) and the platform's via resistances (17.
 V6 and V7, 6.3 on V8 and V9). The router's own solver read 0.78% on the same grid where sign-off's read 1.92%, so it is not used.
 
 The solver draws a macro's current at the centre of each of the macro's supply pin shapes, one node a shape, rather than where
-the macro's grid takes it. In the abstract each of the 42 M7 straps of a net is one shape, 150 to 226 um long, so each strap
+the macro's grid takes it. In the abstract each of the 42 M7 straps of a net is one shape, 148 to 221 um long, so each strap
 takes its whole share of the macro's current at its midpoint and carries it along M7 to the pair's vias, while in the layout the
 macro's V6 vias take it from the strap every 5.4 um. The pair's worst drop is therefore at those midpoints, and it follows the M7
 resistance around them: with M7 given no resistance the same analysis read 0.45% on VDD where it reads 1.89% (run pair-005).
