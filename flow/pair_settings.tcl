@@ -56,9 +56,6 @@ set pair_clock_routing_layers M4-M7
 set pair_m2_adjustment 0.9
 
 # drop analysis
-# The macro's power at TT in its whole sign-off run on the same GDS (run 022),
-# which the pair's sign-off also takes for each instance. It must follow that run.
-set pair_macro_power_mw 304.0
 # Sheet resistances in ohms a square, as sign-off takes them: the platform's
 # wire resistance at each layer's least width on M1 to M7, and M7's value on
 # M8 and M9, which the platform leaves without one. The cuts take the
