@@ -9,9 +9,8 @@ Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 stra
 
 The figures below name the run that made them. The hand-off views are made from the layout of run 026, which is the layout of run
 025 with one buffer more, on the ``smp_ready`` output. Run 026 built the flow from a clean checkout through the views and their
-checks, the GDS, and the layout and flat timing of the two-instance top ``mdet_pair`` on those views. Its whole sign-off was still
-running when these figures were read. The pair's slack check had passed, and the macro's sign-off figures name run 025 or an older
-run. A figure that only an older run measured names that run. The SRAMs have a typical-only timing view, and their power is the
+checks, the GDS, and the layout and flat timing of the two-instance top ``mdet_pair`` on those views, and signed the macro off.
+A figure that only an older run measured names that run. The SRAMs have a typical-only timing view, and their power is the
 Liberty view's with the specification's estimate added, so every figure that involves them (paths through an SRAM, power and IR
 drop) is an estimate.
 
@@ -209,7 +208,7 @@ passes nearest to the first of them, so the chain that hosts them follows the pl
 first placement and stitched again after the clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last
 flops and lockup latch. The final order of every chain is written to ``scan_chains_tree.txt`` beside the layout (the stitch's
 first order to ``scan_chains.txt``), and that list is not yet among the hand-off views. The scan shift simulation runs through
-every chain on the ECO database, and passed on the layout of run 025.
+every chain on the ECO database, and passed on the layout of run 026.
 
 Inside the macro, shift mode meets setup by 474.6 ps at SS (run 026, flat timing of the pair). Flat timing of the pair, which
 gives the macro's own figures on its inner paths, reads hold in shift mode met by 24.39 ps at SS and 5.13 ps at FF (run 026). No
@@ -260,13 +259,13 @@ from a bump grid of 30 um pitch with 16 um bumps (pair-004).
 Figure                                    Value                                                                  Run
 ========================================= ====================================================================== =========
 supply at SS, TT, FF                      0.63 V, 0.70 V, 0.77 V
-power on the workload at TT               304.0 mW, of which 140.2 mW in the SRAMs (an estimate)                  022
-mean current at TT                        about 434 mA (304.0 mW at 0.70 V)                                      022
-power taken for the pair's drop analysis  304.0 mW an instance, from the macro's run on the same GDS             022
+power on the workload at TT               302.5 mW, of which 140.2 mW in the SRAMs (an estimate)                  026
+mean current at TT                        about 432 mA (302.5 mW at 0.70 V)                                      026
+power taken for the pair's drop analysis  302.5 mW an instance, from the macro's run on the same GDS             026
 ========================================= ====================================================================== =========
 
 The power is the average over the workload run, with activity from a simulation without cell delays, so glitch power is left
-out. It was measured by sign-off on release 1.1's layout (run 022). How the SRAM power is made up is given in *Chamois-MDET
+out. It was measured by sign-off on the layout of run 026. How the SRAM power is made up is given in *Chamois-MDET
 plan*, section Power. No dynamic drop has been analysed.
 
 The static drop limit of 3% a rail is shared between the levels: 2.0% inside the macro and 1.0% for the top's grid above it.
@@ -274,10 +273,10 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 ======== ========== =============== =============== ================== ==================================================
 Level    Share      VDD             VSS             Run                Note
 ======== ========== =============== =============== ================== ==================================================
-macro    2.0%       0.83%           1.45%           022, sign-off      every M7 strap held at its supply
-pair     1.0%       0.26% (1.81 mV) 0.31% (2.20 mV) 023 own check      304.0 mW an instance, fed at the bumps, each
+macro    2.0%       1.12%           1.47%           026, sign-off      every M7 strap held at its supply
+pair     1.0%       0.22% (1.57 mV) 0.28% (1.98 mV) 026 own check      302.5 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at the macro's V6 vias
-pair     1.0%       1.84% (12.9 mV) 1.27% (8.9 mV)  022, sign-off      304.0 mW an instance, fed at the bumps, each
+pair     1.0%       1.51% (10.6 mV) 1.66% (11.6 mV) 026, sign-off      302.5 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at its centre, open
 ======== ========== =============== =============== ================== ==================================================
 
@@ -287,7 +286,7 @@ M7 strap of the abstract is one shape, so it takes its whole share of the macro'
 M7 to the pair's vias, while in the layout the macro's V6 vias take it from the strap every 5.4 um. Sign-off's ``ir`` check of
 the pair therefore stays open as a fault of the tool, and the own check (``make pair-ir``) stands in for it. That check runs
 the same solver with the same resistances and feed points on a copy of the abstract in which each strap is cut at the V6 vias,
-as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.09% on VDD and 1.76% on VSS,
+as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.34% on VDD and 1.75% on VSS,
 within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Port budgets
@@ -310,7 +309,7 @@ Ports                              Clock      Budget outside the macro     Delay
 ================================== ========== ============================ ============
 
 The macro was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and with 5% derates on cells and nets
-early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the layout of run 025.
+early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the layout of run 026.
 
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the

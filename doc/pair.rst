@@ -90,9 +90,9 @@ M1, M2     rails of the rows
 
 The chip's assumption for the pair is a bump grid of 30 um pitch with 16 um bumps, VDD and VSS in a checkerboard. Each bump feeds
 every M9 strap of its net that it overlaps, at five points spread along the strap under the bump, and the sign-off configuration
-takes the same points (``make pair-ir`` writes them). Each macro draws the 304.0 mW at TT of the macro's whole sign-off run on
-the same GDS (run 022), which sign-off takes from that run's report. ``make signoff`` therefore runs the pair's
-``power`` and ``ir`` checks after the macro's run. The flow's drop analysis sets the same figure in ``flow/pair_settings.tcl``,
+takes the same points (``make pair-ir`` writes them). Each macro draws the 302.5 mW at TT of the macro's whole sign-off run on
+the same GDS (run 026), which sign-off takes from that run's report. ``make signoff`` therefore runs the pair's
+``power`` and ``ir`` checks after the macro's run. The flow's drop analysis sets the same figure in ``flow/pair_report_ir.tcl``,
 which must follow the macro's run.
 
 The flow's drop analysis runs in the same solver as sign-off, from the DEF, with sign-off's sheet resistances (1.268 to 0.380 ohm
@@ -114,13 +114,13 @@ The flow's own check (``make pair-ir``) therefore reads the macro from a run-tim
 its net and overlapping its neighbours by 50 nm. The metal is the same; only the points where the solver draws the current
 move to where the macro's grid delivers it. Each piece draws an equal share, so the check assumes the macro's current spread
 evenly over its straps, and leaves out how it is spread over the macro's area. The delivered abstract keeps one shape a strap.
-On the grid above, with the same solver, resistances and feed points, the check reads 0.26% on VDD and 0.31% on VSS against
-the pair's 1.0% with 304.0 mW a macro (run 023, 0.25% and 0.31% on release 1.0's macro in run pair-006). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
+On the grid above, with the same solver, resistances and feed points, the check reads 0.22% on VDD and 0.28% on VSS against
+the pair's 1.0% with 302.5 mW a macro (run 026; 0.26% and 0.31% with release 1.1's 304.0 mW in run 023). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
 
-The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.84% on VDD and 1.27% on VSS (run
-022, 1.91% and 1.32% on release 1.0's macro in run pair-006). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
-in for it. The macro's own sign-off read 0.83% on VDD and 1.45% on VSS against its 2.0% (run 022), with every M7 strap held at
-its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.09% on VDD and 1.76%
+The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.51% on VDD and 1.66% on VSS (run
+026; 1.84% and 1.27% on release 1.1's macro in run 022). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
+in for it. The macro's own sign-off read 1.12% on VDD and 1.47% on VSS against its 2.0% (run 026), with every M7 strap held at
+its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.34% on VDD and 1.75%
 on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Timing
@@ -236,6 +236,6 @@ global route overflow               0                                 run 026
 router violations                   0                                 run 026
 ports with a buffer                 1,204 of 1,204                    run 026
 cells besides taps and fillers      1,249                             run 026
-static drop in sign-off, VDD, VSS   1.84% and 1.27%                   run 022
-static drop, straps cut at V6       0.26% and 0.31%                   run 023
+static drop in sign-off, VDD, VSS   1.51% and 1.66%                   run 026
+static drop, straps cut at V6       0.22% and 0.28%                   run 026
 =================================== ================================= ==========

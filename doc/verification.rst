@@ -152,8 +152,8 @@ The survivor runs were made with the commands below from the project's root, the
 
 The function checks that CI runs (``--only lock,design,bench,coverage,mutants``, out folders ``build/signoff/function_mdet`` and
 ``build/signoff/function_pair``) pass at both levels with these tests, with the same mutant figures as the later survivor runs.
-All runs of the bench took 4.0 s together for the macro and 10.8 s for the pair (``rtl_simulation_s``), against the 40 s that
-the command allows. The pair's runs ``restart`` and ``tag_gap`` take 0.3 s and 1.9 s of that.
+All runs of the bench took 8.1 s together for the macro and 14.9 s for the pair (``rtl_simulation_s``, run 026), against the
+40 s that the command allows. The pair's runs ``restart`` and ``tag_gap`` take 0.3 s and 1.9 s of that.
 
 Run 018 added run ``copy_window`` to both benches and ran ``--only lock,design,bench,coverage,mutants,gatesim`` at both levels
 (commit 8b45bd7). Every check passed. The draws were unchanged: the macro's bench catches 30 of 30 and 19 of 20 (95.0%), as
@@ -260,6 +260,10 @@ apart where one of them is the smallest on the far side of a bit. It exposes 975
        one at edge 5 or later the new value. With the mutant made by hand in ``u_east`` the run fails in east's second round,
        whose first R word comes at edge 2 after a write that turns the toggle low: every LLR word of the packet carries the
        new noise weight.
+
+On the RTL of the reset repairs (run 026) the macro's bench catches 30 of 30 and 19 of 20 in control logic, and the pair's
+28 of 30 (one more proved equivalent) and 19 of 20. The draw numbers the same survivors differently: the macro's survivor 100
+is 98 above, and the pair's 7, 11 and 104 are 6, 11 and 104 above.
 
 The six survivors that this plan listed as not yet read (18, 90, 94, 98, 104 and 106) are six of the eight above.
 

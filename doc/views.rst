@@ -111,7 +111,7 @@ FF      +153.3 ps        -2.1 ps         -0.6 ps
 
 The two misses are hold at FF, on the functional and the scan inputs, where the ports switch ideally. With the outside driving
 cell in place, the flow's hold report after the ECO reads +5.13 ps at FF. Sign-off's slack check, with the driving cell of the
-specification, passes in both modes (run 025). Flat timing of the pair, through its port buffers, reads +21.2 ps of hold at its
+specification, passes in both modes (run 026). Flat timing of the pair, through its port buffers, reads +21.2 ps of hold at its
 inputs at FF in functional mode and +28.3 ps at its scan inputs in shift mode (run 026). At the top these inputs are timed
 against the model's hold arcs and their real drivers.
 

@@ -294,6 +294,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 24,979
      - 025-reset-repairs-and-true-utilization.rst
+   * - 026
+     - reset repairs (F2 to F4)
+     - the ECO buffers smp_ready; whole sign-off from a clean clone, SIGNOFF PASS (the pair's ir open, tool row)
+     - 150,838
+     - +15.0 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 24,681
+     - 026-whole-signoff-run-026.rst
 
 Pair runs
 ---------
@@ -418,6 +429,8 @@ and the pair's layout included
 CI (``.ci/run``) from a clean clone              28 minutes   the landing of release 1.0, with an empty HOME
 CI (``.ci/run``) from a clean clone              33 minutes   run 024, with an empty HOME, ``make signoff`` beside it
 ``make signoff`` from a clean clone              131 minutes  run 014, peak 27.2 GB
+``make signoff`` from a clean clone              318 minutes  run 026 (macro's whole run 266 minutes with 8 jobs, the pair's
+                                                              checks beside it 128 minutes with 4)
 macro whole sign-off (8 jobs)                    117 minutes  run 014, beside the pair's checks
 macro ``--release`` run (8 jobs)                 217 minutes  run 015, beside DRC runs of other seeds, peak 25.5 GB
 pair sign-off, every check but levels (4 jobs)   52 minutes   run 014

@@ -1,7 +1,7 @@
 name,figure,value
 mdet,bench_cycles,51643
 mdet,bench_mtones_per_s,90.06
-mdet,cell_area_um2,24681
+mdet,cell_area_um2,24681.1
 mdet,core_area_um2,98633.7
 mdet,die_area_um2,100442
 mdet,excepted_endpoints,892

@@ -16,11 +16,17 @@ deinterleaver SRAM. The small marks in the empty rows are the spare-cell groups.
 
 The routed macro of run 025 after the ECO (`make doc-picture-routed`), with signal and clock wires on M2 to M7.
 
-**Status.** The layout of run 025 carries the repairs of three faults at core reset (rows F2 to F4 of the design review) and an
+**Status.** The layout of run 026 carries the repairs of three faults at core reset (rows F2 to F4 of the design review) and an
 outline sized at a true 62% starting utilization, 448.20 x 224.10 um with a 112.05 x 74.79 um notch. It is a new run of the
 whole flow, not an ECO on release 1.1's database, so no ECO or metal-change script of release 1.1 is kept. `make signoff` on a
-clean clone of commit 49aed95 gave SIGNOFF FAIL with 25 checks passed and two failed (run 025): crossings, whose scan_out entries still named release 1.1's chain ends and which passed alone on the same build once they were corrected, and electrical, where a gate drove `smp_ready` with no buffer. The ECO now buffers such outputs (run 026, the layout that main builds), and sign-off's electrical, slack, parasitics, corners, clocks and routing checks pass alone on it. A whole sign-off run of run 026's layout has not been made yet, so the macro is not signed off on it. Run 025's sign-off: +15.0 ps setup at SS, +5.1 ps hold, 302.5 mW at TT, static drop 1.12% VDD and 1.47% VSS. The cells after the ECO are 150,837 against the target of
-150,000, which stays missed and listed in `signoff/pending`. **The pair is not signed off**: on run 025 its checks but levels, power and ir passed apart from crossings (corrected as above and passed alone); its levels, power and ir were not read, and its drop stays on its `tool:` row.
+clean clone of commit 6fbdfb7 gave SIGNOFF PASS for the macro with 27 checks (run 026). The cells after the ECO are 150,838
+against the target of 150,000, which stays missed and listed in `signoff/pending`. **The pair is not signed off**: its checks
+pass apart from `ir`, whose drop stays open on a `tool:` row, with the own check standing in for it.
+
+One weakness of the repairs is known. `strobe_out` and `ring_out_frame`, which the specification has registered at the pin,
+now pass one AND gate after their pin register, which takes in the domain's synchronized reset. The gate keeps the outputs low at
+the edge where the logic takes the reset without using a synchronizer's first stage, and both inputs of the gate are registers of
+the same clock, so the port stays timed like a registered one.
 
 **Release 1.1** (`doc/release.rst`) stays buildable from commit 9a2263a, with its outline of 456.84 x 228.42 um and the RTL
 before the reset repairs. Its `make signoff` gave SIGNOFF PASS with 27 checks (runs 022 and 024) and its `--release` run SIGNOFF
@@ -36,31 +42,31 @@ reason from a report, a review finding or a failing test.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +16.4 ps at SS (pair ports +15.5 ps) | run 022, commit 437e299 |
-| hold | met at SS and FF | sign-off +24.7 ps at SS, +14.9 ps at TT, +5.1 ps at FF in both modes | run 022, commit 437e299 |
-| router violations | none | 0, and 0 DRC violations in the deck's windows; the sign-off routing trace passes (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 022, commit 437e299 |
+| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +15.0 ps at SS (pair ports +12.5 ps) | run 026, commit 6fbdfb7 |
+| hold | met at SS and FF | sign-off +24.3 ps at SS, +13.3 ps at TT, +5.1 ps at FF in both modes | run 026, commit 6fbdfb7 |
+| router violations | none | 0, and 0 DRC violations in the deck's windows; the sign-off routing trace passes (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 026, commit 6fbdfb7 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
 | results | bit-exact to the reference model | every LLR word of the 12 runs of the macro bench and the 7 of the pair bench matches | sign-off bench, run 018 |
-| cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized; release 1.1 at most 150,000 after the ECO | 130,477 synthesized; 150,837 after the ECO without taps, fillers, SRAMs and 1,825 spare cells, missed by 837 (release 1.1: 151,652; release 1.0: 181,842) | run 025, `make cell-report` |
-| hold buffers | stated by cause | 2,746 in the final database: 1,296 on data inputs, 1,041 on SRAM pins, 277 on scan inputs, 132 other (release 1.1: 2,296; release 1.0: 28,303) | run 025, `make cell-report` |
-| spare cells | about 1% of the cells, every register within about 25 um of a group | 1,825 in 73 groups of 25 (1.2%), every register within 23.1 um, all fixed and unchanged by the ECO | run 025, floorplan check |
+| cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized; release 1.1 at most 150,000 after the ECO | 130,477 synthesized; 150,838 after the ECO without taps, fillers, SRAMs and 1,825 spare cells, missed by 838 (release 1.1: 151,652; release 1.0: 181,842) | run 026, `make cell-report` |
+| hold buffers | stated by cause | 2,746 in the final database: 1,296 on data inputs, 1,041 on SRAM pins, 277 on scan inputs, 132 other (release 1.1: 2,296; release 1.0: 28,303) | run 026, `make cell-report` |
+| spare cells | about 1% of the cells, every register within about 25 um of a group | 1,825 in 73 groups of 25 (1.2%), every register within 23.1 um, all fixed and unchanged by the ECO | run 026, floorplan check |
 | die area | at most 104,352 um2 (release 1.0's frozen outline) | 100,442 um2, 448.20 x 224.10 um (release 1.1: 104,351 um2) | run 025 |
 | SLVT share | at most 35% of cells | 30.8% of the 150,837 design cells after the ECO (46,479; spares, taps, fillers and SRAMs left out). Release 1.1 reported 34.7% with the 1,875 spare cells in the count, which is 35.1% of its design cells, a miss | run 025, ECO report and floorplan check |
 | starting utilization | 62% sets the outline | 61.9%: the synthesized cells with the scan swap (22,262 um2) and the SRAMs (33,580 um2) over the notched core of 90,253 um2; 64.9% after the ECO. Release 1.1 was at 59.5%, met only with a growth allowance of 10% on the cells | run 025, floorplan check |
 | clock insertion and skew | at most 380 ps and 60 ps | 298.5 ps and 51.1 ps at SS, 39.9 ps at TT, 38.3 ps at FF (rising edge) | run 025, clock report after the ECO |
-| output slew at the macro's pins | at most 320 ps (the top's limit) | 139.1 ps at SS at `scan_out[15]`, 123.8 ps at `smp_ready` among the functional outputs (479 ps before run 011) | run 025, the SS model at a 5 fF load |
-| static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 0.83% VDD, 1.45% VSS; the pair 1.84% and 1.27% (open, tool row; own check 0.26% and 0.31%, so 1.09% and 1.76% in all) | run 022; run 023 |
-| power | estimated on the workload; release 1.1 at most 305 mW | 304.0 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; release 1.0: 316.4 mW); the pair 608.2 mW | run 022 |
-| Liberty models against flat timing | within 10 ps or 3% | worst 3.5 ps at SS, 1.9 ps at TT, 1.6 ps at FF over 3,340 arcs a corner, scan arcs included | run 025, `make views-check` |
-| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +154.6 ps setup at SS and +166.2 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +166.6 ps hold at FF) | run 025, `make pair-flat` |
-| pair port budgets | the macro's, from its register arrival | +15.5 ps setup at SS, +21.6 ps hold at FF in sign-off | run 022 |
+| output slew at the macro's pins | at most 320 ps (the top's limit) | 139.1 ps at SS at `scan_out[15]`, 123.0 ps at `llr_data[119]` among the functional outputs (479 ps before run 011) | run 026, flat timing at SS at a 5 fF load |
+| static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 1.12% VDD, 1.47% VSS; the pair 1.51% and 1.66% (open, tool row; own check 0.22% and 0.28%, so 1.34% and 1.75% in all) | run 026 |
+| power | estimated on the workload; release 1.1 at most 305 mW | 302.5 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; release 1.1: 304.0 mW, release 1.0: 316.4 mW); the pair 605.1 mW | run 026 |
+| Liberty models against flat timing | within 10 ps or 3% | worst 3.0 ps at SS, 1.9 ps at TT, 1.6 ps at FF over 3,340 arcs a corner, scan arcs included | run 026, `make views-check` |
+| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +154.6 ps setup at SS and +166.2 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +166.6 ps hold at FF) | run 026, `make pair-flat` |
+| pair port budgets | the macro's, from its register arrival | +12.5 ps setup at SS, +22.2 ps hold at FF in sign-off | run 026 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
-| whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 29 checks | run 022, commit 437e299; run 023 |
-| sign-off of the pair | SIGNOFF PASS | 28 checks pass at the release bars, ir open (tool row), so `--release` FAIL on ir | runs 022 and 023 |
-| coverage | 90% of lines and branches | 100% of lines and branches at the macro, 100% and 99.6% at the pair | run 022 |
-| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 90.0% with the survivor tests and run `copy_window` (96.7%/95.0% and 90.0%/75.0% before); each survivor answered in the verification plan by a catching run or a written reason | runs 017 and 018; the same in run 022 |
+| whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`--release` not run on this layout; release 1.1: SIGNOFF PASS, 29 checks, run 023) | run 026, commit 6fbdfb7 |
+| sign-off of the pair | SIGNOFF PASS | 26 checks pass, ir open (tool row), so SIGNOFF PARTIAL | run 026 |
+| coverage | 90% of lines and branches | 100% of lines and branches at the macro, 100% and 99.6% at the pair | run 026 |
+| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 95.0% (96.7%/95.0% and 90.0%/75.0% before the survivor tests); each survivor answered in the verification plan by a catching run or a written reason | run 026; survivor tests in runs 017 and 018 |
 
 Runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
@@ -75,8 +81,9 @@ synthesis, the macro's layout flow through placement, the clock tree, routing an
 placed and the final DEF, the hand-off views and their comparison with flat timing, the pair's layout flow to GDS with its drop
 analysis and flat timing of every endpoint of the pair, the early sign-off runs of both levels, the equivalence checks of the
 synthesized and the placed netlist against the RTL and of the final netlist against the placed one, the four-state reset check, the scan shift simulation on the final database and the proof of the
-shift mode's hold exceptions. On a clean clone of commit b05bb16 on a machine of 15 cores and 47 GB, `.ci/run` passed in
-29 min 15 s with a peak resident memory of 5.0 GB (run 023). On a new machine, a clean clone of commit a9c7420 passed in 27 min 8 s with an empty HOME (run 024). It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels`, `power` and `ir` and then the project's own checks, and last those three pair checks, which read the macro's run of the same GDS (each instance draws the power that run reports); it keeps each step's time in
+shift mode's hold exceptions. On a machine of 15 cores and 47 GB, `.ci/run` on a clean clone of commit 2d124fa passed in
+1 h 9 min with an empty HOME, beside a whole sign-off run (run 025), against the aim of 30 minutes; release 1.1's clean clone
+of commit a9c7420 passed in 27 min 8 s alone (run 024). A clean clone's `make signoff` took 318 minutes (run 026). It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels`, `power` and `ir` and then the project's own checks, and last those three pair checks, which read the macro's run of the same GDS (each instance draws the power that run reports); it keeps each step's time in
 `build/signoff/duration.txt`.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench on the RTL, every run), `make four-state`,
