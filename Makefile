@@ -72,13 +72,28 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/mdet.toml --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
 	$(SIGNOFF) run signoff/mdet_pair.toml --early build/mdet_pair/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/pair_early
 
-ci-gates: ci-flow equivalence-synth four-state
+ci-gates: ci-flow equivalence-synth four-state pin-registers pin-registers-broken
 	$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb
 	$(MAKE) shift-holds shift-holds-broken
 	# the placed netlist is the last one whose logic the flow changes (scan); the tree and the ECO only buffer, size and copy gates
 	$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/3_place.odb
 	# the final netlist against the placed one, register by register in the open tools, where the equivalence checker gave no answer
 	$(MAKE) equivalence-final
+
+# Ring and strobe ports are registered at the pin: in the synthesized and the final netlist every ring and strobe output
+# port is driven by a flop through buffers and inverters only. The broken case is a netlist with a gate after the register.
+PIN_REGISTERS_DIR := build/pin_registers
+.PHONY: pin-registers pin-registers-broken
+pin-registers: $(SYNTH_DIR)/mdet.v $(LAYOUT_DIR)/6_final.v
+	$(PYTHON) scripts/pin_registers.py $(SYNTH_DIR)/mdet.v
+	$(PYTHON) scripts/pin_registers.py $(LAYOUT_DIR)/6_final.v
+
+pin-registers-broken:
+	@mkdir -p $(PIN_REGISTERS_DIR)
+	! $(PYTHON) scripts/pin_registers.py tests/pin_registers/gated.v > $(PIN_REGISTERS_DIR)/broken.log 2>&1
+	cat $(PIN_REGISTERS_DIR)/broken.log
+	grep -q '^FAIL strobe_out: AND2' $(PIN_REGISTERS_DIR)/broken.log
+	grep -q '^pin registers: 2 ports, 1 not driven' $(PIN_REGISTERS_DIR)/broken.log
 
 # the whole sign-off of every level from the sources, then the project's own checks; its failures are the next work.
 # To fit one session the work runs in two lanes: the macro's whole run, and beside it the pair's run of the other checks,
@@ -96,6 +111,7 @@ SIGNOFF_SIDE_STEPS := \
 	"$(SIGNOFF) run signoff/mdet_pair.toml --only $(PAIR_CHECKS_BESIDE) -j $(SIGNOFF_SIDE_JOBS) --record" \
 	"$(PYTHON) flow/report_clock.py $(LAYOUT_DIR)/reports/6_eco_clock.rpt --stage eco --pending signoff/pending" \
 	"$(MAKE) four-state" \
+	"$(MAKE) pin-registers pin-registers-broken" \
 	"$(MAKE) scan-shift SCAN_DATABASE=$(LAYOUT_DIR)/6_eco.odb" \
 	"$(MAKE) shift-holds shift-holds-broken" \
 	"$(MAKE) equivalence-layout NETLIST=$(LAYOUT_DIR)/3_place.odb" \
