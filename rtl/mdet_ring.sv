@@ -286,8 +286,8 @@ module mdet_ring (
   end
 
   assign ring_out_data = out_data_q;
-  // the register falls one edge after the ring has taken its reset, so the reset closes the frame itself
-  assign ring_out_frame = out_frame_q & ~ring_reset;
+  // the pin register drives the port; it is low from the edge after the one at which the ring takes its reset
+  assign ring_out_frame = out_frame_q;
 
   // core copy of the configuration
 

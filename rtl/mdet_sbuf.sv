@@ -62,8 +62,8 @@ module mdet_sbuf (
     strobe_close <= !core_reset && strobe_held;
   end
 
-  // the register falls one edge after the logic has taken the reset, so the reset closes the port itself
-  assign strobe_out = strobe_out_q && !core_reset;
+  // the pin register drives the port; it is low from the edge after the one at which the logic takes the reset
+  assign strobe_out = strobe_out_q;
 
   // input registers at the pins
   logic        smp_accept;
