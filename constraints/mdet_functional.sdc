@@ -7,29 +7,35 @@ source [file join [file dirname [info script]] mdet_margins.sdc]
 # scan shift is off in functional mode, so every scan flop takes D and every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]
 
-# scan lockup latches exist only once the chains are stitched
-set lockup_loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet scan_lockup_*/Q]] -filter "direction == input"]
-if {[llength $lockup_loads]} {
-  # the flop behind a lockup latch takes SI from the other clock, and its cell also has SI setup and hold checks without an SE condition, which the case analysis leaves on.
-  # a chain crosses between the clocks only in shift mode, where both ports carry one clock, so those checks are disabled.
-  set_disable_timing -from CLK -to SI [get_cells -of_objects $lockup_loads]
+# flops whose SI a net reaches, through the buffers that the port buffering or the placer put in front of them
+proc scan_flops_behind {nets} {
+  set flops {}
+  set loads [get_pins -quiet -of_objects $nets -filter "direction == input"]
+  while {[llength $loads]} {
+    set next_loads {}
+    foreach load $loads {
+      if {[get_property $load lib_pin_name] eq "SI"} {
+        lappend flops [get_cells -of_objects $load]
+      } else {
+        set outputs [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+        lappend next_loads {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $outputs] -filter "direction == input"]
+      }
+    }
+    set loads $next_loads
+  }
+  return $flops
 }
 
-# the first flop of each chain exists only once the chains are stitched, and port buffers may stand in front of it
-set chain_heads {}
-set chain_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
-while {[llength $chain_loads]} {
-  set next_loads {}
-  foreach load $chain_loads {
-    if {[get_property $load lib_pin_name] eq "SI"} {
-      lappend chain_heads [get_cells -of_objects $load]
-    } else {
-      set outputs [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
-      lappend next_loads {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $outputs] -filter "direction == input"]
-    }
-  }
-  set chain_loads $next_loads
+# scan lockup latches exist only once the chains are stitched
+set lockup_flops [scan_flops_behind [get_nets -quiet -of_objects [get_pins -quiet scan_lockup_*/Q]]]
+if {[llength $lockup_flops]} {
+  # the flop behind a lockup latch takes SI from the other clock, and its cell also has SI setup and hold checks without an SE condition, which the case analysis leaves on.
+  # a chain crosses between the clocks only in shift mode, where both ports carry one clock, so those checks are disabled.
+  set_disable_timing -from CLK -to SI $lockup_flops
 }
+
+# the first flop of each chain exists only once the chains are stitched
+set chain_heads [scan_flops_behind [get_nets -quiet {scan_in[*]}]]
 if {[llength $chain_heads]} {
   # scan_in reaches only the SI pins of the chain heads, whose cells keep SI checks without an SE condition; scan_en is 0 here, so those checks are disabled.
   # shift mode times the same pins from scan_in at the shift period.

@@ -87,29 +87,33 @@ foreach instance [list $pair_west $pair_east] {
 # As in the macro's functional constraints, the SI checks of the flops behind
 # the lockup latches and at the chain heads are disabled, because scan_en is
 # low and a chain crosses between the clocks only in shift mode.
+proc scan_flops_behind {nets} {
+  set flops {}
+  set loads [get_pins -quiet -of_objects $nets -filter "direction == input"]
+  while {[llength $loads]} {
+    set next_loads {}
+    foreach load $loads {
+      if {[get_property $load is_hierarchical]} {
+        continue
+      }
+      if {[get_property $load lib_pin_name] eq "SI"} {
+        lappend flops [get_cells -of_objects $load]
+      } else {
+        set outputs [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+        lappend next_loads {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $outputs] -filter "direction == input"]
+      }
+    }
+    set loads $next_loads
+  }
+  return $flops
+}
+
 if {$mode eq "func"} {
   foreach instance [list $pair_west $pair_east] {
-    set lockup_loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $instance/scan_lockup_*/Q]] \
-      -filter "direction == input"]
-    set chain_heads {}
-    set chain_loads [get_pins -quiet -of_objects [get_nets -quiet "$instance/scan_in\[*\]"] -filter "direction == input"]
-    while {[llength $chain_loads]} {
-      set next_loads {}
-      foreach load $chain_loads {
-        if {[get_property $load is_hierarchical]} {
-          continue
-        }
-        if {[get_property $load lib_pin_name] eq "SI"} {
-          lappend chain_heads [get_cells -of_objects $load]
-        } else {
-          set outputs [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
-          lappend next_loads {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $outputs] -filter "direction == input"]
-        }
-      }
-      set chain_loads $next_loads
-    }
-    puts "flat $mode $corner scan $instance: [llength $lockup_loads] lockup loads, [llength $chain_heads] chain heads"
-    set_disable_timing -from CLK -to SI [concat [get_cells -quiet -of_objects $lockup_loads] $chain_heads]
+    set lockup_flops [scan_flops_behind [get_nets -quiet -of_objects [get_pins -quiet $instance/scan_lockup_*/Q]]]
+    set chain_heads [scan_flops_behind [get_nets -quiet "$instance/scan_in\[*\]"]]
+    puts "flat $mode $corner scan $instance: [llength $lockup_flops] lockup loads, [llength $chain_heads] chain heads"
+    set_disable_timing -from CLK -to SI [concat $lockup_flops $chain_heads]
   }
 }
 
