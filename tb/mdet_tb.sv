@@ -511,11 +511,13 @@ module mdet_tb;
         fail($sformatf("llr_data has unknown bits while llr_valid is high: %h", llr_data));
     end
 
-    // the logic takes the reset at the third edge after the pin falls, and no port may take a transfer at that edge
-    if (reset_edge && (r_ready !== 1'b0 || smp_ready !== 1'b0 || llr_valid !== 1'b0 || strobe_out !== 1'b0))
-      fail($sformatf("core port open at the reset edge: r_ready %b smp_ready %b llr_valid %b strobe_out %b", r_ready,
-                     smp_ready, llr_valid, strobe_out));
+    // the logic takes the reset at the third edge after the pin falls, and no handshake port may take a transfer at
+    // that edge; strobe_out still shows its pin register there, which the strobe model checks
+    if (reset_edge && (r_ready !== 1'b0 || smp_ready !== 1'b0 || llr_valid !== 1'b0))
+      fail($sformatf("core port open at the reset edge: r_ready %b smp_ready %b llr_valid %b", r_ready, smp_ready,
+                     llr_valid));
 
+    // ports closed through the reset
     if (ports_closed) begin
       if (r_ready !== 1'b0 || smp_ready !== 1'b0 || llr_valid !== 1'b0 || strobe_out !== 1'b0)
         fail($sformatf("core port open during core reset: r_ready %b smp_ready %b llr_valid %b strobe_out %b",
@@ -601,10 +603,13 @@ module mdet_tb;
     end
     llr_valid_before = llr_valid === 1'b1;
 
-    // strobe pass-through
+    // strobe pass-through, checked through the reset as well
     strobe_live = !(cycle > core_reset_from && cycle <= core_reset_to + 1);
-    if (!transition && cycle >= RESET_ACT_CYCLES) begin
-      if (strobe_out !== (strobe_live_history[1] & strobe_history[1]))
+    if (cycle >= RESET_ACT_CYCLES && strobe_out !== (strobe_live_history[1] & strobe_history[1])) begin
+      if (reset_edge)
+        fail($sformatf("strobe_out is %b at the reset edge, its pin register held %b", strobe_out,
+                       strobe_live_history[1] & strobe_history[1]));
+      else
         fail($sformatf("strobe_out is %b, strobe_in two cycles earlier was %b", strobe_out,
                        strobe_live_history[1] & strobe_history[1]));
     end
@@ -708,24 +713,26 @@ module mdet_tb;
         fail($sformatf("ring_out_data has unknown bits inside a frame: %h", ring_out_data));
     end
 
-    // the ring logic takes the reset at the third edge after the pin falls, and a frame must not leave at that edge
-    if (ring_reset_from > 0 && cycle == ring_reset_from + RESET_ACT_CYCLES - 1 && ring_out_frame !== 1'b0)
-      fail($sformatf("ring_out_frame is %b at the edge where the ring logic takes the reset", ring_out_frame));
+    // The ring logic takes the reset at the third edge after the pin falls. ring_out_frame still shows its pin
+    // register at that edge and is low from the next one, so the frame bit follows the model through the reset.
+    in_frame = ring_history[2][9] && ring_history[2][8];
+    if (cycle >= RESET_ACT_CYCLES && ring_out_frame !== in_frame) begin
+      if (!ring_history[2][9])
+        fail("ring_out_frame is high during ring reset");
+      else if (ring_reset_from > 0 && cycle == ring_reset_from + RESET_ACT_CYCLES - 1)
+        fail($sformatf("ring_out_frame is %b at the ring reset edge, its pin register held %b",
+                       ring_out_frame, in_frame));
+      else
+        fail($sformatf("ring_out_frame is %b, ring_in_frame two cycles earlier was %b", ring_out_frame, in_frame));
+      frame_broken = 1'b1;
+    end
 
+    // a frame cut by the reset is not compared byte by byte
     if (unchecked) begin
       frame_in_bytes.delete();
       frame_out_bytes.delete();
       frame_broken = 1'b0;
       return;
-    end
-
-    in_frame = ring_history[2][9] && ring_history[2][8];
-    if (ring_out_frame !== in_frame) begin
-      if (!ring_history[2][9])
-        fail("ring_out_frame is high during ring reset");
-      else
-        fail($sformatf("ring_out_frame is %b, ring_in_frame two cycles earlier was %b", ring_out_frame, in_frame));
-      frame_broken = 1'b1;
     end
 
     if (in_frame) begin
