@@ -601,9 +601,10 @@ module mdet_pair_tb;
            && cycle <= core_reset_to + RESET_FIRST_ACCESS_CYCLES - 1;
   endfunction
 
-  // a strobe leaves the pair only if no stage of either instance was in reset on its way
+  // A strobe leaves the pair only if none of the four edges that load it, two in each instance, found the logic in
+  // reset. A reset taken at the edge where it leaves does not stop it, because strobe_out shows its pin register.
   function automatic bit strobe_passed(input int cycle);
-    for (int i = 0; i <= PAIR_STROBE_DELAY; i++)
+    for (int i = 1; i <= PAIR_STROBE_DELAY; i++)
       if (core_in_reset(cycle - i))
         return 1'b0;
     return 1'b1;
@@ -632,9 +633,16 @@ module mdet_pair_tb;
 
     if ($isunknown(strobe_out))
       fail("strobe_out is unknown");
-    else if (strobe_out !== (strobe_history[PAIR_STROBE_DELAY - 1] && strobe_passed(cycle)))
-      fail($sformatf("strobe_out is %b, strobe_in %0d cycles earlier was %b", strobe_out, PAIR_STROBE_DELAY,
-                     strobe_history[PAIR_STROBE_DELAY - 1]));
+    else if (strobe_out !== (strobe_history[PAIR_STROBE_DELAY - 1] && strobe_passed(cycle))) begin
+      if (strobe_history[PAIR_STROBE_DELAY - 1] && !strobe_passed(cycle))
+        fail("strobe_out is high for a strobe that the core reset should have stopped");
+      else if (core_reset_from >= 0 && cycle == core_reset_from + RESET_ACT_CYCLES - 1)
+        fail($sformatf("strobe_out is %b at the reset edge, its pin register held %b", strobe_out,
+                       strobe_history[PAIR_STROBE_DELAY - 1]));
+      else
+        fail($sformatf("strobe_out is %b, strobe_in %0d cycles earlier was %b", strobe_out, PAIR_STROBE_DELAY,
+                       strobe_history[PAIR_STROBE_DELAY - 1]));
+    end
     for (int i = PAIR_STROBE_DELAY - 1; i > 0; i--)
       strobe_history[i] = strobe_history[i - 1];
     strobe_history[0] = strobe_in;
@@ -730,11 +738,11 @@ module mdet_pair_tb;
   endtask
 
   // A byte is lost when one of the four edges that carry it through the pair falls in the reset, which holds the
-  // ring logic from the third edge after the pin falls to the second after it rises. The byte that would leave at that
-  // third edge is lost too, since no frame may leave where the logic takes the reset. A frame whose first byte is lost
+  // ring logic from the third edge after the pin falls to the second after it rises. The byte that leaves at that
+  // third edge is not lost, since ring_out_frame shows its pin register there. A frame whose first byte is lost
   // is dropped whole. Both are judged as the byte leaves, since a reset can fall on bytes already inside.
   function automatic bit byte_live(input int cycle);
-    return !(cycle >= ring_reset_from - 2 && cycle <= ring_reset_to + 1);
+    return !(cycle >= ring_reset_from - 1 && cycle <= ring_reset_to + 1);
   endfunction
 
   task automatic ring_monitor_step();
@@ -769,6 +777,9 @@ module mdet_pair_tb;
     if (ring_out_frame !== in_frame) begin
       if (ring_history[PAIR_RING_DELAY][8] && !live)
         fail("ring_out_frame is high for a byte that the ring reset should have dropped");
+      else if (ring_reset_from > 0 && cycle == ring_reset_from + RESET_ACT_CYCLES - 1)
+        fail($sformatf("ring_out_frame is %b at the ring reset edge, its pin register held %b",
+                       ring_out_frame, in_frame));
       else
         fail($sformatf("ring_out_frame is %b, ring_in_frame %0d cycles earlier was %b", ring_out_frame,
                        PAIR_RING_DELAY, in_frame));
