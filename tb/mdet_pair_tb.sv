@@ -1038,6 +1038,7 @@ module mdet_pair_tb;
   // the pin falls at a falling edge of core_clk and stays low at the given number of rising edges
   task automatic core_reset_pulse(input int width);
     @(negedge core_clk);
+    strobe_in = 1'b0;
     core_rst_n = 1'b0;
     core_reset_from = core_cycle;
     release_before_reset = core_release_cycle;
@@ -1679,10 +1680,15 @@ module mdet_pair_tb;
         while (words_checked[EAST] < words + 1 + (width + phase) % 3)
           @(negedge core_clk);
 
-        // the pin falls in the cycle whose count from the last release is the phase
+        // The pin falls in the cycle whose count from the last release is the phase. A strobe two cycles before it
+        // leaves the pair at the reset edge, and one a cycle before it must be stopped by the reset in east. No half
+        // is filling here, so neither closes one.
         align_core();
-        while ((core_cycle + 1 - core_release_cycle) % ISSUE_GRID_CYCLES != phase)
+        while ((core_cycle + 2 - core_release_cycle) % ISSUE_GRID_CYCLES != phase)
           @(negedge core_clk);
+        strobe_in = (width + phase) % 2 == 0;
+        @(negedge core_clk);
+        strobe_in = (width + phase) % 2 == 1;
         core_reset_pulse(width);
       end
     end
