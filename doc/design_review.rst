@@ -216,7 +216,9 @@ Findings after RTL freeze
        the logic sees and fell one edge later. An R word, a sample or an LLR word was handshaken there and lost with the
        reset. ``ring_out_frame`` did the same at a ring reset.
      - moderate
-     - Each of the five outputs is its register ANDed with the domain's synchronized reset.
+     - ``r_ready``, ``smp_ready`` and ``llr_valid`` are each their register ANDed with the core's synchronized reset.
+       ``strobe_out`` and ``ring_out_frame`` carry no handshake, so nothing is lost when they fall one edge later. They stay
+       registered at the pin, as the requirements have ring and strobe ports.
      - bench runs ``core_reset`` (the four ports with traffic held at them) and ``ring_reset`` at both levels
      - passed
    * - F3

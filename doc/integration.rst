@@ -112,8 +112,9 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own domain, after
 which it acts synchronously. The clock of a domain must therefore run while its reset is low. A pin that is low at one rising edge
-is a full reset. The domain's logic takes the reset at the third or fourth of its rising edges after the pin falls, and its control
-outputs are low from that edge. After the pin rises the logic takes the reset for the last time at the second edge, so no transfer
+is a full reset. The domain's logic takes the reset at the third or fourth of its rising edges after the pin falls. ``r_ready``,
+``smp_ready`` and ``llr_valid`` are low from that edge, and ``strobe_out`` and ``ring_out_frame``, which come straight from their
+pin registers, from the next one. After the pin rises the logic takes the reset for the last time at the second edge, so no transfer
 may be offered before the third edge, and ``r_ready`` is first high at the fourth.
 
 =============== ========================================================== ==========================================================
@@ -292,8 +293,9 @@ within the specification's 3%, and the split of 2.0% and 1.0% holds.
 Port budgets
 ------------
 
-Every port except the clocks is sampled or launched by a register next to its pin, and the five control outputs are that
-register gated by the domain's synchronized reset. The budgets below are the share of the period
+Every port except the clocks is sampled or launched by a register next to its pin. ``r_ready``, ``smp_ready`` and
+``llr_valid`` are that register gated by the core's synchronized reset, while the strobe and ring outputs come straight from
+their register through the port buffer. The budgets below are the share of the period
 left to the logic and wires outside the macro. They count from the mean clock arrival at the macro's registers, given under
 Clocks.
 

@@ -11,7 +11,8 @@ Ports
 -----
 
 Every port except the clocks is sampled or launched by a register next to its pin. The control outputs ``r_ready``,
-``smp_ready``, ``llr_valid``, ``strobe_out`` and ``ring_out_frame`` are that register gated by their domain's synchronized reset.
+``smp_ready`` and ``llr_valid`` are that register gated by the core's synchronized reset. ``strobe_out`` and every ring output
+come straight from their register.
 
 =================== ===== ====== ========== ======================================================
 Port                Dir   Width  Clock      Function
@@ -224,9 +225,10 @@ Resets
 ------
 
 Each reset is synchronized in its own domain and acts synchronously. A pin that is low at one rising edge of its clock is a full
-reset. While a domain is in reset its ports accept nothing: ``r_ready``, ``smp_ready``, ``llr_valid`` and ``strobe_out`` are low
-from the edge at which the core logic takes the reset, and ``ring_out_frame`` from the edge at which the ring logic takes it. A word
-waiting on ``llr_valid`` is withdrawn at that edge.
+reset. While a domain is in reset its ports accept nothing: ``r_ready``, ``smp_ready`` and ``llr_valid`` are low from the edge
+at which the core logic takes the reset, and a word waiting on ``llr_valid`` is withdrawn at that edge. ``strobe_out`` is low from
+the edge after it, and ``ring_out_frame`` from the edge after the one at which the ring logic takes the reset. At the reset edge
+itself each of the two still shows its register, which no transfer depends on, because neither carries a handshake.
 
 =============== ==============================================================================================================
 Reset           Effect

@@ -283,13 +283,16 @@ Ports                         Budget outside the macro                       Del
 ``llr_*``                     35% of the core period (deinterleaver in the   243 ps
                               notch)
 ``strobe_*``                  40% of the core period, registered at the pin  278 ps
+                              with no gate after the register
 ``ring_*``                    40% of the ring period, registered at the pin  4,000 ps
+                              with no gate after the register
 ``scan_*`` (shift mode)       40% of the shift period                        2,000 ps
 ============================= ============================================== ==========
 
 **Resets and crossings.** ASAP7 scan flops have no asynchronous reset, so every reset is synchronous, and each reset pin passes a
 two-flop synchronizer in its own domain. The synchronized reset is ORed into every clock-gate enable that feeds a reset flop, and
-it gates the five control outputs, whose registers fall one edge after the logic has taken the reset.
+it gates ``r_ready``, ``smp_ready`` and ``llr_valid``, whose registers fall one edge after the logic has taken the reset.
+``strobe_out`` and ``ring_out_frame`` stay registered at the pin and fall one edge later than the logic.
 Configuration crosses from ``ring_clk`` to ``core_clk`` as held data qualified by a toggle through a two-flop synchronizer, and in
 core reset also while the ring's running flag, through a synchronizer of its own, shows the ring held at its reset values. Status
 crosses back by request and acknowledge into shadow registers. Every crossing is bounded by a maximum delay of one core period with

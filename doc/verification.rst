@@ -45,12 +45,14 @@ packet          samples faster than R, ``llr_ready`` low across a packet boundar
 strobe          the strobe at the earliest and latest cycle of its window                                 D1
 ring_traffic    ring reads and writes at random phases during detection, status read back             D4, D10
 core_reset      core reset alone in mid-traffic after odd and even configuration writes, a ring write at  D3, R5, F2,
-                reset release, an access in the first cycle after reset; the four core ports closed at    F3
-                the edge where the logic takes the reset, with an R word and a sample held at them or
-                LLR words waiting and ``strobe_in`` high; pulses of 1 to 6 edges at all 16 issue-grid
+                reset release, an access in the first cycle after reset; ``r_ready``, ``smp_ready`` and   F3
+                ``llr_valid`` closed at the edge where the logic takes the reset and ``strobe_out`` from
+                the next, with an R word and a sample held at them or LLR words waiting and
+                ``strobe_in`` high; pulses of 1 to 6 edges at all 16 issue-grid
                 phases during 256-QAM detection at full rate, each followed by a packet offered at once
 ring_reset      ring reset alone in mid-traffic, a frame cut by the reset, an access right after it;      D3, F2
-                ``ring_out_frame`` low at the edge where the ring logic takes the reset
+                ``ring_out_frame`` equal to its pin register at the edge where the ring logic takes the
+                reset and low from the next
 backpressure    random ``llr_ready`` and gaps on ``r_valid`` and ``smp_valid``
 missing         missing, repeated and out-of-range tones, exactly N words a half, MISSING_TONES           R3
 extremes        saturation of residuals and metrics, extreme weights, the latency bound on every half
@@ -74,11 +76,24 @@ configuration is taken within a core cycle of a change of its source or used by 
 ``copy_settled``).
 
 The reset runs were seen to fail on the RTL before the repairs F2 to F4 of the design review: ``core_reset`` with a port open at
-the reset edge and with ``read_to_injection`` failed after a pulse of 1 to 3 edges at grid phases 11 to 13, ``ring_reset`` with
-``ring_out_frame`` high at the ring's reset edge, and ``copy_window`` with the wrong LLR words of a packet that took the tone
-count written in the last cycle of the reset. Three existing checks changed with the repairs: the check that ``r_ready`` is
-high while the R load is LOADING leaves out the edge where the logic takes the reset, the pair's model of the frame cut by a ring
-reset drops one byte more, and the watchdog of run ``core_reset`` allows 120,000 cycles for its longer traffic.
+the reset edge and with ``read_to_injection`` failed after a pulse of 1 to 3 edges at grid phases 11 to 13, and ``copy_window``
+with the wrong LLR words of a packet that took the tone count written in the last cycle of the reset. The check that ``r_ready``
+is high while the R load is LOADING leaves out the edge where the logic takes the reset, and the watchdog of run ``core_reset``
+allows 120,000 cycles for its longer traffic.
+
+``strobe_out`` and ``ring_out_frame`` follow their pin registers at the reset edge and are low from the next. The strobe model
+and the ring frame model check every cycle of the reset entry, and the pair's run ``core_pulse`` offers a strobe one and two
+cycles before the pin falls on alternate pulses. These checks were seen to fail on a copy of the RTL that holds either output
+high one edge too long:
+
+::
+
+    BENCH FAIL core_reset at 14626051 ns, core cycle 21075: core port open during core reset: r_ready 0 smp_ready 0 llr_valid 0 strobe_out 1
+    BENCH FAIL ring_reset at 570001 ns, core cycle 821: ring_out_frame is high during ring reset
+    BENCH FAIL core_pulse at 1065985 ns, core cycle 1536: strobe_out is high for a strobe that the core reset should have stopped
+
+and, on the RTL that gated both outputs with the reset, at the reset edge (``strobe_out is 0 at the reset edge, its pin register
+held 1``, and the same of ``ring_out_frame`` in run ``ring_reset`` at both levels).
 
 Project checks
 --------------
@@ -93,7 +108,16 @@ scan shift through every chain  ``make scan-shift``                           a 
 floorplan and scan targets      ``make check-floorplan``                      a DEF with ``strobe_out`` moved by 1.968 um
 slack and routing gate          ``scripts/stage_gate.py``                     a pending list without the placed slack row
 shift-mode hold exceptions      ``make shift-holds``                          the shift constraints with ``scan_en`` held low
+ring and strobe outputs         ``make pin-registers``                        the synthesized and final netlists of run 026
+registered at the pin                                                         (``ring_out_frame`` behind a NOR2,
+                                                                              ``strobe_out`` behind an AND2), and a netlist
+                                                                              written with an AND2 after the register
+                                                                              (``make pin-registers-broken``)
 =============================== ============================================= ==============================================
+
+The pin register check follows each ring and strobe output port of the synthesized and the final netlist back through buffers
+and inverters, and fails the port on any other cell ahead of a flop. The inverter is there because the kit's flops give only an
+inverted output. ``r_ready``, ``smp_ready`` and ``llr_valid`` are not checked, since they are gated by the core's reset.
 
 Equivalence
 -----------
