@@ -126,6 +126,15 @@ if {$eco_mode eq "func"} {
   }
   puts "port buffers: $port_buffers"
 
+  # outputs as the top sees them
+  # The pair buffers each output at its own pin and reaches the macros' clock pins over a spread, which took 21.4 ps
+  # of the core outputs' budget on run 027 (smp_ready +7.1 ps in the macro, -14.3 ps in the pair). The functional
+  # round repairs these outputs against budgets that much tighter, and the reports keep the macro's own.
+  set top_output_guard 25
+  set_output_delay {*}$core_outside -max [expr {0.50 * $core_period + $top_output_guard}] $upstream_outputs
+  set_output_delay {*}$core_outside -max [expr {0.35 * $core_period + $top_output_guard}] $downstream_outputs
+  set_output_delay {*}$core_outside -max [expr {0.40 * $core_period + $top_output_guard}] [get_ports strobe_out]
+
   # hold, then setup
   # Setup repair aims 15 ps past zero: the rerouted nets cost about 7 ps after extraction, and the release keeps release
   # 1.0's 12.3 ps at sign-off. Sizing and threshold
