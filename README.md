@@ -6,15 +6,15 @@ every state, and turns the 16 final candidates into 32 max-log LLRs of 6 bits, o
 matrices of a packet and a ping-pong of received vectors. Instances are abutted in a row (`mdet_pair` is the two-instance top),
 chained by a register ring and a symbol strobe.
 
-![Placed mdet, run 025](doc/images/mdet_placed.png)
+![Placed mdet, run 027](doc/images/mdet_placed.png)
 
-The picture is the placed macro of run 025 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
+The picture is the placed macro of run 027 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
 them, the loop datapath east of the SRAMs at a placement density of 0.70, and the south-east notch left free for the top level's
 deinterleaver SRAM. The small marks in the empty rows are the spare-cell groups.
 
-![Routed mdet, run 025](doc/images/mdet_routed.png)
+![Routed mdet, run 027](doc/images/mdet_routed.png)
 
-The routed macro of run 025 after the ECO (`make doc-picture-routed`), with signal and clock wires on M2 to M7.
+The routed macro of run 027 after the ECO (`make doc-picture-routed`), with signal and clock wires on M2 to M7.
 
 **Status.** The layout of run 026 carries the repairs of three faults at core reset (rows F2 to F4 of the design review) and an
 outline sized at a true 62% starting utilization, 448.20 x 224.10 um with a 112.05 x 74.79 um notch. It is a new run of the
