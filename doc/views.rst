@@ -4,8 +4,9 @@ Chamois-MDET hand-off views
 The top level places ``mdet`` as a hard macro and times it from its own models. ``make views`` writes these views from the final
 layout into ``build/mdet/views/``, ``make views-check`` compares the models with flat timing of the routed netlist, and
 ``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below are read from the
-views of the layout of run 026 and from their comparison with flat timing. Run 026 is the layout of run 025 with one buffer
-more, which the ECO puts on the ``smp_ready`` output.
+views of the layout of run 027 and from their comparison with flat timing. Run 027 is a new layout of the RTL in which
+``strobe_out`` and ``ring_out_frame`` come straight from their pin registers. Its ECO buffers ``r_valid``, ``smp_tone[0]``,
+``smp_valid``, ``r_ready`` and ``smp_ready`` at their pins, and times the core outputs 25 ps tighter than the macro's budgets.
 
 Views
 -----
@@ -87,7 +88,7 @@ but port delays do not enter the arcs, which are measured from each port at zero
 
 Every signal port carries arcs to the clock of the registers behind it. The chain heads are all clocked by core_clk. The ring_clk
 registers are stitched behind the lockup latch at the end of the chain that passes nearest to the first of them, which on the
-placement of run 026 is chain 14, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
+placement of run 027 is chain 14, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
 and hold arcs to both clocks. In shift mode both clock ports carry the shift clock, and a timer at the top applies it to each arc
 through the port that the arc names. A model cannot make its scan arcs depend on ``scan_en``, so in functional mode the top must
 hold ``scan_en`` at 0 and take the paths into ``scan_in`` off timing, as the macro's own functional constraints do.
@@ -99,21 +100,22 @@ The early times of each output stand in the timing group that carries an ``sdf_c
 
 Without the driving cell the ports switch ideally, which takes some delay off the input paths. The models' own sessions report
 the scan ports in path groups of their own, because they are timed at the functional period there, where their setup slack
-means nothing. The worst slacks of run 026 are:
+means nothing. The worst slacks of run 027 are:
 
 ======= ================ =============== ==========================
 Corner  core_clk setup   core_clk hold   Hold of the scan inputs
 ======= ================ =============== ==========================
-SS      +15.0 ps         +14.0 ps        +7.7 ps
-TT      +111.3 ps        +5.2 ps         +6.9 ps
-FF      +153.3 ps        -2.1 ps         -0.6 ps
+SS      +4.05 ps         -4.40 ps        -7.90 ps
+TT      +100.85 ps       -6.75 ps        -7.41 ps
+FF      +147.39 ps       -7.01 ps        -9.54 ps
 ======= ================ =============== ==========================
 
-The two misses are hold at FF, on the functional and the scan inputs, where the ports switch ideally. With the outside driving
-cell in place, the flow's hold report after the ECO reads +5.13 ps at FF. Sign-off's slack check, with the driving cell of the
-specification, passes in both modes (run 026). Flat timing of the pair, through its port buffers, reads +21.2 ps of hold at its
-inputs at FF in functional mode and +28.3 ps at its scan inputs in shift mode (run 026). At the top these inputs are timed
-against the model's hold arcs and their real drivers.
+Hold is missed at every corner, on the functional and the scan inputs, where the ports switch ideally. The hold arcs at the
+inputs grew with the clock tree, whose mean arrival at SS is 59 ps later than in run 026, and run 026 missed only at FF (by 2.1
+and 0.6 ps). With the outside driving cell in place, the flow's hold report after the ECO reads +24.77 ps at SS and +5.21 ps at
+FF (run 027). Sign-off's slack check, with the driving cell of the specification, passed in both modes on run 026. Flat timing
+of the pair, through its port buffers, reads +22.9 ps of hold at its inputs at FF in functional mode and +22.6 ps at its scan
+inputs in shift mode (run 027). At the top these inputs are timed against the model's hold arcs and their real drivers.
 
 The model writer ignores exceptions that name ``-to`` or ``-through`` points. Hold at ``core_rst_n`` and ``ring_rst_n``, which
 the macro's constraints remove, is therefore in the models but has no flat counterpart. Setup at the two reset pins is bounded by
@@ -141,12 +143,12 @@ Key                  Value
 Corner  core_clk  core_clk range    early to late   ring_clk  ring_clk range
         mean                                        mean
 ======= ========= ================= =============== ========= =================
-SS      256.2     243.3 to 277.2    223.8 to 298.6  53.6      50.7 to 54.2
-TT      200.4     190.0 to 218.8    175.9 to 234.9  42.4      39.4 to 43.0
-FF      171.2     160.1 to 190.4    148.9 to 204.0  36.5      33.3 to 37.1
+SS      315.4     296.4 to 336.0    276.3 to 359.8  43.7      42.4 to 44.5
+TT      239.4     227.3 to 252.8    211.7 to 270.0  35.0      34.1 to 35.8
+FF      198.7     185.6 to 211.6    173.1 to 226.1  30.4      29.7 to 31.1
 ======= ========= ================= =============== ========= =================
 
-These are the figures of run 026, with 30,987 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's
+These are the figures of run 027, with 30,987 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's
 driving cell on the clock port too, was not read for its mean arrival on run 025 or run 026.
 
 Comparison with flat timing
@@ -170,57 +172,57 @@ fails, as does the SS model given as the TT and FF ones.
 ======= ============================ ============================ ============================ ============================
 Corner  Functional ports (2,320)     Scan ports (136)             Transitions (884)            Shift mode (192)
 ======= ============================ ============================ ============================ ============================
-SS      0.7 ps, ``ring_out_data[7]`` 1.3 ps, ``scan_out[4]``      3.0 ps, ``scan_out[4]``      3.0 ps, ``scan_out[4]``
-        early rise                   late                         late fall                    transition, late fall
-TT      0.5 ps, ``llr_valid`` late   0.7 ps, ``scan_out[0]``      1.9 ps, ``scan_out[4]``      1.9 ps, ``scan_out[4]``
-        rise                         late                         late fall                    transition, late fall
-FF      0.3 ps, ``smp_ready`` late   0.5 ps, ``scan_out[7]``      1.6 ps, ``scan_out[4]``      1.6 ps, ``scan_out[4]``
-        rise                         late                         late fall                    transition, late fall
+SS      1.1 ps, ``llr_ready`` setup  0.9 ps, ``scan_out[0]``      4.3 ps, ``llr_data[160]``    2.3 ps, ``scan_out[3]``
+        fall                         late fall                    late fall                    transition, early fall
+TT      0.7 ps, ``llr_data[80]``     0.7 ps, ``scan_out[2]``      2.6 ps, ``llr_data[160]``    1.5 ps, ``scan_out[3]``
+        late rise                    late fall                    late fall                    transition, late fall
+FF      0.5 ps, ``smp_ready`` late   0.6 ps, ``scan_out[2]``      2.1 ps, ``llr_data[160]``    1.1 ps, ``scan_out[3]``
+        fall                         late fall                    late fall                    transition, late fall
 ======= ============================ ============================ ============================ ============================
 
-Each entry is the worst difference of its group on run 026. On run 025 the functional ports differed most at the setup of
-``smp_valid`` (3.5 ps at SS), where the model and flat timing of run 026 agree within 0.01 ps. At each corner the 4 reset hold
+Each entry is the worst difference of its group on run 027. On run 025 the functional ports differed most at the setup of
+``smp_valid`` (3.5 ps at SS), where the model and flat timing of run 027 agree within 0.01 ps. At each corner the 4 reset hold
 arcs have no flat path and the 4 reset setup arcs are bounded by the maximum delay. None of these is compared. The flat arcs of
 the functional ports are the same as with ``scan_en`` held at 0.
 
-Arc ranges of the models of run 026, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
+Arc ranges of the models of run 027, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
 5 fF load. The reset pins are left out.
 
-================================== ============= ============= =============
-Arc                                SS            TT            FF
-================================== ============= ============= =============
-core_clk to output, late           379 to 556    281 to 420    228 to 348
-core_clk to output, early          359 to 527    268 to 392    218 to 322
-ring_clk to output, late           348 to 564    246 to 397    186 to 301
-setup to core_clk                  -137 to 89    -119 to 44    -107 to 15
-hold to core_clk                   156 to 214    136 to 172    125 to 152
-setup to ring_clk                  36 to 166     26 to 103     18 to 71
-hold to ring_clk                   -115 to 9     -71 to 6      -46 to 9
-output transition, late            36 to 123     24 to 77      18 to 53
-``scan_in`` setup to core_clk      -140 to 397   -114 to 250   -104 to 170
-``scan_in`` hold to core_clk       -272 to 220   -159 to 170   -92 to 151
-``scan_en`` setup to core_clk      1411 to 1481  976 to 976    693 to 714
-``scan_en`` hold to core_clk       26 to 42      46 to 55      60 to 67
-``scan_en`` setup to ring_clk      912 to 929    618 to 619    439 to 446
-``scan_en`` hold to ring_clk       -723 to -677  -477 to -459  -337 to -328
-core_clk to ``scan_out``, late     440 to 810    329 to 605    268 to 490
-core_clk to ``scan_out``, early    416 to 785    311 to 588    254 to 476
-ring_clk to ``scan_out[14]``, late 427 to 434    293 to 294    214 to 217
-``scan_out`` transition, late      36 to 139     24 to 89      18 to 64
-core_clk tree path, late, rising   284           224           194
-core_clk minimum period            679.0         502.5         455.1
-================================== ============= ============= =============
+================================== ============== ============== ==============
+Arc                                SS             TT             FF
+================================== ============== ============== ==============
+core_clk to output, late           450 to 586     328 to 432     262 to 352
+core_clk to output, early          427 to 568     314 to 420     251 to 342
+ring_clk to output, late           320 to 443     231 to 297     177 to 217
+setup to core_clk                  -207 to 2      -164 to -15    -139 to -20
+hold to core_clk                   195 to 287     164 to 220     141 to 183
+setup to ring_clk                  46 to 254      32 to 171      22 to 121
+hold to ring_clk                   -117 to -3     -75 to -1      -52 to 4
+output transition, late            30 to 186      21 to 117      16 to 81
+``scan_in`` setup to core_clk      -208 to 217    -161 to 171    -136 to 137
+``scan_in`` hold to core_clk       -93 to 291     -73 to 221     -55 to 186
+``scan_en`` setup to core_clk      1513 to 1563   1039 to 1051   765 to 801
+``scan_en`` hold to core_clk       210 to 232     173 to 185     152 to 161
+``scan_en`` setup to ring_clk      1433 to 1481   1007 to 1015   741 to 766
+``scan_en`` hold to ring_clk       -1130 to -1065 -771 to -758   -575 to -570
+core_clk to ``scan_out``, late     559 to 894     405 to 634     320 to 493
+core_clk to ``scan_out``, early    537 to 866     390 to 616     310 to 480
+ring_clk to ``scan_out[14]``, late 532 to 536     365 to 369     269 to 275
+``scan_out`` transition, late      34 to 119      23 to 90       17 to 85
+core_clk tree path, late, rising   343            261            218
+core_clk minimum period            690.0          538.1          469.3
+================================== ============== ============== ==============
 
 The latest functional output at every corner is ``strobe_out`` and the latest core_clk setup is at ``llr_ready``. The largest
-core_clk hold is at ``smp_tone[0]`` at SS and TT and at ``r_data[251]`` at FF. The latest scan output is ``scan_out[1]`` at SS
-and ``scan_out[0]`` at TT and FF. ``scan_en`` reaches the SE pins through a buffer tree, and its setup of up to 1.48 ns at SS fits
-in the shift period of 5 ns.
+core_clk hold is at ``r_data[3]`` and the latest scan output is ``scan_out[1]`` at every corner. ``scan_en`` reaches the SE pins
+through a buffer tree, and its setup of up to 1.56 ns at SS fits in the shift period of 5 ns.
 
 The minimum period arcs are the model writer's own figure. ``make views-min-period`` (``flow/probe_min_period.tcl``) sets up
 each corner's model session, redefines core_clk at periods from 650 to 1,000 ps, and prints the writer's arc beside the timer's
 minimum period of the registers (``report_clock_min_period``) at each. On the layout of run 025 the two are equal at every
 period and corner: 679.0 ps at SS (the period less the worst core_clk setup slack of +15.0 ps), 502.5 ps at TT and 455.1 ps at
-FF. The models of run 026 carry the same three arcs, and the probe was not run on that layout.
+FF. The models of run 027 carry 690.0, 538.1 and 469.3 ps. The SS arc is again the period less the worst core_clk setup slack
+of its model session (+4.05 ps), but the probe was not run on the layouts of run 026 and run 027.
 
 On release 1.1's layout (runs 022 and 024) the SS arc did not: it followed the constrained period between 677.7 and 738.2 ps
 and stayed at 738.2 ps above it, and read 694.0 ps at the constrained period against the timer's 677.7 ps, while TT and FF
@@ -235,7 +237,7 @@ The models of run 010 gave a late transition above the pins' limit of 320 ps on 
 ``scan_out[0]`` reached 479 ps at SS, because its last buffer stood at x = 121.6 um and the pin at x = 439.4 um, with 6.9 kOhm
 and 37 fF between them, and ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reached 322 to 419 ps. The macro's
 constraints now hold every output port to 320 ps, so the flow buffers such wires (run 011). The slowest output transition of
-the models of run 026 is 139.1 ps at SS (``scan_out[15]``), and none is over the limit. ``make views-check`` lists
+the models of run 027 is 186.3 ps at SS (``llr_data[130]``), and none is over the limit. ``make views-check`` lists
 any transition over the limit without failing, because it belongs to the layout and the comparison with flat timing still
 holds.
 
