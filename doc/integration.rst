@@ -7,12 +7,13 @@ pass the symbol strobe and the register ring from west to east. The chip places 
 Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 straps. The views and their checks are described in
 *Chamois-MDET hand-off views*, and the behaviour at the ports in *Chamois-MDET interface specification*.
 
-The figures below name the run that made them. The hand-off views are made from the layout of run 026, which is the layout of run
-025 with one buffer more, on the ``smp_ready`` output. Run 026 built the flow from a clean checkout through the views and their
-checks, the GDS, and the layout and flat timing of the two-instance top ``mdet_pair`` on those views, and signed the macro off.
-A figure that only an older run measured names that run. The SRAMs have a typical-only timing view, and their power is the
-Liberty view's with the specification's estimate added, so every figure that involves them (paths through an SRAM, power and IR
-drop) is an estimate.
+The figures below name the run that made them. The hand-off views are made from the layout of run 027, the first on the RTL in
+which ``strobe_out`` and ``ring_out_frame`` come straight from their pin registers. Run 027 built the flow through the views and
+their checks, the GDS, and the layout and flat timing of the two-instance top ``mdet_pair`` on those views. Its whole sign-off
+is not yet recorded, so the figures that only sign-off gives (slack in sign-off, power and static drop) are those of run 026,
+the last run that signed the macro off, on the previous layout. A figure that only an older run measured names that run. The
+SRAMs have a typical-only timing view, and their power is the Liberty view's with the specification's estimate added, so every
+figure that involves them (paths through an SRAM, power and IR drop) is an estimate.
 
 Placement in a row
 ------------------
@@ -51,7 +52,7 @@ Pins
 ----
 
 Signal pins are 0.024 um wide and 0.084 um deep, centred on the tracks of the macro's own grid. No pin lies on the edges of the
-notch. The positions below are those of the abstract of run 026.
+notch. The positions below are those of the abstract of run 027.
 
 ====== ====== ========================================================================== ========================
 Edge   Layer  Pins                                                                       Span (um)
@@ -85,22 +86,23 @@ delay, which the models give as their clock tree path arcs. The tree inside the 
 ======= ====================== ====================== ===================== ======================
 Corner  core_clk tree path     ring_clk tree path     core_clk insertion    core_clk skew inside
 ======= ====================== ====================== ===================== ======================
-SS      235.6 to 284.4 ps      49.6 to 56.0 ps        298.5 ps              51.1 ps
-TT      185.1 to 223.7 ps      38.7 to 44.2 ps        233.1 ps              39.9 ps
-FF      156.7 to 194.2 ps      32.7 to 38.0 ps        200.8 ps              38.3 ps
+SS      290.8 to 342.6 ps      40.9 to 46.3 ps        368.6 ps              53.7 ps
+TT      222.9 to 261.2 ps      33.0 to 37.1 ps        277.4 ps              39.4 ps
+FF      182.2 to 218.5 ps      28.8 to 32.1 ps        229.6 ps              36.9 ps
 ======= ====================== ====================== ===================== ======================
 
-The tree path arcs are those of the models of run 026 for a rising edge at zero input transition. Insertion and skew are the
-routed tree's after the ECO, read from the extraction with via resistance (run 026), and all are within the limits. The mean
-clock arrival at the registers, from which the port budgets count, is 256.2 ps at SS, 200.4 ps at TT and 171.2 ps at FF for
-``core_clk`` and 53.6, 42.4 and 36.5 ps for ``ring_clk``, midway between early and late. The ``core_clk`` registers lie between
-243.3 and 277.2 ps at SS. These figures are measured without the outside driving cell on the clock port and are carried by the
-views in ``mdet_clock.toml`` (run 026), described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own
-figure, the mean arrival at the port registers under the functional constraints, is 282.8, 219.8 and 186.0 ps (run 022).
+The tree path arcs are those of the models of run 027 for a rising edge at zero input transition. Insertion and skew are the
+routed tree's after the ECO, read from the extraction with via resistance (run 027), and all are within the limits. The
+insertion at SS is 70.1 ps longer than in run 026 and leaves 11.4 ps to the limit. The mean clock arrival at the registers, from
+which the port budgets count, is 315.4 ps at SS, 239.4 ps at TT and 198.7 ps at FF for ``core_clk`` and 43.7, 35.0 and 30.4 ps
+for ``ring_clk``, midway between early and late. The ``core_clk`` registers lie between 296.4 and 336.0 ps at SS. These figures
+are measured without the outside driving cell on the clock port and are carried by the views in ``mdet_clock.toml`` (run 027),
+described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own figure, the mean arrival at the port registers
+under the functional constraints, is 282.8, 219.8 and 186.0 ps (run 022).
 
 Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
-slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 169.1 and
-175.1 ps at SS, 6.0 ps apart, and 2.4 ps apart at FF (run 026). The links then meet hold by 166.2 ps (strobe) and 167.0 ps
+slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 173.4 and
+179.3 ps at SS, 6.0 ps apart, and 2.4 ps apart at FF (run 027). The links then meet hold by 140.7 ps (strobe) and 158.2 ps
 (ring) at FF.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
@@ -201,28 +203,29 @@ Chains         Flops                     Clock                  Output after the
                then 112                  ``ring_clk``
 ============== ========================= ====================== =================================
 
-The chains hold 31,099 flops (run 026). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
+The chains hold 31,099 flops (run 027). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
 the complement of what was shifted in. The ``ring_clk`` flops are placed behind the lockup latch at the end of the chain that
-passes nearest to the first of them, so the chain that hosts them follows the placement. It is chain 14 on the layout of run 026
+passes nearest to the first of them, so the chain that hosts them follows the placement. It is chain 14 on the layout of run 027
 (chain 15 in release 1.1), which ends on a ring register and drives ``scan_out[14]``, and in the models only the host chain's
-``scan_out`` has its arcs from ``ring_clk``. The chains are stitched after the
-first placement and stitched again after the clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last
-flops and lockup latch. The final order of every chain is written to ``scan_chains_tree.txt`` beside the layout (the stitch's
-first order to ``scan_chains.txt``), and that list is not yet among the hand-off views. The scan shift simulation runs through
-every chain on the ECO database, and passed on the layout of run 026.
+``scan_out`` has its arcs from ``ring_clk``. The chains are stitched after the first placement and stitched again after the
+clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last flops and lockup latch. The final order of
+every chain is written to ``scan_chains_tree.txt`` beside the layout (the stitch's first order to ``scan_chains.txt``), and that
+list is not yet among the hand-off views. The scan shift simulation runs through every chain on the ECO database, and passed on
+the layout of run 026. It has not been run on the layout of run 027.
 
-Inside the macro, shift mode meets setup by 474.6 ps at SS (run 026, flat timing of the pair). Flat timing of the pair, which
-gives the macro's own figures on its inner paths, reads hold in shift mode met by 24.39 ps at SS and 5.13 ps at FF (run 026). No
+Inside the macro, shift mode meets setup by 467.0 ps at SS (run 027, flat timing of the pair). Flat timing of the pair, which
+gives the macro's own figures on its inner paths, reads hold in shift mode met by 24.77 ps at SS and 5.21 ps at FF (run 027). No
 shift-mode figure at TT is recorded. Capture cycles are functional mode with ``scan_en`` low, and the flow makes no test
 patterns.
 
 The models carry shift timing. ``scan_in`` has setup and hold arcs to ``core_clk``, ``scan_en`` to both clocks, and ``scan_out``
 has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[14]``). In shift mode the top applies the shift
 clock at both clock pins. A model cannot make these arcs depend on ``scan_en``, so in functional mode the top holds ``scan_en``
-at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is at
-most 139 ps at SS at a 5 fF load (run 026), where it was 479 ps in run 010. Every output of the models stays below the top's
-320 ps at every corner, and the worst in flat timing is 139.1 ps at ``scan_out[15]`` and 123.0 ps at ``llr_data[119]`` among
-the functional outputs at SS (run 026). The ECO's buffer on ``smp_ready`` takes its transition from 124.8 ps (run 025) to 45.2 ps.
+at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is
+at most 119 ps at SS at a 5 fF load (run 027), where it was 479 ps in run 010. Every output of the models stays below the top's
+320 ps at every corner. In flat timing at SS the slowest output transition is 186.2 ps at ``llr_data[130]``, and the slowest at
+a scan output is 118.5 ps at ``scan_out[0]`` (run 027). The ECO's buffers on ``r_ready`` and ``smp_ready`` keep their
+transitions at 37.2 and 37.6 ps, where ``smp_ready`` reached 124.8 ps without a buffer in run 025.
 
 Spare cells
 -----------
@@ -232,11 +235,11 @@ of BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2 and AO22x1, one each of XOR2x1, XNOR2x1
 DFFHQNx1 and two TIELOx1, all RVT. The kit has no two-input multiplexer, so an AO22x1 with one of the group's inverters stands
 in for one. The groups stand on a grid of 13 x 7 points over the core, 34.3 um apart in x and 31.6 um in y, each moved to the
 nearest free place where its point falls on an SRAM, its halo or the notch, and further groups stand where registers lay farther
-than 25 um from the grid's; the floorplan check reports how many registers are left farther than that. The layout of run 026
-has 70 groups on the grid and 3 added ones (1,825 cells), and no register lies farther than 25 um from a group (the farthest is
-at 23.1 um). Every input is tied low
-through the group's two tie cells, every output is open, and the cells, the tie cells and their nets are dont_touch and fixed,
-so no repair, ECO or fill moved or resized them (the floorplan check compares them on the final database with the placed one).
+than 25 um from the grid's; the floorplan check reports how many registers are left farther than that. The layout of run 027 has
+70 groups on the grid and 2 added ones (1,800 cells), and no register lies farther than 25 um from a group (the farthest is at
+23.2 um). Every input is tied low through the group's two tie cells, every output is open, and the cells, the tie cells and
+their nets are dont_touch and fixed, so no repair, ECO or fill moved or resized them (the floorplan check compares them on the
+final database with the placed one).
 
 Instances are named ``spare_X_Y_KIND_N`` and ``spare_X_Y_tie_N``, with X and Y the group's column and row (rows from 7 up are
 the added groups), and the tie nets ``spare_X_Y_tie_net_N``; a query for ``spare_*`` finds all of them, and
@@ -250,7 +253,7 @@ Power
 The macro's supply pins are its M7 straps, and the chip's M8/M9 grid lands on them with V7 vias. There are 42 VDD and 42 VSS
 straps, 0.544 um wide and running north to south, in pairs every 10.8 um. The VSS strap of pair n starts at x = 2.078 + 10.8n um
 and its VDD strap at x = 3.166 + 10.8n um. The 31 pairs west of the notch span y 1.341 to 222.759 um, and the 11 pairs above the
-notch start at y 74.862 um (run 026). The pin-order file lists every strap.
+notch start at y 74.862 um (run 027). The pin-order file lists every strap.
 
 The macro's drop was analysed with every M7 strap held at its supply, so the top must connect every strap. The pair does so with
 1.6 um M8 straps every 5.4 um over the macros and V7 vias at a 78 nm pitch. Its M9 straps are 3.2 um wide every 8.64 um, fed
@@ -315,58 +318,58 @@ early and late. Sign-off's slack check judges these budgets in both modes at eve
 
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
-clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (256.2 ps
-for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 026 are:
+clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (315.4 ps
+for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 027 are:
 
 =================== ======= ====== ============ ===============================
 Path                Check   Corner Slack        Worst
 =================== ======= ====== ============ ===============================
-input ports         setup   SS     +12.69 ps    ``west_smp_tone[5]``
-input ports         hold    FF     +22.31 ps    ``west_r_data[245]``
-output ports        setup   SS     +21.14 ps    ``strobe_out``
-output ports        hold    FF     +28.88 ps    ``west_llr_data[151]``
-strobe link         setup   SS     +154.6 ps
-strobe link         hold    FF     +166.2 ps
-ring link           setup   SS     +9,224.7 ps
-ring link           hold    FF     +167.0 ps
+input ports         setup   SS     +2.87 ps     ``west_smp_tone[5]``
+input ports         hold    FF     +24.72 ps    ``west_r_data[239]``
+output ports        setup   SS     +9.04 ps     ``east_smp_ready``
+output ports        hold    FF     +32.50 ps    ``east_llr_data[39]``
+strobe link         setup   SS     +205.4 ps
+strobe link         hold    FF     +140.7 ps
+ring link           setup   SS     +9,234.9 ps
+ring link           hold    FF     +158.2 ps
 =================== ======= ====== ============ ===============================
 
-These are the flow's figures on the pair's layout of run 026, from the models with the pair's extracted parasitics, where every
-link net has a wire. Sign-off's slack check of the pair passes on the same layout (run 026). Flat timing of the pair, with both
-macros as their routed netlists, meets at every endpoint in functional and shift mode at SS and FF, and agrees with the models
-within 0.5 ps on the strobe link (run 026, +0.4 ps on hold at FF).
+These are the flow's figures on the pair's layout of run 027, from the models with the pair's extracted parasitics, where every
+link net has a wire. Sign-off's slack check of the pair passed on the pair's layout of run 026. Flat timing of the pair, with
+both macros as their routed netlists, meets at every endpoint in functional and shift mode at SS and FF, and agrees with the
+models within 0.8 ps on the strobe link (run 027, +0.7 ps on hold at SS and FF).
 
-Arcs of the models of run 026 at zero input transition and 5 fF beyond the pin, without derates (ps):
+Arcs of the models of run 027 at zero input transition and 5 fF beyond the pin, without derates (ps):
 
 ===================== ================= ================== =========================================
 Port                  Setup at SS       Hold at FF         Clock
 ===================== ================= ================== =========================================
-``r_data``            -136.6 to -95.9   132.5 to 152.4     core_clk
-``r_valid``           -26.2 to -11.9    139.0 to 144.3     core_clk
-``smp_data``          -119.0 to -71.3   127.2 to 141.5     core_clk
-``smp_tone``          -48.2 to 14.3     125.1 to 148.1     core_clk
-``smp_valid``         -41.9 to -30.0    133.8 to 138.6     core_clk
-``llr_ready``         65.9 to 88.5      133.8 to 139.8     core_clk
-``strobe_in``         -115.2 to -101.2  125.8 to 132.2     core_clk
-``scan_in``           -139.6 to 396.9   -91.8 to 150.9     core_clk (shift)
-``scan_en``           1411.4 to 1480.5  59.5 to 67.3       core_clk (shift)
-``scan_en``           911.9 to 928.6    -337.2 to -327.8   ring_clk (shift)
-``ring_in_data``      36.0 to 166.1     -46.4 to 8.7       ring_clk
-``ring_in_frame``     114.4 to 115.2    -10.7 to 2.5       ring_clk
+``r_data``            -207.1 to -154.3  158.9 to 183.4     core_clk
+``r_valid``           -43.1 to -40.5    154.7 to 162.2     core_clk
+``smp_data``          -176.4 to -100.9  146.6 to 172.6     core_clk
+``smp_tone``          -69.1 to -28.9    141.2 to 171.8     core_clk
+``smp_valid``         -91.4 to -87.7    149.8 to 156.4     core_clk
+``llr_ready``         -8.6 to 2.2       153.4 to 163.8     core_clk
+``strobe_in``         -189.1 to -177.9  169.8 to 177.9     core_clk
+``scan_in``           -208.4 to 216.9   -54.9 to 185.9     core_clk (shift)
+``scan_en``           1513.0 to 1563.2  152.4 to 160.8     core_clk (shift)
+``scan_en``           1433.1 to 1481.5  -575.5 to -570.5   ring_clk (shift)
+``ring_in_data``      46.2 to 70.0      -16.0 to 3.8       ring_clk
+``ring_in_frame``     253.4 to 254.0    -51.8 to -39.1     ring_clk
 ===================== ================= ================== =========================================
 
 ===================== =========================== ============================ ==========
 Port                  Clock to output, late at SS Clock to output, early at FF Clock
 ===================== =========================== ============================ ==========
-``r_ready``           475.6 to 475.7              257.3 to 259.7               core_clk
-``smp_ready``         496.9 to 501.5              278.0 to 283.3               core_clk
-``llr_data``          378.7 to 425.5              218.2 to 234.8               core_clk
-``llr_valid``         546.1 to 546.5              267.0 to 270.6               core_clk
-``strobe_out``        547.7 to 556.4              316.9 to 321.9               core_clk
-``scan_out``          440.5 to 809.5              254.5 to 476.5               core_clk (shift)
-``scan_out[14]``      427.0 to 434.1              211.0 to 213.7               ring_clk (shift)
-``ring_out_data``     347.9 to 422.7              180.5 to 212.2               ring_clk
-``ring_out_frame``    546.6 to 564.4              185.7 to 192.3               ring_clk
+``r_ready``           563.7 to 563.9              287.7 to 291.9               core_clk
+``smp_ready``         564.6 to 565.6              301.8 to 308.1               core_clk
+``llr_data``          449.8 to 569.6              250.9 to 299.0               core_clk
+``llr_valid``         542.5 to 543.4              297.6 to 300.9               core_clk
+``strobe_out``        577.7 to 586.1              338.9 to 342.2               core_clk
+``scan_out``          558.9 to 893.7              310.2 to 480.0               core_clk (shift)
+``scan_out[14]``      532.1 to 536.3              260.3 to 265.9               ring_clk (shift)
+``ring_out_data``     320.3 to 443.0              169.9 to 211.3               ring_clk
+``ring_out_frame``    406.9 to 428.6              209.7 to 210.6               ring_clk
 ===================== =========================== ============================ ==========
 
 Models
@@ -377,7 +380,7 @@ The three models are written from the routed layout with its extracted parasitic
 * setup and hold arcs at every input against the clock of the registers behind it, ``scan_in`` and ``scan_en`` included
 * late and early clock-to-output arcs at every output, ``scan_out`` included (the early ones in the timing groups that carry an
   ``sdf_cond``)
-* clock tree path arcs, the minimum period (679.0 ps for ``core_clk`` at SS, 502.5 ps at TT and 455.1 ps at FF on run 026)
+* clock tree path arcs, the minimum period (690.0 ps for ``core_clk`` at SS, 538.1 ps at TT and 469.3 ps at FF on run 027)
   and the minimum pulse width at both clock pins
 * pin capacitances and the maximum transition at every pin
 * setup and hold arcs at the reset pins, which the top does not use
@@ -391,8 +394,8 @@ They leave out:
 * exceptions that name ``-to`` or ``-through`` points, which the model writer ignores
 * corner data for the SRAMs, whose typical view serves every corner, so arcs through them at SS and FF are estimates
 
-Compared with flat timing of the routed netlist, the models of run 026 agree within 3.0 ps at SS, 1.9 ps at TT and 1.6 ps at
+Compared with flat timing of the routed netlist, the models of run 027 agree within 4.3 ps at SS, 2.6 ps at TT and 2.1 ps at
 FF over 3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3%. The scan arcs
-also agree with a flat session of shift mode within 3.0 ps. The 4 reset hold arcs of each model without a flat path and the 4
-reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 026 has 619 pins and 34
+also agree with a flat session of shift mode within 2.3 ps. The 4 reset hold arcs of each model without a flat path and the 4
+reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 027 has 619 pins and 34
 obstruction shapes, and leaves M8, M9 and the pad layer free.
