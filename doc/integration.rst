@@ -296,11 +296,10 @@ within the specification's 3%, and the split of 2.0% and 1.0% holds.
 Port budgets
 ------------
 
-Every port except the clocks is sampled or launched by a register next to its pin. ``r_ready``, ``smp_ready`` and
-``llr_valid`` are that register gated by the core's synchronized reset, while the strobe and ring outputs come straight from
-their register through the port buffer. The budgets below are the share of the period
-left to the logic and wires outside the macro. They count from the mean clock arrival at the macro's registers, given under
-Clocks.
+Every port except the clocks is sampled or launched by a register next to its pin. ``r_ready``, ``smp_ready`` and ``llr_valid``
+are that register gated by the core's synchronized reset, while the strobe and ring outputs come straight from their register
+through inverters and buffers only. The budgets below are the share of the period left to the logic and wires outside the macro.
+They count from the mean clock arrival at the macro's registers, given under Clocks.
 
 ================================== ========== ============================ ============
 Ports                              Clock      Budget outside the macro     Delay
