@@ -69,7 +69,7 @@ Each shared input drives a root buffer in the north strip, and the root drives o
 macro pin, spaced evenly and at most 60 um apart, the last one above its pin. The clocks are rooted halfway between their two macro
 pins, so that both chains are mirror images and the macros are clocked together. The resets and ``scan_en`` are rooted at their
 ports, since they only need their slew kept. The clock chains route on M4 to M7. With the port buffers the pair has 1,249 cells
-besides taps and fillers (run 026), against the specification's 2,600 planned.
+besides taps and fillers (run 027), against the specification's 2,600 planned.
 
 Power grid
 ----------
@@ -144,12 +144,12 @@ models carry the scan arcs for the shift mode.
 ========== ===================== ===================== =========================
 Corner     Macro, ``core_clk``   Macro, ``ring_clk``   ``core_clk_west``
 ========== ===================== ===================== =========================
-SS         256.2 ps              53.6 ps               428.0 ps
-TT         200.4 ps              42.4 ps               not reported
-FF         171.2 ps              36.5 ps               264.4 ps
+SS         315.4 ps              43.7 ps               491.5 ps
+TT         239.4 ps              35.0 ps               not reported
+FF         198.7 ps              30.4 ps               294.0 ps
 ========== ===================== ===================== =========================
 
-These are the figures of run 026.
+These are the figures of run 027.
 
 The port budgets are the macro's (50% of the period on R and samples, 35% on the LLRs, 40% on the ring, strobe and scan ports).
 Sign-off reads them against these clocks and cannot see behind the model whether their latency is right, so the measurement is the
@@ -159,20 +159,19 @@ balanced tree. The port buffers lie inside the timed paths and cost about 19 ps 
 =================== ======= ====== ============ =================================
 Path                Check   Corner Slack        Run
 =================== ======= ====== ============ =================================
-strobe link         setup   SS     +154.6 ps    run 026; flat +154.8 ps
-strobe link         hold    SS     +297.7 ps    run 026; flat +297.8 ps
-strobe link         hold    FF     +166.2 ps    run 026; flat +166.6 ps
-ring link           setup   SS     +9,224.7 ps  run 026
-ring link           hold    FF     +167.0 ps    run 026
-input ports         setup   SS     +12.7 ps     run 026, ``west_smp_tone[5]``
-output ports        setup   SS     +21.1 ps     run 026, ``strobe_out``
-input ports         hold    FF     +22.3 ps     run 026, ``west_r_data[245]``
-output ports        hold    FF     +28.9 ps     run 026, ``west_llr_data[151]``
+strobe link         setup   SS     +205.4 ps    run 027; flat +205.8 ps
+strobe link         hold    SS     +251.4 ps    run 027; flat +252.1 ps
+strobe link         hold    FF     +140.7 ps    run 027; flat +141.4 ps
+ring link           setup   SS     +9,234.9 ps  run 027
+ring link           hold    FF     +158.2 ps    run 027
+input ports         setup   SS     +2.9 ps      run 027, ``west_smp_tone[5]``
+output ports        setup   SS     +9.0 ps      run 027, ``east_smp_ready``
+input ports         hold    FF     +24.7 ps     run 027, ``west_r_data[239]``
+output ports        hold    FF     +32.5 ps     run 027, ``east_llr_data[39]``
 =================== ======= ====== ============ =================================
 
-These are the flow's figures. Sign-off's slack check of the pair passes on the same layout (run 026). The
-flat timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.5 ps on
-the strobe link.
+These are the flow's figures. Sign-off's slack check of the pair passed on the pair's layout of run 026. The flat timing reads
+both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.8 ps on the strobe link.
 
 Flat timing
 -----------
@@ -206,24 +205,25 @@ untimed, which is how a crossing that has lost its bound shows.
 ============== ====== ========== ========== ========== ==========
 Class          Check  func SS    shift SS   func FF    shift FF
 ============== ====== ========== ========== ========== ==========
-west and east  setup  +15.0 ps   +474.6 ps  +220.4 ps  +570.1 ps
-west and east  hold   +24.4 ps   +24.4 ps   +5.1 ps    +5.1 ps
-link           setup  +154.8 ps  +4,224 ps  +375.4 ps  +4,578 ps
-link           hold   +297.8 ps  +297.8 ps  +166.6 ps  +166.6 ps
-input          setup  +13.0 ps   +452.1 ps  +144.0 ps  +559.3 ps
-input          hold   +54.9 ps   +67.6 ps   +21.2 ps   +28.3 ps
-output         setup  +21.6 ps   +2,337 ps  +156.6 ps  +2,609 ps
-output         hold   +78.1 ps   +128.7 ps  +29.3 ps   +27.1 ps
+west and east  setup  +4.0 ps    +467.0 ps  +224.7 ps  +570.6 ps
+west and east  hold   +24.8 ps   +24.8 ps   +5.2 ps    +5.2 ps
+link           setup  +205.8 ps  +4,236 ps  +411.7 ps  +4,610 ps
+link           hold   +252.1 ps  +252.1 ps  +141.4 ps  +141.4 ps
+input          setup  +3.6 ps    +422.3 ps  +143.4 ps  +546.5 ps
+input          hold   +50.5 ps   +57.3 ps   +22.9 ps   +22.6 ps
+output         setup  +9.2 ps    +2,307 ps  +138.2 ps  +2,635 ps
+output         hold   +85.3 ps   +172.1 ps  +33.5 ps   +44.3 ps
 ============== ====== ========== ========== ========== ==========
 
-These are the figures of run 026 (``make pair-flat``). The worst setup is +13.0 ps at SS (an input), the worst hold +5.1 ps at
-FF, and the strobe link holds by +166.6 ps at FF. Inside each macro they equal the macro's own figures on the same paths (+15.01
-ps setup at SS and +5.13 ps hold at FF in the flow's ECO report), because both clock paths of an inner path share the pair's
-chains and the reconvergence credit takes their derates off again. The links agree with the models of the same layout within
-0.5 ps. A port delay counts from the clock pin of one macro
-register near the mean arrival of both macros, and earns no reconvergence credit on an input path and only that of the pair's
-root buffer on an output path. The ports therefore carry the derates of the pair's chains, and on the macro of run 010 they
-read 10 to 21 ps below the same paths in the macro alone (run pair-flat-001).
+These are the figures of run 027 (``make pair-flat``). The worst setup is +3.6 ps at SS (an input, ``west_smp_tone[5]``), the
+worst hold +5.2 ps at FF, and the strobe link holds by +141.4 ps at FF. Inside each macro they equal the macro's own figures on
+the same paths, because both clock paths of an inner path share the pair's chains and the reconvergence credit takes their
+derates off again. The flow's ECO report gives +4.05 ps of setup at SS at the same endpoint (``u_resid.bank[1].held[1035]``)
+and +5.21 ps of hold at FF. Its worst setup of +1.51 ps is an input path (``smp_tone[0]`` to ``u_sbuf.ready_q``) with the outside
+driving cell, where the pair has its port buffer instead. The links agree with the models of the same layout within 0.8 ps. A
+port delay counts from the clock pin of one macro register near the mean arrival of both macros, and earns no reconvergence
+credit on an input path and only that of the pair's root buffer on an output path. The ports therefore carry the derates of the
+pair's chains, and on the macro of run 010 they read 10 to 21 ps below the same paths in the macro alone (run pair-flat-001).
 
 Results
 -------
@@ -231,11 +231,11 @@ Results
 =================================== ================================= ==========
 Figure                              Value                             Run
 =================================== ================================= ==========
-clock at the macro pins, SS         169.1 and 175.1 ps                run 026
-global route overflow               0                                 run 026
-router violations                   0                                 run 026
-ports with a buffer                 1,204 of 1,204                    run 026
-cells besides taps and fillers      1,249                             run 026
+clock at the macro pins, SS         173.4 and 179.3 ps                run 027
+global route overflow               0                                 run 027
+router violations                   0                                 run 027
+ports with a buffer                 1,204 of 1,204                    run 027
+cells besides taps and fillers      1,249                             run 027
 static drop in sign-off, VDD, VSS   1.51% and 1.66%                   run 026
 static drop, straps cut at V6       0.22% and 0.28%                   run 026
 =================================== ================================= ==========
