@@ -44,7 +44,7 @@ reason from a report, a review finding or a failing test.
 | --- | --- | --- | --- |
 | core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +15.0 ps at SS (pair ports +12.5 ps) | run 026, commit 6fbdfb7 |
 | hold | met at SS and FF | sign-off +24.3 ps at SS, +13.3 ps at TT, +5.1 ps at FF in both modes | run 026, commit 6fbdfb7 |
-| router violations | none | 0, and 0 DRC violations in the deck's windows; the sign-off routing trace passes (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 026, commit 6fbdfb7 |
+| router violations | none | 0 after the ECO (run 027); 0 DRC violations in the deck's windows and the sign-off routing trace passes on run 026 (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 027, ECO report; run 026, commit 6fbdfb7 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
@@ -55,12 +55,12 @@ reason from a report, a review finding or a failing test.
 | die area | at most 104,352 um2 (release 1.0's frozen outline) | 100,442 um2, 448.20 x 224.10 um (release 1.1: 104,351 um2) | run 027, floorplan check |
 | SLVT share | at most 35% of cells | 30.3% of the 151,892 design cells after the ECO (46,014; spares, tie cells, taps, fillers and SRAMs left out). Release 1.1 reported 34.7% with the 1,875 spare cells in the count, which is 35.1% of its design cells, a miss | run 027, floorplan check of the ECO database |
 | starting utilization | 62% sets the outline | 62.0%: the synthesized cells with the scan swap (22,380 um2) and the SRAMs (33,580 um2) over the notched core of 90,253 um2; 64.9% after the ECO. Release 1.1 was at 59.5%, met only with a growth allowance of 10% on the cells | run 027, floorplan check and the ECO database |
-| clock insertion and skew | at most 380 ps and 60 ps | 298.5 ps and 51.1 ps at SS, 39.9 ps at TT, 38.3 ps at FF (rising edge) | run 025, clock report after the ECO |
-| output slew at the macro's pins | at most 320 ps (the top's limit) | 139.1 ps at SS at `scan_out[15]`, 123.0 ps at `llr_data[119]` among the functional outputs (479 ps before run 011) | run 026, flat timing at SS at a 5 fF load |
+| clock insertion and skew | at most 380 ps and 60 ps | 368.6 ps and 53.7 ps at SS, 39.4 ps at TT, 36.9 ps at FF (rising edge) | run 027, clock report after the ECO |
+| output slew at the macro's pins | at most 320 ps (the top's limit) | 186.2 ps at SS at `llr_data[130]`, 118.5 ps at `scan_out[0]` among the scan outputs (479 ps before run 011) | run 027, flat timing at SS at a 5 fF load |
 | static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 1.12% VDD, 1.47% VSS; the pair 1.51% and 1.66% (open, tool row; own check 0.22% and 0.28%, so 1.34% and 1.75% in all) | run 026 |
 | power | estimated on the workload; release 1.1 at most 305 mW | 302.5 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; release 1.1: 304.0 mW, release 1.0: 316.4 mW); the pair 605.1 mW | run 026 |
-| Liberty models against flat timing | within 10 ps or 3% | worst 3.0 ps at SS, 1.9 ps at TT, 1.6 ps at FF over 3,340 arcs a corner, scan arcs included | run 026, `make views-check` |
-| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +154.6 ps setup at SS and +166.2 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +166.6 ps hold at FF) | run 026, `make pair-flat` |
+| Liberty models against flat timing | within 10 ps or 3% | worst 4.3 ps at SS, 2.6 ps at TT, 2.1 ps at FF over 3,340 arcs a corner, scan arcs included | run 027, `make views-check` |
+| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +205.4 ps setup at SS and +140.7 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +141.4 ps hold at FF) | run 027, `make pair-flat` |
 | pair port budgets | the macro's, from its register arrival | +12.5 ps setup at SS, +22.2 ps hold at FF in sign-off | run 026 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
 | whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`--release` not run on this layout; release 1.1: SIGNOFF PASS, 29 checks, run 023) | run 026, commit 6fbdfb7 |
