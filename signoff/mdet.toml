@@ -77,11 +77,11 @@ reason = "status snapshot, frozen while the request is high and sampled by ring_
 registers = ["u_llr.pair_index", "u_llr.half_index", "u_llr.best_state"]
 reason = "synthesis names the bits of these unpacked arrays otherwise than the RTL reader, so they do not pair by name; the equivalence check proves the netlist equal to the RTL"
 
-# one chain (14 on the placement of run 025) ends on a ring_clk flop, the ring reset synchroniser's second stage there, whose
-# output is that chain's scan_out
+# one chain (14 on the placement of run 027) ends on a ring_clk flop, u_ring.in_data_q[0] there, whose output is that chain's
+# scan_out; the stitch picks the flop by placement, so a new layout can move it
 [[crossing]]
 scheme = "other"
-from = ["u_ring_reset_sync.stage2_q"]
+from = ["u_ring.in_data_q[0]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the last flop of the chain that hosts the ring_clk flops drives its scan_out, which carries nothing in functional mode and is timed in shift mode only"
