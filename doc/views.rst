@@ -219,10 +219,9 @@ through a buffer tree, and its setup of up to 1.56 ns at SS fits in the shift pe
 
 The minimum period arcs are the model writer's own figure. ``make views-min-period`` (``flow/probe_min_period.tcl``) sets up
 each corner's model session, redefines core_clk at periods from 650 to 1,000 ps, and prints the writer's arc beside the timer's
-minimum period of the registers (``report_clock_min_period``) at each. On the layout of run 025 the two are equal at every
-period and corner: 679.0 ps at SS (the period less the worst core_clk setup slack of +15.0 ps), 502.5 ps at TT and 455.1 ps at
-FF. The models of run 027 carry 690.0, 538.1 and 469.3 ps. The SS arc is again the period less the worst core_clk setup slack
-of its model session (+4.05 ps), but the probe was not run on the layouts of run 026 and run 027.
+minimum period of the registers (``report_clock_min_period``) at each. On the layout of run 027 the two are equal at every
+period and corner: 690.0 ps at SS (the period less the worst core_clk setup slack of its model session, +4.05 ps), 538.1 ps at
+TT and 469.3 ps at FF.
 
 On release 1.1's layout (runs 022 and 024) the SS arc did not: it followed the constrained period between 677.7 and 738.2 ps
 and stayed at 738.2 ps above it, and read 694.0 ps at the constrained period against the timer's 677.7 ps, while TT and FF
