@@ -80,7 +80,7 @@ It runs the reference model's self-test, the sign-off command's lock, design, be
 synthesis, the macro's layout flow through placement, the clock tree, routing and the ECO, with the floorplan and scan check on the
 placed and the final DEF, the hand-off views and their comparison with flat timing, the pair's layout flow to GDS with its drop
 analysis and flat timing of every endpoint of the pair, the early sign-off runs of both levels, the equivalence checks of the
-synthesized and the placed netlist against the RTL and of the final netlist against the placed one, the four-state reset check, the scan shift simulation on the final database and the proof of the
+synthesized and the placed netlist against the RTL and of the final netlist against the placed one, the check that every ring and strobe output is driven by its pin register (`make pin-registers`, with a gated netlist that must fail), the four-state reset check, the scan shift simulation on the final database and the proof of the
 shift mode's hold exceptions. On a machine of 15 cores and 47 GB, `.ci/run` on a clean clone of commit 2d124fa passed in
 1 h 9 min with an empty HOME, beside a whole sign-off run (run 025), against the aim of 30 minutes; release 1.1's clean clone
 of commit a9c7420 passed in 27 min 8 s alone (run 024). A clean clone's `make signoff` took 318 minutes (run 026). It fails on negative slack or router violations that `signoff/pending` does not list. `make signoff` adds the GDS, the macro's whole sign-off run, beside it the pair's run of every check but `levels`, `power` and `ir` and then the project's own checks, and last those three pair checks, which read the macro's run of the same GDS (each instance draws the power that run reports); it keeps each step's time in
