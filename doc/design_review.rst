@@ -238,3 +238,13 @@ Findings after RTL freeze
        through a synchronizer of its own. Every other copy follows the toggle.
      - bench run ``copy_window`` (write in the last cycle of a core reset); assertions ``copy_settled`` and ``copy_held``
      - passed
+   * - F5
+     - ``strobe_out`` and ``ring_out_frame``, which the requirements have registered at the pin, passed a gate after their
+       pin register (the AND with the synchronized reset of fix F2), so the pin was driven by logic that also took the reset
+       net.
+     - moderate
+     - The gates are gone. Both outputs are low from the edge after the one at which their logic takes the reset, and no
+       transfer depends on the edge between, because neither carries a handshake.
+     - ``make pin-registers`` on the synthesized and the final netlist; bench runs ``core_reset`` and ``ring_reset`` and the
+       pair's ``core_pulse`` at the reset edge
+     - passed (run 027)

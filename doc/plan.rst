@@ -182,18 +182,19 @@ resident memory (run 014), so the macro fits one run on the machine.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that adds this section. It has changed once since, for the three reset faults F2 to F4 of
-*Chamois-MDET design review*, which added five gates, a synchronizer and the checks of the configuration copy. The figures below
-are from the synthesized netlist and the database after the ECO of run 025, on that RTL.
+The RTL is frozen from the commit that adds this section. It has changed twice since: for the three reset faults F2 to F4 of
+*Chamois-MDET design review*, which added five gates, a synchronizer and the checks of the configuration copy, and for finding F5,
+which took the gates off ``strobe_out`` and ``ring_out_frame`` again. The figures below are from the synthesized netlist and the
+database after the ECO of run 027, on that RTL.
 
 =================================== ======================================================
 Figure                              Value
 =================================== ======================================================
-synthesized cells                   130,477 (19,995 um2), 31,099 flops
-cells after scan, tree, repair, ECO 150,837 without taps, fillers, SRAMs and the 1,825 spare cells
+synthesized cells                   131,818 (20,113 um2), 31,099 flops
+cells after scan, tree, repair, ECO 152,022 without taps, fillers, SRAMs and the 1,800 spare cells
 SRAMs                               16 macros, 33,580 um2
 outline at 62% utilization          448.20 x 224.10 um, notch 112.05 x 74.79 um at the south-east corner
-notched core                        90,253 um2, 61.9% at the floorplan, 64.9% after the ECO
+notched core                        90,253 um2, 62.0% at the floorplan, 64.9% after the ECO
 line and branch coverage            100% (638 lines, 229 branches), sign-off ``coverage``, run in CI
 =================================== ======================================================
 
@@ -211,8 +212,8 @@ top level places its deinterleaver SRAM. Utilization is the area of standard cel
 
 The floorplan script sizes the outline from the synthesized cell area and the exact area of the scan flops that replace the plain
 ones, with no allowance for the clock tree and repair, which fill the core from 62% at the floorplan to about 65% after the ECO.
-With the netlist of run 025 (19,995 um2 of cells, 2,267 um2 added by the scan swap on 31,099 flops, 33,580 um2 of SRAM) the die is
-448.20 x 224.10 um with a 112.05 x 74.79 um notch, and the notched core of 90,253 um2 is at 61.9% after the rows are rounded. The
+With the netlist of run 027 (20,113 um2 of cells, 2,267 um2 added by the scan swap on 31,099 flops, 33,580 um2 of SRAM) the die is
+448.20 x 224.10 um with a 112.05 x 74.79 um notch, and the notched core of 90,253 um2 is at 62.0% after the rows are rounded. The
 SRAM block is 242.5 um wide, the bands above and below it are 26.7 um, and the loop region is 203.0 x 146.6 um.
 
 * The 16 SRAMs stand in four column pairs on the west side, two macros high (168 um), with a band of about 25 um above and below. In

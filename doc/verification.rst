@@ -285,9 +285,8 @@ apart where one of them is the smallest on the far side of a bit. It exposes 975
        whose first R word comes at edge 2 after a write that turns the toggle low: every LLR word of the packet carries the
        new noise weight.
 
-On the RTL of the reset repairs (run 026) the macro's bench catches 30 of 30 and 19 of 20 in control logic, and the pair's
-28 of 30 (one more proved equivalent) and 19 of 20. The draw numbers the same survivors differently: the macro's survivor 100
-is 98 above, and the pair's 7, 11 and 104 are 6, 11 and 104 above.
+On the RTL of run 027 the macro's bench catches 30 of 30 and 19 of 20 in control logic, and the pair's 28 of 30 and 19 of 20.
+The draw numbers the macro's survivor 98 above as 100 (``capture_high``), and the pair's survivors are 6, 11 and 104 as above.
 
 The six survivors that this plan listed as not yet read (18, 90, 94, 98, 104 and 106) are six of the eight above.
 
