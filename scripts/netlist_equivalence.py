@@ -487,7 +487,7 @@ class Model:
             self.drive(bits[pin], (name, pin))
         for pin in bits:
             if self.direction(cell, pin) == "input":
-                self.readers.setdefault(bits[pin], []).append(pin)
+                self.readers.setdefault(bits[pin], []).append((name, pin))
 
         if kind == "logic":
             for pin in outputs:
@@ -537,14 +537,31 @@ class Model:
                         self.outputs[point] = pin_signal(bit)
 
     def readers_of(self, name):
-        # the input pins on the nets that an instance drives, and 'port' for a net that is an output port
-        cell, bits = self.instance_pins[name]
+        # the input pins on the nets that an instance drives, through buffers and inverters, and 'port' for a net that is
+        # an output port; the placer may buffer a lockup latch's output on its way to the next flop's scan input
         found = []
-        for pin in bits:
-            if self.direction(cell, pin) == "output":
-                found += self.readers.get(bits[pin], [])
+        pending = [name]
+        seen = set()
+        while pending:
+            instance = pending.pop()
+            if instance in seen:
+                continue
+            seen.add(instance)
+            cell, bits = self.instance_pins[instance]
+            for pin in bits:
+                if self.direction(cell, pin) != "output":
+                    continue
                 if bits[pin] in self.outputs:
                     found.append("port")
+                for reader, reader_pin in self.readers.get(bits[pin], []):
+                    reader_cell, reader_bits = self.instance_pins[reader]
+                    reader_outputs = [other for other in reader_bits if self.direction(reader_cell, other) == "output"]
+                    if reader_cell.kind() == "logic" and len(reader_bits) == 2 and len(reader_outputs) == 1 \
+                            and parse_function(reader_cell.pins[reader_outputs[0]]["function"]) in (
+                                ("var", reader_pin), ("not", ("var", reader_pin))):
+                        pending.append(reader)
+                    else:
+                        found.append(reader_pin)
         return found
 
     def check_drivers(self):
