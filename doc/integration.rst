@@ -9,9 +9,9 @@ Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 stra
 
 The figures below name the run that made them. The hand-off views are made from the layout of run 027, the first on the RTL in
 which ``strobe_out`` and ``ring_out_frame`` come straight from their pin registers. Run 027 built the flow through the views and
-their checks, the GDS, and the layout and flat timing of the two-instance top ``mdet_pair`` on those views. Its whole sign-off
-is not yet recorded, so the figures that only sign-off gives (slack in sign-off, power and static drop) are those of run 026,
-the last run that signed the macro off, on the previous layout. A figure that only an older run measured names that run. The
+their checks, the GDS, and the layout and flat timing of the two-instance top ``mdet_pair`` on those views, and its sign-off
+gives the slack figures. Its sign-off of power and static drop is not recorded, so those figures are run 026's, the last run
+that signed the macro off, on the previous layout. A figure that only an older run measured names that run. The
 SRAMs have a typical-only timing view, and their power is the Liberty view's with the specification's estimate added, so every
 figure that involves them (paths through an SRAM, power and IR drop) is an estimate.
 
@@ -313,7 +313,7 @@ Ports                              Clock      Budget outside the macro     Delay
 ================================== ========== ============================ ============
 
 The macro was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and with 5% derates on cells and nets
-early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the layout of run 026.
+early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the layout of run 027.
 
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
@@ -334,7 +334,7 @@ ring link           hold    FF     +158.2 ps
 =================== ======= ====== ============ ===============================
 
 These are the flow's figures on the pair's layout of run 027, from the models with the pair's extracted parasitics, where every
-link net has a wire. Sign-off's slack check of the pair passed on the pair's layout of run 026. Flat timing of the pair, with
+link net has a wire. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at SS, +24.5 ps hold at FF). Flat timing of the pair, with
 both macros as their routed netlists, meets at every endpoint in functional and shift mode at SS and FF, and agrees with the
 models within 0.8 ps on the strobe link (run 027, +0.7 ps on hold at SS and FF).
 

@@ -170,7 +170,7 @@ input ports         hold    FF     +24.7 ps     run 027, ``west_r_data[239]``
 output ports        hold    FF     +32.5 ps     run 027, ``east_llr_data[39]``
 =================== ======= ====== ============ =================================
 
-These are the flow's figures. Sign-off's slack check of the pair passed on the pair's layout of run 026. The flat timing reads
+These are the flow's figures. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at SS, +24.5 ps hold at FF). The flat timing reads
 both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.8 ps on the strobe link.
 
 Flat timing
