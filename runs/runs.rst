@@ -305,6 +305,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 24,681
      - 026-whole-signoff-run-026.rst
+   * - 027
+     - ring and strobe outputs from their pin registers
+     - new layout, the ECO times the core outputs for the pair; whole sign-off in the working build: crossings failed on a stale entry (mended, passed alone), clocks failed on the shift-mode port register skew (270.2 ps against 250, open)
+     - 152,022
+     - +2.1 (sign-off)
+     - 0
+     - +5.2 (FF, sign-off)
+     - 0
+     - 0
+     - 24,666
+     - 027-ring-and-strobe-outputs-registered-at-the-pin.rst
 
 Pair runs
 ---------
@@ -428,6 +439,9 @@ macro flow, synthesis to GDS                     8 minutes    run 014
 and the pair's layout included
 CI (``.ci/run``) from a clean clone              28 minutes   the landing of release 1.0, with an empty HOME
 CI (``.ci/run``) from a clean clone              33 minutes   run 024, with an empty HOME, ``make signoff`` beside it
+CI (``.ci/run``) from a clean clone              66 minutes   run 027, with an empty HOME, ``make signoff`` beside it; it failed
+                                                              its last step, the final netlist's equivalence, which passed
+                                                              after commit 31d3529 (``make ci-gates`` again, 8 minutes)
 ``make signoff`` from a clean clone              131 minutes  run 014, peak 27.2 GB
 ``make signoff`` from a clean clone              318 minutes  run 026 (macro's whole run 266 minutes with 8 jobs, the pair's
                                                               checks beside it 128 minutes with 4)

@@ -21,11 +21,11 @@ mdet_pair,core_area_um2,206517
 mdet_pair,die_area_um2,207489
 mdet_pair,excepted_endpoints,1220
 mdet_pair,exceptions,12
-mdet_pair,hold_slack_ns,0.022163
+mdet_pair,hold_slack_ns,0.024543
 mdet_pair,max_delays_ns,0.694
 mdet_pair,period_ns,0.694
 mdet_pair,power_mw,608.204
-mdet_pair,setup_slack_ns,0.012457
+mdet_pair,setup_slack_ns,0.002572
 mdet_pair,synth_cells,0
 mdet_pair,timed_endpoints,1232
 mdet_pair,wire_length_um,5801.74

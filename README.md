@@ -16,34 +16,40 @@ deinterleaver SRAM. The small marks in the empty rows are the spare-cell groups.
 
 The routed macro of run 027 after the ECO (`make doc-picture-routed`), with signal and clock wires on M2 to M7.
 
-**Status.** The layout of run 026 carries the repairs of three faults at core reset (rows F2 to F4 of the design review) and an
-outline sized at a true 62% starting utilization, 448.20 x 224.10 um with a 112.05 x 74.79 um notch. It is a new run of the
-whole flow, not an ECO on release 1.1's database, so no ECO or metal-change script of release 1.1 is kept. `make signoff` on a
-clean clone of commit 6fbdfb7 gave SIGNOFF PASS for the macro with 27 checks (run 026). The cells after the ECO are 150,838
-against the target of 150,000, which stays missed and listed in `signoff/pending`. **The pair is not signed off**: its checks
-pass apart from `ir`, whose drop stays open on a `tool:` row, with the own check standing in for it.
-
-One weakness of the repairs is known. `strobe_out` and `ring_out_frame`, which the specification has registered at the pin,
-now pass one AND gate after their pin register, which takes in the domain's synchronized reset. The gate keeps the outputs low at
-the edge where the logic takes the reset without using a synchronizer's first stage, and both inputs of the gate are registers of
-the same clock, so the port stays timed like a registered one.
+**Status.** The layout of run 027 is the one that main builds. Its RTL carries the repairs of three faults at core reset (rows F2
+to F4 of the design review) and drives `strobe_out` and `ring_out_frame` straight from their pin registers, as the requirements
+have ring and strobe ports; `make pin-registers` checks this on the synthesized and the final netlist. It is a new run of the
+whole flow on the outline of run 025 (448.20 x 224.10 um with a 112.05 x 74.79 um notch), not an ECO on run 026's database, so no
+ECO or metal-change script is kept for it, and run 026's layout stays buildable from commit 3b322dc. `make signoff` in the working
+build of run 027 failed the macro's `crossings`, on an entry that still named run 026's last flop of the chain that hosts the
+`ring_clk` flops; with the entry corrected, `crossings` passed in a run of its own on the same build. It also failed `clocks` on
+the skew of the port registers in shift mode at SS: `u_ring.in_data_q[0]`, the `ring_clk` flop that ends that chain and drives
+`scan_out[14]`, is clocked 270.2 ps before the mean of the 32 port registers against the limit of 250 ps, because the core tree of
+this layout is about 60 ps longer than run 026's. That miss is open and needs a layout change. The macro's `macros`, `ir` and
+`routing` checks had not finished when this was written, and its 22 other checks passed; the pair's run passed its 25 checks, and
+its `levels`, `power` and `ir` were not run. The macro is therefore not signed off on this layout by one whole run (run 026 was,
+on the previous layout), and a clean clone's `make signoff` has not been run on it. The setup margins are thin: +2.1 ps at SS
+inside the macro and +2.6 ps at the pair's ports. The cells after the ECO are 152,022 against the target of 150,000, which stays
+missed and listed in `signoff/pending`. **The pair is not signed off**: on run 026 its checks passed apart from `ir`, whose drop stays
+open on a `tool:` row, with the own check standing in for it.
 
 **Release 1.1** (`doc/release.rst`) stays buildable from commit 9a2263a, with its outline of 456.84 x 228.42 um and the RTL
 before the reset repairs. Its `make signoff` gave SIGNOFF PASS with 27 checks (runs 022 and 024) and its `--release` run SIGNOFF
 PASS with 29 (run 023). **Release 1.0** stays buildable from commit 461c3a0 (runs 014 and 015).
 
-**RTL freeze.** The RTL was frozen at release 1.0 and has changed once since, for the reset faults F2 to F4, each shown by a
-testbench case that failed before the change. The synthesized netlist has 130,477 cells (19,995 um2) beside 16 SRAMs of
-33,580 um2 in total, and the outline at 62% starting utilization (the synthesized cells with the scan swap and the SRAMs over the
-notched core) is 448.20 x 224.10 um with a 112.05 x 74.79 um notch (section RTL freeze of the plan). A later RTL change needs a
-reason from a report, a review finding or a failing test.
+**RTL freeze.** The RTL was frozen at release 1.0 and has changed twice since: for the reset faults F2 to F4, each shown by a
+testbench case that failed before the change, and to drive `strobe_out` and `ring_out_frame` straight from their pin registers,
+shown by the pin register check that failed on the netlists of run 026. The synthesized netlist has 131,818 cells (20,113 um2)
+beside 16 SRAMs of 33,580 um2 in total, and the outline at 62% starting utilization (the synthesized cells with the scan swap and
+the SRAMs over the notched core) is 448.20 x 224.10 um with a 112.05 x 74.79 um notch (section RTL freeze of the plan). A later
+RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +15.0 ps at SS (pair ports +12.5 ps) | run 026, commit 6fbdfb7 |
-| hold | met at SS and FF | sign-off +24.3 ps at SS, +13.3 ps at TT, +5.1 ps at FF in both modes | run 026, commit 6fbdfb7 |
+| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +2.1 ps at SS (pair ports +2.6 ps) | run 027, working build |
+| hold | met at SS and FF | sign-off +24.7 ps at SS, +12.4 ps at TT, +5.2 ps at FF in both modes | run 027, working build |
 | router violations | none | 0 after the ECO (run 027); 0 DRC violations in the deck's windows and the sign-off routing trace passes on run 026 (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 027, ECO report; run 026, commit 6fbdfb7 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
@@ -61,12 +67,12 @@ reason from a report, a review finding or a failing test.
 | power | estimated on the workload; release 1.1 at most 305 mW | 302.5 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; release 1.1: 304.0 mW, release 1.0: 316.4 mW); the pair 605.1 mW | run 026 |
 | Liberty models against flat timing | within 10 ps or 3% | worst 4.3 ps at SS, 2.6 ps at TT, 2.1 ps at FF over 3,340 arcs a corner, scan arcs included | run 027, `make views-check` |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +205.4 ps setup at SS and +140.7 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +141.4 ps hold at FF) | run 027, `make pair-flat` |
-| pair port budgets | the macro's, from its register arrival | +12.5 ps setup at SS, +22.2 ps hold at FF in sign-off | run 026 |
+| pair port budgets | the macro's, from its register arrival | +2.6 ps setup at SS, +24.5 ps hold at FF in sign-off | run 027 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
-| whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`--release` not run on this layout; release 1.1: SIGNOFF PASS, 29 checks, run 023) | run 026, commit 6fbdfb7 |
-| sign-off of the pair | SIGNOFF PASS | 26 checks pass, ir open (tool row), so SIGNOFF PARTIAL | run 026 |
-| coverage | 90% of lines and branches | 100% of lines and branches at the macro, 100% and 99.6% at the pair | run 026 |
-| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 95.0% (96.7%/95.0% and 90.0%/75.0% before the survivor tests); each survivor answered in the verification plan by a catching run or a written reason | run 026; survivor tests in runs 017 and 018 |
+| whole sign-off of the macro | SIGNOFF PASS | not on run 027: the working build's run failed `crossings` on a stale entry, since corrected and passed alone, and `clocks` on the shift-mode port register skew at SS (270.2 ps against 250 ps, open); 22 checks passed, and `macros`, `ir` and `routing` had not finished (run 026, previous layout: SIGNOFF PASS, 27 checks; `--release` not run since release 1.1's 29 checks, run 023) | run 027, working build |
+| sign-off of the pair | SIGNOFF PASS | 25 checks pass in the pair's run; `levels`, `power` and `ir` not run on this layout (run 026: ir open on its tool row, so SIGNOFF PARTIAL) | run 027, working build |
+| coverage | 90% of lines and branches | 100% of lines and branches at the macro (no point left uncovered), 100% and 99.6% at the pair | run 027 |
+| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 95.0% (96.7%/95.0% and 90.0%/75.0% before the survivor tests); each survivor answered in the verification plan by a catching run or a written reason | run 027; survivor tests in runs 017 and 018 |
 
 Runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
