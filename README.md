@@ -50,7 +50,7 @@ RTL change needs a reason from a report, a review finding or a failing test.
 | --- | --- | --- | --- |
 | core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +2.1 ps at SS (pair ports +2.6 ps) | run 027, working build |
 | hold | met at SS and FF | sign-off +24.7 ps at SS, +12.4 ps at TT, +5.2 ps at FF in both modes | run 027, working build |
-| router violations | none | 0 after the ECO (run 027); 0 DRC violations in the deck's windows and the sign-off routing trace passes on run 026 (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 027, ECO report; run 026, commit 6fbdfb7 |
+| router violations | none | 0 after the ECO and 0 DRC violations in the deck's windows of the macro and the pair (run 027); the sign-off routing trace passes on run 026 and had not finished on run 027 (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 027, ECO report and sign-off `drc`; run 026, commit 6fbdfb7 |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
