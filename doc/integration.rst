@@ -277,7 +277,7 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 ======== ========== =============== =============== ================== ==================================================
 Level    Share      VDD             VSS             Run                Note
 ======== ========== =============== =============== ================== ==================================================
-macro    2.0%       1.12%           1.47%           026, sign-off      every M7 strap held at its supply
+macro    2.0%       1.15%           1.52%           027, sign-off      every M7 strap held at its supply
 pair     1.0%       0.22% (1.57 mV) 0.28% (1.98 mV) 026 own check      302.5 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at the macro's V6 vias
 pair     1.0%       1.51% (10.6 mV) 1.66% (11.6 mV) 026, sign-off      302.5 mW an instance, fed at the bumps, each
@@ -290,8 +290,9 @@ M7 strap of the abstract is one shape, so it takes its whole share of the macro'
 M7 to the pair's vias, while in the layout the macro's V6 vias take it from the strap every 5.4 um. Sign-off's ``ir`` check of
 the pair therefore stays open as a fault of the tool, and the own check (``make pair-ir``) stands in for it. That check runs
 the same solver with the same resistances and feed points on a copy of the abstract in which each strap is cut at the V6 vias,
-as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.34% on VDD and 1.75% on VSS,
-within the specification's 3%, and the split of 2.0% and 1.0% holds.
+as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.34% on VDD and 1.75% on VSS
+on run 026 (1.37% and 1.80% with the macro's figures of run 027), within the specification's 3%, and the split of 2.0% and 1.0%
+holds.
 
 Port budgets
 ------------

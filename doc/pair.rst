@@ -119,7 +119,7 @@ the pair's 1.0% with 302.5 mW a macro (run 026; 0.26% and 0.31% with release 1.1
 
 The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.51% on VDD and 1.66% on VSS (run
 026; 1.84% and 1.27% on release 1.1's macro in run 022). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
-in for it. The macro's own sign-off read 1.12% on VDD and 1.47% on VSS against its 2.0% (run 026), with every M7 strap held at
+in for it. The macro's own sign-off read 1.12% on VDD and 1.47% on VSS against its 2.0% (run 026; 1.15% and 1.52% on run 027), with every M7 strap held at
 its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.34% on VDD and 1.75%
 on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 

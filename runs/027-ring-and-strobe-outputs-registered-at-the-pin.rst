@@ -80,8 +80,8 @@ Sign-off
 ``make signoff`` in the working build of run 027 (the macro's whole run with 10 jobs, beside it the pair's run of every check but
 levels, power and ir with 4 jobs and the project's own checks, then the pair's last three checks):
 
-The macro's run had 22 checks passed and ``crossings`` and ``clocks`` failed when this record was written, with ``macros``,
-``ir``, ``routing`` and ``goals`` still to come. The pair's run and the failing item:
+The macro's run had 24 checks passed (``macros`` and ``ir`` after the excerpt below) and ``crossings`` and ``clocks`` failed
+when this record was written, with ``routing`` and ``goals`` still to come. The pair's run and the failing item:
 
 ::
 
@@ -102,7 +102,7 @@ the end of the chain drives ``scan_out[14]`` and is clocked through the short ``
 32 port registers at SS against the limit of 250 ps. On run 026 the chain also ended on a ``ring_clk`` flop and the check passed,
 but this layout's core tree is about 60 ps longer (clock insertion 314.9 to 368.6 ps at SS against 247.4 to 298.5 ps), which
 moves the mean away from the ring flops. The miss needs a layout change: a shorter core tree, or a chain end on a
-``core_clk`` flop behind the ring part. It is open, and not listed in ``signoff/pending``. ``macros``, ``ir`` and ``routing`` had
+``core_clk`` flop behind the ring part. It is open, and not listed in ``signoff/pending``. ``routing`` had
 not finished when this record was written, and the session's end stopped the run. The macro is therefore not signed off on this
 layout. The project's own steps of the run (clock report, four-state
 reset check, pin register check and its broken case, scan shift simulation, shift-mode hold proof and its broken case, the
@@ -116,6 +116,7 @@ Figure                                           Run 026                       R
 setup at SS / hold at FF (sign-off)              +15.0 / +5.1 ps               +2.1 / +5.2 ps
 hold at SS / TT (sign-off, both modes)           +24.3 / +13.3 ps              +24.7 / +12.4 ps
 pair port budgets, setup SS / hold FF            +12.5 / +22.2 ps              +2.6 / +24.5 ps
+static drop, VDD / VSS (sign-off)                1.12% / 1.47%                 1.15% / 1.52%
 coverage, lines / branches (macro; pair)         100 / 100% ; 100 / 99.6%      100 / 100% ; 100 / 99.6%
 mutants, all / control (macro; pair)             100 / 95.0% ; 93.3 / 95.0%    100 / 95.0% ; 93.3 / 95.0%
 ================================================ ============================= =============================
