@@ -31,8 +31,8 @@ Flow changes
 The new netlist placed and routed differently from run 026, and three changes to the flow and its checks followed from it:
 
 * The placer buffered the output of the ring chain's lockup latch. The functional constraints took the loads of the latch's
-  net for the flops behind it and disabled an SI check on the buffer, which the timer refused
-  (``[ERROR STA-0431] set_disable_timing: a cell of the list has no pin CLK``). The flops are now found through buffers, as the
+  net for the flops behind it and disabled an SI check on the buffer, which the timer refused, since a buffer has no clock
+  pin. The flops are now found through buffers, as the
   chain heads were (commit 390c80c), in the pair's flat timing as well.
 * The same cell, an inverter, stopped the equivalence check of the final netlist against the placed one, which requires a
   lockup latch to be read by scan inputs only (``scan_lockup_14 is read by pins other than scan inputs: ['A']``). The check
