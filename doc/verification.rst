@@ -176,7 +176,7 @@ The survivor runs were made with the commands below from the project's root, the
 
 The function checks that CI runs (``--only lock,design,bench,coverage,mutants``, out folders ``build/signoff/function_mdet`` and
 ``build/signoff/function_pair``) pass at both levels with these tests, with the same mutant figures as the later survivor runs.
-All runs of the bench took 8.1 s together for the macro and 14.9 s for the pair (``rtl_simulation_s``, run 026), against the
+All runs of the bench took 8.1 s together for the macro and 14.9 s for the pair (``rtl_simulation_s``, run 026; 8.3 s and 14.9 s on run 027), against the
 40 s that the command allows. The pair's runs ``restart`` and ``tag_gap`` take 0.3 s and 1.9 s of that.
 
 Run 018 added run ``copy_window`` to both benches and ran ``--only lock,design,bench,coverage,mutants,gatesim`` at both levels

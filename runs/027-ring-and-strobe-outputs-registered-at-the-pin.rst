@@ -80,11 +80,9 @@ Sign-off
 ``make signoff`` in the working build of run 027 (the macro's whole run with 10 jobs, beside it the pair's run of every check but
 levels, power and ir with 4 jobs and the project's own checks, then the pair's last three checks):
 
-The macro's run had 24 checks passed (``macros`` and ``ir`` after the excerpt below) and ``crossings`` and ``clocks`` failed
-when this record was written, with ``routing`` and ``goals`` still to come. The pair's run and the failing item:
-
 ::
 
+    SIGNOFF FAIL mdet (not signed off): 26 passed; failed: crossings, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PARTIAL mdet_pair (not signed off): 25 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record; not run: power, ir, levels
     FAIL  clocks       12 of 13 items passed, 13133 s
             fail port_skew/shift/SS/shift_clk: 0.2702 ns (at most 0.25), u_ring.in_data_q[0]$_DFF_P_/CLK at 0.06931, mean 0.3395; 1 of 32 port registers over
@@ -102,9 +100,9 @@ the end of the chain drives ``scan_out[14]`` and is clocked through the short ``
 32 port registers at SS against the limit of 250 ps. On run 026 the chain also ended on a ``ring_clk`` flop and the check passed,
 but this layout's core tree is about 60 ps longer (clock insertion 314.9 to 368.6 ps at SS against 247.4 to 298.5 ps), which
 moves the mean away from the ring flops. The miss needs a layout change: a shorter core tree, or a chain end on a
-``core_clk`` flop behind the ring part. It is open, and not listed in ``signoff/pending``. ``routing`` had
-not finished when this record was written, and the session's end stopped the run. The macro is therefore not signed off on this
-layout. The project's own steps of the run (clock report, four-state
+``core_clk`` flop behind the ring part. It is open, and not listed in ``signoff/pending``. The macro is
+therefore not signed off on this layout. Its whole run took 254 minutes with 10 jobs, and the pair's run beside it 116 minutes
+with 4. The project's own steps of the run (clock report, four-state
 reset check, pin register check and its broken case, scan shift simulation, shift-mode hold proof and its broken case, the
 equivalence of the placed netlist with the RTL) passed, and the equivalence of the final netlist with the placed one failed on
 the lockup latch's inverter and passed after its mend (above). The early runs of both levels and the equivalence check of the
@@ -117,6 +115,8 @@ setup at SS / hold at FF (sign-off)              +15.0 / +5.1 ps               +
 hold at SS / TT (sign-off, both modes)           +24.3 / +13.3 ps              +24.7 / +12.4 ps
 pair port budgets, setup SS / hold FF            +12.5 / +22.2 ps              +2.6 / +24.5 ps
 static drop, VDD / VSS (sign-off)                1.12% / 1.47%                 1.15% / 1.52%
+power at TT (sign-off)                           302.5 mW                      302.8 mW
+bench time, macro / pair (``rtl_simulation_s``)  8.1 / 14.9 s                  8.3 / 14.9 s
 coverage, lines / branches (macro; pair)         100 / 100% ; 100 / 99.6%      100 / 100% ; 100 / 99.6%
 mutants, all / control (macro; pair)             100 / 95.0% ; 93.3 / 95.0%    100 / 95.0% ; 93.3 / 95.0%
 ================================================ ============================= =============================

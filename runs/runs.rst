@@ -445,6 +445,8 @@ CI (``.ci/run``) from a clean clone              66 minutes   run 027, with an e
 ``make signoff`` from a clean clone              131 minutes  run 014, peak 27.2 GB
 ``make signoff`` from a clean clone              318 minutes  run 026 (macro's whole run 266 minutes with 8 jobs, the pair's
                                                               checks beside it 128 minutes with 4)
+``make signoff`` in the working build            about 270    run 027 (macro's whole run 254 minutes with 10 jobs, the pair's
+                                                 minutes      checks beside it 116 minutes with 4)
 macro whole sign-off (8 jobs)                    117 minutes  run 014, beside the pair's checks
 macro ``--release`` run (8 jobs)                 217 minutes  run 015, beside DRC runs of other seeds, peak 25.5 GB
 pair sign-off, every check but levels (4 jobs)   52 minutes   run 014

@@ -1,19 +1,19 @@
 name,figure,value
 mdet,bench_cycles,51643
 mdet,bench_mtones_per_s,90.06
-mdet,cell_area_um2,24681.1
+mdet,cell_area_um2,24665.5
 mdet,core_area_um2,98633.7
 mdet,die_area_um2,100442
 mdet,excepted_endpoints,892
 mdet,exceptions,19
-mdet,hold_slack_ns,0.005089
+mdet,hold_slack_ns,0.005194
 mdet,max_delays_ns,0.694
 mdet,period_ns,0.694
-mdet,power_mw,302.501
-mdet,setup_slack_ns,0.015005
-mdet,synth_cells,130461
-mdet,timed_endpoints,131365
-mdet,wire_length_um,1.39236e+06
+mdet,power_mw,302.787
+mdet,setup_slack_ns,0.002108
+mdet,synth_cells,131802
+mdet,timed_endpoints,131337
+mdet,wire_length_um,1.42142e+06
 mdet_pair,bench_cycles,53026
 mdet_pair,bench_mtones_per_s,180.12
 mdet_pair,cell_area_um2,93.0204
