@@ -84,6 +84,10 @@ levels, power and ir with 4 jobs and the project's own checks, then the pair's l
 
     SIGNOFF FAIL mdet (not signed off): 26 passed; failed: crossings, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PARTIAL mdet_pair (not signed off): 25 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record; not run: power, ir, levels
+    SIGNOFF FAIL mdet_pair (not signed off): 1 passed; failed: levels; open: ir
+    OPEN  ir           0 of 2 items passed, 430 s
+            fail drop/VDD: 1.5114 % (at most 1), 10.6 mV at u_east (674.766, 125.997) [open: tool: ...]
+            fail drop/VSS: 1.6654 % (at most 1), 11.7 mV at u_east (673.678, 125.997) [open: tool: ...]
     FAIL  clocks       12 of 13 items passed, 13133 s
             fail port_skew/shift/SS/shift_clk: 0.2702 ns (at most 0.25), u_ring.in_data_q[0]$_DFF_P_/CLK at 0.06931, mean 0.3395; 1 of 32 port registers over
 
@@ -102,7 +106,8 @@ but this layout's core tree is about 60 ps longer (clock insertion 314.9 to 368.
 moves the mean away from the ring flops. The miss needs a layout change: a shorter core tree, or a chain end on a
 ``core_clk`` flop behind the ring part. It is open, and not listed in ``signoff/pending``. The macro is
 therefore not signed off on this layout. Its whole run took 254 minutes with 10 jobs, and the pair's run beside it 116 minutes
-with 4. The project's own steps of the run (clock report, four-state
+with 4. The pair's last three checks gave ``power`` passed (605.7 mW, each macro at the 302.8 mW of its run), ``ir`` open on its
+``tool:`` row and ``levels`` failed because the macro's report says FAIL. The project's own steps of the run (clock report, four-state
 reset check, pin register check and its broken case, scan shift simulation, shift-mode hold proof and its broken case, the
 equivalence of the placed netlist with the RTL) passed, and the equivalence of the final netlist with the placed one failed on
 the lockup latch's inverter and passed after its mend (above). The early runs of both levels and the equivalence check of the

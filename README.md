@@ -27,11 +27,12 @@ the skew of the port registers in shift mode at SS: `u_ring.in_data_q[0]`, the `
 `scan_out[14]`, is clocked 270.2 ps before the mean of the 32 port registers against the limit of 250 ps, because the core tree of
 this layout is about 60 ps longer than run 026's. That miss is open and needs a layout change. Its 26 other checks passed, with
 static drop 1.15% VDD and 1.52% VSS and power 302.8 mW at TT (SIGNOFF FAIL, 254 minutes with 10 jobs); the pair's run passed its
-25 checks, and its `levels`, `power` and `ir` were not run. The macro is therefore not signed off on this layout by one whole run
-(run 026 was, on the previous layout), and a clean clone's `make signoff` has not been run on it. The setup margins are thin: +2.1
-ps at SS inside the macro and +2.6 ps at the pair's ports. The cells after the ECO are 152,022 against the target of 150,000,
-which stays missed and listed in `signoff/pending`. **The pair is not signed off**: on run 026 its checks passed apart from `ir`,
-whose drop stays open on a `tool:` row, with the own check standing in for it.
+25 checks and `power` (605.7 mW), `ir` stayed open on its tool row (1.51% VDD, 1.67% VSS), and `levels` failed because the macro's
+run failed. The macro is therefore not signed off on this layout by one whole run (run 026 was, on the previous layout), and a
+clean clone's `make signoff` has not been run on it. The setup margins are thin: +2.1 ps at SS inside the macro and +2.6 ps at the
+pair's ports. The cells after the ECO are 152,022 against the target of 150,000, which stays missed and listed in
+`signoff/pending`. **The pair is not signed off**: its `ir` stays open on a `tool:` row, with the own check standing in for it,
+and on run 027 its `levels` fails with the macro.
 
 **Release 1.1** (`doc/release.rst`) stays buildable from commit 9a2263a, with its outline of 456.84 x 228.42 um and the RTL
 before the reset repairs. Its `make signoff` gave SIGNOFF PASS with 27 checks (runs 022 and 024) and its `--release` run SIGNOFF
@@ -64,13 +65,13 @@ RTL change needs a reason from a report, a review finding or a failing test.
 | clock insertion and skew | at most 380 ps and 60 ps | 368.6 ps and 53.7 ps at SS, 39.4 ps at TT, 36.9 ps at FF (rising edge) | run 027, clock report after the ECO |
 | output slew at the macro's pins | at most 320 ps (the top's limit) | 186.2 ps at SS at `llr_data[130]`, 118.5 ps at `scan_out[0]` among the scan outputs (479 ps before run 011) | run 027, flat timing at SS at a 5 fF load |
 | static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 1.15% VDD, 1.52% VSS (run 027); the pair 1.51% and 1.66% (open, tool row; own check 0.22% and 0.28%, so 1.34% and 1.75% in all with the macro's run 026 figures of 1.12% and 1.47%) | run 027 for the macro, run 026 for the pair |
-| power | estimated on the workload; release 1.1 at most 305 mW | 302.8 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; run 026: 302.5 mW, release 1.1: 304.0 mW, release 1.0: 316.4 mW); the pair 605.1 mW on run 026 | run 027; the pair run 026 |
+| power | estimated on the workload; release 1.1 at most 305 mW | 302.8 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; run 026: 302.5 mW, release 1.1: 304.0 mW, release 1.0: 316.4 mW); the pair 605.7 mW | run 027 |
 | Liberty models against flat timing | within 10 ps or 3% | worst 4.3 ps at SS, 2.6 ps at TT, 2.1 ps at FF over 3,340 arcs a corner, scan arcs included | run 027, `make views-check` |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +205.4 ps setup at SS and +140.7 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +141.4 ps hold at FF) | run 027, `make pair-flat` |
 | pair port budgets | the macro's, from its register arrival | +2.6 ps setup at SS, +24.5 ps hold at FF in sign-off | run 027 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
 | whole sign-off of the macro | SIGNOFF PASS | not on run 027: the working build's run failed `crossings` on a stale entry, since corrected and passed alone, and `clocks` on the shift-mode port register skew at SS (270.2 ps against 250 ps, open); 26 checks passed (run 026, previous layout: SIGNOFF PASS, 27 checks; `--release` not run since release 1.1's 29 checks, run 023) | run 027, working build |
-| sign-off of the pair | SIGNOFF PASS | 25 checks pass in the pair's run; `levels`, `power` and `ir` not run on this layout (run 026: ir open on its tool row, so SIGNOFF PARTIAL) | run 027, working build |
+| sign-off of the pair | SIGNOFF PASS | 25 checks and `power` pass; `ir` open (tool row) and `levels` failed with the macro's run, so SIGNOFF FAIL | run 027, working build |
 | coverage | 90% of lines and branches | 100% of lines and branches at the macro (no point left uncovered), 100% and 99.6% at the pair | run 027 |
 | mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 95.0% (96.7%/95.0% and 90.0%/75.0% before the survivor tests); each survivor answered in the verification plan by a catching run or a written reason | run 027; survivor tests in runs 017 and 018 |
 
