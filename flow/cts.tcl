@@ -9,6 +9,11 @@ set clock_buffer BUFx12f_ASAP7_75t_SL
 # tree met setup by 14.7 and 16.3 ps after the ECO (run 020, trials O and R), where BUFx12f alone left the loop from bank 7
 # to bank 1 at -3.7 ps (trial T)
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# every level above the leaves takes the largest buffer: sized by load, the first levels of run 027 took BUFx4f under
+# three loads each, and the builder's insertion estimate was 336.1 to 355.6 ps at SS; with BUFx12f on those levels the
+# same placement gave 299.2 to 319.1 ps at the same skew (19.5 and 20.0 ps). The shorter core tree keeps the ring_clk
+# flops at a chain end within the shift mode's port-register skew limit (the plan, section Clocks and modes).
+set tree_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate ICGx1_ASAP7_75t_R
 # skew aim of the tree builder, below the limit of 60 ps to leave room for routing
 set tree_skew 25
@@ -83,7 +88,7 @@ detailed_placement
 # No wider rule on the trunk nets: the router builds them at the default width
 # (every segment TAPER in run 010), and estimates would count a width that is not
 # there.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_buffer -tree_buf $tree_buffer -buf_list $clock_buffers \
   -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none
 report_cts
 # the tree before any repair, for the hold-end report (flow/report_hold_ends.tcl)

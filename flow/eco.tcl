@@ -105,7 +105,8 @@ if {$eco_mode eq "func"} {
     }
   }
   # An output that a gate drives, or whose net also feeds a gate inside, gets a buffer of its own in front of the pin. The
-  # control outputs are a register gated by the synchronized reset, so their last cell is a gate.
+  # handshake outputs (r_ready, smp_ready, llr_valid) are a register gated by the synchronized reset, so their last cell
+  # is a gate.
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
