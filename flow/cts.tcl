@@ -9,11 +9,6 @@ set clock_buffer BUFx12f_ASAP7_75t_SL
 # tree met setup by 14.7 and 16.3 ps after the ECO (run 020, trials O and R), where BUFx12f alone left the loop from bank 7
 # to bank 1 at -3.7 ps (trial T)
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# every level above the leaves takes the largest buffer: sized by load, the first levels of run 027 took BUFx4f under
-# three loads each, and the builder's insertion estimate was 336.1 to 355.6 ps at SS; with BUFx12f on those levels the
-# same placement gave 299.2 to 319.1 ps at the same skew (19.5 and 20.0 ps). The shorter core tree keeps the ring_clk
-# flops at a chain end within the shift mode's port-register skew limit (the plan, section Clocks and modes).
-set tree_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate ICGx1_ASAP7_75t_R
 # skew aim of the tree builder, below the limit of 60 ps to leave room for routing
 set tree_skew 25
@@ -88,9 +83,53 @@ detailed_placement
 # No wider rule on the trunk nets: the router builds them at the default width
 # (every segment TAPER in run 010), and estimates would count a width that is not
 # there.
-clock_tree_synthesis -root_buf $clock_buffer -tree_buf $tree_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
   -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none
 report_cts
+
+# ring_clk root delay
+# In scan shift one source drives both clock ports (mdet_shift.sdc), and the shift mode's port registers, the first and
+# last flop of every chain, stand within 250 ps of their mean arrival. Chain 14 ends on ring_clk flops, whose tree is
+# short: in run 027 they arrived 270.2 ps before that mean at SS (69.3 against 339.5 ps). Buffers in front of the ring
+# tree's root bring the ring registers' mean arrival to within ring_root_gap ps of the core registers' at SS. The ring
+# ports are timed from the ring registers' own mean arrival and every crossing is bounded without clock latency
+# (mdet_crossings.sdc), so neither moves with it.
+set ring_root_gap 215
+set ring_root_buffer BUFx4f_ASAP7_75t_SL
+set ring_root_most 12
+proc mean_clock_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+estimate_parasitics -placement
+set ring_root_buffers 0
+while 1 {
+  set core_mean [mean_clock_arrival core_clk]
+  set ring_mean [mean_clock_arrival ring_clk]
+  if {$core_mean - $ring_mean <= $ring_root_gap} {
+    break
+  }
+  if {$ring_root_buffers == $ring_root_most} {
+    error "ring root delay: $ring_root_most buffers leave the ring registers [format %.1f [expr {$core_mean - $ring_mean}]] ps before the core's"
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports ring_clk]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  insert_buffer -buffer_cell $ring_root_buffer -load_pins $loads -buffer_name ring_root_delay -net_name ring_root_delay_net
+  incr ring_root_buffers
+  estimate_parasitics -placement
+}
+puts [format "ring root delay: %d buffers, ring registers at %.1f ps and core registers at %.1f ps on mean at SS" \
+  $ring_root_buffers $ring_mean $core_mean]
+
 # the tree before any repair, for the hold-end report (flow/report_hold_ends.tcl)
 write_db [file rootname $::env(LAYOUT_OUTPUT)]_tree.odb
 
