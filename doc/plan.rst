@@ -271,9 +271,16 @@ of buffering below it, and the SRAM clock pins hang on the register tree rather 
 or under 380 ps and skew at or under 60 ps at every corner, so that the array balances. The tree is built by the tool's own builder
 with SLVT BUFx12f buffers, aimed at a 45 ps slew at the registers. Every slot bank's registers spread over nearly the whole core, so
 each clock gate is first moved to the middle of its registers and copied where the builder needs it. The SRAM clock pins stay on the
-register tree, where the builder clocks them inside the registers' window. After the ECO the tree measures 328.6 ps of insertion
-and 56.9 ps of skew at SS, 47.1 ps at TT and 45.3 ps at FF (run 014). The farthest registers from the pin would be
+register tree, where the builder clocks them inside the registers' window. After the ECO the tree measures 361.8 ps of insertion
+and 52.4 ps of skew at SS, 36.3 ps at TT and 33.7 ps at FF (run 028). The farthest registers from the pin would be
 those in the south-west corner, about 375 um away, so the first read registers are kept east of the SRAM block.
+
+**ring_clk tree.** The ring's 112 registers need only a two-level tree, which alone reaches them about 70 ps after the pin at
+SS. In scan shift one tester clock drives both clock ports, and the first and last flops of every chain must lie within 250 ps
+of their mean arrival, while the chain that hosts the ring flops ends on one of them. Buffers in front of the ring tree's root
+therefore bring the ring registers' mean arrival to within 215 ps of the core registers' at SS, which takes five BUFx4f
+(run 028). The ring ports are timed from the ring registers' own mean arrival and every crossing is bounded without clock
+latency, so neither the ring's port budgets nor the crossings move with this delay.
 
 **Port budgets.** Inputs and outputs are timed from the mean clock arrival at the registers.
 
