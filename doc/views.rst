@@ -4,9 +4,11 @@ Chamois-MDET hand-off views
 The top level places ``mdet`` as a hard macro and times it from its own models. ``make views`` writes these views from the final
 layout into ``build/mdet/views/``, ``make views-check`` compares the models with flat timing of the routed netlist, and
 ``make handoff`` collects what the top reads into ``build/mdet/handoff/`` with a manifest. The figures below are read from the
-views of the layout of run 027 and from their comparison with flat timing. Run 027 is a new layout of the RTL in which
-``strobe_out`` and ``ring_out_frame`` come straight from their pin registers. Its ECO buffers ``r_valid``, ``smp_tone[0]``,
-``smp_valid``, ``r_ready`` and ``smp_ready`` at their pins, and times the core outputs 25 ps tighter than the macro's budgets.
+views of the layout of run 028 and from their comparison with flat timing. Run 028 keeps the netlist and placement of run
+027, on the RTL in which ``strobe_out`` and ``ring_out_frame`` come straight from their pin registers, and builds the clock tree
+with a delay at the root of the ``ring_clk`` tree (*Chamois-MDET integration notes*, section Clocks). Its ECO buffers
+``r_valid``, ``smp_tone[0]``, ``smp_valid``, ``r_ready`` and ``smp_ready`` at their pins, and times the core outputs 25 ps
+tighter than the macro's budgets.
 
 Views
 -----
@@ -88,7 +90,7 @@ but port delays do not enter the arcs, which are measured from each port at zero
 
 Every signal port carries arcs to the clock of the registers behind it. The chain heads are all clocked by core_clk. The ring_clk
 registers are stitched behind the lockup latch at the end of the chain that passes nearest to the first of them, which on the
-placement of run 027 is chain 14, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
+layout of run 028 is chain 14, so ``scan_out[14]`` is timed from ring_clk and the other outputs from core_clk. ``scan_en`` has setup
 and hold arcs to both clocks. In shift mode both clock ports carry the shift clock, and a timer at the top applies it to each arc
 through the port that the arc names. A model cannot make its scan arcs depend on ``scan_en``, so in functional mode the top must
 hold ``scan_en`` at 0 and take the paths into ``scan_in`` off timing, as the macro's own functional constraints do.
@@ -100,22 +102,22 @@ The early times of each output stand in the timing group that carries an ``sdf_c
 
 Without the driving cell the ports switch ideally, which takes some delay off the input paths. The models' own sessions report
 the scan ports in path groups of their own, because they are timed at the functional period there, where their setup slack
-means nothing. The worst slacks of run 027 are:
+means nothing. The worst slacks of run 028 are:
 
 ======= ================ =============== ==========================
 Corner  core_clk setup   core_clk hold   Hold of the scan inputs
 ======= ================ =============== ==========================
-SS      +4.05 ps         -4.40 ps        -7.90 ps
-TT      +100.85 ps       -6.75 ps        -7.41 ps
-FF      +147.39 ps       -7.01 ps        -9.54 ps
+SS      +10.17 ps        +14.68 ps       -6.09 ps
+TT      +101.96 ps       +3.97 ps        -6.28 ps
+FF      +147.37 ps       -1.16 ps        -9.16 ps
 ======= ================ =============== ==========================
 
-Hold is missed at every corner, on the functional and the scan inputs, where the ports switch ideally. The hold arcs at the
-inputs grew with the clock tree, whose mean arrival at SS is 59 ps later than in run 026, and run 026 missed only at FF (by 2.1
-and 0.6 ps). With the outside driving cell in place, the flow's hold report after the ECO reads +24.77 ps at SS and +5.21 ps at
-FF (run 027). Sign-off's slack check, with the driving cell of the specification, passed in both modes on run 027 (+2.1 ps setup at SS, +5.2 ps hold at FF). Flat timing
-of the pair, through its port buffers, reads +22.9 ps of hold at its inputs at FF in functional mode and +22.6 ps at its scan
-inputs in shift mode (run 027). At the top these inputs are timed against the model's hold arcs and their real drivers.
+Hold is missed at the scan inputs at every corner and at the functional inputs at FF, where the ports switch ideally. With the
+outside driving cell in place, the flow's hold report after the ECO reads +24.16 ps at SS and +5.34 ps at FF (run 028).
+Sign-off's slack check, with the driving cell of the specification, passed in both modes on run 027 (+2.1 ps setup at SS,
++5.2 ps hold at FF). Flat timing of the pair, through its port buffers, reads +22.1 ps of hold at its inputs at FF in functional
+mode and +28.2 ps at its scan inputs in shift mode (run 028). At the top these inputs are timed against the model's hold arcs and
+their real drivers.
 
 The model writer ignores exceptions that name ``-to`` or ``-through`` points. Hold at ``core_rst_n`` and ``ring_rst_n``, which
 the macro's constraints remove, is therefore in the models but has no flat counterpart. Setup at the two reset pins is bounded by
@@ -143,12 +145,12 @@ Key                  Value
 Corner  core_clk  core_clk range    early to late   ring_clk  ring_clk range
         mean                                        mean
 ======= ========= ================= =============== ========= =================
-SS      315.4     296.4 to 336.0    276.3 to 359.8  43.7      42.4 to 44.5
-TT      239.4     227.3 to 252.8    211.7 to 270.0  35.0      34.1 to 35.8
-FF      198.7     185.6 to 211.6    173.1 to 226.1  30.4      29.7 to 31.1
+SS      308.2     291.0 to 329.1    271.1 to 352.7  114.0     112.6 to 114.9
+TT      233.8     222.4 to 248.2    206.6 to 265.3  87.8      86.7 to 88.6
+FF      193.9     182.1 to 206.9    169.1 to 221.2  73.7      72.5 to 74.5
 ======= ========= ================= =============== ========= =================
 
-These are the figures of run 027, with 30,987 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's
+These are the figures of run 028, with 30,987 core_clk and 112 ring_clk registers. Sign-off, which puts the specification's
 driving cell on the clock port too, was not read for its mean arrival on run 025 or run 026.
 
 Comparison with flat timing
@@ -172,56 +174,57 @@ fails, as does the SS model given as the TT and FF ones.
 ======= ============================ ============================ ============================ ============================
 Corner  Functional ports (2,320)     Scan ports (136)             Transitions (884)            Shift mode (192)
 ======= ============================ ============================ ============================ ============================
-SS      1.1 ps, ``llr_ready`` setup  0.9 ps, ``scan_out[0]``      4.3 ps, ``llr_data[160]``    2.3 ps, ``scan_out[3]``
-        fall                         late fall                    late fall                    transition, early fall
-TT      0.7 ps, ``llr_data[80]``     0.7 ps, ``scan_out[2]``      2.6 ps, ``llr_data[160]``    1.5 ps, ``scan_out[3]``
-        late rise                    late fall                    late fall                    transition, late fall
-FF      0.5 ps, ``smp_ready`` late   0.6 ps, ``scan_out[2]``      2.1 ps, ``llr_data[160]``    1.1 ps, ``scan_out[3]``
-        fall                         late fall                    late fall                    transition, late fall
+SS      1.1 ps, ``llr_ready`` setup  1.1 ps, ``scan_out[1]``      4.1 ps, ``llr_data[163]``    1.8 ps, ``scan_out[3]``
+        fall                         late rise                    late fall                    transition, late fall
+TT      0.7 ps, ``llr_data[190]``    0.7 ps, ``scan_out[11]``     2.5 ps, ``llr_data[160]``    1.1 ps, ``scan_out[3]``
+        early rise                   late fall                    late fall                    transition, late fall
+FF      0.5 ps, ``smp_ready`` late   0.5 ps, ``scan_out[11]``     2.1 ps, ``llr_data[160]``    0.8 ps, ``scan_out[3]``
+        rise                         late fall                    late fall                    transition, late fall
 ======= ============================ ============================ ============================ ============================
 
-Each entry is the worst difference of its group on run 027. On run 025 the functional ports differed most at the setup of
-``smp_valid`` (3.5 ps at SS), where the model and flat timing of run 027 agree within 0.01 ps. At each corner the 4 reset hold
-arcs have no flat path and the 4 reset setup arcs are bounded by the maximum delay. None of these is compared. The flat arcs of
-the functional ports are the same as with ``scan_en`` held at 0.
+Each entry is the worst difference of its group on run 028. At the setup of ``smp_valid``, where the models of run 025
+differed most among the functional ports (3.5 ps at SS), the model and flat timing of run 028 agree within 0.01 ps. At each
+corner the 4 reset hold arcs have no flat path and the 4 reset setup arcs are bounded by the maximum delay. None of these is
+compared. The flat arcs of the functional ports are the same as with ``scan_en`` held at 0.
 
-Arc ranges of the models of run 027, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
-5 fF load. The reset pins are left out.
+Arc ranges of the models of run 028, in ps, without derates on the delay arcs, at zero transition and the pin capacitance plus a
+5 fF load. The reset pins are left out, and the minimum period row is run 027's (see below).
 
 ================================== ============== ============== ==============
 Arc                                SS             TT             FF
 ================================== ============== ============== ==============
-core_clk to output, late           450 to 586     328 to 432     262 to 352
-core_clk to output, early          427 to 568     314 to 420     251 to 342
-ring_clk to output, late           320 to 443     231 to 297     177 to 217
-setup to core_clk                  -207 to 2      -164 to -15    -139 to -20
-hold to core_clk                   195 to 287     164 to 220     141 to 183
-setup to ring_clk                  46 to 254      32 to 171      22 to 121
-hold to ring_clk                   -117 to -3     -75 to -1      -52 to 4
-output transition, late            30 to 186      21 to 117      16 to 81
-``scan_in`` setup to core_clk      -208 to 217    -161 to 171    -136 to 137
-``scan_in`` hold to core_clk       -93 to 291     -73 to 221     -55 to 186
-``scan_en`` setup to core_clk      1513 to 1563   1039 to 1051   765 to 801
-``scan_en`` hold to core_clk       210 to 232     173 to 185     152 to 161
-``scan_en`` setup to ring_clk      1433 to 1481   1007 to 1015   741 to 766
-``scan_en`` hold to ring_clk       -1130 to -1065 -771 to -758   -575 to -570
-core_clk to ``scan_out``, late     559 to 894     405 to 634     320 to 493
-core_clk to ``scan_out``, early    537 to 866     390 to 616     310 to 480
-ring_clk to ``scan_out[14]``, late 532 to 536     365 to 369     269 to 275
-``scan_out`` transition, late      34 to 119      23 to 90       17 to 85
-core_clk tree path, late, rising   343            261            218
-core_clk minimum period            690.0          538.1          469.3
+core_clk to output, late           441 to 587     321 to 439     256 to 359
+core_clk to output, early          419 to 569     307 to 426     245 to 350
+ring_clk to output, late           388 to 515     280 to 350     216 to 262
+setup to core_clk                  -187 to 8      -150 to -6     -128 to -13
+hold to core_clk                   189 to 263     158 to 205     136 to 173
+setup to ring_clk                  -28 to 188     -22 to 122     -22 to 81
+hold to ring_clk                   -42 to 80      -19 to 59      -6 to 51
+output transition, late            35 to 181      23 to 114      17 to 79
+``scan_in`` setup to core_clk      -202 to 245    -156 to 194    -132 to 158
+``scan_in`` hold to core_clk       -120 to 284    -96 to 215     -75 to 181
+``scan_en`` setup to core_clk      1488 to 1549   1032 to 1044   758 to 790
+``scan_en`` hold to core_clk       204 to 225     168 to 180     147 to 156
+``scan_en`` setup to ring_clk      1365 to 1422   952 to 955     691 to 713
+``scan_en`` hold to ring_clk       -1062 to -990  -711 to -695   -519 to -517
+core_clk to ``scan_out``, late     547 to 886     394 to 631     310 to 491
+core_clk to ``scan_out``, early    525 to 858     380 to 612     300 to 478
+ring_clk to ``scan_out[14]``, late 492 to 500     345 to 345     257 to 260
+``scan_out`` transition, late      26 to 127      17 to 80       13 to 70
+core_clk tree path, late, rising   336            253            211
+ring_clk tree path, late, rising   118            91             76
+core_clk minimum period (run 027)  690.0          538.1          469.3
 ================================== ============== ============== ==============
 
-The latest functional output at every corner is ``strobe_out`` and the latest core_clk setup is at ``llr_ready``. The largest
-core_clk hold is at ``r_data[3]`` and the latest scan output is ``scan_out[1]`` at every corner. ``scan_en`` reaches the SE pins
-through a buffer tree, and its setup of up to 1.56 ns at SS fits in the shift period of 5 ns.
+The latest functional output at every corner is ``strobe_out``, the latest core_clk setup is at ``llr_ready`` and the latest
+scan output is ``scan_out[1]``. The largest core_clk hold is at ``smp_tone[9]`` at SS and TT and at ``r_data[234]`` at FF.
+``scan_en`` reaches the SE pins through a buffer tree, and its setup of up to 1.55 ns at SS fits in the shift period of 5 ns.
 
 The minimum period arcs are the model writer's own figure. ``make views-min-period`` (``flow/probe_min_period.tcl``) sets up
 each corner's model session, redefines core_clk at periods from 650 to 1,000 ps, and prints the writer's arc beside the timer's
 minimum period of the registers (``report_clock_min_period``) at each. On the layout of run 027 the two are equal at every
 period and corner: 690.0 ps at SS (the period less the worst core_clk setup slack of its model session, +4.05 ps), 538.1 ps at
-TT and 469.3 ps at FF.
+TT and 469.3 ps at FF. The probe has not been run on the layout of run 028.
 
 On release 1.1's layout (runs 022 and 024) the SS arc did not: it followed the constrained period between 677.7 and 738.2 ps
 and stayed at 738.2 ps above it, and read 694.0 ps at the constrained period against the timer's 677.7 ps, while TT and FF
@@ -236,7 +239,7 @@ The models of run 010 gave a late transition above the pins' limit of 320 ps on 
 ``scan_out[0]`` reached 479 ps at SS, because its last buffer stood at x = 121.6 um and the pin at x = 439.4 um, with 6.9 kOhm
 and 37 fF between them, and ``ring_out_data[2]`` to ``[7]`` and ``ring_out_frame`` reached 322 to 419 ps. The macro's
 constraints now hold every output port to 320 ps, so the flow buffers such wires (run 011). The slowest output transition of
-the models of run 027 is 186.3 ps at SS (``llr_data[130]``), and none is over the limit. ``make views-check`` lists
+the models of run 028 is 181.4 ps at SS (``llr_data[131]``), and none is over the limit. ``make views-check`` lists
 any transition over the limit without failing, because it belongs to the layout and the comparison with flat timing still
 holds.
 
