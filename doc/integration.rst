@@ -7,13 +7,13 @@ pass the symbol strobe and the register ring from west to east. The chip places 
 Liberty models at SS, TT and FF, and lays its supply grid on the macro's M7 straps. The views and their checks are described in
 *Chamois-MDET hand-off views*, and the behaviour at the ports in *Chamois-MDET interface specification*.
 
-The figures below name the run that made them. The hand-off views are made from the layout of run 027, the first on the RTL in
-which ``strobe_out`` and ``ring_out_frame`` come straight from their pin registers. Run 027 built the flow through the views and
-their checks, the GDS, and the layout and flat timing of the two-instance top ``mdet_pair`` on those views, and its sign-off
-gives the slack figures. Its sign-off of power and static drop is not recorded, so those figures are run 026's, the last run
-that signed the macro off, on the previous layout. A figure that only an older run measured names that run. The
-SRAMs have a typical-only timing view, and their power is the Liberty view's with the specification's estimate added, so every
-figure that involves them (paths through an SRAM, power and IR drop) is an estimate.
+The figures below name the run that made them. The hand-off views are made from the layout of run 028, which keeps the netlist
+and placement of run 027, on the RTL in which ``strobe_out`` and ``ring_out_frame`` come straight from their pin registers, and
+builds a new clock tree. Run 028 built the flow from the clock tree through the views and their checks, the GDS, and the layout
+and flat timing of the two-instance top ``mdet_pair`` on those views. Its sign-off has not been read, so the figures that only
+sign-off gives (slack in sign-off, power and static drop), like those that only an older run measured, name the earlier run that
+made them. The SRAMs have a typical-only timing view, and their power is the Liberty view's with the specification's estimate
+added, so every figure that involves them (paths through an SRAM, power and IR drop) is an estimate.
 
 Placement in a row
 ------------------
@@ -86,23 +86,25 @@ delay, which the models give as their clock tree path arcs. The tree inside the 
 ======= ====================== ====================== ===================== ======================
 Corner  core_clk tree path     ring_clk tree path     core_clk insertion    core_clk skew inside
 ======= ====================== ====================== ===================== ======================
-SS      290.8 to 342.6 ps      40.9 to 46.3 ps        368.6 ps              53.7 ps
-TT      222.9 to 261.2 ps      33.0 to 37.1 ps        277.4 ps              39.4 ps
-FF      182.2 to 218.5 ps      28.8 to 32.1 ps        229.6 ps              36.9 ps
+SS      285.3 to 335.9 ps      110.1 to 117.8 ps      361.8 ps              52.4 ps
+TT      217.5 to 252.7 ps      84.8 to 90.6 ps        268.9 ps              36.3 ps
+FF      178.0 to 211.1 ps      71.2 to 75.9 ps        222.2 ps              33.7 ps
 ======= ====================== ====================== ===================== ======================
 
-The tree path arcs are those of the models of run 027 for a rising edge at zero input transition. Insertion and skew are the
-routed tree's after the ECO, read from the extraction with via resistance (run 027), and all are within the limits. The
-insertion at SS is 70.1 ps longer than in run 026 and leaves 11.4 ps to the limit. The mean clock arrival at the registers, from
-which the port budgets count, is 315.4 ps at SS, 239.4 ps at TT and 198.7 ps at FF for ``core_clk`` and 43.7, 35.0 and 30.4 ps
-for ``ring_clk``, midway between early and late. The ``core_clk`` registers lie between 296.4 and 336.0 ps at SS. These figures
-are measured without the outside driving cell on the clock port and are carried by the views in ``mdet_clock.toml`` (run 027),
+The tree path arcs are those of the models of run 028 for a rising edge at zero input transition. Insertion and skew are the
+routed tree's after the ECO, read from the extraction with via resistance (run 028), and all are within the limits, with 18.2 ps
+left to the insertion limit at SS. The ``ring_clk`` tree has a delay of five BUFx4f buffers at its root, so that in scan shift,
+where one clock drives both clock ports, the ring registers lie within the shift mode's window for the port registers around
+their mean arrival. The mean clock arrival at the registers, from which the port budgets count, is 308.2 ps at SS, 233.8 ps at
+TT and 193.9 ps at FF for ``core_clk`` and 114.0, 87.8 and 73.7 ps for ``ring_clk``, midway between early and late. The
+``core_clk`` registers lie between 291.0 and 329.1 ps at SS. These figures are measured without the outside driving cell on the
+clock port and are carried by the views in ``mdet_clock.toml`` (run 028),
 described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own figure, the mean arrival at the port registers
 under the functional constraints, is 282.8, 219.8 and 186.0 ps (run 022).
 
 Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
 slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 173.4 and
-179.3 ps at SS, 6.0 ps apart, and 2.4 ps apart at FF (run 027). The links then meet hold by 140.7 ps (strobe) and 158.2 ps
+179.4 ps at SS, 6.0 ps apart, and 2.4 ps apart at FF (run 028). The links then meet hold by 158.3 ps (strobe) and 148.7 ps
 (ring) at FF.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and needs no phase relation with it, because every crossing inside the macro passes
