@@ -52,7 +52,7 @@ Pins
 ----
 
 Signal pins are 0.024 um wide and 0.084 um deep, centred on the tracks of the macro's own grid. No pin lies on the edges of the
-notch. The positions below are those of the abstract of run 027.
+notch. The positions below are those of the abstract of run 028.
 
 ====== ====== ========================================================================== ========================
 Edge   Layer  Pins                                                                       Span (um)
@@ -205,9 +205,9 @@ Chains         Flops                     Clock                  Output after the
                then 112                  ``ring_clk``
 ============== ========================= ====================== =================================
 
-The chains hold 31,099 flops (run 027). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
+The chains hold 31,099 flops (run 028). A scan flop passes on its inverted output, so a chain of an odd number of flops returns
 the complement of what was shifted in. The ``ring_clk`` flops are placed behind the lockup latch at the end of the chain that
-passes nearest to the first of them, so the chain that hosts them follows the placement. It is chain 14 on the layout of run 027
+passes nearest to the first of them, so the chain that hosts them follows the placement. It is chain 14 on the layout of run 028
 (chain 15 in release 1.1), which ends on a ring register and drives ``scan_out[14]``, and in the models only the host chain's
 ``scan_out`` has its arcs from ``ring_clk``. The chains are stitched after the first placement and stitched again after the
 clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last flops and lockup latch. The final order of
@@ -215,8 +215,8 @@ every chain is written to ``scan_chains_tree.txt`` beside the layout (the stitch
 list is not yet among the hand-off views. The scan shift simulation runs through every chain on the ECO database, and passed on
 the layout of run 026. It has not been run on the layout of run 027.
 
-Inside the macro, shift mode meets setup by 467.0 ps at SS (run 027, flat timing of the pair). Flat timing of the pair, which
-gives the macro's own figures on its inner paths, reads hold in shift mode met by 24.77 ps at SS and 5.21 ps at FF (run 027). No
+Inside the macro, shift mode meets setup by 494.0 ps at SS (run 028, flat timing of the pair). Flat timing of the pair, which
+gives the macro's own figures on its inner paths, reads hold in shift mode met by 24.57 ps at SS and 5.34 ps at FF (run 028). No
 shift-mode figure at TT is recorded. Capture cycles are functional mode with ``scan_en`` low, and the flow makes no test
 patterns.
 
@@ -224,10 +224,10 @@ The models carry shift timing. ``scan_in`` has setup and hold arcs to ``core_clk
 has clock-to-output arcs from ``core_clk`` (from ``ring_clk`` for ``scan_out[14]``). In shift mode the top applies the shift
 clock at both clock pins. A model cannot make these arcs depend on ``scan_en``, so in functional mode the top holds ``scan_en``
 at 0 and takes ``scan_in`` and ``scan_out`` off timing. Since the slew limit of run 011 the late transition at ``scan_out`` is
-at most 119 ps at SS at a 5 fF load (run 027), where it was 479 ps in run 010. Every output of the models stays below the top's
-320 ps at every corner. In flat timing at SS the slowest output transition is 186.2 ps at ``llr_data[130]``, and the slowest at
-a scan output is 118.5 ps at ``scan_out[0]`` (run 027). The ECO's buffers on ``r_ready`` and ``smp_ready`` keep their
-transitions at 37.2 and 37.6 ps, where ``smp_ready`` reached 124.8 ps without a buffer in run 025.
+at most 127 ps at SS at a 5 fF load (run 028), where it was 479 ps in run 010. Every output of the models stays below the top's
+320 ps at every corner. In flat timing at SS the slowest output transition is 181.4 ps at ``llr_data[131]``, and the slowest at
+a scan output is 126.8 ps at ``scan_out[0]`` (run 028). The ECO's buffers on ``r_ready`` and ``smp_ready`` keep their
+transitions at 44.9 and 44.5 ps (run 028), where ``smp_ready`` reached 124.8 ps without a buffer in run 025.
 
 Spare cells
 -----------
@@ -237,7 +237,7 @@ of BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2 and AO22x1, one each of XOR2x1, XNOR2x1
 DFFHQNx1 and two TIELOx1, all RVT. The kit has no two-input multiplexer, so an AO22x1 with one of the group's inverters stands
 in for one. The groups stand on a grid of 13 x 7 points over the core, 34.3 um apart in x and 31.6 um in y, each moved to the
 nearest free place where its point falls on an SRAM, its halo or the notch, and further groups stand where registers lay farther
-than 25 um from the grid's; the floorplan check reports how many registers are left farther than that. The layout of run 027 has
+than 25 um from the grid's; the floorplan check reports how many registers are left farther than that. The layout of run 028 has
 70 groups on the grid and 2 added ones (1,800 cells), and no register lies farther than 25 um from a group (the farthest is at
 23.2 um). Every input is tied low through the group's two tie cells, every output is open, and the cells, the tie cells and
 their nets are dont_touch and fixed, so no repair, ECO or fill moved or resized them (the floorplan check compares them on the
@@ -255,7 +255,7 @@ Power
 The macro's supply pins are its M7 straps, and the chip's M8/M9 grid lands on them with V7 vias. There are 42 VDD and 42 VSS
 straps, 0.544 um wide and running north to south, in pairs every 10.8 um. The VSS strap of pair n starts at x = 2.078 + 10.8n um
 and its VDD strap at x = 3.166 + 10.8n um. The 31 pairs west of the notch span y 1.341 to 222.759 um, and the 11 pairs above the
-notch start at y 74.862 um (run 027). The pin-order file lists every strap.
+notch start at y 74.862 um (run 028). The pin-order file lists every strap.
 
 The macro's drop was analysed with every M7 strap held at its supply, so the top must connect every strap. The pair does so with
 1.6 um M8 straps every 5.4 um over the macros and V7 vias at a 78 nm pitch. Its M9 straps are 3.2 um wide every 8.64 um, fed
@@ -280,7 +280,7 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 Level    Share      VDD             VSS             Run                Note
 ======== ========== =============== =============== ================== ==================================================
 macro    2.0%       1.15%           1.52%           027, sign-off      every M7 strap held at its supply
-pair     1.0%       0.22% (1.57 mV) 0.28% (1.98 mV) 026 own check      302.5 mW an instance, fed at the bumps, each
+pair     1.0%       0.25% (1.76 mV) 0.32% (2.26 mV) 028 own check      302.5 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at the macro's V6 vias
 pair     1.0%       1.51% (10.6 mV) 1.66% (11.6 mV) 026, sign-off      302.5 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at its centre, open
