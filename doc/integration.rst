@@ -292,9 +292,8 @@ M7 strap of the abstract is one shape, so it takes its whole share of the macro'
 M7 to the pair's vias, while in the layout the macro's V6 vias take it from the strap every 5.4 um. Sign-off's ``ir`` check of
 the pair therefore stays open as a fault of the tool, and the own check (``make pair-ir``) stands in for it. That check runs
 the same solver with the same resistances and feed points on a copy of the abstract in which each strap is cut at the V6 vias,
-as described in *Chamois-MDET pair*, section Power grid. With the own check the levels add to 1.34% on VDD and 1.75% on VSS
-on run 026 (1.37% and 1.80% with the macro's figures of run 027), within the specification's 3%, and the split of 2.0% and 1.0%
-holds.
+as described in *Chamois-MDET pair*, section Power grid. With the own check of run 028 and the macro's sign-off figures of run
+027 the levels add to 1.40% on VDD and 1.84% on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Port budgets
 ------------
@@ -320,58 +319,59 @@ early and late. Sign-off's slack check judges these budgets in both modes at eve
 
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
-clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (315.4 ps
-for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 027 are:
+clock at the macro's clock pin through the top's tree plus the macro's mean register arrival from ``mdet_clock.toml`` (308.2 ps
+for ``core_clk`` at SS). The pair does so, and its port and link figures on the views of run 028 are:
 
 =================== ======= ====== ============ ===============================
 Path                Check   Corner Slack        Worst
 =================== ======= ====== ============ ===============================
-input ports         setup   SS     +2.87 ps     ``west_smp_tone[5]``
-input ports         hold    FF     +24.72 ps    ``west_r_data[239]``
-output ports        setup   SS     +9.04 ps     ``east_smp_ready``
-output ports        hold    FF     +32.50 ps    ``east_llr_data[39]``
-strobe link         setup   SS     +205.4 ps
-strobe link         hold    FF     +140.7 ps
-ring link           setup   SS     +9,234.9 ps
-ring link           hold    FF     +158.2 ps
+input ports         setup   SS     +4.10 ps     ``west_smp_tone[5]``
+input ports         hold    FF     +23.18 ps    ``west_smp_tone[9]``
+output ports        setup   SS     +22.98 ps    ``east_r_ready``
+output ports        hold    FF     +31.67 ps    ``east_llr_data[39]``
+strobe link         setup   SS     +186.2 ps
+strobe link         hold    FF     +158.3 ps
+ring link           setup   SS     +9,218.3 ps
+ring link           hold    FF     +148.7 ps
 =================== ======= ====== ============ ===============================
 
-These are the flow's figures on the pair's layout of run 027, from the models with the pair's extracted parasitics, where every
+These are the flow's figures on the pair's layout of run 028, from the models with the pair's extracted parasitics, where every
 link net has a wire. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at SS, +24.5 ps hold at FF). Flat timing of the pair, with
 both macros as their routed netlists, meets at every endpoint in functional and shift mode at SS and FF, and agrees with the
-models within 0.8 ps on the strobe link (run 027, +0.7 ps on hold at SS and FF).
+models within 0.7 ps on the links (run 028, +0.4 ps on the strobe's setup and +0.7 ps on its hold at SS, +0.2 ps on the ring's
+hold at FF).
 
-Arcs of the models of run 027 at zero input transition and 5 fF beyond the pin, without derates (ps):
+Arcs of the models of run 028 at zero input transition and 5 fF beyond the pin, without derates (ps):
 
 ===================== ================= ================== =========================================
 Port                  Setup at SS       Hold at FF         Clock
 ===================== ================= ================== =========================================
-``r_data``            -207.1 to -154.3  158.9 to 183.4     core_clk
-``r_valid``           -43.1 to -40.5    154.7 to 162.2     core_clk
-``smp_data``          -176.4 to -100.9  146.6 to 172.6     core_clk
-``smp_tone``          -69.1 to -28.9    141.2 to 171.8     core_clk
-``smp_valid``         -91.4 to -87.7    149.8 to 156.4     core_clk
-``llr_ready``         -8.6 to 2.2       153.4 to 163.8     core_clk
-``strobe_in``         -189.1 to -177.9  169.8 to 177.9     core_clk
-``scan_in``           -208.4 to 216.9   -54.9 to 185.9     core_clk (shift)
-``scan_en``           1513.0 to 1563.2  152.4 to 160.8     core_clk (shift)
-``scan_en``           1433.1 to 1481.5  -575.5 to -570.5   ring_clk (shift)
-``ring_in_data``      46.2 to 70.0      -16.0 to 3.8       ring_clk
-``ring_in_frame``     253.4 to 254.0    -51.8 to -39.1     ring_clk
+``r_data``            -186.8 to -146.8  154.2 to 173.0     core_clk
+``r_valid``           -35.5 to -31.4    149.2 to 156.2     core_clk
+``smp_data``          -170.2 to -95.2   142.3 to 168.6     core_clk
+``smp_tone``          -100.2 to -23.0   136.3 to 171.8     core_clk
+``smp_valid``         -90.9 to -76.9    162.6 to 164.9     core_clk
+``llr_ready``         -4.5 to 8.4       149.3 to 161.1     core_clk
+``strobe_in``         -170.2 to -159.2  157.3 to 164.4     core_clk
+``scan_in``           -202.0 to 245.0   -74.9 to 181.0     core_clk (shift)
+``scan_en``           1487.7 to 1548.5  147.4 to 155.9     core_clk (shift)
+``scan_en``           1365.3 to 1421.6  -518.5 to -516.8   ring_clk (shift)
+``ring_in_data``      -28.0 to 5.4      28.7 to 51.1       ring_clk
+``ring_in_frame``     187.8 to 188.4    -6.1 to 6.5        ring_clk
 ===================== ================= ================== =========================================
 
 ===================== =========================== ============================ ==========
 Port                  Clock to output, late at SS Clock to output, early at FF Clock
 ===================== =========================== ============================ ==========
-``r_ready``           563.7 to 563.9              287.7 to 291.9               core_clk
-``smp_ready``         564.6 to 565.6              301.8 to 308.1               core_clk
-``llr_data``          449.8 to 569.6              250.9 to 299.0               core_clk
-``llr_valid``         542.5 to 543.4              297.6 to 300.9               core_clk
-``strobe_out``        577.7 to 586.1              338.9 to 342.2               core_clk
-``scan_out``          558.9 to 893.7              310.2 to 480.0               core_clk (shift)
-``scan_out[14]``      532.1 to 536.3              260.3 to 265.9               ring_clk (shift)
-``ring_out_data``     320.3 to 443.0              169.9 to 211.3               ring_clk
-``ring_out_frame``    406.9 to 428.6              209.7 to 210.6               ring_clk
+``r_ready``           546.0 to 548.2              288.8 to 292.7               core_clk
+``smp_ready``         534.9 to 543.0              298.0 to 302.4               core_clk
+``llr_data``          441.4 to 549.7              245.0 to 287.0               core_clk
+``llr_valid``         573.4 to 575.1              293.4 to 296.8               core_clk
+``strobe_out``        582.4 to 587.0              343.8 to 349.5               core_clk
+``scan_out``          546.8 to 886.1              300.2 to 477.9               core_clk (shift)
+``scan_out[14]``      492.1 to 499.5              248.1 to 250.4               ring_clk (shift)
+``ring_out_data``     388.2 to 515.1              208.7 to 250.3               ring_clk
+``ring_out_frame``    484.1 to 507.0              255.0 to 255.8               ring_clk
 ===================== =========================== ============================ ==========
 
 Models
@@ -396,8 +396,8 @@ They leave out:
 * exceptions that name ``-to`` or ``-through`` points, which the model writer ignores
 * corner data for the SRAMs, whose typical view serves every corner, so arcs through them at SS and FF are estimates
 
-Compared with flat timing of the routed netlist, the models of run 027 agree within 4.3 ps at SS, 2.6 ps at TT and 2.1 ps at
+Compared with flat timing of the routed netlist, the models of run 028 agree within 4.1 ps at SS, 2.5 ps at TT and 2.1 ps at
 FF over 3,340 arcs a corner (functional and scan arcs and output transitions), against the limit of 10 ps or 3%. The scan arcs
-also agree with a flat session of shift mode within 2.3 ps. The 4 reset hold arcs of each model without a flat path and the 4
-reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 027 has 619 pins and 34
+also agree with a flat session of shift mode within 1.8 ps. The 4 reset hold arcs of each model without a flat path and the 4
+reset setup arcs that the constraints bound by a maximum delay are not compared. The LEF abstract of run 028 has 619 pins and 34
 obstruction shapes, and leaves M8, M9 and the pad layer free.
