@@ -69,7 +69,7 @@ Each shared input drives a root buffer in the north strip, and the root drives o
 macro pin, spaced evenly and at most 60 um apart, the last one above its pin. The clocks are rooted halfway between their two macro
 pins, so that both chains are mirror images and the macros are clocked together. The resets and ``scan_en`` are rooted at their
 ports, since they only need their slew kept. The clock chains route on M4 to M7. With the port buffers the pair has 1,249 cells
-besides taps and fillers (run 027), against the specification's 2,600 planned.
+besides taps and fillers (run 028), against the specification's 2,600 planned.
 
 Power grid
 ----------
@@ -111,16 +111,17 @@ nodes.
 
 The flow's own check (``make pair-ir``) therefore reads the macro from a run-time copy of its abstract, written by
 ``flow/segment_supply_pins.py``, in which each M7 supply strap is cut into pieces, one centred on each of the macro's V6 vias of
-its net and overlapping its neighbours by 50 nm. The metal is the same; only the points where the solver draws the current
-move to where the macro's grid delivers it. Each piece draws an equal share, so the check assumes the macro's current spread
-evenly over its straps, and leaves out how it is spread over the macro's area. The delivered abstract keeps one shape a strap.
-On the grid above, with the same solver, resistances and feed points, the check reads 0.22% on VDD and 0.28% on VSS against
-the pair's 1.0% with 302.5 mW a macro (run 026; 0.26% and 0.31% with release 1.1's 304.0 mW in run 023). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
+its net and overlapping its neighbours by 50 nm. The metal is the same; only the points where the solver draws the current move to
+where the macro's grid delivers it. Each piece draws an equal share, so the check assumes the macro's current spread evenly over
+its straps, and leaves out how it is spread over the macro's area. The delivered abstract keeps one shape a strap. On the grid
+above, with the same solver, resistances and feed points, the check reads 0.25% on VDD and 0.32% on VSS against the pair's 1.0%
+with 302.5 mW a macro (run 028). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
 
-The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.51% on VDD and 1.66% on VSS (run
-026; 1.84% and 1.27% on release 1.1's macro in run 022). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off tool's macro model, and the own check stands
-in for it. The macro's own sign-off read 1.12% on VDD and 1.47% on VSS against its 2.0% (run 026; 1.15% and 1.52% on run 027), with every M7 strap held at
-its supply, so the macro's figure covers M1 to V6 and the pair's check M7 and up. The levels then add to 1.34% on VDD and 1.75%
+The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.51% on VDD and 1.66% on VSS (run 026;
+1.84% and 1.27% on release 1.1's macro in run 022). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off
+tool's macro model, and the own check stands in for it. The macro's own sign-off read 1.12% on VDD and 1.47% on VSS against its
+2.0% (run 026; 1.15% and 1.52% on run 027), with every M7 strap held at its supply, so the macro's figure covers M1 to V6 and the
+pair's check M7 and up. With the macro's figures of run 027 and the own check of run 028 the levels add to 1.40% on VDD and 1.84%
 on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Timing
@@ -144,12 +145,12 @@ models carry the scan arcs for the shift mode.
 ========== ===================== ===================== =========================
 Corner     Macro, ``core_clk``   Macro, ``ring_clk``   ``core_clk_west``
 ========== ===================== ===================== =========================
-SS         315.4 ps              43.7 ps               491.5 ps
-TT         239.4 ps              35.0 ps               not reported
-FF         198.7 ps              30.4 ps               294.0 ps
+SS         308.2 ps              114.0 ps              484.3 ps
+TT         233.8 ps              87.8 ps               not reported
+FF         193.9 ps              73.7 ps               289.2 ps
 ========== ===================== ===================== =========================
 
-These are the figures of run 027.
+These are the figures of run 028.
 
 The port budgets are the macro's (50% of the period on R and samples, 35% on the LLRs, 40% on the ring, strobe and scan ports).
 Sign-off reads them against these clocks and cannot see behind the model whether their latency is right, so the measurement is the
@@ -159,19 +160,20 @@ balanced tree. The port buffers lie inside the timed paths and cost about 19 ps 
 =================== ======= ====== ============ =================================
 Path                Check   Corner Slack        Run
 =================== ======= ====== ============ =================================
-strobe link         setup   SS     +205.4 ps    run 027; flat +205.8 ps
-strobe link         hold    SS     +251.4 ps    run 027; flat +252.1 ps
-strobe link         hold    FF     +140.7 ps    run 027; flat +141.4 ps
-ring link           setup   SS     +9,234.9 ps  run 027
-ring link           hold    FF     +158.2 ps    run 027
-input ports         setup   SS     +2.9 ps      run 027, ``west_smp_tone[5]``
-output ports        setup   SS     +9.0 ps      run 027, ``east_smp_ready``
-input ports         hold    FF     +24.7 ps     run 027, ``west_r_data[239]``
-output ports        hold    FF     +32.5 ps     run 027, ``east_llr_data[39]``
+strobe link         setup   SS     +186.2 ps    run 028; flat +186.6 ps
+strobe link         hold    SS     +274.1 ps    run 028; flat +274.8 ps
+strobe link         hold    FF     +158.3 ps    run 028
+ring link           setup   SS     +9,218.3 ps  run 028
+ring link           hold    FF     +148.7 ps    run 028; flat +148.9 ps
+input ports         setup   SS     +4.1 ps      run 028, ``west_smp_tone[5]``
+output ports        setup   SS     +23.0 ps     run 028, ``east_r_ready``
+input ports         hold    FF     +23.2 ps     run 028, ``west_smp_tone[9]``
+output ports        hold    FF     +31.7 ps     run 028, ``east_llr_data[39]``
 =================== ======= ====== ============ =================================
 
-These are the flow's figures. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at SS, +24.5 ps hold at FF). The flat timing reads
-both copies of the macro's routed netlist with its ECO parasitics and agrees with the models within 0.8 ps on the strobe link.
+These are the flow's figures. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at
+SS, +24.5 ps hold at FF). The flat timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with
+the models within 0.7 ps on the links. At FF the flat session reports only the worst link, which is the ring.
 
 Flat timing
 -----------
@@ -205,25 +207,26 @@ untimed, which is how a crossing that has lost its bound shows.
 ============== ====== ========== ========== ========== ==========
 Class          Check  func SS    shift SS   func FF    shift FF
 ============== ====== ========== ========== ========== ==========
-west and east  setup  +4.0 ps    +467.0 ps  +224.7 ps  +570.6 ps
-west and east  hold   +24.8 ps   +24.8 ps   +5.2 ps    +5.2 ps
-link           setup  +205.8 ps  +4,236 ps  +411.7 ps  +4,610 ps
-link           hold   +252.1 ps  +252.1 ps  +141.4 ps  +141.4 ps
-input          setup  +3.6 ps    +422.3 ps  +143.4 ps  +546.5 ps
-input          hold   +50.5 ps   +57.3 ps   +22.9 ps   +22.6 ps
-output         setup  +9.2 ps    +2,307 ps  +138.2 ps  +2,635 ps
-output         hold   +85.3 ps   +172.1 ps  +33.5 ps   +44.3 ps
+west and east  setup  +10.2 ps   +494.0 ps  +226.2 ps  +600.6 ps
+west and east  hold   +24.6 ps   +24.6 ps   +5.3 ps    +5.3 ps
+link           setup  +186.6 ps  +4,219 ps  +390.6 ps  +4,602 ps
+link           hold   +274.8 ps  +274.8 ps  +148.9 ps  +148.9 ps
+input          setup  +4.9 ps    +421.7 ps  +143.2 ps  +546.1 ps
+input          hold   +52.5 ps   +50.9 ps   +22.1 ps   +28.2 ps
+output         setup  +22.9 ps   +2,303 ps  +153.7 ps  +2,628 ps
+output         hold   +84.6 ps   +146.1 ps  +32.7 ps   +39.9 ps
 ============== ====== ========== ========== ========== ==========
 
-These are the figures of run 027 (``make pair-flat``). The worst setup is +3.6 ps at SS (an input, ``west_smp_tone[5]``), the
-worst hold +5.2 ps at FF, and the strobe link holds by +141.4 ps at FF. Inside each macro they equal the macro's own figures on
-the same paths, because both clock paths of an inner path share the pair's chains and the reconvergence credit takes their
-derates off again. The flow's ECO report gives +4.05 ps of setup at SS at the same endpoint (``u_resid.bank[1].held[1035]``)
-and +5.21 ps of hold at FF. Its worst setup of +1.51 ps is an input path (``smp_tone[0]`` to ``u_sbuf.ready_q``) with the outside
-driving cell, where the pair has its port buffer instead. The links agree with the models of the same layout within 0.8 ps. A
-port delay counts from the clock pin of one macro register near the mean arrival of both macros, and earns no reconvergence
-credit on an input path and only that of the pair's root buffer on an output path. The ports therefore carry the derates of the
-pair's chains, and on the macro of run 010 they read 10 to 21 ps below the same paths in the macro alone (run pair-flat-001).
+These are the figures of run 028 (``make pair-flat``). The worst setup is +4.9 ps at SS (an input, ``west_smp_tone[5]``), the
+worst hold +5.3 ps at FF, and the links hold by +148.9 ps at FF (ring data, ``u_ring.out_data_q[3]`` to ``u_ring.in_data_q[3]``).
+Inside each macro they equal the macro's own figures on the same paths, because both clock paths of an inner path share the pair's
+chains and the reconvergence credit takes their derates off again. The flow's ECO report gives +10.17 ps of setup at SS at the
+same endpoint (``u_resid.u_bm.square[155]``) and +5.34 ps of hold at FF. Its worst setup of +1.75 ps is an input path
+(``smp_tone[0]`` to ``u_sbuf.ready_q``) with the outside driving cell, where the pair has its port buffer instead. The links agree
+with the models of the same layout within 0.7 ps. A port delay counts from the clock pin of one macro register near the mean
+arrival of both macros, and earns no reconvergence credit on an input path and only that of the pair's root buffer on an output
+path. The ports therefore carry the derates of the pair's chains, and on the macro of run 010 they read 10 to 21 ps below the same
+paths in the macro alone (run pair-flat-001).
 
 Results
 -------
@@ -231,11 +234,11 @@ Results
 =================================== ================================= ==========
 Figure                              Value                             Run
 =================================== ================================= ==========
-clock at the macro pins, SS         173.4 and 179.3 ps                run 027
-global route overflow               0                                 run 027
-router violations                   0                                 run 027
-ports with a buffer                 1,204 of 1,204                    run 027
-cells besides taps and fillers      1,249                             run 027
+clock at the macro pins, SS         173.4 and 179.4 ps                run 028
+global route overflow               0                                 run 028
+router violations                   0                                 run 028
+ports with a buffer                 1,204 of 1,204                    run 028
+cells besides taps and fillers      1,249                             run 028
 static drop in sign-off, VDD, VSS   1.51% and 1.66%                   run 026
-static drop, straps cut at V6       0.22% and 0.28%                   run 026
+static drop, straps cut at V6       0.25% and 0.32%                   run 028
 =================================== ================================= ==========
