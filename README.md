@@ -56,11 +56,11 @@ RTL change needs a reason from a report, a review finding or a failing test.
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
 | results | bit-exact to the reference model | every LLR word of the 12 runs of the macro bench and the 7 of the pair bench matches | sign-off bench, run 018 |
-| cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized; release 1.1 at most 150,000 after the ECO | 131,818 synthesized; 152,022 after the ECO without taps, fillers, SRAMs and 1,800 spare cells, missed by 2,022 (run 026: 150,838; release 1.1: 151,652; release 1.0: 181,842) | run 027, the scripts of `make cell-report` |
-| hold buffers | stated by cause | 2,756 in the final database: 1,412 on data inputs, 854 on SRAM pins, 275 on scan inputs, 3 on output ports, 212 other (run 026: 2,746; release 1.1: 2,296; release 1.0: 28,303) | run 027, the scripts of `make cell-report` |
-| spare cells | about 1% of the cells, every register within about 25 um of a group | 1,800 in 72 groups of 25 (1.2%), every register within 23.2 um, all fixed and unchanged by the ECO | run 027, floorplan check |
-| die area | at most 104,352 um2 (release 1.0's frozen outline) | 100,442 um2, 448.20 x 224.10 um (release 1.1: 104,351 um2) | run 027, floorplan check |
-| SLVT share | at most 35% of cells | 30.3% of the 151,892 design cells after the ECO (46,014; spares, tie cells, taps, fillers and SRAMs left out). Release 1.1 reported 34.7% with the 1,875 spare cells in the count, which is 35.1% of its design cells, a miss | run 027, floorplan check of the ECO database |
+| cells | planned 130,416 (the plan's measured size), at most 160,000 synthesized; release 1.1 at most 150,000 after the ECO | 131,818 synthesized; 153,510 after the ECO without taps, fillers, SRAMs and 1,800 spare cells, missed by 3,510 (run 027: 152,022; release 1.1: 151,652; release 1.0: 181,842) | run 028, the scripts of `make cell-report` |
+| hold buffers | stated by cause | 2,956 in the final database: 1,538 on data inputs, 924 on SRAM pins, 289 on scan inputs, 1 on an output port, 204 other (run 027: 2,756; release 1.1: 2,296; release 1.0: 28,303) | run 028, the scripts of `make cell-report` |
+| spare cells | about 1% of the cells, every register within about 25 um of a group | 1,800 in 72 groups of 25 (1.2%), every register within 23.2 um, all fixed and unchanged by the ECO | run 028, floorplan check, and the final database's spares compared with the placed ones |
+| die area | at most 104,352 um2 (release 1.0's frozen outline) | 100,442 um2, 448.20 x 224.10 um (release 1.1: 104,351 um2) | run 028, floorplan check |
+| SLVT share | at most 35% of cells | 31.8% of the 153,380 design cells after the ECO (48,764; spares, tie cells, taps, fillers and SRAMs left out). Release 1.1 reported 34.7% with the 1,875 spare cells in the count, which is 35.1% of its design cells, a miss | run 028, the ECO database counted as the floorplan check counts |
 | starting utilization | 62% sets the outline | 62.0%: the synthesized cells with the scan swap (22,380 um2) and the SRAMs (33,580 um2) over the notched core of 90,253 um2; 64.9% after the ECO. Release 1.1 was at 59.5%, met only with a growth allowance of 10% on the cells | run 027, floorplan check and the ECO database |
 | clock insertion and skew | at most 380 ps and 60 ps | 368.6 ps and 53.7 ps at SS, 39.4 ps at TT, 36.9 ps at FF (rising edge) | run 027, clock report after the ECO |
 | output slew at the macro's pins | at most 320 ps (the top's limit) | 186.2 ps at SS at `llr_data[130]`, 118.5 ps at `scan_out[0]` among the scan outputs (479 ps before run 011) | run 027, flat timing at SS at a 5 fF load |
