@@ -51,7 +51,7 @@ RTL change needs a reason from a report, a review finding or a failing test.
 | --- | --- | --- | --- |
 | core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +2.1 ps at SS (pair ports +2.6 ps) | run 027, working build |
 | hold | met at SS and FF | sign-off +24.7 ps at SS, +12.4 ps at TT, +5.2 ps at FF in both modes | run 027, working build |
-| router violations | none | 0 after the ECO and 0 DRC violations in the deck's windows of the macro and the pair (run 027); the sign-off routing trace passes (run 027) (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 027, ECO report and sign-off `drc` and `routing` |
+| router violations | none | 0 after the ECO in the macro and 0 in the pair (run 028); 0 DRC violations in the deck's windows of the macro and the pair, and the sign-off routing trace passes (run 027) (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 028, ECO and pair route reports; run 027, sign-off `drc` and `routing` |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
@@ -62,12 +62,12 @@ RTL change needs a reason from a report, a review finding or a failing test.
 | die area | at most 104,352 um2 (release 1.0's frozen outline) | 100,442 um2, 448.20 x 224.10 um (release 1.1: 104,351 um2) | run 028, floorplan check |
 | SLVT share | at most 35% of cells | 31.8% of the 153,380 design cells after the ECO (48,764; spares, tie cells, taps, fillers and SRAMs left out). Release 1.1 reported 34.7% with the 1,875 spare cells in the count, which is 35.1% of its design cells, a miss | run 028, the ECO database counted as the floorplan check counts |
 | starting utilization | 62% sets the outline | 62.0%: the synthesized cells with the scan swap (22,380 um2) and the SRAMs (33,580 um2) over the notched core of 90,253 um2; 64.9% after the ECO. Release 1.1 was at 59.5%, met only with a growth allowance of 10% on the cells | run 027, floorplan check and the ECO database |
-| clock insertion and skew | at most 380 ps and 60 ps | 368.6 ps and 53.7 ps at SS, 39.4 ps at TT, 36.9 ps at FF (rising edge) | run 027, clock report after the ECO |
-| output slew at the macro's pins | at most 320 ps (the top's limit) | 186.2 ps at SS at `llr_data[130]`, 118.5 ps at `scan_out[0]` among the scan outputs (479 ps before run 011) | run 027, flat timing at SS at a 5 fF load |
+| clock insertion and skew | at most 380 ps and 60 ps | 361.8 ps and 52.4 ps at SS, 36.3 ps at TT, 33.7 ps at FF (rising edge) | run 028, clock report after the ECO |
+| output slew at the macro's pins | at most 320 ps (the top's limit) | 181.4 ps at SS at `llr_data[131]`, 126.8 ps at `scan_out[0]` among the scan outputs (479 ps before run 011) | run 028, flat timing at SS at a 5 fF load |
 | static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 1.15% VDD, 1.52% VSS (run 027); the pair 1.51% and 1.66% (open, tool row; own check 0.22% and 0.28%, so 1.34% and 1.75% in all with the macro's run 026 figures of 1.12% and 1.47%) | run 027 for the macro, run 026 for the pair |
 | power | estimated on the workload; release 1.1 at most 305 mW | 302.8 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; run 026: 302.5 mW, release 1.1: 304.0 mW, release 1.0: 316.4 mW); the pair 605.7 mW | run 027 |
-| Liberty models against flat timing | within 10 ps or 3% | worst 4.3 ps at SS, 2.6 ps at TT, 2.1 ps at FF over 3,340 arcs a corner, scan arcs included | run 027, `make views-check` |
-| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +205.4 ps setup at SS and +140.7 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (strobe +141.4 ps hold at FF) | run 027, `make pair-flat` |
+| Liberty models against flat timing | within 10 ps or 3% | worst 4.1 ps at SS, 2.5 ps at TT, 2.1 ps at FF over 3,340 arcs a corner, scan arcs included | run 028, `make views-check` |
+| abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +186.2 ps setup at SS and +158.3 ps hold at FF, ring +148.7 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (links +148.9 ps hold at FF, on the ring) | run 028, `make pair-flat` |
 | pair port budgets | the macro's, from its register arrival | +2.6 ps setup at SS, +24.5 ps hold at FF in sign-off | run 027 |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
 | whole sign-off of the macro | SIGNOFF PASS | not on run 027: the working build's run failed `crossings` on a stale entry, since corrected and passed alone, and `clocks` on the shift-mode port register skew at SS (270.2 ps against 250 ps, open); 26 checks passed (run 026, previous layout: SIGNOFF PASS, 27 checks; `--release` not run since release 1.1's 29 checks, run 023) | run 027, working build |
