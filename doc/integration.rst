@@ -213,7 +213,7 @@ passes nearest to the first of them, so the chain that hosts them follows the pl
 clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last flops and lockup latch. The final order of
 every chain is written to ``scan_chains_tree.txt`` beside the layout (the stitch's first order to ``scan_chains.txt``), and that
 list is not yet among the hand-off views. The scan shift simulation runs through every chain on the ECO database, and passed on
-the layout of run 026. It has not been run on the layout of run 027.
+the layout of run 026. It has not been run on the layouts of run 027 and run 028.
 
 Inside the macro, shift mode meets setup by 494.0 ps at SS (run 028, flat timing of the pair). Flat timing of the pair, which
 gives the macro's own figures on its inner paths, reads hold in shift mode met by 24.57 ps at SS and 5.34 ps at FF (run 028). No
@@ -336,10 +336,10 @@ ring link           hold    FF     +148.7 ps
 =================== ======= ====== ============ ===============================
 
 These are the flow's figures on the pair's layout of run 028, from the models with the pair's extracted parasitics, where every
-link net has a wire. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at SS, +24.5 ps hold at FF). Flat timing of the pair, with
-both macros as their routed netlists, meets at every endpoint in functional and shift mode at SS and FF, and agrees with the
-models within 0.7 ps on the links (run 028, +0.4 ps on the strobe's setup and +0.7 ps on its hold at SS, +0.2 ps on the ring's
-hold at FF).
+link net has a wire. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at SS, +24.5 ps
+hold at FF). Flat timing of the pair, with both macros as their routed netlists, meets at every endpoint in functional and shift
+mode at SS and FF, and agrees with the models within 0.7 ps on the links (run 028, +0.4 ps on the strobe's setup and +0.7 ps on
+its hold at SS, +0.2 ps on the ring's hold at FF).
 
 Arcs of the models of run 028 at zero input transition and 5 fF beyond the pin, without derates (ps):
 
