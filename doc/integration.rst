@@ -213,7 +213,7 @@ passes nearest to the first of them, so the chain that hosts them follows the pl
 clock tree, leaf net by leaf net (release 1.1), with the same lengths, inputs, last flops and lockup latch. The final order of
 every chain is written to ``scan_chains_tree.txt`` beside the layout (the stitch's first order to ``scan_chains.txt``), and that
 list is not yet among the hand-off views. The scan shift simulation runs through every chain on the ECO database, and passed on
-the layout of run 026. It has not been run on the layouts of run 027 and run 028.
+the layout of run 028 in its ``make signoff``.
 
 Inside the macro, shift mode meets setup by 494.0 ps at SS (run 028, flat timing of the pair). Flat timing of the pair, which
 gives the macro's own figures on its inner paths, reads hold in shift mode met by 24.57 ps at SS and 5.34 ps at FF (run 028). No
