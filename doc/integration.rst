@@ -100,7 +100,7 @@ TT and 193.9 ps at FF for ``core_clk`` and 114.0, 87.8 and 73.7 ps for ``ring_cl
 ``core_clk`` registers lie between 291.0 and 329.1 ps at SS. These figures are measured without the outside driving cell on the
 clock port and are carried by the views in ``mdet_clock.toml`` (run 028),
 described in *Chamois-MDET hand-off views*, section Clock arrival. Sign-off's own figure, the mean arrival at the port registers
-under the functional constraints, is 282.8, 219.8 and 186.0 ps (run 022).
+under the functional constraints, is 333.3, 249.4 and 204.7 ps (run 028).
 
 Between instances, a clock that reaches the receiving instance later than the sending one takes the same amount off the hold
 slack of the link between them. With the pair's balanced buffer chains, the two ``core_clk`` pins are reached after 173.4 and
@@ -265,13 +265,13 @@ from a bump grid of 30 um pitch with 16 um bumps (pair-004).
 Figure                                    Value                                                                  Run
 ========================================= ====================================================================== =========
 supply at SS, TT, FF                      0.63 V, 0.70 V, 0.77 V
-power on the workload at TT               302.5 mW, of which 140.2 mW in the SRAMs (an estimate)                  026
-mean current at TT                        about 432 mA (302.5 mW at 0.70 V)                                      026
-power taken for the pair's drop analysis  302.5 mW an instance, from the macro's run on the same GDS             026
+power on the workload at TT               305.1 mW, of which 140.2 mW in the SRAMs (an estimate)                  028
+mean current at TT                        about 436 mA (305.1 mW at 0.70 V)                                      028
+power taken for the pair's drop analysis  305.1 mW an instance, from the macro's run on the same GDS             028
 ========================================= ====================================================================== =========
 
 The power is the average over the workload run, with activity from a simulation without cell delays, so glitch power is left
-out. It was measured by sign-off on the layout of run 026. How the SRAM power is made up is given in *Chamois-MDET
+out. It was measured by sign-off on the layout of run 028. How the SRAM power is made up is given in *Chamois-MDET
 plan*, section Power. No dynamic drop has been analysed.
 
 The static drop limit of 3% a rail is shared between the levels: 2.0% inside the macro and 1.0% for the top's grid above it.
@@ -279,10 +279,10 @@ The static drop limit of 3% a rail is shared between the levels: 2.0% inside the
 ======== ========== =============== =============== ================== ==================================================
 Level    Share      VDD             VSS             Run                Note
 ======== ========== =============== =============== ================== ==================================================
-macro    2.0%       1.15%           1.52%           027, sign-off      every M7 strap held at its supply
-pair     1.0%       0.25% (1.76 mV) 0.32% (2.26 mV) 028 own check      302.5 mW an instance, fed at the bumps, each
+macro    2.0%       1.14%           1.49%           028, sign-off      every M7 strap held at its supply
+pair     1.0%       0.25% (1.76 mV) 0.32% (2.26 mV) 028 own check      305.1 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at the macro's V6 vias
-pair     1.0%       1.51% (10.6 mV) 1.66% (11.6 mV) 026, sign-off      302.5 mW an instance, fed at the bumps, each
+pair     1.0%       1.52% (10.7 mV) 1.68% (11.7 mV) 028, sign-off      305.1 mW an instance, fed at the bumps, each
                                                                        strap's current drawn at its centre, open
 ======== ========== =============== =============== ================== ==================================================
 
@@ -292,8 +292,8 @@ M7 strap of the abstract is one shape, so it takes its whole share of the macro'
 M7 to the pair's vias, while in the layout the macro's V6 vias take it from the strap every 5.4 um. Sign-off's ``ir`` check of
 the pair therefore stays open as a fault of the tool, and the own check (``make pair-ir``) stands in for it. That check runs
 the same solver with the same resistances and feed points on a copy of the abstract in which each strap is cut at the V6 vias,
-as described in *Chamois-MDET pair*, section Power grid. With the own check of run 028 and the macro's sign-off figures of run
-027 the levels add to 1.40% on VDD and 1.84% on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
+as described in *Chamois-MDET pair*, section Power grid. With the own check and the macro's sign-off figures of run 028 the
+levels add to 1.39% on VDD and 1.81% on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Port budgets
 ------------
@@ -315,7 +315,7 @@ Ports                              Clock      Budget outside the macro     Delay
 ================================== ========== ============================ ============
 
 The macro was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and with 5% derates on cells and nets
-early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the layout of run 027.
+early and late. Sign-off's slack check judges these budgets in both modes at every corner and passes on the layout of run 028.
 
 The models' arcs carry the macro's own tree, while the budgets count from the mean register arrival. A top with no registers of
 its own therefore times each macro's ports from a virtual clock for each clock and macro, whose latency is the arrival of the
@@ -336,7 +336,7 @@ ring link           hold    FF     +148.7 ps
 =================== ======= ====== ============ ===============================
 
 These are the flow's figures on the pair's layout of run 028, from the models with the pair's extracted parasitics, where every
-link net has a wire. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at SS, +24.5 ps
+link net has a wire. Sign-off's slack check of the pair passed on the pair's layout of run 028 (+3.8 ps setup at SS, +23.0 ps
 hold at FF). Flat timing of the pair, with both macros as their routed netlists, meets at every endpoint in functional and shift
 mode at SS and FF, and agrees with the models within 0.7 ps on the links (run 028, +0.4 ps on the strobe's setup and +0.7 ps on
 its hold at SS, +0.2 ps on the ring's hold at FF).

@@ -90,8 +90,8 @@ M1, M2     rails of the rows
 
 The chip's assumption for the pair is a bump grid of 30 um pitch with 16 um bumps, VDD and VSS in a checkerboard. Each bump feeds
 every M9 strap of its net that it overlaps, at five points spread along the strap under the bump, and the sign-off configuration
-takes the same points (``make pair-ir`` writes them). Each macro draws the 302.5 mW at TT of the macro's whole sign-off run on
-the same GDS (run 026), which sign-off takes from that run's report. ``make signoff`` therefore runs the pair's
+takes the same points (``make pair-ir`` writes them). Each macro draws the 305.1 mW at TT of the macro's whole sign-off run on
+the same GDS (run 028), which sign-off takes from that run's report. ``make signoff`` therefore runs the pair's
 ``power`` and ``ir`` checks after the macro's run. The flow's drop analysis sets the same figure in ``flow/pair_report_ir.tcl``,
 which must follow the macro's run.
 
@@ -115,13 +115,13 @@ its net and overlapping its neighbours by 50 nm. The metal is the same; only the
 where the macro's grid delivers it. Each piece draws an equal share, so the check assumes the macro's current spread evenly over
 its straps, and leaves out how it is spread over the macro's area. The delivered abstract keeps one shape a strap. On the grid
 above, with the same solver, resistances and feed points, the check reads 0.25% on VDD and 0.32% on VSS against the pair's 1.0%
-with 302.5 mW a macro (run 028). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
+with 305.1 mW a macro (run 028). With the delivered abstract the same analysis read 1.92% on VDD and failed (run pair-005).
 
-The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.51% on VDD and 1.66% on VSS (run 026;
+The pair's share of the specification's 3% is 1.0% a rail. Sign-off's ``ir`` check reads 1.52% on VDD and 1.68% on VSS (run 028; 1.51% and 1.66% in run 026;
 1.84% and 1.27% on release 1.1's macro in run 022). It stays open with its cause in ``signoff/pending`` as a fault of the sign-off
-tool's macro model, and the own check stands in for it. The macro's own sign-off read 1.12% on VDD and 1.47% on VSS against its
-2.0% (run 026; 1.15% and 1.52% on run 027), with every M7 strap held at its supply, so the macro's figure covers M1 to V6 and the
-pair's check M7 and up. With the macro's figures of run 027 and the own check of run 028 the levels add to 1.40% on VDD and 1.84%
+tool's macro model, and the own check stands in for it. The macro's own sign-off read 1.14% on VDD and 1.49% on VSS against its
+2.0% (run 028), with every M7 strap held at its supply, so the macro's figure covers M1 to V6 and the
+pair's check M7 and up. With the macro's figures and the own check of run 028 the levels add to 1.39% on VDD and 1.81%
 on VSS, within the specification's 3%, and the split of 2.0% and 1.0% holds.
 
 Timing
@@ -171,8 +171,8 @@ input ports         hold    FF     +23.2 ps     run 028, ``west_smp_tone[9]``
 output ports        hold    FF     +31.7 ps     run 028, ``east_llr_data[39]``
 =================== ======= ====== ============ =================================
 
-These are the flow's figures. Sign-off's slack check of the pair passed on the pair's layout of run 027 (+2.6 ps setup at
-SS, +24.5 ps hold at FF). The flat timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with
+These are the flow's figures. Sign-off's slack check of the pair passed on the pair's layout of run 028 (+3.8 ps setup at
+SS, +23.0 ps hold at FF). The flat timing reads both copies of the macro's routed netlist with its ECO parasitics and agrees with
 the models within 0.7 ps on the links. At FF the flat session reports only the worst link, which is the ring.
 
 Flat timing
@@ -239,6 +239,6 @@ global route overflow               0                                 run 028
 router violations                   0                                 run 028
 ports with a buffer                 1,204 of 1,204                    run 028
 cells besides taps and fillers      1,249                             run 028
-static drop in sign-off, VDD, VSS   1.51% and 1.66%                   run 026
+static drop in sign-off, VDD, VSS   1.52% and 1.68%                   run 028
 static drop, straps cut at V6       0.25% and 0.32%                   run 028
 =================================== ================================= ==========

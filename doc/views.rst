@@ -114,8 +114,8 @@ FF      +147.37 ps       -1.16 ps        -9.16 ps
 
 Hold is missed at the scan inputs at every corner and at the functional inputs at FF, where the ports switch ideally. With the
 outside driving cell in place, the flow's hold report after the ECO reads +24.16 ps at SS and +5.34 ps at FF (run 028).
-Sign-off's slack check, with the driving cell of the specification, passed in both modes on run 027 (+2.1 ps setup at
-SS, +5.2 ps hold at FF). Flat timing of the pair, through its port buffers, reads +22.1 ps of hold at its inputs at FF in
+Sign-off's slack check, with the driving cell of the specification, passed in both modes on run 028 (+1.7 ps setup at
+SS, +5.3 ps hold at FF). Flat timing of the pair, through its port buffers, reads +22.1 ps of hold at its inputs at FF in
 functional mode and +28.2 ps at its scan inputs in shift mode (run 028). At the top these inputs are timed against the model's
 hold arcs and their real drivers.
 

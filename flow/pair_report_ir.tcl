@@ -34,9 +34,9 @@ set reports [file dirname $::env(LAYOUT_DEF)]/reports
 file mkdir $reports
 
 # macro power
-# The macro's power at TT in its whole sign-off run on the same GDS (run 026),
+# The macro's power at TT in its whole sign-off run on the same GDS (run 028),
 # which the pair's sign-off also takes for each instance. It must follow that run.
-set pair_macro_power_mw 302.5
+set pair_macro_power_mw 305.1
 foreach inst [list $pair_west $pair_east] {
   set_pdnsim_inst_power -inst $inst -power [expr {$pair_macro_power_mw * 1e-3}]
 }

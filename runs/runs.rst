@@ -316,6 +316,17 @@ router's final count. Area is standard-cell area without the 33,580 um2 of SRAM.
      - 0
      - 24,666
      - 027-ring-and-strobe-outputs-registered-at-the-pin.rst
+   * - 028
+     - ring and strobe outputs from their pin registers
+     - run 027's placement with a delay at the ring_clk tree's root; whole sign-off in the working build: SIGNOFF PASS for the macro (shift-mode port register skew 195.2 ps), the pair's ir open (tool row)
+     - 153,510
+     - +1.7 (sign-off)
+     - 0
+     - +5.3 (FF, sign-off)
+     - 0
+     - 0
+     - 24,901
+     - 028-ring-clock-root-delay-for-the-shift-window.rst
 
 Pair runs
 ---------
@@ -447,6 +458,8 @@ CI (``.ci/run``) from a clean clone              66 minutes   run 027, with an e
                                                               checks beside it 128 minutes with 4)
 ``make signoff`` in the working build            about 270    run 027 (macro's whole run 254 minutes with 10 jobs, the pair's
                                                  minutes      checks beside it 116 minutes with 4)
+``make signoff`` in the working build            about 250    run 028 (macro's whole run 242 minutes with 10 jobs, the pair's
+                                                 minutes      checks beside it 92 minutes with 4, its last three 8 minutes)
 macro whole sign-off (8 jobs)                    117 minutes  run 014, beside the pair's checks
 macro ``--release`` run (8 jobs)                 217 minutes  run 015, beside DRC runs of other seeds, peak 25.5 GB
 pair sign-off, every check but levels (4 jobs)   52 minutes   run 014

@@ -8,31 +8,27 @@ chained by a register ring and a symbol strobe.
 
 ![Placed mdet, run 027](doc/images/mdet_placed.png)
 
-The picture is the placed macro of run 027 (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
+The picture is the placed macro of run 027, whose placement run 028 keeps (`make doc-picture`): the R SRAM column pairs in the west, the sample pairs east of
 them, the loop datapath east of the SRAMs at a placement density of 0.70, and the south-east notch left free for the top level's
 deinterleaver SRAM. The small marks in the empty rows are the spare-cell groups.
 
-![Routed mdet, run 027](doc/images/mdet_routed.png)
+![Routed mdet, run 028](doc/images/mdet_routed.png)
 
-The routed macro of run 027 after the ECO (`make doc-picture-routed`), with signal and clock wires on M2 to M7.
+The routed macro of run 028 after the ECO (`make doc-picture-routed`), with signal and clock wires on M2 to M7.
 
-**Status.** The layout of run 027 is the one that main builds. Its RTL carries the repairs of three faults at core reset (rows F2
+**Status.** The layout of run 028 is the one that main builds. Its RTL carries the repairs of three faults at core reset (rows F2
 to F4 of the design review) and drives `strobe_out` and `ring_out_frame` straight from their pin registers, as the requirements
-have ring and strobe ports; `make pin-registers` checks this on the synthesized and the final netlist. It is a new run of the
-whole flow on the outline of run 025 (448.20 x 224.10 um with a 112.05 x 74.79 um notch), not an ECO on run 026's database, so no
-ECO or metal-change script is kept for it, and run 026's layout stays buildable from commit 3b322dc. `make signoff` in the working
-build of run 027 failed the macro's `crossings`, on an entry that still named run 026's last flop of the chain that hosts the
-`ring_clk` flops; with the entry corrected, `crossings` passed in a run of its own on the same build. It also failed `clocks` on
-the skew of the port registers in shift mode at SS: `u_ring.in_data_q[0]`, the `ring_clk` flop that ends that chain and drives
-`scan_out[14]`, is clocked 270.2 ps before the mean of the 32 port registers against the limit of 250 ps, because the core tree of
-this layout is about 60 ps longer than run 026's. That miss is open and needs a layout change. Its 26 other checks passed, with
-static drop 1.15% VDD and 1.52% VSS and power 302.8 mW at TT (SIGNOFF FAIL, 254 minutes with 10 jobs); the pair's run passed its
-25 checks and `power` (605.7 mW), `ir` stayed open on its tool row (1.51% VDD, 1.67% VSS), and `levels` failed because the macro's
-run failed. The macro is therefore not signed off on this layout by one whole run (run 026 was, on the previous layout), and a
-clean clone's `make signoff` has not been run on it. The setup margins are thin: +2.1 ps at SS inside the macro and +2.6 ps at the
-pair's ports. The cells after the ECO are 152,022 against the target of 150,000, which stays missed and listed in
-`signoff/pending`. **The pair is not signed off**: its `ir` stays open on a `tool:` row, with the own check standing in for it,
-and on run 027 its `levels` fails with the macro.
+have ring and strobe ports; `make pin-registers` checks this on the synthesized and the final netlist. Run 028 keeps the netlist
+and placement of run 027, a new run of the whole flow on the outline of run 025 (448.20 x 224.10 um with a 112.05 x 74.79 um
+notch), and puts five buffers in front of the `ring_clk` tree's root, so that in scan shift the `ring_clk` flop that ends chain 14
+lies within the shift mode's port-register window (section Clocks and modes of the plan). No ECO or metal-change script is kept,
+and run 026's layout stays buildable from commit 3b322dc. `make signoff` in the working build of run 028 gave **SIGNOFF PASS for
+the macro** with 28 checks (242 minutes with 10 jobs): setup +1.7 ps at SS, hold +5.3 ps at FF, shift-mode port register skew
+195.2 ps against 250 ps, static drop 1.14% VDD and 1.49% VSS, power 305.1 mW at TT. The pair passed 25 checks, `power`
+(610.3 mW) and `levels`. The margins are thin: +1.7 ps of setup inside the macro and +3.8 ps at the pair's ports. Power is 0.1 mW
+over release 1.1's own target of 305 mW, and the cells after the ECO are 153,510 against its target of 150,000, which stays
+missed and listed in `signoff/pending`. **The pair is not signed off**: its `ir` stays open on a `tool:` row (1.52% VDD, 1.68%
+VSS), with the own check standing in for it. A clean clone's `make signoff` has not been run on this layout.
 
 **Release 1.1** (`doc/release.rst`) stays buildable from commit 9a2263a, with its outline of 456.84 x 228.42 um and the RTL
 before the reset repairs. Its `make signoff` gave SIGNOFF PASS with 27 checks (runs 022 and 024) and its `--release` run SIGNOFF
@@ -49,9 +45,9 @@ RTL change needs a reason from a report, a review finding or a failing test.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +2.1 ps at SS (pair ports +2.6 ps) | run 027, working build |
-| hold | met at SS and FF | sign-off +24.7 ps at SS, +12.4 ps at TT, +5.2 ps at FF in both modes | run 027, working build |
-| router violations | none | 0 after the ECO in the macro and 0 in the pair (run 028); 0 DRC violations in the deck's windows of the macro and the pair, and the sign-off routing trace passes (run 027) (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 028, ECO and pair route reports; run 027, sign-off `drc` and `routing` |
+| core_clk | 1.44 GHz (0.694 ns) at SS, 5% OCV | sign-off +1.7 ps at SS (pair ports +3.8 ps) | run 028, working build |
+| hold | met at SS and FF | sign-off +24.6 ps at SS, +11.6 ps at TT, +5.3 ps at FF in both modes | run 028, working build |
+| router violations | none | 0 after the ECO in the macro and 0 in the pair; 0 DRC violations in the deck's windows of the macro and the pair, and the sign-off routing trace passes (release 1.0: also in 499 of the 1,058 windows over five seeds, run 016) | run 028, ECO and pair route reports, sign-off `drc` and `routing` |
 | throughput | at least 90.0 M tones/s | 90.06 M tones/s (one word every 16.000 cycles) | sign-off bench, run `workload` |
 | two instances | 180 M tones/s | 180.12 M tones/s | pair bench, run `workload` |
 | latency, R read to LLR | at most 128 cycles | 128 by construction, asserted in the RTL; 146 of 150 cycles from a half's close | bench |
@@ -64,16 +60,16 @@ RTL change needs a reason from a report, a review finding or a failing test.
 | starting utilization | 62% sets the outline | 62.0%: the synthesized cells with the scan swap (22,380 um2) and the SRAMs (33,580 um2) over the notched core of 90,253 um2; 64.9% after the ECO. Release 1.1 was at 59.5%, met only with a growth allowance of 10% on the cells | run 027, floorplan check and the ECO database |
 | clock insertion and skew | at most 380 ps and 60 ps | 361.8 ps and 52.4 ps at SS, 36.3 ps at TT, 33.7 ps at FF (rising edge) | run 028, clock report after the ECO |
 | output slew at the macro's pins | at most 320 ps (the top's limit) | 181.4 ps at SS at `llr_data[131]`, 126.8 ps at `scan_out[0]` among the scan outputs (479 ps before run 011) | run 028, flat timing at SS at a 5 fF load |
-| static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 1.15% VDD, 1.52% VSS (run 027); the pair 1.51% and 1.66% (open, tool row; own check 0.22% and 0.28%, so 1.34% and 1.75% in all with the macro's run 026 figures of 1.12% and 1.47%) | run 027 for the macro, run 026 for the pair |
-| power | estimated on the workload; release 1.1 at most 305 mW | 302.8 mW at TT (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; run 026: 302.5 mW, release 1.1: 304.0 mW, release 1.0: 316.4 mW); the pair 605.7 mW | run 027 |
+| static IR drop | at most 2.0% a rail in the macro, 1.0% in the pair, 3% in all | macro 1.14% VDD, 1.49% VSS; the pair 1.52% and 1.68% (open, tool row; own check 0.25% and 0.32% at 305.1 mW a macro, so 1.39% and 1.81% in all with the macro's figures) | run 028, working build |
+| power | estimated on the workload; release 1.1 at most 305 mW | 305.1 mW at TT, 0.1 mW over release 1.1's target (140.2 mW of it the SRAMs: 64.2 mW Liberty power and the specification's 76 mW of estimates; run 027: 302.8 mW, release 1.1: 304.0 mW, release 1.0: 316.4 mW); the pair 610.3 mW | run 028, working build |
 | Liberty models against flat timing | within 10 ps or 3% | worst 4.1 ps at SS, 2.5 ps at TT, 2.1 ps at FF over 3,340 arcs a corner, scan arcs included | run 028, `make views-check` |
 | abutted pair on ring and strobe | setup and hold met at SS and FF | strobe +186.2 ps setup at SS and +158.3 ps hold at FF, ring +148.7 ps hold at FF from the models; flat timing of every endpoint of the pair meets at SS and FF in both modes (links +148.9 ps hold at FF, on the ring) | run 028, `make pair-flat` |
-| pair port budgets | the macro's, from its register arrival | +2.6 ps setup at SS, +24.5 ps hold at FF in sign-off | run 027 |
+| pair port budgets | the macro's, from its register arrival | +3.8 ps setup at SS, +23.0 ps hold at FF in sign-off | run 028, working build |
 | equivalence with the RTL | proved | synthesized and placed netlists proved by the equivalence checker, the final netlist proved equal to the placed one in the open tools | CI |
-| whole sign-off of the macro | SIGNOFF PASS | not on run 027: the working build's run failed `crossings` on a stale entry, since corrected and passed alone, and `clocks` on the shift-mode port register skew at SS (270.2 ps against 250 ps, open); 26 checks passed (run 026, previous layout: SIGNOFF PASS, 27 checks; `--release` not run since release 1.1's 29 checks, run 023) | run 027, working build |
-| sign-off of the pair | SIGNOFF PASS | 25 checks and `power` pass; `ir` open (tool row) and `levels` failed with the macro's run, so SIGNOFF FAIL | run 027, working build |
-| coverage | 90% of lines and branches | 100% of lines and branches at the macro (no point left uncovered), 100% and 99.6% at the pair | run 027 |
-| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 95.0% (96.7%/95.0% and 90.0%/75.0% before the survivor tests); each survivor answered in the verification plan by a catching run or a written reason | run 027; survivor tests in runs 017 and 018 |
+| whole sign-off of the macro | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in the working build (242 minutes with 10 jobs); not yet from a clean clone on this layout (run 026, previous layout: SIGNOFF PASS from a clean clone; `--release` not run since release 1.1's 29 checks, run 023) | run 028, working build |
+| sign-off of the pair | SIGNOFF PASS | 25 checks, `power` and `levels` pass; `ir` open (tool row), so not signed off | run 028, working build |
+| coverage | 90% of lines and branches | 100% of lines and branches at the macro (no point left uncovered), 100% and 99.6% at the pair | run 028 |
+| mutants | 85% and 70% caught | macro 100% and 95.0%, pair 93.3% and 95.0% (96.7%/95.0% and 90.0%/75.0% before the survivor tests); each survivor answered in the verification plan by a catching run or a written reason | run 028; survivor tests in runs 017 and 018 |
 
 Runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
